@@ -66,7 +66,10 @@ flip-flops, which have no asynchronous reset. In ``test_mode`` each
 synchronizer passes its raw reset, so that reset is controllable during scan.
 
 The slice therefore receives two registered resets, ``rst_n`` for the tracker
-state and ``cfg_rst_n`` for the session setup. The behaviour of each reset
+state and ``cfg_rst_n`` for the session setup. Each slice takes them from a
+register pair of its own, placed beside it and loaded from the top units'
+reset registers, so a slice leaves reset one edge after the top units and no
+reset net crosses the die in one cycle. The behaviour of each reset
 alone and the minimum lengths are given in the Biggar-CBT Interface document,
 section 8.
 

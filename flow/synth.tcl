@@ -6,6 +6,11 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Registers whose outputs the RTL marks keep are copies placed apart, so
+# they must survive the merging of equal registers.
+proc
+setattr -set keep 1 a:keep %ci1 t:\$*dff* %i
+
 # Coarse synthesis, keeping the large modules
 synth -run :fine
 convert_liberty_areas
@@ -35,6 +40,10 @@ opt
 setundef -zero
 
 # Logic
+# ABC maps without its own buffering, which strings high-fanout nets into
+# chains of small buffers. Fan-out is left to the placement stage's repair.
+set abc_script_index [expr {[lsearch -exact $abc_args -script] + 1}]
+set abc_args [lreplace $abc_args $abc_script_index $abc_script_index $::env(PROJECT)/flow/abc_map.script]
 abc {*}$abc_args
 splitnets
 opt_clean -purge

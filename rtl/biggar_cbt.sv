@@ -86,6 +86,25 @@ module biggar_cbt
     core_cfg_rst_n <= cfg_reset_n;
   end
 
+  // One more reset stage for each slice
+  // The copies are kept apart in synthesis, so that each can be placed
+  // beside its slice instead of one register driving the whole die.
+  logic [SESSIONS-1:0] slice_rst_n;
+  logic [SESSIONS-1:0] slice_cfg_rst_n;
+
+  for (genvar n = 0; n < SESSIONS; n++) begin : g_slice_reset
+    (* keep *) logic rst_q;
+    (* keep *) logic cfg_rst_q;
+
+    always_ff @(posedge clk) begin
+      rst_q     <= core_rst_n;
+      cfg_rst_q <= core_cfg_rst_n;
+    end
+
+    assign slice_rst_n[n]     = rst_q;
+    assign slice_cfg_rst_n[n] = cfg_rst_q;
+  end
+
   // --------------------------------------------------------------------------
   // Scan
   // --------------------------------------------------------------------------
@@ -275,8 +294,8 @@ module biggar_cbt
 
   cbt_slice u_slice_0 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
-    .cfg_rst_n (core_cfg_rst_n),
+    .rst_n     (slice_rst_n[0]),
+    .cfg_rst_n (slice_cfg_rst_n[0]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_chain[0]),
@@ -309,8 +328,8 @@ module biggar_cbt
 
   cbt_slice u_slice_1 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
-    .cfg_rst_n (core_cfg_rst_n),
+    .rst_n     (slice_rst_n[1]),
+    .cfg_rst_n (slice_cfg_rst_n[1]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_chain[1]),
@@ -343,8 +362,8 @@ module biggar_cbt
 
   cbt_slice u_slice_2 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
-    .cfg_rst_n (core_cfg_rst_n),
+    .rst_n     (slice_rst_n[2]),
+    .cfg_rst_n (slice_cfg_rst_n[2]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_chain[2]),
@@ -377,8 +396,8 @@ module biggar_cbt
 
   cbt_slice u_slice_3 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
-    .cfg_rst_n (core_cfg_rst_n),
+    .rst_n     (slice_rst_n[3]),
+    .cfg_rst_n (slice_cfg_rst_n[3]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_chain[3]),
@@ -411,8 +430,8 @@ module biggar_cbt
 
   cbt_slice u_slice_4 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
-    .cfg_rst_n (core_cfg_rst_n),
+    .rst_n     (slice_rst_n[4]),
+    .cfg_rst_n (slice_cfg_rst_n[4]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_chain[4]),
@@ -445,8 +464,8 @@ module biggar_cbt
 
   cbt_slice u_slice_5 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
-    .cfg_rst_n (core_cfg_rst_n),
+    .rst_n     (slice_rst_n[5]),
+    .cfg_rst_n (slice_cfg_rst_n[5]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_chain[5]),
@@ -479,8 +498,8 @@ module biggar_cbt
 
   cbt_slice u_slice_6 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
-    .cfg_rst_n (core_cfg_rst_n),
+    .rst_n     (slice_rst_n[6]),
+    .cfg_rst_n (slice_cfg_rst_n[6]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_chain[6]),
@@ -513,8 +532,8 @@ module biggar_cbt
 
   cbt_slice u_slice_7 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
-    .cfg_rst_n (core_cfg_rst_n),
+    .rst_n     (slice_rst_n[7]),
+    .cfg_rst_n (slice_cfg_rst_n[7]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_chain[7]),

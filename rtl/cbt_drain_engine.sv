@@ -231,7 +231,9 @@ module cbt_drain_engine
   assign final_now     = row_now || (found_fill <= 6'(ROW_SLOTS));
   assign advance       = piggyback_now || (step_now && final_now);
 
-  assign drain_all = phase_decide ? piggyback_now : piggyback;
+  // The merge loads its flags after the decision cycle, so it takes the
+  // registered decision and the compare above stays off its path.
+  assign drain_all = piggyback;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
@@ -320,6 +322,8 @@ module cbt_drain_engine
   logic [ROW_SLOTS-1:0]                loaded;
   logic [ROW_SLOTS-1:0]                survived;
   logic [ROW_SLOTS-1:0][EXTENT_W-1:0] load_word;
+
+  assign floor_next = floor_unit + UNIT_W'(1);
 
   for (genvar k = 0; k < ROW_SLOTS; k++) begin : g_slot
     logic [EXTENT_W-1:0] word;
@@ -514,7 +518,6 @@ module cbt_drain_engine
     end
     if (floor_update && |last_load) begin
       floor_unit <= top_last;
-      floor_next <= top_last + UNIT_W'(1);
     end
   end
 

@@ -33,7 +33,10 @@ module cbt_intake
   // Port register
   // --------------------------------------------------------------------------
 
-  logic         ready_q;
+  // The ready register loads the same value as the slices' reset copies,
+  // and is kept apart from them so that it stays beside its port.
+  (* keep *) logic ready_q;
+
   logic         command_valid_q;
   logic [127:0] command_q;
 

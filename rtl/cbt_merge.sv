@@ -107,7 +107,10 @@ module cbt_merge
   // Per slot
   // Every compare below is on the offsets within a region. A leaf holds only
   // extents inside its key range [lo, hi] and the op range lies inside it as
-  // well, so the clip to lo and hi never decides these compares.
+  // well, so the clip to lo and hi never decides these compares. The merge
+  // step's candidate compares are made here as well, a cycle early. Their
+  // rounding equals the merge step's whenever M' takes a candidate, because
+  // an insert is never a compaction-only pass.
   logic [SLOTS-1:0]               in_fill;
   logic [SLOTS-1:0]               present;
   logic [SLOTS-1:0]               drained;
@@ -121,6 +124,8 @@ module cbt_merge
   logic [SLOTS-1:0]               abut;
   logic [SLOTS-1:0]               below_lo;
   logic [SLOTS-1:0]               above_hi;
+  logic [SLOTS-1:0]               start_below;
+  logic [SLOTS-1:0]               end_above;
   logic [SLOTS-1:0][OFFSET_W-1:0] start_floor;
   logic [SLOTS-1:0][OFFSET_W-1:0] end_ceiling;
 
@@ -139,6 +144,8 @@ module cbt_merge
     assign beyond[k]       = live[k] && (above_region[k] || (in_region[k] && !reach_end[k]));
     assign below_lo[k]     = (source[k][EX_START_HI:AREA_LO] == lo[UNIT_W-1:AREA_LO]) && (start_floor[k] < lo[OFFSET_HI:0]);
     assign above_hi[k]     = (source[k][EX_START_HI:AREA_LO] == hi[UNIT_W-1:AREA_LO]) && (end_ceiling[k] > hi[OFFSET_HI:0]);
+    assign start_below[k]  = (start_floor[k] < m_start[OFFSET_HI:0]);
+    assign end_above[k]    = (end_ceiling[k] > m_last[OFFSET_HI:0]);
 
     // Join with the slot below, which is live whenever joins are enabled
     if (k == 0) begin : g_first
@@ -169,22 +176,26 @@ module cbt_merge
   logic [SLOTS-1:0]               slot_join;
   logic [SLOTS-1:0]               slot_below_lo;
   logic [SLOTS-1:0]               slot_above_hi;
+  logic [SLOTS-1:0]               slot_start_below;
+  logic [SLOTS-1:0]               slot_end_above;
   logic                           compact_only;
   logic                           round_active;
   logic                           insert_active;
 
   always_ff @(posedge clk) begin
     if (flag_load) begin
-      slot_live     <= live;
-      slot_drained  <= drained;
-      slot_absorbed <= touch & {SLOTS{insert_next}};
-      slot_beyond   <= beyond & {SLOTS{insert_next}};
-      slot_join     <= abut & {SLOTS{round_next}};
-      slot_below_lo <= below_lo;
-      slot_above_hi <= above_hi;
-      compact_only  <= compact_next;
-      round_active  <= round_next;
-      insert_active <= insert_next;
+      slot_live        <= live;
+      slot_drained     <= drained;
+      slot_absorbed    <= touch & {SLOTS{insert_next}};
+      slot_beyond      <= beyond & {SLOTS{insert_next}};
+      slot_join        <= abut & {SLOTS{round_next}};
+      slot_below_lo    <= below_lo;
+      slot_above_hi    <= above_hi;
+      slot_start_below <= start_below;
+      slot_end_above   <= end_above;
+      compact_only     <= compact_next;
+      round_active     <= round_next;
+      insert_active    <= insert_next;
     end
   end
 
@@ -214,8 +225,8 @@ module cbt_merge
     assign end_clipped[k]     = round_active && slot_above_hi[k];
     assign round_start[k]     = start_clipped[k] ? lo[OFFSET_HI:0] : merge_floor[k];
     assign round_end[k]       = end_clipped[k] ? hi[OFFSET_HI:0] : merge_ceiling[k];
-    assign start_candidate[k] = (merge_floor[k] < m_start[OFFSET_HI:0]) ? round_start[k] : m_start[OFFSET_HI:0];
-    assign end_candidate[k]   = (merge_ceiling[k] > m_last[OFFSET_HI:0]) ? round_end[k] : m_last[OFFSET_HI:0];
+    assign start_candidate[k] = slot_start_below[k] ? round_start[k] : m_start[OFFSET_HI:0];
+    assign end_candidate[k]   = slot_end_above[k] ? round_end[k] : m_last[OFFSET_HI:0];
   end
 
   // Closure through join chains

@@ -181,7 +181,6 @@ module cbt_sequencer
   logic [5:0]        write0_address;
   logic [5:0]        write1_address;
   logic              high_split;
-  logic              bypass;
 
   // ==========================================================================
   // Phase 0: rounding and search
@@ -402,17 +401,31 @@ module cbt_sequencer
 
   // Row 1 of the previous op is written in phase 3, after this op has read
   // it, so a read of that address takes the pending data instead.
-  always_ff @(posedge clk) begin
+  logic bypass_next;
+
+  always_comb begin
     if (phase[1]) begin
-      bypass <= write_pending && (write1_address == {found_leaf, found_swap});
+      bypass_next = write_pending && (write1_address == {found_leaf, found_swap});
     end else if (phase[2]) begin
-      bypass <= write_pending && (write1_address == {op_leaf, !entry_swap});
+      bypass_next = write_pending && (write1_address == {op_leaf, !entry_swap});
     end else begin
-      bypass <= 1'b0;
+      bypass_next = 1'b0;
     end
   end
 
-  assign row_data = bypass ? row1_data : sram_rdata;
+  // Each extent has a select register of its own, kept apart in synthesis,
+  // because the row data feeds the merge flags straight from the SRAM and
+  // one register would drive 1,024 select lines.
+  for (genvar e = 0; e < ROW_SLOTS; e++) begin : g_bypass
+    (* keep *) logic bypass;
+
+    always_ff @(posedge clk) begin
+      bypass <= bypass_next;
+    end
+
+    assign row_data[EXTENT_W*e +: EXTENT_W] = bypass ? row1_data[EXTENT_W*e +: EXTENT_W]
+                                                     : sram_rdata[EXTENT_W*e +: EXTENT_W];
+  end
 
   // ==========================================================================
   // SRAM port
