@@ -8,7 +8,7 @@ hierarchy -check -top $::env(DESIGN_NAME)
 
 # Registers whose outputs the RTL marks keep are copies placed apart, so
 # they must survive the merging of equal registers.
-proc
+yosys proc
 setattr -set keep 1 a:keep %ci1 t:\$*dff* %i
 
 # Coarse synthesis, keeping the large modules
