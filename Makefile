@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile - synthesis, floorplan and placement of both levels
+# Makefile - both levels from synthesis to GDS
 # ----------------------------------------------------------------------------
 
 SHELL       := /bin/bash
@@ -25,43 +25,95 @@ endif
 SLICE       := $(BUILD)/cbt_slice
 TOP         := $(BUILD)/biggar_cbt
 SLICE_VIEWS := $(SLICE)/views
+TOP_VIEWS   := $(TOP)/views
+SLICE_GDS   := $(SLICE)/11_final.gds
+HANDOFF     := $(BUILD)/handoff
 
-export PROJECT FLOW_HOME THREADS SLICE_VIEWS
+# Database that the slice views are written from. 7_cts lets the top start
+# before the slice is routed.
+SLICE_VIEWS_SOURCE ?= 11_final
+
+export PROJECT FLOW_HOME THREADS SLICE_VIEWS SLICE_GDS
 export SIGNOFF_MODE := func
 
 STAGE_COMMON := flow/open.tcl flow/settings.tcl flow/run_stage.sh flow/report.tcl
 SLICE_SDC    := constraints/cbt_slice.sdc
 TOP_SDC      := constraints/biggar_cbt.sdc
 
-.PHONY: all place slice top views ci-flow check-flow check-floorplan check-floorplan-selftest images clean FORCE
+.PHONY: all place final slice top views top-views handoff signoff-files FORCE
+.PHONY: ci-flow check-flow check-floorplan check-floorplan-selftest check-stream-selftest images clean
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-global-place slice-place
+.PHONY: slice-cts slice-global-route slice-route slice-fill slice-final
 .PHONY: top-synth top-floorplan top-scan top-pdn top-global-place top-place
+.PHONY: top-cts top-global-route top-route top-fill top-final
 
-all: place
+all: final
 place: slice-place top-place
-slice: slice-place
-top: top-place
+final: slice-final top-final
+slice: slice-final
+top: top-final
 FORCE:
 
 # ============================================================================
 # Stages
 # ============================================================================
-# stage LEVEL_DIR LEVEL STAGE SCRIPT PREVIOUS SDC
+# stage LEVEL_DIR LEVEL STAGE SCRIPT PREVIOUS SDC [OTHER_INPUTS]
 # The floorplan reads the synthesized netlist, every later stage the previous
 # stage's database.
 define stage
-$(1)/$(3).digest: FORCE $(5)
-	@flow/digest.sh $$@ $(4) $(STAGE_COMMON) $(6) $(5) $(if $(findstring global_place,$(3)),flow/scan_stitch.tcl)
+$(1)/$(3).digest: FORCE $(5) $(7)
+	@flow/digest.sh $$@ $(4) $(STAGE_COMMON) $(6) $(5) $(7) $(if $(findstring global_place,$(3)),flow/scan_stitch.tcl)
 $(1)/$(3).odb: $(1)/$(3).digest
 	LEVEL=$(2) BUILD_DIR=$(1) STAGE=$(3) INPUT_DB=$(filter-out %/1_synth.odb,$(5)) flow/run_stage.sh $(2) $(3) $(4)
 endef
+
+# Stages after placement, the final files and one extraction a corner
+# route_stages LEVEL_DIR LEVEL SDC [FINAL_INPUTS]
+define route_stages
+$(eval $(call stage,$(1),$(2),7_cts,flow/cts.tcl,$(1)/6_place.odb,$(3),flow/clock_balance.tcl))
+$(eval $(call stage,$(1),$(2),8_global_route,flow/global_route.tcl,$(1)/7_cts.odb,$(3)))
+$(eval $(call stage,$(1),$(2),9_detail_route,flow/detail_route.tcl,$(1)/8_global_route.odb,$(3)))
+$(eval $(call stage,$(1),$(2),10_fill,flow/fill.tcl,$(1)/9_detail_route.odb,$(3)))
+$(eval $(call stage,$(1),$(2),11_final,flow/final.tcl,$(1)/10_fill.odb,$(3),flow/stream.py $(4)))
+$(1)/11_final.def $(1)/11_final.v $(1)/11_final.gds: $(1)/11_final.odb ;
+$(eval $(call parasitics,$(1),$(2),$(3),slow,WC))
+$(eval $(call parasitics,$(1),$(2),$(3),typical,TC))
+$(eval $(call parasitics,$(1),$(2),$(3),fast,BC))
+endef
+
+# parasitics LEVEL_DIR LEVEL SDC ROLE CORNER
+define parasitics
+$(1)/11_final_$(4).digest: FORCE $(1)/11_final.odb
+	@flow/digest.sh $$@ flow/parasitics.tcl flow/clock_balance.tcl $(STAGE_COMMON) $(3) $(1)/11_final.odb CORNER=$(5)
+$(1)/11_final_$(4).spef: $(1)/11_final_$(4).digest
+	LEVEL=$(2) BUILD_DIR=$(1) STAGE=11_final_$(4) CORNER=$(5) INPUT_DB=$(1)/11_final.odb \
+	  flow/run_stage.sh $(2) 11_final_$(4) flow/parasitics.tcl
+endef
+
+# Abstract and timing views, one corner a session, with each corner's own
+# SPEF when they are written from the final database
+# views LEVEL_DIR LEVEL SDC VIEWS_DIR SOURCE
+define views
+$(4)/views.digest: FORCE $(1)/$(5).odb $(call views_spef,$(1),$(5),slow typical fast)
+	@flow/digest.sh $$@ flow/views.tcl $(STAGE_COMMON) $(3) $(1)/$(5).odb $(call views_spef,$(1),$(5),slow typical fast)
+$(4)/$(2)_slow.lib $(4)/$(2).lef &: $(4)/views.digest
+	$(call view_session,$(1),$(2),$(4),$(5),WC,slow)
+$(4)/$(2)_typical.lib: $(4)/views.digest
+	$(call view_session,$(1),$(2),$(4),$(5),TC,typical)
+$(4)/$(2)_fast.lib: $(4)/views.digest
+	$(call view_session,$(1),$(2),$(4),$(5),BC,fast)
+endef
+views_spef = $(if $(filter 11_final,$(2)),$(foreach role,$(3),$(1)/11_final_$(role).spef))
+view_session = LEVEL=$(2) BUILD_DIR=$(1) STAGE=views_$(6) CORNER=$(5) INPUT_DB=$(1)/$(4).odb \
+	  VIEWS_DIR=$(3) VIEWS_SPEF=$(call views_spef,$(1),$(4),$(6)) CLOCK_TREE_BUILT=1 \
+	  flow/run_stage.sh $(2) views_$(6) flow/views.tcl
 
 # ============================================================================
 # Slice
 # ============================================================================
 # Synthesis takes its clock period from its .mk file, not from the SDC
 $(SLICE)/1_synth.digest: FORCE
-	@flow/digest.sh $@ $(RTL_FILES) flow/cbt_slice.mk flow/synth.tcl flow/orfs_synth.sh
+	@flow/digest.sh $@ $(RTL_FILES) flow/cbt_slice.mk flow/synth.tcl flow/abc_map.script flow/orfs_synth.sh
 
 $(SLICE)/1_synth.odb: $(SLICE)/1_synth.digest
 	BUILD_DIR=$(SLICE) RTL_FILES="$(RTL_FILES)" flow/orfs_synth.sh cbt_slice
@@ -79,30 +131,25 @@ slice-pdn:          $(SLICE)/4_pdn.odb
 slice-global-place: $(SLICE)/5_global_place.odb
 slice-place:        $(SLICE)/6_place.odb
 
-# Abstract and timing views, one corner a session
-$(SLICE_VIEWS)/views.digest: FORCE $(SLICE)/6_place.odb
-	@flow/digest.sh $@ flow/views.tcl $(STAGE_COMMON) $(SLICE_SDC) $(SLICE)/6_place.odb
+$(eval $(call route_stages,$(SLICE),cbt_slice,$(SLICE_SDC)))
 
-$(SLICE_VIEWS)/cbt_slice_slow.lib $(SLICE_VIEWS)/cbt_slice.lef &: $(SLICE_VIEWS)/views.digest
-	LEVEL=cbt_slice BUILD_DIR=$(SLICE) STAGE=views_slow CORNER=WC INPUT_DB=$(SLICE)/6_place.odb \
-	  flow/run_stage.sh cbt_slice views_slow flow/views.tcl
+slice-cts:          $(SLICE)/7_cts.odb
+slice-global-route: $(SLICE)/8_global_route.odb
+slice-route:        $(SLICE)/9_detail_route.odb
+slice-fill:         $(SLICE)/10_fill.odb
+slice-final:        $(SLICE)/11_final.gds $(SLICE)/11_final_slow.spef $(SLICE)/11_final_typical.spef $(SLICE)/11_final_fast.spef
 
-$(SLICE_VIEWS)/cbt_slice_typical.lib: $(SLICE_VIEWS)/views.digest
-	LEVEL=cbt_slice BUILD_DIR=$(SLICE) STAGE=views_typical CORNER=TC INPUT_DB=$(SLICE)/6_place.odb \
-	  flow/run_stage.sh cbt_slice views_typical flow/views.tcl
+$(eval $(call views,$(SLICE),cbt_slice,$(SLICE_SDC),$(SLICE_VIEWS),$(SLICE_VIEWS_SOURCE)))
 
-$(SLICE_VIEWS)/cbt_slice_fast.lib: $(SLICE_VIEWS)/views.digest
-	LEVEL=cbt_slice BUILD_DIR=$(SLICE) STAGE=views_fast CORNER=BC INPUT_DB=$(SLICE)/6_place.odb \
-	  flow/run_stage.sh cbt_slice views_fast flow/views.tcl
-
-views: $(SLICE_VIEWS)/cbt_slice.lef $(SLICE_VIEWS)/cbt_slice_slow.lib $(SLICE_VIEWS)/cbt_slice_typical.lib $(SLICE_VIEWS)/cbt_slice_fast.lib
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/cbt_slice.lef $(foreach role,slow typical fast,$(SLICE_VIEWS)/cbt_slice_$(role).lib)
+views: $(SLICE_VIEW_FILES)
 
 # ============================================================================
 # Top
 # ============================================================================
-$(TOP)/1_synth.digest: FORCE $(SLICE_VIEWS)/cbt_slice.lef $(SLICE_VIEWS)/cbt_slice_slow.lib
-	@flow/digest.sh $@ $(TOP_RTL_FILES) flow/biggar_cbt.mk flow/synth.tcl flow/orfs_synth.sh \
-	  $(SLICE_VIEWS)/cbt_slice.lef $(SLICE_VIEWS)/cbt_slice_slow.lib
+# Every top stage follows the slice views through synthesis
+$(TOP)/1_synth.digest: FORCE $(SLICE_VIEW_FILES)
+	@flow/digest.sh $@ $(TOP_RTL_FILES) flow/biggar_cbt.mk flow/synth.tcl flow/abc_map.script flow/orfs_synth.sh $(SLICE_VIEW_FILES)
 
 $(TOP)/1_synth.odb: $(TOP)/1_synth.digest
 	BUILD_DIR=$(TOP) RTL_FILES="$(TOP_RTL_FILES)" flow/orfs_synth.sh biggar_cbt
@@ -119,6 +166,46 @@ top-scan:         $(TOP)/3_scan.odb
 top-pdn:          $(TOP)/4_pdn.odb
 top-global-place: $(TOP)/5_global_place.odb
 top-place:        $(TOP)/6_place.odb
+
+$(eval $(call route_stages,$(TOP),biggar_cbt,$(TOP_SDC),$(SLICE_GDS)))
+
+top-cts:          $(TOP)/7_cts.odb
+top-global-route: $(TOP)/8_global_route.odb
+top-route:        $(TOP)/9_detail_route.odb
+top-fill:         $(TOP)/10_fill.odb
+top-final:        $(TOP)/11_final.gds $(TOP)/11_final_slow.spef $(TOP)/11_final_typical.spef $(TOP)/11_final_fast.spef
+
+$(eval $(call views,$(TOP),biggar_cbt,$(TOP_SDC),$(TOP_VIEWS),11_final))
+
+TOP_VIEW_FILES := $(TOP_VIEWS)/biggar_cbt.lef $(foreach role,slow typical fast,$(TOP_VIEWS)/biggar_cbt_$(role).lib)
+top-views: $(TOP_VIEW_FILES)
+
+# ============================================================================
+# Hand-off and sign-off files
+# ============================================================================
+# handoff LEVEL_DIR LEVEL VIEWS_DIR SDC
+define handoff
+$(HANDOFF)/$(2): $(1)/11_final.gds $(1)/11_final.v $(3)/$(2).lef $(4) \
+    $(foreach role,slow typical fast,$(1)/11_final_$(role).spef $(3)/$(2)_$(role).lib)
+	rm -rf $$@
+	mkdir -p $$@
+	cp $(1)/11_final.gds $$@/$(2).gds
+	cp $(1)/11_final.v $$@/$(2).v
+	cp $(3)/$(2).lef $$@/$(2).lef
+	cp $(4) $$@/$(2).sdc
+	for role in slow typical fast; do \
+	  cp $(1)/11_final_$$$$role.spef $$@/$(2)_$$$$role.spef; \
+	  cp $(3)/$(2)_$$$$role.lib $$@/$(2)_$$$$role.lib; \
+	done
+endef
+$(eval $(call handoff,$(SLICE),cbt_slice,$(SLICE_VIEWS),$(SLICE_SDC)))
+$(eval $(call handoff,$(TOP),biggar_cbt,$(TOP_VIEWS),$(TOP_SDC)))
+
+handoff: $(HANDOFF)/cbt_slice $(HANDOFF)/biggar_cbt
+
+# Every file that the [files] and [[macro]] tables of signoff/*.toml name
+signoff-files: $(SLICE)/1_synth.odb $(SLICE)/11_final.odb $(SLICE)/11_final.gds $(SLICE_VIEW_FILES) \
+               $(TOP)/1_synth.odb $(TOP)/11_final.odb $(TOP)/11_final.gds
 
 # ============================================================================
 # Pictures and checks
@@ -166,6 +253,24 @@ check-floorplan-selftest: $(SLICE)/5_global_place.odb
 	  echo "check_floorplan rejected tests/cases/settings_wide_channel.tcl as expected"; \
 	fi
 
+# The GDS stream must reject a layout whose vias KLayout could not resolve.
+# --lyt-lefs keeps the .lyt's LEF paths, which count from the DEF's folder.
+STREAM_CASE := tests/cases/stream_two_inverters.def
+STREAM_ARGS := --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+        $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  --gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+
+check-stream-selftest:
+	mkdir -p $(BUILD)/stream_case
+	$(PYTHON_EXE) flow/stream.py $(STREAM_CASE) $(BUILD)/stream_case/good.gds stream_case $(STREAM_ARGS)
+	@if $(PYTHON_EXE) flow/stream.py $(STREAM_CASE) $(BUILD)/stream_case/lost_vias.gds stream_case \
+	      $(STREAM_ARGS) --lyt-lefs; then \
+	  echo "stream.py passed a GDS that lost its vias" >&2; exit 1; \
+	else \
+	  echo "stream.py rejected the GDS that lost its vias, as expected"; \
+	fi
+
 clean:
 	rm -rf $(SLICE) $(TOP)
 
@@ -181,7 +286,7 @@ test:
 	  --out $(SIGNOFF_CI)/biggar_cbt_function
 	signoff run signoff/cbt_slice.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(SIGNOFF_CI)/cbt_slice_function
-	$(MAKE) ci-flow check-floorplan-selftest
+	$(MAKE) ci-flow check-floorplan-selftest check-stream-selftest check-reset-x-selftest
 	signoff run signoff/cbt_slice.toml --early $(SLICE)/5_global_place.odb -j $(THREADS) \
 	  --out $(SIGNOFF_CI)/cbt_slice_early
 	$(MAKE) top-ci-synth
@@ -193,10 +298,113 @@ test:
 CI_VIEWS := $(SLICE)/ci_views
 
 $(CI_VIEWS)/cbt_slice.lef: $(SLICE)/5_global_place.odb
-	LEVEL=cbt_slice BUILD_DIR=$(SLICE) CORNER=WC INPUT_DB=$< SLICE_VIEWS=$(CI_VIEWS) \
+	LEVEL=cbt_slice BUILD_DIR=$(SLICE) CORNER=WC INPUT_DB=$< VIEWS_DIR=$(CI_VIEWS) \
 	  flow/run_stage.sh cbt_slice ci_views_slow flow/views.tcl
 
 top-ci-synth: $(CI_VIEWS)/cbt_slice.lef
 	BUILD_DIR=$(TOP)/ci_synth SLICE_VIEWS=$(CI_VIEWS) RTL_FILES="$(TOP_RTL_FILES)" flow/orfs_synth.sh biggar_cbt
 
 .PHONY: test top-ci-synth
+
+# ============================================================================
+# Flat timing, gate-level acknowledge latency and routed floorplan
+# ============================================================================
+FLAT_TOP_NETLIST   ?= $(TOP)/11_final.v
+FLAT_SLICE_NETLIST ?= $(SLICE)/11_final.v
+FLAT_TOP_SPEF      ?= $(TOP)/11_final_{corner}.spef
+FLAT_SLICE_SPEF    ?= $(SLICE)/11_final_{corner}.spef
+FLAT_ARGS := --top-netlist $(FLAT_TOP_NETLIST) --slice-netlist $(FLAT_SLICE_NETLIST) \
+             --top-spef '$(FLAT_TOP_SPEF)' --slice-spef '$(FLAT_SLICE_SPEF)' --threads $(THREADS)
+
+ACK_TOP_NETLIST   ?= $(TOP)/11_final.v
+ACK_SLICE_NETLIST ?= $(SLICE)/11_final.v
+
+.PHONY: flat-timing flat-timing-selftest ack-latency-gate ack-latency-gate-selftest check-routed check-routed-selftest
+
+flat-timing:
+	scripts/flat_timing.sh $(FLAT_ARGS) --out $(BUILD)/flat_timing
+
+# The check must reject a top netlist whose u_slice_3 is renamed
+flat-timing-selftest:
+	@if scripts/flat_timing.sh $(FLAT_ARGS) --case tests/cases/flat_timing_renamed_slice.sed \
+	      --out $(BUILD)/flat_timing_selftest; then \
+	  echo "flat_timing passed a top netlist without u_slice_3" >&2; exit 1; \
+	else \
+	  grep -h '^FAIL .*u_slice_3' $(BUILD)/flat_timing_selftest/func_slow.log; \
+	  echo "flat_timing rejected tests/cases/flat_timing_renamed_slice.sed as expected"; \
+	fi
+
+ack-latency-gate:
+	scripts/ack_latency_gate.sh --top $(ACK_TOP_NETLIST) --slice $(ACK_SLICE_NETLIST) \
+	  --threads $(THREADS) --work $(BUILD)/ack_latency
+
+# The check must reject a limit of 7 cycles, which the RTL's 8 exceeds
+ack-latency-gate-selftest:
+	@if scripts/ack_latency_gate.sh --rtl --limit 7 --threads $(THREADS) --work $(BUILD)/ack_latency_selftest; then \
+	  echo "ack_latency_gate passed a limit of 7 cycles" >&2; exit 1; \
+	else \
+	  echo "ack_latency_gate rejected a limit of 7 cycles as expected"; \
+	fi
+
+check-routed: $(SLICE)/11_final.odb $(TOP)/11_final.odb
+	LEVEL=cbt_slice BUILD_DIR=$(SLICE) INPUT_DB=$(SLICE)/11_final.odb SETTINGS=flow/settings.tcl \
+	  flow/run_stage.sh cbt_slice check_routed scripts/check_routed.tcl
+	LEVEL=biggar_cbt BUILD_DIR=$(TOP) INPUT_DB=$(TOP)/11_final.odb SETTINGS=flow/settings.tcl \
+	  flow/run_stage.sh biggar_cbt check_routed scripts/check_routed.tcl
+
+# The check must reject the wide channel and the stray wires of the two cases
+check-routed-selftest: $(TOP)/11_final.odb
+	@if LEVEL=biggar_cbt BUILD_DIR=$(TOP) INPUT_DB=$(TOP)/11_final.odb \
+	      SETTINGS=tests/cases/settings_wide_channel.tcl \
+	      flow/run_stage.sh biggar_cbt check_routed_wide scripts/check_routed.tcl; then \
+	  echo "check_routed passed a tampered settings file" >&2; exit 1; \
+	fi
+	@if LEVEL=biggar_cbt BUILD_DIR=$(TOP) INPUT_DB=$(TOP)/11_final.odb SETTINGS=flow/settings.tcl \
+	      ROUTED_CASE=tests/cases/routed_wire_above_layers.tcl \
+	      flow/run_stage.sh biggar_cbt check_routed_wires scripts/check_routed.tcl; then \
+	  echo "check_routed passed stray wires" >&2; exit 1; \
+	fi
+	@grep 'FAIL channel_width' $(TOP)/logs/check_routed_wide.log
+	@grep -E 'FAIL .*(above M7|keep-out)' $(TOP)/logs/check_routed_wires.log
+	@echo "check_routed rejected both cases as expected"
+
+# ============================================================================
+# Reset and scan simulations
+# ============================================================================
+CHECKS       := $(BUILD)/checks
+FLUSH        := $(CHECKS)/scan_flush
+RESET_X_ARGS ?=
+DB           ?= $(SLICE)/5_global_place.odb
+DB_LEVEL     ?= $(if $(findstring biggar_cbt,$(DB)),biggar_cbt,cbt_slice)
+SLICE_DB     ?= $(SLICE)/6_place.odb
+FLUSH_NETLISTS := $(FLUSH)/$(DB_LEVEL)_scan.v $(if $(filter biggar_cbt,$(DB_LEVEL)),$(FLUSH)/cbt_slice_scan.v)
+
+.PHONY: check-reset-x check-reset-x-selftest scan-flush scan-flush-selftest
+
+check-reset-x:
+	scripts/reset_x.sh $(RESET_X_ARGS) --work $(CHECKS)/reset_x
+
+# The check must fail when the skid buffers' count has no reset
+check-reset-x-selftest:
+	scripts/reset_x.sh --last-with-valid --case tests/cases/reset_x_missing_reset.patch \
+	  --expect-fail u_slice_0.fto_valid --work $(CHECKS)/reset_x_selftest
+
+# Stitched netlist of DB, and at the top the slice's own from SLICE_DB
+define flush_netlists
+LEVEL=$(DB_LEVEL) BUILD_DIR=$(FLUSH) INPUT_DB=$(DB) NETLIST=$(FLUSH)/$(DB_LEVEL)_scan.v \
+  SIGNOFF_MODE=shift flow/run_stage.sh $(DB_LEVEL) scan_netlist_$(DB_LEVEL) flow/scan_netlist.tcl
+if [ $(DB_LEVEL) = biggar_cbt ]; then \
+  LEVEL=cbt_slice BUILD_DIR=$(FLUSH) INPUT_DB=$(SLICE_DB) NETLIST=$(FLUSH)/cbt_slice_scan.v \
+    SIGNOFF_MODE=shift flow/run_stage.sh cbt_slice scan_netlist_cbt_slice flow/scan_netlist.tcl; \
+fi
+endef
+
+scan-flush: $(DB)
+	$(flush_netlists)
+	scripts/scan_flush.sh --work $(FLUSH)/$(DB_LEVEL) $(FLUSH_NETLISTS)
+
+# The flush must fail with one chain link tied low
+scan-flush-selftest: $(DB)
+	$(flush_netlists)
+	scripts/scan_flush.sh --case tests/cases/scan_flush_broken_link.sed --expect-fail \
+	  --work $(FLUSH)/$(DB_LEVEL)_selftest $(FLUSH_NETLISTS)

@@ -215,10 +215,74 @@ slice, ``clk`` reaches the flops, the clock gates and the four SRAMs.
 
 Clock gates are inferred in synthesis as ``ICGx1_ASAP7_75t_R`` for every group
 of at least eight flops that share an enable, with ``SE`` joined to
-``scan_en`` after floorplan. The flow stops at detailed placement with ideal
-clocks, so the slice views carry no insertion delay yet. For the tree, the
-SRAM clock pins are taken off the macro tree and hung on the register tree,
-and the clock wires are estimated on M5.
+``scan_en`` after floorplan.
+
+5.1 Clock Tree
+--------------
+
+Both levels build their tree after detailed placement with the settings in
+the next table.
+
+=================== ==========================================================
+Setting             Value
+=================== ==========================================================
+Buffers             ``BUFx12_ASAP7_75t_L``, ``BUFx12f_ASAP7_75t_L`` (root)
+Wire estimate       M5 (``set_wire_rc -clock -layer M5``)
+Routing layers      M4 to the level's top layer
+Non-default rules   none
+Repair corners      slow (WC) and fast (BC), loaded together
+Setup margin        0 ps
+Hold margin         15 ps, beyond the SDC's 8 ps hold uncertainty
+=================== ==========================================================
+
+The platform estimates clock wires at 51 ohm/um, while M5, where the trunks
+run, has 19 ohm/um. The tree carries no non-default rules, because on a layout
+with overflow the global router drops them one clock net at a time and starts
+its rounds again without end. The clock gates are sinks of the tree, and each gated
+branch is built below its gate. The SRAM clock pins are disconnected before
+the tree is built, because the tree builder would otherwise put them on a
+macro tree of their own, clocked well ahead of the flops. Afterwards each pin
+is connected to the nearest leaf net that drives flops of its former, ungated
+net.
+
+The SDC is then read again with ``::clock_tree_built`` set, so that the port
+delays count from the registers' mean clock arrival, and setup and hold are
+repaired in both corners before detailed placement. The hold margin covers the
+step from estimated to extracted parasitics and the 4 to 6 ps that a slice
+loses when it is timed flat inside the top. Note that with both corners
+loaded, OpenSTA cannot match the fast corner's arcs of the RVT ``XOR2``,
+``XNOR2`` and ``HAxp5`` cells to the slow library's (STA-1111), and keeps
+the slow delays for them. Hold repair is therefore slightly optimistic on
+paths through these cells, and the final timing of each corner, in a session
+of its own, is the reference.
+
+5.2 Slice Latency at the Top
+----------------------------
+
+The slice's timing models fold the slice's own clock insertion delay into
+every arc. Setup and hold are given against the ``clk`` pin, and the
+clock-to-output arcs include the slice's tree. The same delay is stated once
+more on ``clk``, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+The top's timing uses only the check and output arcs, so paths across a slice
+edge are timed right whatever the top's tree delivers, but the slice's
+registers are clocked at the pin's arrival plus the slice's insertion delay.
+
+The top's tree builder takes the mean of the rising and falling
+``max_clock_tree_path`` as the insertion delay of each slice ``clk`` pin. It
+builds the slice pins and the clock gates as a macro tree and delays the top's
+register tree against it, so that each slice pin is clocked earlier than the
+top's registers by about that delay. Because the maximum belongs to the
+slice's latest register, the slice's registers then come out early at the
+slow corner by about half the spread between the two arcs. The clock gates share the
+macro tree with the slices and are not delayed with the register tree, so the
+top's gated registers are clocked several hundred picoseconds ahead of its
+ungated ones.
+
+The flow reports the balance in ``reports/7_cts.balance.rpt`` and in
+``reports/11_final_CORNER.balance.rpt``. For each slice and corner they give
+the arrival at ``clk``, the middle of the rising minimum and maximum clock
+tree paths, their sum, the top registers' mean arrival and the offset between
+the last two.
 
 6. Scan Plan
 ============
@@ -258,20 +322,66 @@ repaired afterwards, because the timing-driven buffering pass took over 30
 minutes a round at the slice's size. Timing repair works on the worst 10% of
 the violating endpoints, in at most 1,000 passes.
 
-============================== ============================================ ==============================
-Target                         Stage                                        Result
-============================== ============================================ ==============================
-``slice-synth``                ORFS synthesis with inferred clock gates     ``1_synth.v``, ``1_synth.odb``
-``slice-floorplan``            outline, SRAMs, pins, taps                   ``2_floorplan.odb``
-``slice-scan``                 scan flops, clock-gate test enables          ``3_scan.odb``
-``slice-pdn``                  power grid                                   ``4_pdn.odb``
-``slice-global-place``         global placement, scan chains                ``5_global_place.odb``
-``slice-place``                design and timing repair, detailed placement ``6_place.odb``
-``views``                      abstract and slow, typical, fast models      ``views/cbt_slice*``
-``top-synth`` to ``top-place`` the same stages at the top                   ``build/biggar_cbt/...``
-``place``                      both levels                                  both ``6_place.odb``
-``images``                     placed layout pictures                       ``*_placed.png``
-============================== ============================================ ==============================
+================================= ============================================ =====================================
+Target                            Stage                                        Result
+================================= ============================================ =====================================
+``slice-synth``                   ORFS synthesis with inferred clock gates     ``1_synth.v``, ``1_synth.odb``
+``slice-floorplan``               outline, SRAMs, pins, taps                   ``2_floorplan.odb``
+``slice-scan``                    scan flops, clock-gate test enables          ``3_scan.odb``
+``slice-pdn``                     power grid                                   ``4_pdn.odb``
+``slice-global-place``            global placement, scan chains                ``5_global_place.odb``
+``slice-place``                   design and timing repair, detailed placement ``6_place.odb``
+``slice-cts``                     clock tree, repair in both corners           ``7_cts.odb``
+``slice-global-route``            global route, repair, antennas               ``8_global_route.odb``
+``slice-route``                   detailed route                               ``9_detail_route.odb``
+``slice-fill``                    filler cells                                 ``10_fill.odb``
+``slice-final``                   final database, DEF, netlist, GDS, and one   ``11_final.*``,
+                                  extraction a corner                          ``11_final_CORNER.spef``
+``views``                         abstract and slow, typical, fast models      ``views/cbt_slice*``
+``top-synth`` to ``top-final``    the same stages at the top                   ``build/biggar_cbt/...``
+``top-views``                     the top's own abstract and models            ``views/biggar_cbt*``
+``place``, ``final``              both levels                                  both ``6_place.odb``, ``11_final.*``
+``handoff``                       GDS, LEF, Liberty, netlist, SPEF and SDC     ``handoff/LEVEL``
+``signoff-files``                 every file the sign-off configurations name  as named there
+``images``                        placed layout pictures                       ``*_placed.png``
+================================= ============================================ =====================================
+
+Global routing uses a layer adjustment of 0.25 on M2 up to the level's top
+layer, with clock nets on M4 and above, and at most 20 extra rounds against
+overflow. A layout that still has overflow stops the flow before detailed
+routing, and its database is kept as ``8_global_route_overflow.odb`` beside the
+congestion report. After routing, slew and capacitance are repaired, and hold
+is repaired again on routed parasitics in both corners. Setup is repaired only
+after the tree, because a round on the slice takes the better part of an hour.
+The moved cells are then legalized and their nets rerouted. Antenna repair runs, but the ASAP7
+technology LEF has no antenna rules, so it finds nothing. Detailed routing
+writes its remaining violations to ``reports/9_detail_route.drc.rpt`` and
+their count to ``9_detail_route.summary``.
+
+Every free site is then filled with ``FILLER`` and ``FILLERxp5`` cells of
+each Vt, because a gap takes the implant of its row. No decap cells are added
+after routing, since they can break spacing to the routed wires.
+
+The final stage writes ``11_final.odb``, the DEF and the netlist without
+physical-only cells, and streams the GDS with KLayout (``flow/stream.py``).
+The stream reads the DEF with the platform's layer map and the LEF files by
+absolute path, because the platform's ``.lyt`` counts its LEF paths from the
+DEF's folder and KLayout drops every via it cannot resolve with only a
+warning. The cell layouts come from the standard-cell GDS of each Vt, and at
+the top from the slice's ``11_final.gds``, which is read first. The stream
+fails unless every via of the routed nets in the DEF is found in the GDS and
+every cell has a layout. The platform ships no GDS for ``fakeram7_64x256``,
+so that cell stays empty, and sign-off reads it as a black box with its LEF
+pins.
+
+Each corner is extracted in an OpenROAD session of its own, with the
+platform's ``rcx_patterns.rules`` (one rule set for every corner). The session
+writes ``11_final_CORNER.spef`` and times the level at that corner into
+``11_final_CORNER.summary``. The slice views are written from ``11_final``
+with each corner's SPEF, one corner a session. With
+``SLICE_VIEWS_SOURCE=7_cts`` they are written from the tree database with
+estimated parasitics instead, so that the top can start before the slice is
+routed.
 
 A stage is redone when the content of an input changes: its scripts, the SDC,
 the settings, the sources or the previous stage's database. Each stage keeps a
@@ -299,6 +409,8 @@ Target                        Check
                               scan flop on a chain, every clock gate's ``SE`` on ``scan_en``
 ``check-floorplan-selftest``  the check must reject ``tests/cases/settings_wide_channel.tcl``,
                               whose channel is 16 um
+``check-stream-selftest``     the GDS stream passes ``tests/cases/stream_two_inverters.def``, and
+                              rejects it when its LEF paths are left to the ``.lyt``
 ============================= =================================================================
 
 OpenSTA passes no clock edge through a clock gate whose ``SE`` is held at 1, so

@@ -8,22 +8,31 @@ set build_dir $::env(BUILD_DIR)
 set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "WC"}]
 set_thread_count $::env(THREADS)
 
-# Libraries of the corner
+# Libraries of the corner, or of every corner a stage names in ::flow_corners
 suppress_message STA 1212
-set lib_dir    $platform_dir/lib/NLDM
+set lib_dir     $platform_dir/lib/NLDM
 set corner_tag  [dict get {WC SS TC TT BC FF} $corner]
 set corner_role [dict get {WC slow TC typical BC fast} $corner]
-foreach vt $vt_names {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+set corners     [expr {[info exists ::flow_corners] ? $::flow_corners : [list $corner]}]
+if {[llength $corners] > 1} {
+  define_corners {*}[lmap name $corners {dict get {WC slow TC typical BC fast} $name}]
 }
-if {$level eq "cbt_slice"} {
-  read_liberty $lib_dir/fakeram7_64x256.lib
-} else {
-  read_liberty $::env(SLICE_VIEWS)/cbt_slice_${corner_role}.lib
+foreach name $corners {
+  set tag  [dict get {WC SS TC TT BC FF} $name]
+  set role [dict get {WC slow TC typical BC fast} $name]
+  set only [expr {[llength $corners] > 1 ? [list -corner $role] : {}}]
+  foreach vt $vt_names {
+    read_liberty {*}$only $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$only $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty {*}$only $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$only $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$only $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  if {$level eq "cbt_slice"} {
+    read_liberty {*}$only $lib_dir/fakeram7_64x256.lib
+  } else {
+    read_liberty {*}$only $::env(SLICE_VIEWS)/cbt_slice_${role}.lib
+  }
 }
 
 # Database of the previous stage, or the netlist for the first one

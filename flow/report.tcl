@@ -37,15 +37,23 @@ set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set slvt_pct [expr {100.0 * [dict get $vt_count SL] / max($cells, 1)}]
 
-# Timing
-estimate_parasitics -placement
-set wns [sta::worst_slack_cmd max]
-set tns [sta::total_negative_slack_cmd max]
+# Timing, on placement parasitics unless the stage names others
+set parasitics [expr {[info exists report_parasitics] ? $report_parasitics : "placement"}]
+if {$parasitics ne "extracted"} {
+  estimate_parasitics -$parasitics
+}
+set wns      [sta::worst_slack_cmd max]
+set tns      [sta::total_negative_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+set hold_tns [sta::total_negative_slack_cmd min]
 
 set summary [open $build_dir/reports/$stage.summary w]
 puts $summary [format "%-22s %s" stage $stage]
 puts $summary [format "%-22s %.1f" wns_ps [sta::time_sta_ui $wns]]
 puts $summary [format "%-22s %.1f" tns_ps [sta::time_sta_ui $tns]]
+puts $summary [format "%-22s %.1f" hold_wns_ps [sta::time_sta_ui $hold_wns]]
+puts $summary [format "%-22s %.1f" hold_tns_ps [sta::time_sta_ui $hold_tns]]
+puts $summary [format "%-22s %s" parasitics $parasitics]
 puts $summary [format "%-22s %d" cells $cells]
 puts $summary [format "%-22s %d" taps $taps]
 puts $summary [format "%-22s %.1f" cell_area_um2 $cell_area]
@@ -58,4 +66,6 @@ close $summary
 
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
   > $build_dir/reports/$stage.paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
+  > $build_dir/reports/$stage.hold.rpt
 report_cell_usage -file $build_dir/reports/$stage.cells.rpt

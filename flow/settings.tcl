@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# settings.tcl - floorplan, grid, scan and placement settings
+# settings.tcl - flow settings of both levels, by stage
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -88,3 +88,34 @@ set repair_passes     1000
 # 30 minutes a round, on one thread, at the slice's 140,000 cells, so the
 # slice is placed for wirelength and repaired for timing afterwards.
 set timing_driven     {cbt_slice 0 biggar_cbt 1}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+set clock_buffers      {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_wire_layer   M5
+set sram_clock_pin     clk
+
+# Hold is repaired with 15 ps beyond the SDC's 8 ps uncertainty, which covers
+# the step from estimated to extracted parasitics and the 4 to 6 ps that a
+# slice loses when it is timed flat inside the top
+set hold_margin        15.0
+
+# ============================================================================
+# Routing
+# ============================================================================
+set route_adjustment   0.25
+set route_iterations   20
+set antenna_iterations 5
+set antenna_margin     30
+
+# ============================================================================
+# Fill and final views
+# ============================================================================
+# One pair of fillers for each Vt, since a gap takes the implant of its row
+set fill_cells         {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+set rc_rules           $platform_dir/rcx_patterns.rules

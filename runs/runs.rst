@@ -22,6 +22,12 @@ Run               Level          Stage          WNS (ps) TNS (ns) Hold    Overfl
 ``top-place-1``   ``biggar_cbt`` detailed place -106     -7.9     not run not run  445,490 (core)   Runs slice-place-1 and top-place-1
 ``slice-gpl-2``   ``cbt_slice``  global place   -1,698   -5,345   not run not run  21,900 (synth)   none
 ``top-gpl-1``     ``biggar_cbt`` global place   -943     -60      not run not run  359,676 (design) Run top-gpl-1
+``slice-synth-2`` ``cbt_slice``  synthesis      n/a      n/a      n/a     n/a      20,855 (synth)   Runs slice-synth-2 and slice-place-2
+``slice-place-2`` ``cbt_slice``  detailed place -523     -1,929   -0.1    not run  41,872 (core)    Runs slice-synth-2 and slice-place-2
+``slice-cts-2``   ``cbt_slice``  clock tree     -624     -2,457   -44.9   not run  41,872 (core)    none
+``top-place-2``   ``biggar_cbt`` detailed place -398     -3.1     -6.4    not run  421,360 (core)   Run top-place-2
+``bench-2``       both           RTL bench      n/a      n/a      n/a     n/a      n/a              Run bench-2
+``checks-1``      both           own checks     n/a      n/a      n/a     n/a      n/a              Run checks-1
 ================= ============== ============== ======== ======== ======= ======== ================ ==================================
 
 Run ``slice-gpl-2`` repeats ``slice-gpl-1`` on the RTL after the merge's

@@ -307,6 +307,10 @@ puts "scan flops $scan_flops, on chains [dict size $on_chain]"
 # ============================================================================
 # Verdict
 # ============================================================================
+# The routed check sources this file and gives the verdict itself
+if {[info exists floorplan_verdict_deferred]} {
+  return
+}
 if {[llength $failures]} {
   error "check_floorplan: [llength $failures] failures in $level"
 }

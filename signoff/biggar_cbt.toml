@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/biggar_cbt/1_synth.v"
-odb   = "build/biggar_cbt/6_final.odb"
-gds   = "build/biggar_cbt/6_final.gds"
+odb   = "build/biggar_cbt/11_final.odb"
+gds   = "build/biggar_cbt/11_final.gds"
 
 [[macro]]
 name  = "fakeram7_64x256"
@@ -18,7 +18,7 @@ model = ["rtl/model/fakeram7_64x256.sv"]
 [[macro]]
 name = "cbt_slice"
 lef  = "build/cbt_slice/views/cbt_slice.lef"
-gds  = "build/cbt_slice/6_final.gds"
+gds  = "build/cbt_slice/11_final.gds"
 lib  = { slow = "build/cbt_slice/views/cbt_slice_slow.lib", fast = "build/cbt_slice/views/cbt_slice_fast.lib", typical = "build/cbt_slice/views/cbt_slice_typical.lib" }
 
 [[mode]]

@@ -7,8 +7,8 @@ design  = "designs/cbt_slice.json"
 
 [files]
 synth = "build/cbt_slice/1_synth.v"
-odb   = "build/cbt_slice/6_final.odb"
-gds   = "build/cbt_slice/6_final.gds"
+odb   = "build/cbt_slice/11_final.odb"
+gds   = "build/cbt_slice/11_final.gds"
 
 [[macro]]
 name  = "fakeram7_64x256"

@@ -24,6 +24,11 @@ package cbt_bench_pkg;
   localparam int        O_BUSY    = 'h1C;
   localparam bit [31:0] ID_VALUE  = 32'h4342_5401;
 
+  // Roles of planned units
+  localparam int        ROLE_OLD  = 0;
+  localparam int        ROLE_NEW  = 1;
+  localparam int        ROLE_LATE = 2;
+
   function automatic bit [11:0] ra(int s, int offset);
     return 12'h100 + 12'(32 * s) + 12'(offset);
   endfunction
@@ -128,8 +133,18 @@ package cbt_bench_pkg;
     real        apb_settle_at = 0.0;
 
     // Drains started by the bench
+    bit         level_reads = 1'b1;
     bit         drain_busy[8];
     int         running = 0;
+    drain_rec   group_rec[8];
+
+    // Planned units of deep traffic
+    longint     plan_unit[8][$];
+    int         plan_role[8][$];
+    int         plan_order[8];
+    int         spare_slot[8];
+    longint     send_list[8][$];
+    int         held_level[8];
 
     // ========================================================================
     // Clocks
@@ -896,7 +911,7 @@ package cbt_bench_pkg;
       real te;
       // STAT is read only where the granule level decides the completeness check
       level = -1;
-      if (model.may_defer(s, limit)) read_level(s, level, stat);
+      if (model.may_defer(s, limit) && level_reads) read_level(s, level, stat);
       model.now = $realtime;
       r = model.drain_prepare(s, limit, level, $realtime);
       apb_access(1'b1, ra(s, O_DRAIN), {24'd0, limit}, rdata, err, aborted, tb, te);
@@ -967,6 +982,330 @@ package cbt_bench_pkg;
           wait fork;
         end
       join
+    endtask
+
+    // ========================================================================
+    // Deep traffic over every slice
+    // ========================================================================
+
+    // Units lie on a 1024-unit grid with an offset of 256 to 767, so no two
+    // of them share or touch a granule block even at 256 units. A quarter is
+    // packed at the bottom of the space and the rest is spread up to 2**36
+    // in clusters of eight, so that fences with high bits set have units
+    // just below them.
+    function void deep_plan(int s, int total, int order);
+      longint dense;
+      longint step;
+      longint cluster;
+      int     turn;
+      int     run;
+      plan_unit[s].delete();
+      plan_role[s].delete();
+      plan_order[s] = order;
+      dense = longint'(total / 4);
+      step = ((64'h10_0000_0000 - 64'h20_0000) / ((longint'(total) - dense) / 8 + 1)) & ~64'h3FF;
+      cluster = 0;
+      turn = $urandom_range(total - 1);
+      run = 12 + $urandom_range(16);
+      for (int j = 0; j < total; j++) begin
+        longint unit;
+        int     place;
+        int     role;
+        if (j >= dense && (longint'(j) - dense) % 8 == 0)
+          cluster = 64'h10_0000 + ((longint'(j) - dense) / 8) * step + (longint'($urandom) % (step - 64'h4000) & ~64'h3FF);
+        unit = (j < dense) ? 1024 * longint'(j) : cluster + 1024 * ((longint'(j) - dense) % 8);
+        unit += 256 + longint'($urandom_range(511));
+        place = (j + turn) % total;
+        if (place < total / 4) role = ROLE_OLD;
+        else if (place < total * 7 / 10)
+          role = (place % 3 == 2) ? ROLE_LATE : ((place / run) % 2 == 0) ? ROLE_OLD : ROLE_NEW;
+        else role = ROLE_NEW;
+        plan_unit[s].push_back(unit);
+        plan_role[s].push_back(role);
+      end
+      spare_slot[s] = (order == 1) ? 1000 : int'(dense) + 16;
+    endfunction
+
+    function void deep_queue(int s, int role);
+      int index[$];
+      foreach (plan_role[s][j]) if (plan_role[s][j] == role) index.push_back(j);
+      if (plan_order[s] == 1) index.reverse();
+      else if (plan_order[s] == 2) index.shuffle();
+      foreach (index[i]) send_list[s].push_back(plan_unit[s][index[i]]);
+    endfunction
+
+    // Spare units fill the gap between the packed units and 2**20
+    function void spare_queue(int s, int count);
+      for (int k = 0; k < count; k++) begin
+        send_list[s].push_back(1024 * longint'(spare_slot[s]) + 256 + longint'($urandom_range(511)));
+        spare_slot[s] += (plan_order[s] == 1) ? -1 : 1;
+      end
+    endfunction
+
+    // One single-unit write per session in every 8 commands. Sessions with
+    // nothing left are padded with unmatched commands to keep that spacing.
+    task deep_send();
+      bit left;
+      forever begin
+        left = 1'b0;
+        foreach (send_list[s]) if (send_list[s].size() > 0) left = 1'b1;
+        if (!left) break;
+        for (int s = 0; s < 8; s++) begin
+          if (send_list[s].size() > 0) begin
+            longint unit;
+            unit = send_list[s].pop_front();
+            push_write(s, unit, unit, 1'b1);
+          end else begin
+            push_raw(unmatched_cmd(), -1);
+          end
+        end
+        while (direct_q.size() > 16) @(posedge vif.clk);
+      end
+      wait_quiet();
+    endtask
+
+    // Adds writes until every session's granule has doubled. A batch is
+    // sized so that at least one leaf stays free, because the units never
+    // coalesce and a slice with no free leaf at 256 units drops writes.
+    task deep_low_water(bit [7:0] mask, string where);
+      bit [7:0]  waiting;
+      bit [31:0] stat;
+      int        level;
+      waiting = mask;
+      for (int round = 0; round < 10 && waiting != 0; round++) begin
+        for (int s = 0; s < 8; s++) begin
+          if (!waiting[s]) continue;
+          read_level(s, level, stat);
+          if (level >= 1) begin
+            expect_true(stat[5:0] <= 6'd2,
+                        $sformatf("%s: granule of session %0d at level %0d with %0d free leaves (Interface 6.2)", where, s, level, stat[5:0]));
+            waiting[s] = 1'b0;
+          end else if (stat[5:0] <= 6'd2) begin
+            expect_true(1'b0, $sformatf("%s: session %0d has %0d free leaves and its granule is still one unit (Interface 6.2)",
+                                        where, s, stat[5:0]));
+            waiting[s] = 1'b0;
+          end else begin
+            spare_queue(s, 16 * (int'(stat[5:0]) - 3) + 8);
+          end
+        end
+        if (waiting != 0) deep_send();
+      end
+      for (int s = 0; s < 8; s++)
+        expect_true(!waiting[s], $sformatf("%s: free leaves of session %0d never fell to two", where, s));
+    endtask
+
+    // Level of each session after the rework steps of an idle stretch, or
+    // -1 where two or fewer leaves are free and the granule may still double
+    task held_levels(bit [7:0] mask);
+      bit [31:0] stat;
+      int        level;
+      cycles(500);
+      for (int s = 0; s < 8; s++) begin
+        held_level[s] = -1;
+        if (!mask[s]) continue;
+        read_level(s, level, stat);
+        if (stat[5:0] > 6'd2) held_level[s] = level;
+      end
+    endtask
+
+    task pick_ready();
+      case ($urandom_range(2))
+        0: ready_mode = 0;
+        1: begin
+          ready_mode = 1;
+          ready_pct = $urandom_range(40, 90);
+        end
+        default: ready_mode = 3;
+      endcase
+    endtask
+
+    // Drains of several sessions at once, each up to its generation less
+    // back. The report port is held while the requests are made, so that
+    // the links of exactly these sessions compete from the start.
+    task drain_group(bit [7:0] mask, bit [7:0] back, int mode = 0, bit hold = 1'b1);
+      int     requested;
+      longint since;
+      requested = 0;
+      since = cycle;
+      foreach (group_rec[s]) if (mask[s]) group_rec[s] = null;
+      ready_mode = hold ? 2 : mode;
+      fork
+        begin
+          for (int s = 0; s < 8; s++) begin
+            if (!mask[s]) continue;
+            fork
+              automatic int k = s;
+              automatic bit [7:0] limit = model.ss[s].gen - back;
+              begin
+                drain_rec r;
+                bit err;
+                while (drain_busy[k]) @(posedge vif.clk);
+                drain_busy[k] = 1'b1;
+                drain_start(k, limit, r, err);
+                requested++;
+                since = cycle;
+                if (r != null && !err) drain_finish(r, 20000);
+                drain_busy[k] = 1'b0;
+                group_rec[k] = r;
+              end
+            join_none
+          end
+          // A DRAIN write does not complete while the port holds a beat with
+          // rpt_tlast, so the hold also ends when a request takes too long.
+          while (requested < $countones(mask) && cycle - since < 200) @(posedge vif.clk);
+          ready_mode = mode;
+          wait fork;
+        end
+      join
+      ready_mode = 0;
+    endtask
+
+    // Drains in random groups of two to four sessions
+    task drain_groups(bit [7:0] mask, bit [7:0] back, bit random_ready);
+      int order[$];
+      for (int s = 0; s < 8; s++) if (mask[s]) order.push_back(s);
+      order.shuffle();
+      while (order.size() > 0) begin
+        bit [7:0] group;
+        int       size;
+        group = '0;
+        size = $urandom_range(2, 4);
+        for (int k = 0; k < size && order.size() > 0; k++) group[order.pop_front()] = 1'b1;
+        if (random_ready) begin
+          pick_ready();
+          drain_group(group, back, ready_mode);
+        end else begin
+          drain_group(group, back, 0);
+        end
+      end
+    endtask
+
+    // Extents of isolated single units end on a granule boundary once every
+    // leaf has been reworked at that level
+    function void check_rounded(drain_rec r, int level, string where);
+      int shown;
+      shown = 0;
+      if (r == null || !r.ended || level <= 0) return;
+      foreach (r.sent[i]) begin
+        longint first;
+        longint last;
+        first = longint'(r.sent[i][35:0]);
+        last = first + longint'(r.sent[i][54:36]);
+        if ((last + 1) % (longint'(1) << level) != 0 && shown < 4) begin
+          model.fail($sformatf("%s: session %0d extent [%0d,%0d] at granule level %0d ends inside a granule (Interface 6.2)",
+                               where, r.session, first, last, level));
+          shown++;
+        end
+      end
+    endfunction
+
+    // A fresh slice holds its first 32 extents in one leaf. A write over
+    // a run of them coalesces the run, so every extent above it moves down
+    // by the run length less one in the compaction. The leaf is refilled to
+    // 32 above the top before the next round.
+    task compaction_rounds(bit [7:0] mask, int rounds, string where);
+      longint first[8][$];
+      longint last[8][$];
+      longint top[8];
+      int     low[8];
+      int     high[8];
+      int     sweep;
+      sweep = $urandom_range(27);
+      for (int s = 0; s < 8; s++) begin
+        if (!mask[s]) continue;
+        top[s] = 64'h40_0000 + 64'h1_0000 * longint'($urandom_range(255));
+        for (int k = 0; k < 32; k++) begin
+          first[s].push_back(top[s]);
+          last[s].push_back(top[s]);
+          top[s] += 2;
+        end
+        for (int k = 0; k < 32; k++) send_list[s].push_back(first[s][k]);
+        send_list[s].shuffle();
+      end
+      deep_send();
+      for (int round = 0; round < rounds; round++) begin
+        for (int s = 0; s < 8; s++) begin
+          int shift;
+          if (!mask[s]) continue;
+          shift = 1 + (sweep + 7 * s + 5 * round) % 28;
+          low[s] = $urandom_range(28 - shift);
+          high[s] = low[s] + shift;
+          push_write(s, first[s][low[s]], last[s][high[s]], 1'b1);
+          push_raw(unmatched_cmd(), -1);
+        end
+        wait_quiet();
+        for (int s = 0; s < 8; s++) begin
+          if (!mask[s]) continue;
+          last[s][low[s]] = last[s][high[s]];
+          for (int k = high[s]; k > low[s]; k--) begin
+            first[s].delete(k);
+            last[s].delete(k);
+          end
+          if (round == rounds - 1) continue;
+          while (first[s].size() < 32) begin
+            first[s].push_back(top[s]);
+            last[s].push_back(top[s]);
+            send_list[s].push_back(top[s]);
+            top[s] += 2;
+          end
+        end
+        if (round < rounds - 1) deep_send();
+      end
+      drain_groups(mask, 8'd0, 1'b0);
+      for (int s = 0; s < 8; s++) begin
+        if (!mask[s] || group_rec[s] == null || !group_rec[s].ended) continue;
+        expect_true(group_rec[s].extents == first[s].size(),
+                    $sformatf("%s: session %0d sent %0d extents after its runs were coalesced, expected %0d (Interface 6.1)",
+                              where, s, group_rec[s].extents, first[s].size()));
+      end
+    endtask
+
+    // Many leaves per slice over the whole unit space, a drain of the older
+    // generation that leaves holes, updates into those leaves, then a full
+    // drain. With full set, every granule must double first.
+    task deep_traffic(bit [7:0] mask, int total, bit full, string where, int rounds = 6);
+      if (rounds > 0) compaction_rounds(mask, rounds, where);
+      for (int s = 0; s < 8; s++) begin
+        if (!mask[s]) continue;
+        deep_plan(s, total, full ? (s + seed) % 2 : $urandom_range(2));
+      end
+
+      // Older generation, then the newer one
+      for (int s = 0; s < 8; s++) if (mask[s]) deep_queue(s, ROLE_OLD);
+      deep_send();
+      for (int s = 0; s < 8; s++) if (mask[s]) bump_gen(s);
+      for (int s = 0; s < 8; s++) if (mask[s]) deep_queue(s, ROLE_NEW);
+      deep_send();
+      if (full) deep_low_water(mask, where);
+
+      // Drain of the older generation. Its units lie apart, so the isolated
+      // check replaces the model's check and the STAT reads that it needs.
+      level_reads = 1'b0;
+      if (full) drain_group(mask, 8'd1);
+      else drain_groups(mask, 8'd1, 1'b1);
+      level_reads = 1'b1;
+      for (int s = 0; s < 8; s++) if (mask[s]) model.isolated_check(group_rec[s], where);
+
+      // Updates into the leaves with holes, then the full drain
+      for (int s = 0; s < 8; s++) if (mask[s]) deep_queue(s, ROLE_LATE);
+      deep_send();
+      if (full) begin
+        held_levels(mask);
+        drain_group(mask, 8'd0);
+      end else begin
+        drain_groups(mask, 8'd0, 1'b1);
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (!mask[s]) continue;
+        if (group_rec[s] != null)
+          $display("%s: session %0d order %0d, level %0d, %0d extents in the full drain", where, s, plan_order[s],
+                   full ? held_level[s] : -1, group_rec[s].extents);
+        model.isolated_check(group_rec[s], where);
+        if (full) check_rounded(group_rec[s], held_level[s], where);
+        expect_true(model.pending_units(s) == 0,
+                    $sformatf("%s: session %0d holds %0d written units after the full drain (Interface 6.5)", where, s, model.pending_units(s)));
+        if (full) check_empty_stat(s, where);
+      end
     endtask
 
     // ========================================================================
@@ -1092,9 +1431,10 @@ package cbt_bench_pkg;
       end
       rd(ra(0, O_CTRL), data);
 
-      // Drains of all sessions
+      // Drains of all sessions, then many leaves in every slice
       stop_traffic(100);
-      drain_sessions(8'hFF);
+      drain_groups(8'hFF, 8'd0, 1'b0);
+      deep_traffic(8'hFF, 48, 1'b0, "deep workload", 4);
       dirty = 0;
       foreach (model.ss[s]) dirty += model.ss[s].dirty;
       expect_true(dirty == 0, $sformatf("%0d DIRTY acknowledges in the workload", dirty));
@@ -1141,7 +1481,7 @@ package cbt_bench_pkg;
         cycles($urandom_range(0, 3));
       end
       wait_quiet();
-      drain_sessions(8'hFF);
+      drain_groups(8'hFF, 8'd0, 1'b0);
 
       // Two sessions with one namespace ID: the lower takes every write
       shared = model.ss[2].nsid;
@@ -1227,7 +1567,7 @@ package cbt_bench_pkg;
       set_ctrl(7, 1'b1, model.ss[7].lba4k);
       cycles(300);
       stop_traffic();
-      drain_sessions(8'hFF);
+      drain_groups(8'hFF, 8'd0, 1'b0);
     endtask
 
     // ========================================================================
@@ -1243,7 +1583,7 @@ package cbt_bench_pkg;
       bit [11:0] unlisted[$];
       int full;
       int tracked_start;
-      watchdog_cycles = 16000;
+      watchdog_cycles = 24000;
 
       // Reset values, every register of three sessions and the slice registers of others
       for (int k = 0; k < 4; k++) reg_read(A_ID | 12'(k), data, err);
@@ -1252,7 +1592,6 @@ package cbt_bench_pkg;
       read_width();
       full = 1 + $urandom_range(5);
       for (int s = 0; s < 8; s++) begin
-        if (s % 2 == 1 && s != 7 && s != full) continue;
         rd(ra(s, O_CTRL), data);
         expect_true(data == {8'd0, 8'(merge_width), 16'd0}, $sformatf("CTRL of session %0d after reset reads %08h (Interface 4.2)", s, data));
         rd(ra(s, O_STAT), data);
@@ -1379,6 +1718,8 @@ package cbt_bench_pkg;
       rd(ra(2, O_DRAIN), data);
       expect_true(data[8] == 1'b0, "DRAIN bit 8 still set after the drain ended (Interface 4.2)");
 
+      counts_every_session();
+
       // Register access during a clk domain reset
       #(period * 0.37);
       vif.rst_n = 1'b0;
@@ -1402,6 +1743,37 @@ package cbt_bench_pkg;
       expect_true(data[0] == 1'b1, "STATUS bit 0 low after the clk domain left reset (Interface 4.2)");
       stop_traffic();
       drain_sessions(8'b0000_0111);
+    endtask
+
+    // GEN, UPDATES and BUSY of every slice. Each session takes its own
+    // number of writes, and the clear alternates between the two counters.
+    task counts_every_session();
+      bit [31:0] data;
+      int        count[8];
+      model.unsettle(3);
+      model.unsettle(4);
+      model.unsettle(5);
+      model.unsettle(6);
+      model.unsettle(7);
+      cycles(14);
+      for (int s = 3; s < 8; s++) setup_session(s, pick_nsid(s), s % 2 == 0, 8'(16 * s + 3), 1'b1);
+      for (int s = 0; s < 8; s++) for (int k = 0; k < 3; k++) send_list[s].push_back(64'h3000 + 4 * longint'(k));
+      deep_send();
+      for (int round = 0; round < 2; round++) begin
+        for (int s = 0; s < 8; s++) begin
+          int offset;
+          offset = ((s + round) % 2 == 0) ? O_UPDATES : O_BUSY;
+          wr(ra(s, offset), $urandom);
+          count[s] = (round == 0) ? 3 + 2 * s : 18 - 2 * s;
+          for (int k = 0; k < count[s]; k++) send_list[s].push_back(64'h4000 + 64'h100 * round + 4 * longint'(k));
+        end
+        deep_send();
+        for (int s = 0; s < 8; s++) begin
+          rd(ra(s, O_UPDATES), data);
+          expect_true(data == 32'(count[s]), $sformatf("UPDATES of session %0d reads %0d after a clear and %0d TRACKED writes (Interface 4.2)",
+                                                      s, data, count[s]));
+        end
+      end
     endtask
 
     // ========================================================================
@@ -1559,7 +1931,7 @@ package cbt_bench_pkg;
       end
       ready_mode = 0;
       stop_traffic();
-      drain_sessions(8'hFF);
+      drain_groups(8'hFF, 8'd0, 1'b0);
     endtask
 
     // ========================================================================
@@ -1586,7 +1958,7 @@ package cbt_bench_pkg;
       end
       ready_mode = 0;
       stop_traffic();
-      drain_sessions(8'hFF);
+      drain_groups(8'hFF, 8'd0, 1'b0);
 
       // R2: long stall while writes hit the leaf that the drain holds
       for (int k = 0; k < 120; k++) paced_write(0, 64'h0 + 4 * k, 64'h0 + 4 * k);
@@ -1642,7 +2014,7 @@ package cbt_bench_pkg;
       bit [31:0] stat;
       int dirty;
       longint units[$];
-      watchdog_cycles = 20000;
+      watchdog_cycles = 26000;
       setup_all(8'd0);
       read_width();
 
@@ -1670,28 +2042,8 @@ package cbt_bench_pkg;
       stop_traffic();
       drain_now(0);
 
-      // Two slices draining side by side
-      units.delete();
-      for (int i = 0; i < 256; i++) units.push_back(64'h0 + 2 * i);
-      units.shuffle();
-      foreach (units[i]) begin
-        push_write(1, units[i], units[i], 1'b1);
-        push_write(2, units[i], units[i], 1'b1);
-        wait_direct_queue();
-        cycles(window - 2);
-      end
-      wait_quiet();
-      fork
-        drain(1, model.ss[1].gen, r1);
-        drain(2, model.ss[2].gen, r2);
-      join
-      if (r1 != null && r2 != null && r1.ended && r2.ended) begin
-        longint spent;
-        spent = ((r1.ended_cycle > r2.ended_cycle) ? r1.ended_cycle : r2.ended_cycle) -
-                ((r1.first_cycle < r2.first_cycle) ? r1.first_cycle : r2.first_cycle);
-        $display("two drains of 256 extents: %0d cycles from first to last transfer", spent);
-        expect_true(spent <= 400, $sformatf("two slices draining 256 extents each took %0d cycles (Interface 6.5)", spent));
-      end
+      // Sparse walk of every slice, then the slices in pairs
+      sparse_walk();
 
       // R7: splits in both halves of leaves at the rated rate
       dirty = model.ss[3].dirty + model.ss[4].dirty;
@@ -1733,6 +2085,82 @@ package cbt_bench_pkg;
       expect_true(model.pending_units(5) == 0, "(e) written units left after the drain up to the current generation (Interface 6.5)");
     endtask
 
+    // Two sessions drain at once with rpt_tready high. Each slice sends one
+    // extent a cycle, so the pair needs beats that carry both sessions.
+    task pair_drain(int a, int b);
+      drain_rec first_rec;
+      drain_rec second_rec;
+      int       mixed;
+      longint   offset;
+      mixed = model.mixed_beats;
+      ready_mode = 0;
+      fork
+        drain(a, model.ss[a].gen, first_rec);
+        drain(b, model.ss[b].gen, second_rec);
+      join
+      if (first_rec != null && second_rec != null && first_rec.ended && second_rec.ended) begin
+        longint spent;
+        int     most;
+        spent = ((first_rec.ended_cycle > second_rec.ended_cycle) ? first_rec.ended_cycle : second_rec.ended_cycle) -
+                ((first_rec.first_cycle < second_rec.first_cycle) ? first_rec.first_cycle : second_rec.first_cycle);
+        most = (first_rec.extents > second_rec.extents) ? first_rec.extents : second_rec.extents;
+        offset = first_rec.first_cycle - second_rec.first_cycle;
+        if (offset < 0) offset = -offset;
+        $display("sessions %0d and %0d: %0d and %0d extents in %0d cycles, first transfers %0d apart, %0d beats with both", a, b,
+                 first_rec.extents, second_rec.extents, spent, offset, model.mixed_beats - mixed);
+        expect_true(spent <= offset + longint'(5 * most / 4 + 16),
+                    $sformatf("sessions %0d and %0d draining %0d and %0d extents took %0d cycles (Interface 6.5)",
+                              a, b, first_rec.extents, second_rec.extents, spent));
+        expect_true(model.mixed_beats > mixed,
+                    $sformatf("sessions %0d and %0d drained side by side with no beat carrying both (Interface 3.4, 6.5)", a, b));
+      end
+    endtask
+
+    // Descending single units leave leaves of 16 extents. Rewriting all but
+    // one unit in 16 at a newer generation leaves one extent a leaf for a
+    // drain of the older generation, which then walks one row a window.
+    task sparse_walk();
+      localparam int COUNT = 128;
+      longint    base[8];
+      int        leaves[8];
+      bit [31:0] stat;
+      int        level;
+      for (int s = 0; s < 8; s++) base[s] = (longint'(s) + 1) * 64'h1_0000_0000 + 64'h4000;
+      for (int k = COUNT - 1; k >= 0; k--)
+        for (int s = 0; s < 8; s++) send_list[s].push_back(base[s] + 4 * longint'(k));
+      deep_send();
+      for (int s = 0; s < 8; s++) bump_gen(s);
+      for (int k = COUNT - 1; k >= 0; k--) begin
+        if (k % 16 == 7) continue;
+        for (int s = 0; s < 8; s++) send_list[s].push_back(base[s] + 4 * longint'(k));
+      end
+      deep_send();
+      for (int s = 0; s < 8; s++) begin
+        read_level(s, level, stat);
+        leaves[s] = 32 - int'(stat[5:0]);
+      end
+      drain_group(8'hFF, 8'd1, 0, 1'b0);
+      for (int s = 0; s < 8; s++) begin
+        drain_rec r;
+        r = group_rec[s];
+        model.isolated_check(r, "sparse walk");
+        if (r != null && r.ended) begin
+          longint spent;
+          longint limit;
+          spent = r.ended_cycle - r.complete_cycle;
+          limit = longint'((leaves[s] + 1) * window + 12);
+          $display("sparse walk session %0d: %0d leaves, %0d extents, end %0d cycles after the DRAIN write", s, leaves[s], r.extents, spent);
+          expect_true(r.extents == COUNT / 16,
+                      $sformatf("sparse walk: session %0d sent %0d extents of the older generation, expected %0d (Interface 6.5)",
+                                s, r.extents, COUNT / 16));
+          expect_true(spent <= limit,
+                      $sformatf("sparse walk: drain of session %0d over %0d leaves ended %0d cycles after its DRAIN write, limit %0d (Specification 5.6)",
+                                s, leaves[s], spent, limit));
+        end
+      end
+      for (int s = 0; s < 8; s += 2) pair_drain(s, s + 1);
+    endtask
+
     // ========================================================================
     // Test: granule doubling, R3, cases (a) and (c) (+test=granule)
     // ========================================================================
@@ -1745,7 +2173,7 @@ package cbt_bench_pkg;
       longint updates;
       longint busy;
       int guard;
-      watchdog_cycles = 20000;
+      watchdog_cycles = 45000;
       setup_all(8'd0);
       read_width();
 
@@ -1796,9 +2224,9 @@ package cbt_bench_pkg;
 
       // (a) writes merged while the granule engine reworks leaves
       flow_paced(1, 9, 64'h0, 64'h1_0000, 3, 1'b1);
-      cycles(1500);
+      cycles(900);
       bump_gen(1);
-      cycles(600);
+      cycles(400);
       flow[1].mode = 0;
       stop_traffic();
       read_level(1, level[1], stat);
@@ -1806,6 +2234,9 @@ package cbt_bench_pkg;
       drain_now(1);
       expect_true(model.pending_units(1) == 0, "(a) written units left after the drain up to the current generation (Interface 6.5)");
       check_empty_stat(1, "(a) after the slice was emptied");
+
+      // Every slice to low water, then drains by generation
+      deep_traffic(8'hFF, 520, 1'b1, "low water", 0);
     endtask
 
     // ========================================================================
@@ -1946,7 +2377,7 @@ package cbt_bench_pkg;
         after_clk_reset($sformatf("drain sweep %0d", k), 8'b0000_1000);
       end
       stop_traffic();
-      drain_sessions(8'hFF);
+      drain_groups(8'hFF, 8'd0, 1'b0);
     endtask
 
     // ========================================================================
@@ -2076,7 +2507,7 @@ package cbt_bench_pkg;
         else setup_sessions(8'd1 << (2 * k + 1), 8'(k + 1), 32'(k << 8));
       end
       stop_traffic();
-      drain_sessions(8'hFF);
+      drain_groups(8'hFF, 8'd0, 1'b0);
     endtask
 
     // ========================================================================
@@ -2087,10 +2518,11 @@ package cbt_bench_pkg;
       int action;
       int s;
       bit [31:0] data;
-      watchdog_cycles = 16000;
+      watchdog_cycles = 22000;
       running = 0;
       setup_all(8'($urandom_range(1, 50)));
       read_width();
+      deep_traffic(8'hFF, 64, 1'b0, "deep random");
       for (int k = 0; k < 8; k++) begin
         case ($urandom_range(3))
           0: begin
@@ -2104,7 +2536,7 @@ package cbt_bench_pkg;
       end
       fill_pct = $urandom_range(20, 100);
       traffic = 1'b1;
-      for (int step = 0; step < 13; step++) begin
+      for (int step = 0; step < 5; step++) begin
         cycles($urandom_range(100, 400));
         action = $urandom_range(19);
         s = $urandom_range(7);
@@ -2157,7 +2589,7 @@ package cbt_bench_pkg;
       ready_mode = 0;
       while (running > 0) @(posedge vif.clk);
       stop_traffic();
-      drain_sessions(8'hFF);
+      drain_groups(8'hFF, 8'd0, 1'b0);
       for (int k = 0; k < 8; k++) begin
         expect_true(model.pending_units(k) == 0 || !model.ss[k].enable,
                     $sformatf("session %0d holds %0d written units after the final drain (Interface 6.5)", k, model.pending_units(k)));

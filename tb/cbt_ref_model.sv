@@ -190,6 +190,7 @@ package cbt_ref_model;
     longint   ended_cycle;
     longint   first_cycle;
     longint   complete_cycle;
+    bit [63:0] sent[$];
   endclass
 
   class session_state;
@@ -641,6 +642,7 @@ package cbt_ref_model;
       if (verbose) $display("%0.1f session %0d extent [%0d,%0d] gen %0d coarse %0d (drain up to %0d)", now, s, a, b, g, coarse, r.limit);
       r.extents++;
       r.units += b - a + 1;
+      r.sent.push_back(ext);
       if (coarse) r.coarse_seen = 1;
       if (b > LAST_UNIT)
         fail($sformatf("session %0d: extent [%0d,%0d] beyond the tracked space (Interface 5.1)", s, a, b));
@@ -797,6 +799,34 @@ package cbt_ref_model;
       end
     endfunction
 
+
+    // Every unit written up to the limit is reported where no newer write
+    // to the same unit exists. The caller keeps its units apart.
+    function void isolated_check(drain_rec r, string where);
+      int s;
+      int shown;
+      longint u;
+      if (r == null || r.failed || r.aborted || r.lenient || !r.ended) return;
+      s = r.session;
+      shown = 0;
+      if (ss[s].pend.first(u)) begin
+        do begin
+          bit newer;
+          newer = 0;
+          foreach (ss[s].pend[u][i]) if (!gen_le(ss[s].pend[u][i].ghi, r.limit)) newer = 1;
+          if (newer) continue;
+          foreach (ss[s].pend[u][i]) begin
+            write_t w;
+            w = ss[s].pend[u][i];
+            if (gen_le(w.ghi, r.limit) && !w.optional && w.acked < r.t_begin && shown < 4) begin
+              fail($sformatf("%s: session %0d unit %0d (gen %0d), written apart from any other, missing from the drain up to %0d (Interface 6.5)",
+                             where, s, u, w.ghi, r.limit));
+              shown++;
+            end
+          end
+        end while (ss[s].pend.next(u));
+      end
+    endfunction
 
     // A drain up to this generation may defer writes of newer generations
     function bit may_defer(int s, bit [7:0] limit);

@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# cts.tcl - clock tree and repair in both corners
+# ----------------------------------------------------------------------------
+
+set ::flow_corners {WC BC}
+source $::env(PROJECT)/flow/open.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set max_layer [expr {$level eq "cbt_slice" ? $slice_max_layer : $top_max_layer}]
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+# The tree builder puts SRAMs on a macro tree of their own, clocked well
+# ahead of the flops, which costs hold buffers on every SRAM path. Their clock
+# pins are taken off the net here and hung on the nearest leaf net of the
+# register tree once it is built.
+set register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_pins [sta::sta_to_db_pin $pin] 1
+}
+set sram_sinks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set clock_pin [$inst findITerm $sram_clock_pin]
+  set net [$clock_pin getNet]
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[dict exists $register_pins $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend flops $iterm
+    }
+  }
+  dict set sram_sinks [$inst getName] [list [$net getName] $flops]
+}
+dict for {name entry} $sram_sinks {
+  [[$block findInst $name] findITerm $sram_clock_pin] disconnect
+}
+
+# ============================================================================
+# Tree
+# ============================================================================
+# No non-default rules on the tree: on a layout with overflow, global routing
+# drops them one clock net at a time and starts its rounds again, and did not
+# finish in over an hour at the top.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# ============================================================================
+# SRAMs on the register tree
+# ============================================================================
+dict for {name entry} $sram_sinks {
+  lassign $entry net_name flops
+  set clock_pin [[$block findInst $name] findITerm $sram_clock_pin]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+  # Leaf buffer nearest to the pin among those that drive the flops of the
+  # SRAM's former net
+  set leaf ""
+  set best 0
+  foreach flop_pin $flops {
+    foreach iterm [[$flop_pin getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$leaf eq "" || $distance < $best} {
+        set leaf $driver
+        set best $distance
+        set leaf_net [$iterm getNet]
+      }
+    }
+  }
+  if {$leaf eq ""} {
+    puts "No leaf buffer for $name, its clock pin goes back on $net_name"
+    $clock_pin connect [$block findNet $net_name]
+    continue
+  }
+  $clock_pin connect $leaf_net
+  puts [format "%s: clock from %s, %.1f um away" $name [$leaf getName] [expr {$best / double($dbu)}]]
+}
+
+# ============================================================================
+# Repair with the built tree
+# ============================================================================
+# The SDC is read again so that its port delays count from the registers'
+# mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_clock_skew > $build_dir/reports/7_cts.clock.rpt
+report_clock_latency >> $build_dir/reports/7_cts.clock.rpt
+
+# With CTS_SETUP_REPAIR=0 setup is left as placed and hold alone is
+# repaired, because a setup round on the slice takes most of an hour while
+# it misses by far.
+if {[info exists ::env(CTS_SETUP_REPAIR)] && !$::env(CTS_SETUP_REPAIR)} {
+  repair_timing -hold -hold_margin $hold_margin
+} else {
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -repair_tns $repair_tns_pct -max_passes $repair_passes
+}
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+source $::env(PROJECT)/flow/report.tcl
+if {$level eq "biggar_cbt"} {
+  source $::env(PROJECT)/flow/clock_balance.tcl
+}
+write_db $build_dir/7_cts.odb

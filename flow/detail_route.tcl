@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# detail_route.tcl - detailed route and its violation count
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source $::env(PROJECT)/flow/open.tcl
+set max_layer [expr {$level eq "cbt_slice" ? $slice_max_layer : $top_max_layer}]
+set drc_file $build_dir/reports/9_detail_route.drc.rpt
+
+detailed_route -output_drc $drc_file -drc_report_iter_step 10 \
+  -bottom_routing_layer M2 -top_routing_layer $max_layer -verbose 1
+write_db $build_dir/9_detail_route.odb
+
+# ============================================================================
+# Checks
+# ============================================================================
+set violations 0
+if {[file exists $drc_file]} {
+  set file [open $drc_file r]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+set antennas [check_antennas -report_file $build_dir/reports/9_detail_route.antenna.rpt]
+set routed [design_is_routed -verbose]
+
+set summary [open $build_dir/reports/9_detail_route.summary w]
+puts $summary [format "%-22s %s" stage 9_detail_route]
+puts $summary [format "%-22s %d" router_violations $violations]
+puts $summary [format "%-22s %d" antenna_violations $antennas]
+puts $summary [format "%-22s %s" all_nets_routed [expr {$routed ? "yes" : "no"}]]
+close $summary
+puts "Detailed route: $violations violations, $antennas antenna violations"
+if {!$routed} {
+  error "unrouted nets remain after detailed route"
+}

@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl - global route, repair and antennas
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+set ::flow_corners {WC BC}
+source $::env(PROJECT)/flow/open.tcl
+set max_layer [expr {$level eq "cbt_slice" ? $slice_max_layer : $top_max_layer}]
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
+set congestion_file $build_dir/reports/8_global_route.congestion.rpt
+
+# ============================================================================
+# Scan enable tree
+# ============================================================================
+# Both modes hold scan_en (and test_mode at the top) by case analysis, so the
+# repairs of the earlier stages leave these nets unbuffered, with every scan
+# flop on one net. Their trees are built here with the case analysis lifted,
+# and the constraints are read again afterwards.
+set test_ports [get_ports -quiet {scan_en test_mode}]
+foreach port $test_ports {
+  unset_case_analysis $port
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+read_sdc $sdc_file
+
+# ============================================================================
+# Route
+# ============================================================================
+# A database with overflow is kept for inspection, and the stage fails, so
+# that detailed routing never starts on it.
+if {[catch {global_route -congestion_iterations $route_iterations -congestion_report_file $congestion_file -verbose} message]} {
+  write_db $build_dir/8_global_route_overflow.odb
+  error "global route ended with overflow ($message), see $congestion_file"
+}
+
+# ============================================================================
+# Repair on routed parasitics
+# ============================================================================
+# Setup was repaired after the tree. Only hold is repaired here, because a
+# setup round on the slice takes the better part of an hour, and setup gains
+# from the step to extracted parasitics.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+if {[catch {global_route -end_incremental -congestion_report_file $congestion_file} message]} {
+  write_db $build_dir/8_global_route_overflow.odb
+  error "global route after repair ended with overflow ($message), see $congestion_file"
+}
+
+# ============================================================================
+# Antennas
+# ============================================================================
+# The ASAP7 technology LEF has no antenna rules, so this finds nothing today.
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_antennas -report_file $build_dir/reports/8_global_route.antenna.rpt
+global_connect
+
+set report_parasitics global_routing
+source $::env(PROJECT)/flow/report.tcl
+report_clock_skew > $build_dir/reports/8_global_route.clock.rpt
+write_db $build_dir/8_global_route.odb

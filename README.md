@@ -16,33 +16,42 @@ the four SRAMs along the north edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-global placement of the slice are complete at full size. The slice is more than
-five times its planned size and misses setup by 420 ps after detailed placement,
-so the RTL needs another pass before the flow can close it. The top has been taken
-through global placement on trial views written from the slice's global
-placement (run `top-gpl-1`), with all eight slices in their planned
-orientations. Clock trees, routing and GDS have not been run at either level.
+The design is **not signed off**. The RTL, the testbench and the flow are
+complete at full size, and the flow now has its own stages from synthesis to
+GDS (clock tree, global and detailed route, fill, final database, GDS, SPEF
+and views). In this pass the slice went through its clock tree (run
+`slice-cts-2`) and into global routing, which was still removing overflow when
+the pass ended, so neither level has a routed database or a full `signoff run`
+yet. The top was placed on views written from the slice's clock tree database
+(run `top-place-2`). The slice is 1.6 times the size bar and misses setup by
+523 ps after placement, because four of its pipeline steps each need about
+1.5 ns of logic as written (run `slice-place-2`).
 
 The targets and the measured results are given in the next table. Each figure
 names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | WNS after detailed placement: slice -420 ps, top -106 ps | `slice-place-1`, `top-place-1` |
-| Update interval | one update per 6 cycles at merge width 32 | 6.00 cycles | `bench-1`, `test=workload` |
-| Merge compare width | 16 to 32 | 32 | `bench-1` |
-| Acknowledge latency | at most 11 cycles, every slice | 8 cycles (RTL); gate level not run | `bench-1` |
-| Slice size | about 26,000 cells | 140,521 cells after synthesis | `slice-gpl-2` |
-| Slice utilization | 53% | 50.3% at global placement | `slice-gpl-1` |
-| Top size | about 15,000 own cells | 11,894 cells after synthesis | `top-gpl-1` |
-| Die outline | about 2:1, long side east-west | 941.3 x 468.7 um (2.008) | `top-gpl-1` |
-| SLVT share | at most 25% of cells | slice 2.6%, top 3.9% after placement | `slice-place-1`, `top-place-1` |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice WNS -523 ps after detailed placement, -624 ps after the tree; top -38 ps on functional paths, -398 ps on scan ports in `func` | `slice-place-2`, `slice-cts-2`, `top-place-2` |
+| Update interval | one update per 6 cycles at merge width 32 | 6.00 cycles | `bench-2`, `test=workload` |
+| Merge compare width | 16 to 32 | 32 | `bench-2` |
+| Acknowledge latency | at most 11 cycles, every slice | 8 cycles on every slice (RTL); the gate-level bench fails | `checks-1` |
+| Slice size | about 26,000 cells (bar 78,000) | 125,146 cells after synthesis (124,351 at width 16) | `slice-synth-2` |
+| Slice utilization | 53% | 57.2% after placement, 61.3% after the tree | `slice-place-2`, `slice-cts-2` |
+| Top size | about 15,000 own cells | 11,128 cells after synthesis | `top-place-2` |
+| Die outline | about 2:1, long side east-west | 922.3 x 460.1 um (2.005) | `top-place-2` |
+| SLVT share | at most 25% of cells | slice 2.3%, top 6.2% after placement | `slice-place-2`, `top-place-2` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `bench-2` |
+| Scan flush | every chain | slice: 4 chains pass; top not run | `checks-1` |
+| Four-state reset | no control output unknown | fails on the last flags `rpt_tlast`, `drn_last`, `fto_last` | `checks-1` |
 | IR drop | 3% per rail (2.5% top, 0.5% slice) | not run | none |
-| Flat timing, both modes and corners | closed | not run | none |
+| Flat timing, both modes and corners | closed | not run on routed data | `checks-1` |
 | DRC, LVS, antennas | clean | not run | none |
 
-Open items stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures. The project's own
+checks are `make check-reset-x`, `scan-flush`, `flat-timing`,
+`ack-latency-gate` and `check-routed`, each with a `-selftest` target that
+shows it failing on a bad input from `tests/cases/`.
 
 ## Tools
 
@@ -62,7 +71,8 @@ The test command, which continuous integration runs, is:
 It runs the function checks of both levels (`lock`, `design`, `bench`,
 `coverage` and `mutants` at the top, `lock`, `design` and `bench` at the slice),
 takes the slice through global placement with the flow and floorplan checks,
-shows once that the floorplan check rejects a bad settings file, and runs
+shows once that the floorplan check, the GDS stream step and the four-state
+reset check reject their bad inputs, and runs
 `signoff run --early` on the slice's placed database and on the top's
 synthesized netlist.
 
@@ -71,10 +81,17 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make slice-place` | slice through detailed placement (`build/cbt_slice/6_place.odb`) |
-| `make views` | slice abstract and timing views, one corner a session |
-| `make place` | both levels through placement |
+| `make slice-cts slice-global-route slice-route slice-final` | slice clock tree, routes, fill, final database, GDS, netlist and SPEF per corner |
+| `make views` | slice abstract and timing views from the final slice, one corner a session |
+| `make top-final` | top through the same stages on the slice's views |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in one folder |
 | `make images` | placed pictures of both levels |
 | `make check-flow check-floorplan` | flow and floorplan checks of both placed levels |
+| `make check-reset-x scan-flush flat-timing ack-latency-gate check-routed` | the project's own checks |
+
+`CTS_SETUP_REPAIR=0` makes the clock tree stage repair hold only, which run
+`slice-cts-2` used because a setup round at the slice's miss takes most of an
+hour.
 
 `build/` may be a link to a cache folder. A stage is redone when the content of
 its inputs changes.
