@@ -26,6 +26,8 @@ Run               Level          Stage          WNS (ps) TNS (ns) Hold    Overfl
 ``slice-place-2`` ``cbt_slice``  detailed place -523     -1,929   -0.1    not run  41,872 (core)    Runs slice-synth-2 and slice-place-2
 ``slice-cts-2``   ``cbt_slice``  clock tree     -624     -2,457   -44.9   not run  41,872 (core)    none
 ``top-place-2``   ``biggar_cbt`` detailed place -398     -3.1     -6.4    not run  421,360 (core)   Run top-place-2
+``top-cts-2``     ``biggar_cbt`` clock tree     -540     -32.8    -16.5   not run  421,360 (core)   Run top-place-2
+``slice-grt-2``   ``cbt_slice``  global route   not run  not run  not run over     41,872 (core)    none
 ``bench-2``       both           RTL bench      n/a      n/a      n/a     n/a      n/a              Run bench-2
 ``checks-1``      both           own checks     n/a      n/a      n/a     n/a      n/a              Run checks-1
 ================= ============== ============== ======== ======== ======= ======== ================ ==================================
@@ -34,3 +36,16 @@ Run ``slice-gpl-2`` repeats ``slice-gpl-1`` on the RTL after the merge's
 compare was shortened and empty leaves were removed ahead of rework steps. It
 synthesized to 140,521 cells. Its worst path was not read, and it has no record
 of its own. No run has reached detailed routing, so there is no DRC count yet.
+
+Run ``slice-cts-2`` built the slice's clock tree on the database of run
+``slice-place-2`` with hold repair only (``CTS_SETUP_REPAIR=0``), in 1,069 s
+with 8 threads. It inserted 15,326 hold buffers, most on the SRAM write data
+pins, and left hold at -44.9 ps with placement parasitics and the 15 ps hold
+margin of the flow. An earlier tree run with setup repair was stopped after 44
+minutes, before it finished. Run ``slice-grt-2`` then built the scan enable
+tree (640 buffers on 15 nets) and started global routing at 61.3%
+utilization. The router was still removing overflow after its first 20
+congestion iterations and a second round when this pass ended, so no
+detailed routing was started. The slice's rows need more routing room than
+the 53% plan gives, at this cell count.
+

@@ -50,3 +50,14 @@ and ``scan_out`` whatever ``scan_en`` holds. They are scan paths, whose
 functional budget in the sign-off configuration is the project's own choice,
 and they are left for a budget or a written exception once the flat timing
 shows them with the slices' own netlists.
+
+4. Clock Tree
+=============
+
+The top's clock tree stage (hold repair only) was also run: WNS -540 ps, TNS
+-32.8 ns and hold -16.5 ps at placement parasitics, 19,433 cells. The tree
+clocks each slice pin ahead of the top's registers by the slice's insertion
+delay, and the top's gated registers sit on the macro tree with the slices
+(Biggar-CBT Integration Notes, section 5.2), so the top's own paths lost
+slack. The paths of this stage were not read in this pass. The picture
+beside this record shows the top at this stage.

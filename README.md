@@ -9,10 +9,12 @@ slice drains its extents, and the top merges the eight drain links onto a
 tracker slices (`cbt_slice`, four `fakeram7_64x256` each) under the top
 (`biggar_cbt`).
 
-![Tracker slice after global placement](runs/cbt_slice_global_place.png)
+![Biggar-CBT top after the clock tree](runs/biggar_cbt_cts.png)
 
-The picture shows the slice after global placement (run `slice-gpl-1`), with
-the four SRAMs along the north edge.
+The picture shows the top after its clock tree (run `top-place-2`), with the
+eight slices in two rows, the hub and the keep-out at the north edge, and the
+top's own cells in the west strip, the spine and the hub. The slice after its
+clock tree is in `runs/cbt_slice_cts.png`.
 
 ## Status
 
