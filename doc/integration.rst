@@ -353,10 +353,11 @@ routing, and its database is kept as ``8_global_route_overflow.odb`` beside the
 congestion report. After routing, slew and capacitance are repaired, and hold
 is repaired again on routed parasitics in both corners. Setup is repaired only
 after the tree, because a round on the slice takes the better part of an hour.
-The moved cells are then legalized and their nets rerouted. Antenna repair runs, but the ASAP7
-technology LEF has no antenna rules, so it finds nothing. Detailed routing
-writes its remaining violations to ``reports/9_detail_route.drc.rpt`` and
-their count to ``9_detail_route.summary``.
+The moved cells are then legalized and their nets rerouted. Antenna repair
+runs, but the ASAP7 technology LEF has no antenna rules, so it finds nothing.
+Detailed routing writes its remaining violations to
+``reports/9_detail_route.drc.rpt`` and their count to
+``9_detail_route.summary``.
 
 Every free site is then filled with ``FILLER`` and ``FILLERxp5`` cells of
 each Vt, because a gap takes the implant of its row. No decap cells are added

@@ -40,8 +40,7 @@ if {[catch {global_route -congestion_iterations $route_iterations -congestion_re
 # Repair on routed parasitics
 # ============================================================================
 # Setup was repaired after the tree. Only hold is repaired here, because a
-# setup round on the slice takes the better part of an hour, and setup gains
-# from the step to extracted parasitics.
+# setup round on the slice takes the better part of an hour.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -hold -hold_margin $hold_margin

@@ -27,7 +27,9 @@ Run               Level          Stage          WNS (ps) TNS (ns) Hold    Overfl
 ``slice-cts-2``   ``cbt_slice``  clock tree     -624     -2,457   -44.9   not run  41,872 (core)    none
 ``top-place-2``   ``biggar_cbt`` detailed place -398     -3.1     -6.4    not run  421,360 (core)   Run top-place-2
 ``top-cts-2``     ``biggar_cbt`` clock tree     -540     -32.8    -16.5   not run  421,360 (core)   Run top-place-2
+``slice-grt-1``   ``cbt_slice``  global route   not run  not run  not run 229,091  41,872 (core)    none
 ``slice-grt-2``   ``cbt_slice``  global route   not run  not run  not run over     41,872 (core)    none
+``top-grt-1``     ``biggar_cbt`` global route   not run  not run  not run 46,614   421,360 (core)   Bus Plan, section 3
 ``bench-2``       both           RTL bench      n/a      n/a      n/a     n/a      n/a              Run bench-2
 ``checks-1``      both           own checks     n/a      n/a      n/a     n/a      n/a              Run checks-1
 ================= ============== ============== ======== ======== ======= ======== ================ ==================================
@@ -48,4 +50,11 @@ utilization. The router was still removing overflow after its first 20
 congestion iterations and a second round when this pass ended, so no
 detailed routing was started. The slice's rows need more routing room than
 the 53% plan gives, at this cell count.
+
+Runs ``slice-grt-1`` and ``top-grt-1`` took the slice of commit 7f19d61 and a
+top of commit 469cdcf on that slice's views through the same stages with 8
+threads. The slice showed 229,091 overflow before the congestion rounds, 60%
+of it on M3 in the middle of the die, almost all on merge nets. The top showed
+65,050 before and 46,614 after 20 rounds, all on the horizontal layers along
+the spine. Neither run went on to detailed routing.
 

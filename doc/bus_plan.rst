@@ -1,0 +1,104 @@
+=====================
+Biggar-CBT Bus Plan
+=====================
+
+.. ---------------------------------------------------------------------------
+.. bus_plan.rst - long buses of the top, their stations and routes
+.. ---------------------------------------------------------------------------
+
+1. Buses
+========
+
+The top connects a west strip of port registers, a hub column between slice
+columns 1 and 2, and eight slices in two rows of four. Every long bus is
+registered at least once on its way, so that no net crosses more than half the
+die in one cycle. The buses as built in the RTL are listed in the next table.
+Widths count the signals on the widest cut of the bus.
+
+============== ======================================== ============================== ===============================
+Bus            Width                                    Stations                       Route
+============== ======================================== ============================== ===============================
+Broadcast      53 shared (start 36, blocks 16, dirty),  launch register (west strip),  west strip along the spine to
+               8 selects                                hub station for columns 2, 3   columns 0, 1 and to the hub,
+                                                                                       hub along the spine to 2, 3
+Status return  3 a slice (valid, status 2), 24 in all   slice status register, hub     spine to the west strip
+                                                        station for columns 0, 1,
+                                                        west strip collection
+Control        36 shared (write, address 3, data 32),   hub station both ways          hub along the spine
+               8 selects; read 32 and active 1 a slice
+Drain links    67 a slice (data 64, valid, last, ready) drain register, feedthrough    slice east edge into the hub,
+                                                        station of columns 1 and 2     columns 0 and 3 through 1 and 2
+Report stream  155 (data 128, keep 16, user 8, last,    hub station, west station      hub, south edge channel,
+               valid, ready)                            (port register)                west strip
+Resets         2 a slice                                one register pair a slice      spine
+============== ======================================== ============================== ===============================
+
+The drain links of columns 0 and 3 cross one slice each, through the
+feedthrough station that every slice carries, because all eight share one
+abstract. The feedthrough of columns 1 and 2 takes the outer slice's link,
+and the unused feedthrough inputs of columns 0 and 3 are tied in the east
+margin and the west strip.
+
+2. Layers
+=========
+
+The slices use M1 to M6 and block them over their whole outline, and the top
+routes on M1 to M7. In ASAP7, M7 is vertical, so over a slice the top has only
+north-south tracks, and every east-west signal runs in the spine, in a channel
+or on the die's south edge. The horizontal layers below M7 are M2, M4 and M6.
+Their tracks across the 11.88 um spine are derived in the next table.
+
+======= =========== ======== ================================
+Layer   Pitch (um)  Tracks   Tracks left after the grid (flow)
+======= =========== ======== ================================
+M2      0.039       304      about 219
+M4      0.048       247      about 184
+M6      0.064       185      about 126
+Total               736      about 529
+======= =========== ======== ================================
+
+The right column applies the resource reduction that the global router
+reports for these layers (28%, 26% and 32%), which the power grid and the
+flow's routing adjustment of 0.25 take. Routing at most 70% of the remainder
+leaves about 370 east-west signals for each cut of the spine.
+
+The widest cut of the spine lies between column 1 and the hub. It carries the
+shared broadcast bus, which taps columns 0 and 1 and the hub station (53), the
+control read data of four slices (128), the shared control bus to columns 0
+and 1 (36), the selects (8 broadcast, 4 control), the status of eight slices
+(24), the resets of four slices (8) and the top's scan chains, about 265
+signals before the clock tree and the pin escapes of the slices.
+
+3. Results of the First Pass
+============================
+
+Neither level reached detailed routing in the first pass, so no segment has a
+flat slack from extracted parasitics yet. The slack of each segment at the
+top's placement (run ``top-place-2``, estimated parasitics, slice views from
+the slice's clock tree) is given in the next table.
+
+============================= ========================================= ==========
+Segment                       Path                                      Worst slack
+============================= ========================================= ==========
+Report stream, port           ``rpt_tready`` to the west station        -38 ps
+Scan, slice to slice          ``u_slice_3`` scan out to ``u_slice_4``   -85 ps
+Scan, slice to port           ``u_slice_7`` scan out to ``scan_out``    -398 ps
+Control, hub                  APB address register to ``ctl_valid``     +109 ps
+============================= ========================================= ==========
+
+The top's global route overflowed along the spine on M2, M4 and M6, with
+65,050 overflow before the congestion rounds and 46,614 after 20 of them. The
+demand of the cut above lies close to the routable estimate, and the pin
+escapes of eight slices, the clock tree and the top's own cells in the spine
+come on top. The plan therefore needs more east-west room than the spine
+gives. The following changes are open, in order of cost:
+
+- the control read data cut to 16 bits a slice, as first planned, which
+  removes 64 signals from the widest cut,
+- the report stream kept off the spine entirely (it runs on the south edge
+  today),
+- a feedthrough in each slice for the control and status buses, which moves
+  them off the spine at the cost of one station a slice.
+
+The flat slack of every segment will be reported here once both levels are
+routed and timed flat (``make flat-timing``).

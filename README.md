@@ -105,5 +105,6 @@ clocks, resets, units and floorplan), the Biggar-CBT Interface (ports,
 registers and observable behaviour), the Biggar-CBT Integration Notes
 (floorplan derivation, slice port budgets, power grid, clock and scan plans,
 running the flow), the Biggar-CBT Design Review (findings, fixes and the tests
-that cover them) and Biggar-CBT Runs (the run table, with a record for each
+that cover them), the Biggar-CBT Bus Plan (buses, stations, layers and
+the spine's track budget) and Biggar-CBT Runs (the run table, with a record for each
 deciding run).
