@@ -46,9 +46,12 @@ pins, and left hold at -44.9 ps with placement parasitics and the 15 ps hold
 margin of the flow. An earlier tree run with setup repair was stopped after 44
 minutes, before it finished. Run ``slice-grt-2`` then built the scan enable
 tree (640 buffers on 15 nets) and started global routing at 61.3%
-utilization. The router was still removing overflow after its first 20
-congestion iterations and a second round when this pass ended, so no
-detailed routing was started. The slice's rows need more routing room than
+utilization. The router did not converge: after two rounds of 20 congestion
+iterations it dropped the clock nets' spacing rules and began a third, and it
+was stopped there after 93 minutes, so no detailed routing was started. The
+top of the same commit on views from this slice's tree (stages as in run
+``top-place-2``) was stopped the same way in its first round, after 78
+minutes. The slice's rows need more routing room than
 the 53% plan gives, at this cell count.
 
 Runs ``slice-grt-1`` and ``top-grt-1`` took the slice of commit 7f19d61 and a
