@@ -541,14 +541,21 @@ module cbt_drain_engine
   end
 
   always_ff @(posedge clk) begin
-    if (load_whole) begin
+    if (!rst_n) begin
       drn_last <= 1'b0;
-      drn_data <= {1'b1, whole_generation, {REGION_W{1'b1}}, START_NONE};
-    end else if (load_extent) begin
+    end else if (load_whole || load_extent) begin
       drn_last <= 1'b0;
-      drn_data <= report_word;
     end else if (load_end) begin
       drn_last <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_whole) begin
+      drn_data <= {1'b1, whole_generation, {REGION_W{1'b1}}, START_NONE};
+    end else if (load_extent) begin
+      drn_data <= report_word;
+    end else if (load_end) begin
       drn_data <= '0;
     end
   end

@@ -263,7 +263,8 @@ module cbt_drain_merge
   assign hub_tlast = (|hub_ended) && ((active_q & ~queued_ended & ~hub_ended) == '0);
 
   cbt_skid #(
-    .WIDTH (PORT_W)
+    .WIDTH  (PORT_W),
+    .FLAG_W (1)
   ) u_west_station (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -20,7 +20,8 @@ module cbt_feedthrough_station
 );
 
   cbt_skid #(
-    .WIDTH (EXTENT_W + 1)
+    .WIDTH  (EXTENT_W + 1),
+    .FLAG_W (1)
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module cbt_skid #(
-  parameter int WIDTH = 64
+  parameter int WIDTH  = 64,
+  parameter int FLAG_W = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,15 +16,18 @@ module cbt_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [WIDTH-1:0] head_data;
-  logic [WIDTH-1:0] tail_data;
-  logic [1:0]       count;
-  logic             take;
-  logic             give;
+  localparam int WORD_W = WIDTH - FLAG_W;
+
+  logic [WORD_W-1:0] head_word;
+  logic [WIDTH-1:0]  head_next;
+  logic [WIDTH-1:0]  tail_data;
+  logic [1:0]        count;
+  logic              take;
+  logic              give;
+  logic              head_load;
 
   assign in_ready  = (count != 2'd2);
   assign out_valid = (count != 2'd0);
-  assign out_data  = head_data;
   assign take      = in_valid && in_ready;
   assign give      = out_valid && out_ready;
 
@@ -38,15 +42,34 @@ module cbt_skid #(
   end
 
   // Data moves without reset
+  assign head_load = give || (take && count == 2'd0);
+  assign head_next = (give && count == 2'd2) ? tail_data : in_data;
+
   always_ff @(posedge clk) begin
-    if (give) begin
-      head_data <= (count == 2'd2) ? tail_data : in_data;
-    end else if (take && count == 2'd0) begin
-      head_data <= in_data;
+    if (head_load) begin
+      head_word <= head_next[WORD_W-1:0];
     end
     if (take && (count == 2'd2 || (count == 2'd1 && !give))) begin
       tail_data <= in_data;
     end
+  end
+
+  // Flag bits at the top of the word are cleared by reset, so that a last
+  // marker is known at the port even while out_valid is low
+  if (FLAG_W > 0) begin : g_flags
+    logic [FLAG_W-1:0] head_flags;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_flags <= '0;
+      end else if (head_load) begin
+        head_flags <= head_next[WIDTH-1:WORD_W];
+      end
+    end
+
+    assign out_data = {head_flags, head_word};
+  end else begin : g_plain
+    assign out_data = head_word;
   end
 
 endmodule
