@@ -39,19 +39,22 @@ flop, plus the four SRAMs and the tap cells, divided by the utilization of 53%.
 The core has a margin of 1.08 um on every side. The slice is taller than it is
 wide by the amount that makes the die 2:1 (section 1.3):
 
-    H - W = (strip + 2 channel + hub + east margin - 2 spine - 2 south edge - 2 north edge) / 4 = 24.73 um
+    H - W = (strip + 2 channel + hub + east margin - 2 spine - 2 south edge - 2 north edge) / 4 = 24.98 um
 
-The figures of the current netlist are given in the next table.
+The south edge enters this sum at 4.32 um, its first value. The top has since
+widened it to the 8.64 um report channel (section 1.3), which leaves the die
+at a ratio of 1.986. The figures of the current netlist (125,146 cells) are
+given in the next table.
 
 ============================== =====================
 Quantity                       Value
 ============================== =====================
-Standard cells, as scan cells  17,193 um2
+Standard cells, as scan cells  15,741 um2
 SRAMs (4 x 33.25 x 46.80 um)   6,224 um2
-Tap cells, estimated           239 um2
-Core at 53%                    44,635 um2
-Die, on the grid steps         201.528 x 225.720 um
-Core                           199.368 x 223.560 um
+Tap cells, estimated           226 um2
+Core at 53%                    41,869 um2
+Die, on the grid steps         195.048 x 219.240 um
+Core                           192.888 x 217.080 um
 ============================== =====================
 
 The SRAMs stand in two stacks of two against the north edge of the core. The
@@ -67,7 +70,8 @@ Edge      Pins
 ========= =====================================================================
 South     ``bc_*``, ``st_*``, ``ctl_*``, ``clk``, ``rst_n``, ``cfg_rst_n``,
           ``scan_*``, ``test_mode``
-East      ``drn_*`` and ``fto_*``, on M4, below the SRAMs
+East      ``drn_*`` from 16 um above the south edge, then ``fto_*``, on M4
+          every tenth track (0.48 um), below the SRAMs
 West      ``fti_*``, on M4, at exactly the heights of the ``drn_*`` pins
 North     none
 ========= =====================================================================
@@ -85,19 +89,19 @@ to east and from south to north.
 Strip              Width      Contents
 ================== ========== =============================================================
 West strip         43.200 um  port pins and registers, intake, acknowledge unit
-Column 0, 1        201.528 um ``u_slice_0``, ``u_slice_1`` (north), ``u_slice_4``, ``u_slice_5``
+Column 0, 1        195.048 um ``u_slice_0``, ``u_slice_1`` (north), ``u_slice_4``, ``u_slice_5``
 Channel            11.880 um  between columns 0 and 1, and between columns 2 and 3
 Hub                64.584 um  broadcast station, drain merge, control, 50 um keep-out
-Column 2, 3        201.528 um ``u_slice_2``, ``u_slice_3`` (north), ``u_slice_6``, ``u_slice_7``
+Column 2, 3        195.048 um ``u_slice_2``, ``u_slice_3`` (north), ``u_slice_6``, ``u_slice_7``
 East margin        10.584 um  tie cells of column 3's feedthrough inputs
-South edge         4.320 um   rows below the south row
-South row          225.720 um ``u_slice_4`` to ``u_slice_7``, MX in the west half, R180 in the east
+Report channel     8.640 um   report stream from the hub's south end to the west strip
+South row          219.240 um ``u_slice_4`` to ``u_slice_7``, MX in the west half, R180 in the east
 Spine              11.880 um  broadcast, status and control wiring
-North row          225.720 um ``u_slice_0`` to ``u_slice_3``, R0 in the west half, MY in the east
+North row          219.240 um ``u_slice_0`` to ``u_slice_3``, R0 in the west half, MY in the east
 North edge         5.400 um   rows above the north row
 ================== ========== =============================================================
 
-The die is therefore 948.240 x 473.040 um, a ratio of 2.005. The hub width
+The die is therefore 922.320 x 464.400 um, a ratio of 1.986. The hub width
 holds the 50 um keep-out with 7.292 um on each side. The core has a margin of
 1.08 um.
 
@@ -105,10 +109,17 @@ The keep-out is centred on the north edge inside the hub. It carries a hard
 placement blockage, the rows are cut around it, and it has routing
 obstructions on M1 to M7. M8 and M9 cross it.
 
-The ``cmd_*``, ``ack_*``, ``rpt_*``, ``clk``, ``rst_n``, ``scan_en``,
-``test_mode`` and scan chain 0 to 3 pins are on the west edge. The APB port,
-``pclk``, ``presetn`` and scan chain 4 are on the south edge under the hub, next
-to the control unit. Slices route on M1 to M6 and the top on M1 to M7.
+The ``cmd_*``, ``ack_*``, ``clk`` and ``rst_n`` pins are on the west edge
+above 43.2 um, and the ``rpt_*`` pins on the west edge below it, beside the
+report port station. The APB port, ``pclk``, ``presetn`` and scan chain 4 are
+on the south edge under the hub, next to the control unit, and ``scan_en``,
+``test_mode`` and scan chains 0 to 3 on the south edge west of the hub. Slices
+route on M1 to M6 and the top on M1 to M7.
+
+The report stream runs from the hub station to the port station along the
+report channel, so that its 155 signals stay off the spine. The flops of both
+stations are set in boxes of 43.2 um height at the south ends of the hub and of
+the west strip and held there through global placement.
 
 2. Slice Port Budgets
 =====================

@@ -88,11 +88,14 @@ set sram_bottom $lower_y
 # Pins
 # ============================================================================
 # Drain and feedthrough links on the east edge, the feedthrough input on the
-# west edge at the same heights, so that a link crosses a channel straight
-set link_pitch 0.192
+# west edge at the same heights, so that a link crosses a channel straight.
+# The links start 16 um from the spine side and use every tenth M4 track, so
+# that the 536 link wires reach the hub spread over 70 um of each edge and
+# leave its corner with the spine to the buses that turn there.
+set link_pitch 0.48
 set m4_pitch   0.048
 set m4_offset  0.012
-set link_y0 [expr {$m4_offset + ceil(($core_y0 + 4.0) / $m4_pitch) * $m4_pitch}]
+set link_y0 [expr {$m4_offset + ceil(($core_y0 + 16.0) / $m4_pitch) * $m4_pitch}]
 proc link_pins {prefix} {
   set names [list ${prefix}_valid ${prefix}_ready ${prefix}_last]
   for {set bit 0} {$bit < 64} {incr bit} {
@@ -107,7 +110,7 @@ foreach drain [link_pins drn] feed_in [link_pins fti] {
   place_pin -pin_name $feed_in -layer M4 -location [list 0 $y]          -pin_size {0.240 0.024} -force_to_die_boundary
   incr index
 }
-set feed_y0 [expr {$link_y0 + ($index + 8) * $link_pitch}]
+set feed_y0 [expr {$link_y0 + ($index + 4) * $link_pitch}]
 set index 0
 foreach feed_out [link_pins fto] {
   set y [expr {$feed_y0 + $index * $link_pitch}]

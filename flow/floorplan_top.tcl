@@ -23,9 +23,11 @@ set hub_x0 [expr {[lindex $column_x 1] + $slice_width}]
 set hub_x1 [lindex $column_x 2]
 set die_width [expr {[lindex $column_x 3] + $slice_width + $east_margin_width}]
 
-# Rows from south to north: edge, row 1, spine, row 0, edge
-set row_y [list [expr {$south_edge_width + $slice_height + $spine_width}] $south_edge_width]
-set die_height [expr {$south_edge_width + 2 * $slice_height + $spine_width + $north_edge_width}]
+# Rows from south to north: report channel, row 1, spine, row 0, edge. The
+# report stream runs from the hub's south end along the south edge to the
+# west strip, which keeps its 155 signals off the spine.
+set row_y [list [expr {$report_channel_width + $slice_height + $spine_width}] $report_channel_width]
+set die_height [expr {$report_channel_width + 2 * $slice_height + $spine_width + $north_edge_width}]
 set die_width  [format %.3f $die_width]
 set die_height [format %.3f $die_height]
 puts [format "Top die %.3f x %.3f um, ratio %.3f, hub %.3f to %.3f um" \
@@ -94,20 +96,30 @@ foreach layer_name $keepout_layers {
 # ============================================================================
 # Pins
 # ============================================================================
-# The APB port and its clock and reset enter under the hub, next to the
-# control unit; everything else enters the west strip
+# The APB port, pclk, presetn and the scan ports are on the south edge, APB
+# and the pclk chain under the hub next to the control unit. The report port
+# enters the west edge at its south end, beside its station. The command and
+# acknowledge ports, clk and rst_n take the rest of the west edge.
 set apb_pins {}
+set scan_pins {}
+set report_pins {}
 set west_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[regexp {^(p[a-z]+|scan_in\[4\]|scan_out\[4\])} $name] && $name ni {}} {
+  if {[regexp {^(p[a-z]+|scan_in\[4\]|scan_out\[4\])} $name]} {
     lappend apb_pins $name
+  } elseif {[regexp {^(scan_|test_mode)} $name]} {
+    lappend scan_pins $name
+  } elseif {[regexp {^rpt_} $name]} {
+    lappend report_pins $name
   } else {
     lappend west_pins $name
   }
 }
-set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-*" $report_station_height]
+set_io_pin_constraint -pin_names $report_pins -region [format "left:0-%.3f" $report_station_height]
 set_io_pin_constraint -pin_names $apb_pins -region [format "bottom:%.3f-%.3f" $hub_x0 $hub_x1]
+set_io_pin_constraint -pin_names $scan_pins -region [format "bottom:0-%.3f" $hub_x0]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.192
 
 # ============================================================================

@@ -28,12 +28,16 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [dict get $swap $master_name] $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_flop findITerm $pin] connect $net

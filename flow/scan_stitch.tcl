@@ -182,10 +182,12 @@ if {$level eq "cbt_slice"} {
                   $index [llength $chain] $index $index [[lindex $chain end] getName]]
   }
 } else {
-  # Chains 0 to 3 run through the top's clk flops and then the slices
+  # Chains 0 to 3 run through the top's clk flops and then the slices, in
+  # the order that the RTL joins them
+  set slice_order {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_7 u_slice_6 u_slice_5 u_slice_4}
   set chains [split_chains [dict get $flops clk] $top_clk_chains]
-  set first [$block findInst u_slice_0]
-  set last  [$block findInst u_slice_7]
+  set first [$block findInst [lindex $slice_order 0]]
+  set last  [$block findInst [lindex $slice_order end]]
   for {set index 0} {$index < $top_clk_chains} {incr index} {
     set chain [lindex $chains $index]
     set slice_in [$first findITerm "scan_in\[$index\]"]
@@ -193,8 +195,8 @@ if {$level eq "cbt_slice"} {
     set end [stitch $chain [port_net "scan_in\[$index\]"]]
     $slice_in connect $end
     drive_port "scan_out\[$index\]" [output_net [$last findITerm "scan_out\[$index\]"]]
-    puts $report [format "chain %d  clk   %5d top flops, then u_slice_0 to u_slice_7  last top flop %s" \
-                  $index [llength $chain] [[lindex $chain end] getName]]
+    puts $report [format "chain %d  clk   %5d top flops, then %s  last top flop %s" \
+                  $index [llength $chain] [join $slice_order {, }] [[lindex $chain end] getName]]
   }
 
   # Chain 4 holds the pclk flops
@@ -204,12 +206,12 @@ if {$level eq "cbt_slice"} {
   puts $report [format "chain 4  pclk  %5d flops  last %s" [llength $chain] [[lindex $chain end] getName]]
 
   # The slices' own links, as the RTL joins them, through any repair buffers
-  for {set slice 0} {$slice < 7} {incr slice} {
-    set from [$block findInst u_slice_$slice]
-    set to   [$block findInst u_slice_[expr {$slice + 1}]]
+  foreach from_name [lrange $slice_order 0 end-1] to_name [lrange $slice_order 1 end] {
+    set from [$block findInst $from_name]
+    set to   [$block findInst $to_name]
     for {set index 0} {$index < $top_clk_chains} {incr index} {
       if {![reaches [$from findITerm "scan_out\[$index\]"] [$to findITerm "scan_in\[$index\]"]]} {
-        error "u_slice_$slice scan_out\[$index\] does not reach u_slice_[expr {$slice + 1}] scan_in\[$index\]"
+        error "$from_name scan_out\[$index\] does not reach $to_name scan_in\[$index\]"
       }
     }
   }

@@ -37,6 +37,11 @@ set east_margin_width   10.584
 set south_edge_width    4.32
 set north_edge_width    5.4
 set keepout_size        50.0
+
+# Report stream: the channel along the south edge and the height of the
+# station boxes at its two ends, in the hub and in the west strip
+set report_channel_width 8.64
+set report_station_height 43.2
 set keepout_layers      {M1 M2 M3 M4 M5 M6 M7}
 set top_max_layer       M7
 set top_pin_layers      {M4 M5}
@@ -96,6 +101,10 @@ set clock_buffers      {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_wire_layer   M5
 set sram_clock_pin     clk
+
+# SRAM clock ahead of its register leaf, at the slow corner. About 45% of it
+# remains at the fast corner, which covers the SRAMs' 50 ps of hold there.
+set sram_clock_lead    150.0
 
 # Hold is repaired with 15 ps beyond the SDC's 8 ps uncertainty, which covers
 # the step from estimated to extracted parasitics and the 4 to 6 ps that a

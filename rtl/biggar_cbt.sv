@@ -109,8 +109,9 @@ module biggar_cbt
   // Scan
   // --------------------------------------------------------------------------
 
-  // Slice chains are joined in order. The chain ends and the top's own
-  // chains are connected when scan is inserted.
+  // Slice chains run along the north row and back along the south row
+  // (0, 1, 2, 3, 7, 6, 5, 4), so that no link crosses the die. The chain ends
+  // and the top's own chains are connected when scan is inserted.
   logic [SESSIONS:0][3:0] scan_chain;
 
   assign scan_chain[0] = scan_in[3:0];
@@ -434,8 +435,8 @@ module biggar_cbt
     .cfg_rst_n (slice_cfg_rst_n[4]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_chain[4]),
-    .scan_out  (scan_chain[5]),
+    .scan_in   (scan_chain[7]),
+    .scan_out  (scan_chain[8]),
     .bc_valid  (bc_valid[4]),
     .bc_start  (near_start),
     .bc_blocks (near_blocks),
@@ -468,8 +469,8 @@ module biggar_cbt
     .cfg_rst_n (slice_cfg_rst_n[5]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_chain[5]),
-    .scan_out  (scan_chain[6]),
+    .scan_in   (scan_chain[6]),
+    .scan_out  (scan_chain[7]),
     .bc_valid  (bc_valid[5]),
     .bc_start  (near_start),
     .bc_blocks (near_blocks),
@@ -502,8 +503,8 @@ module biggar_cbt
     .cfg_rst_n (slice_cfg_rst_n[6]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_chain[6]),
-    .scan_out  (scan_chain[7]),
+    .scan_in   (scan_chain[5]),
+    .scan_out  (scan_chain[6]),
     .bc_valid  (bc_valid[6]),
     .bc_start  (far_start),
     .bc_blocks (far_blocks),
@@ -536,8 +537,8 @@ module biggar_cbt
     .cfg_rst_n (slice_cfg_rst_n[7]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_chain[7]),
-    .scan_out  (scan_chain[8]),
+    .scan_in   (scan_chain[4]),
+    .scan_out  (scan_chain[5]),
     .bc_valid  (bc_valid[7]),
     .bc_start  (far_start),
     .bc_blocks (far_blocks),

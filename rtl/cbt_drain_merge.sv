@@ -282,6 +282,23 @@ module cbt_drain_merge
   // Drain bookkeeping
   // --------------------------------------------------------------------------
 
+  // Acceptances at the port are registered in the west strip before the
+  // bookkeeping in the hub uses them. An accepted end therefore stays in
+  // active_q and queued_ended for one more edge, in both at once, so
+  // hub_tlast is unchanged.
+  logic                accept_tlast_q;
+  logic [SESSIONS-1:0] accept_ended_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_tlast_q <= 1'b0;
+      accept_ended_q <= '0;
+    end else begin
+      accept_tlast_q <= accept && rpt_tlast;
+      accept_ended_q <= accept ? port_ended : '0;
+    end
+  end
+
   // A station holds at most one beat with rpt_tlast, since any later beat
   // needs a drain that began after it
   always_ff @(posedge clk) begin
@@ -294,9 +311,9 @@ module cbt_drain_merge
     end else begin
       set_q        <= drain_set;
       hold_q       <= report_hold;
-      active_q     <= (active_q & ~(accept ? port_ended : '0)) | set_q;
-      queued_ended <= (queued_ended & ~(accept ? port_ended : '0)) | (port_take ? hub_ended : '0);
-      queued_tlast <= (queued_tlast && !(accept && rpt_tlast)) || (port_take && hub_tlast);
+      active_q     <= (active_q & ~accept_ended_q) | set_q;
+      queued_ended <= (queued_ended & ~accept_ended_q) | (port_take ? hub_ended : '0);
+      queued_tlast <= (queued_tlast && !accept_tlast_q) || (port_take && hub_tlast);
     end
   end
 

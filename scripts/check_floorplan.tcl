@@ -79,7 +79,7 @@ foreach bterm [$block getBTerms] {
   if {$level eq "cbt_slice"} {
     set expected [expr {[regexp {^fti_} $name] ? "west" : [regexp {^(drn|fto)_} $name] ? "east" : "south"}]
   } else {
-    set expected [expr {[regexp {^(p[a-z]+|scan_in\[4\]|scan_out\[4\])} $name] ? "south" : "west"}]
+    set expected [expr {[regexp {^(p[a-z]+|scan_|test_mode)} $name] ? "south" : "west"}]
   }
   if {$edge ne $expected} {
     fail "pin $name is on the $edge edge, not the $expected edge"
@@ -273,9 +273,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
   }
   if {$level eq "biggar_cbt" && $index < $top_clk_chains} {
-    set expected {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7}
+    set expected {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_7 u_slice_6 u_slice_5 u_slice_4}
     if {$slices ne $expected} {
-      fail "chain $index passes the slices [join $slices {, }], not u_slice_0 to u_slice_7"
+      fail "chain $index passes the slices [join $slices {, }], not [join $expected {, }]"
     }
   }
   if {[regexp $sync_first_stage $last] && ![llength $slices]} {
