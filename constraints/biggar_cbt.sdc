@@ -69,8 +69,10 @@ if {$mode eq "func"} {
   set_output_delay {*}$clk_outside -max 480 $ack_out
   set_input_delay  {*}$clk_outside -max 590 $report_in
   set_output_delay {*}$clk_outside -max 590 $report_out
-  set_input_delay  {*}$clk_outside -max [expr {0.5 * $clk_period}] $clk_scan_in
-  set_output_delay {*}$clk_outside -max [expr {0.5 * $clk_period}] $clk_scan_out
+  # In func no receiver samples the scan ports, so they are timed with no
+  # outside delay, which keeps every endpoint constrained
+  set_input_delay  {*}$clk_outside -max 0 $clk_scan_in
+  set_output_delay {*}$clk_outside -max 0 $clk_scan_out
 } else {
   set_input_delay  {*}$clk_outside -max 4000 [concat $command_in $report_in $clk_scan_in [get_ports {rst_n scan_en test_mode}]]
   set_output_delay {*}$clk_outside -max 4000 [concat $command_out $ack_out $report_out $clk_scan_out]
@@ -111,12 +113,13 @@ set_output_delay {*}$pclk_outside -min 0 [concat $apb_out $pclk_scan_out]
 # ----------------------------------------------------------------------------
 # rst_n and presetn assert asynchronously at the reset synchronizers and are
 # released through two clocked stages. The zero input delay only names the
-# launching clock; the assertion is bounded to one clk period so that every
-# synchronizer sees it within a cycle. Removal is not a timing check for an
-# asynchronous assertion, so hold is cut.
+# launching clock, at its source rather than at the registers' mean arrival,
+# because the bound below ignores clock latency; the assertion is bounded to
+# one clk period so that every synchronizer sees it within a cycle. Removal
+# is not a timing check for an asynchronous assertion, so hold is cut.
 if {$mode eq "func"} {
-  set_input_delay {*}$clk_outside  0 [get_ports rst_n]
-  set_input_delay {*}$pclk_outside 0 [get_ports presetn]
+  set_input_delay -clock clk  0 [get_ports rst_n]
+  set_input_delay -clock pclk 0 [get_ports presetn]
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
   set_false_path -hold -from [get_ports {rst_n presetn}]
 }

@@ -28,8 +28,8 @@ Control        36 shared (write, address 3, data 32),   hub station both ways   
                8 selects; read 32 and active 1 a slice
 Drain links    67 a slice (data 64, valid, last, ready) drain register, feedthrough    slice east edge into the hub,
                                                         station of columns 1 and 2     columns 0 and 3 through 1 and 2
-Report stream  155 (data 128, keep 16, user 8, last,    hub station, west station      hub, south edge channel,
-               valid, ready)                            (port register)                west strip
+Report stream  155 (data 128, keep 16, user 8, last,    hub station, channel station,  hub south end, report
+               valid, ready)                            west station (port register)   channel, west strip
 Resets         2 a slice                                one register pair a slice      spine
 ============== ======================================== ============================== ===============================
 
@@ -62,12 +62,24 @@ reports for these layers (28%, 26% and 32%), which the power grid and the
 flow's routing adjustment of 0.25 take. Routing at most 70% of the remainder
 leaves about 370 east-west signals for each cut of the spine.
 
+The report stream leaves the hub at its south end and runs west in the
+8.64 um report channel along the die's south edge, which gives it about 330
+horizontal tracks after the same reductions. Its three stations are held in
+boxes at the south end of the hub, in the channel below columns 0 and 1, and at
+the south end of the west strip, so that no hop is longer than about 240 um.
+
 The widest cut of the spine lies between column 1 and the hub. It carries the
 shared broadcast bus, which taps columns 0 and 1 and the hub station (53), the
 control read data of four slices (128), the shared control bus to columns 0
 and 1 (36), the selects (8 broadcast, 4 control), the status of eight slices
-(24), the resets of four slices (8) and the top's scan chains, about 265
-signals before the clock tree and the pin escapes of the slices.
+(24) and the resets of four slices (8), about 260 signals before the clock
+tree and the pin escapes of the slices.
+
+The drain links enter the hub through the east edges of columns 1 and 2. Each
+slice places its ``drn_*`` and ``fto_*`` pins from 16 um above its spine edge
+on every tenth M4 track, so that the 536 link wires of the four inner slices
+reach the hub spread over about 70 um on each side of the spine, and the
+hub's corners with the spine are left to the buses that turn there.
 
 3. Results of the First Pass
 ============================

@@ -164,7 +164,8 @@ only, 10% on its cells. Port budgets are those of the specification's limits:
 ``cmd_*`` 430 ps in and out, ``ack_*`` 480 ps out, ``rpt_*`` 590 ps in and
 out, APB 4000 ps in and out against ``pclk``, and every port 4000 ps in
 ``shift``. Scan chain 4 is timed against ``pclk`` and chains 0 to 3 against
-``clk``; in ``func`` their ports carry half a period.
+``clk``. In ``func`` no receiver samples the scan ports, so they are timed
+with no outside delay.
 
 The exceptions are listed in the next table.
 
@@ -252,9 +253,17 @@ with overflow the global router drops them one clock net at a time and starts
 its rounds again without end. The clock gates are sinks of the tree, and each gated
 branch is built below its gate. The SRAM clock pins are disconnected before
 the tree is built, because the tree builder would otherwise put them on a
-macro tree of their own, clocked well ahead of the flops. Afterwards each pin
-is connected to the nearest leaf net that drives flops of its former, ungated
-net.
+macro tree of their own with an arrival that nothing controls. Afterwards each
+stack of two SRAMs gets a ``BUFx12f_ASAP7_75t_L`` of its own beside its clock
+pins. The buffer is fed from the branch net of the register tree that brings
+the SRAM clock nearest to 150 ps ahead of the register leaf that serves the
+SRAM's logic, measured at the slow corner with the buffer and its wires in
+place. Each SRAM input needs 50 ps of hold at every corner, and on the leaf
+net that cost about ten hold buffers on each of the 1,040 inputs (15,326 in
+run ``slice-cts-2``). About 45% of the lead remains at the fast corner, which
+covers the hold. The read data, which leaves the SRAM 218 ps after its clock,
+gains the lead, and the write data, which comes straight from registers,
+gives it up.
 
 The SDC is then read again with ``::clock_tree_built`` set, so that the port
 delays count from the registers' mean clock arrival, and setup and hold are

@@ -9,53 +9,63 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # ============================================================================
 # Report stations
 # ============================================================================
-# The flops of the hub station and of the port station are set in boxes at
-# the south ends of the hub and of the west strip, and held there through
-# global placement, so that the report stream between them takes the report
-# channel instead of the spine.
+# The flops of the hub station, the channel station and the port station are
+# set in boxes at the south end of the hub, in the report channel between
+# columns 0 and 1, and at the south end of the west strip, and held there
+# through global placement, so that the report stream takes the channel
+# instead of the spine.
+proc hold_station {station x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set row_step  [expr {round($::row_height * [$block getDbUnitsPerMicron])}]
+  set site_step [expr {round($::site_width * [$block getDbUnitsPerMicron])}]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string first "u_drain_merge/$station." [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
+      lappend flops $inst
+    }
+  }
+  if {![llength $flops]} {
+    error "no flops of u_drain_merge/$station found"
+  }
+
+  # Rows of flops on the site grid, as far apart as the box allows
+  set pitch [expr {[[[lindex $flops 0] getMaster] getWidth] + 8 * $site_step}]
+  set per_row [expr {($x1 - $x0) / $pitch}]
+  set rows [expr {([llength $flops] + $per_row - 1) / $per_row}]
+  set stride [expr {min(8, (($y1 - $y0) / $row_step) / $rows)}]
+  if {$stride < 1} {
+    error "$station does not fit its box"
+  }
+  set y0 [expr {[$core yMin] + (($y0 - [$core yMin] + $row_step - 1) / $row_step) * $row_step}]
+  set index 0
+  foreach inst $flops {
+    set x [expr {$x0 + ($index % $per_row) * $pitch}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_step) * $site_step}]
+    set y [expr {$y0 + $stride * $row_step * ($index / $per_row)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts "$station: [llength $flops] flops held, $per_row a row, every $stride rows"
+  return $flops
+}
+
 if {$level eq "biggar_cbt"} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set core  [$block getCoreArea]
-  set row_step [expr {round($row_height * $dbu)}]
-  set site_step [expr {round($site_width * $dbu)}]
   set box_top [expr {[$core yMin] + round($report_station_height * $dbu)}]
-  set station_boxes [list \
-    u_hub_station  [[$block findInst u_slice_1] getBBox] [[$block findInst u_slice_2] getBBox] \
-    u_west_station {} [[$block findInst u_slice_4] getBBox]]
-  set held {}
-  foreach {station west_box east_box} $station_boxes {
-    set x0 [expr {$west_box eq "" ? [$core xMin] : [$west_box xMax] + 2 * $dbu}]
-    set x1 [expr {[$east_box xMin] - 2 * $dbu}]
-    set flops {}
-    foreach inst [$block getInsts] {
-      if {[string first "u_drain_merge/$station." [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
-        lappend flops $inst
-      }
-    }
-    if {![llength $flops]} {
-      error "no flops of u_drain_merge/$station found"
-    }
-
-    # Rows of flops four cell rows apart, on the site grid
-    set pitch [expr {[[[lindex $flops 0] getMaster] getWidth] + 8 * $site_step}]
-    set per_row [expr {($x1 - $x0) / $pitch}]
-    set index 0
-    foreach inst $flops {
-      set x [expr {$x0 + ($index % $per_row) * $pitch}]
-      set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_step) * $site_step}]
-      set y [expr {[$core yMin] + 8 * $row_step * ($index / $per_row)}]
-      if {$y + $row_step > $box_top} {
-        error "$station does not fit its box"
-      }
-      $inst setOrient R0
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-      incr index
-    }
-    puts "$station: [llength $flops] flops held at the south end"
-  }
+  set north_west [[$block findInst u_slice_1] getBBox]
+  set north_east [[$block findInst u_slice_2] getBBox]
+  set south_0    [[$block findInst u_slice_4] getBBox]
+  set south_1    [[$block findInst u_slice_5] getBBox]
+  set held [concat \
+    [hold_station u_hub_station [expr {[$north_west xMax] + 2 * $dbu}] [$core yMin] \
+                                [expr {[$north_east xMin] - 2 * $dbu}] $box_top] \
+    [hold_station u_channel_station [expr {[$south_0 xMax] - 40 * $dbu}] [$core yMin] \
+                                    [expr {[$south_1 xMin] + 40 * $dbu}] [expr {[$south_0 yMin] - $dbu}]] \
+    [hold_station u_west_station [$core xMin] [$core yMin] [expr {[$south_0 xMin] - 2 * $dbu}] $box_top]]
 }
 
 if {[dict get $timing_driven $level]} {

@@ -236,13 +236,18 @@ module cbt_drain_merge
   );
 
   // --------------------------------------------------------------------------
-  // West strip station and report port
+  // Channel station, west strip station and report port
   // --------------------------------------------------------------------------
 
+  // The stream runs from the hub's south end along the report channel. The
+  // channel station halves that distance for the beat and for its ready.
   // The west strip station is the report port register. Its head register
   // drives rpt_*, so rpt_tready reaches one register bank only.
-  logic                port_ready;
-  logic                port_take;
+  logic                channel_ready;
+  logic                channel_take;
+  logic                channel_valid;
+  logic                channel_give;
+  logic [PORT_W-1:0]   channel_data;
   logic                accept;
   logic                hold_q;
   logic [SESSIONS-1:0] set_q;
@@ -253,14 +258,27 @@ module cbt_drain_merge
   logic                hub_tlast;
   logic [1:0]          port_keep;
 
-  assign hub_ready  = port_ready && !hold_q;
-  assign port_take  = hub_valid && hub_ready;
-  assign accept     = rpt_tvalid && rpt_tready;
-  assign port_ended = ended_of(rpt_tuser);
+  assign hub_ready    = channel_ready && !hold_q;
+  assign channel_take = hub_valid && hub_ready;
+  assign accept       = rpt_tvalid && rpt_tready;
+  assign port_ended   = ended_of(rpt_tuser);
 
-  // Beats already in the station are accepted first, so the drains they
-  // end no longer count
+  // Beats already past the hub station are accepted first, so the drains
+  // they end no longer count
   assign hub_tlast = (|hub_ended) && ((active_q & ~queued_ended & ~hub_ended) == '0);
+
+  cbt_skid #(
+    .WIDTH (PORT_W)
+  ) u_channel_station (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (hub_valid && !hold_q),
+    .in_ready  (channel_ready),
+    .in_data   ({hub_tlast, hub_beat}),
+    .out_valid (channel_valid),
+    .out_ready (channel_give),
+    .out_data  (channel_data)
+  );
 
   cbt_skid #(
     .WIDTH  (PORT_W),
@@ -268,9 +286,9 @@ module cbt_drain_merge
   ) u_west_station (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (hub_valid && !hold_q),
-    .in_ready  (port_ready),
-    .in_data   ({hub_tlast, hub_beat}),
+    .in_valid  (channel_valid),
+    .in_ready  (channel_give),
+    .in_data   (channel_data),
     .out_valid (rpt_tvalid),
     .out_ready (rpt_tready),
     .out_data  ({rpt_tlast, rpt_tuser, port_keep, rpt_tdata})
@@ -299,8 +317,8 @@ module cbt_drain_merge
     end
   end
 
-  // A station holds at most one beat with rpt_tlast, since any later beat
-  // needs a drain that began after it
+  // The two stations past the hub hold at most one beat with rpt_tlast,
+  // since any later beat needs a drain that began after it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_q        <= '0;
@@ -312,8 +330,8 @@ module cbt_drain_merge
       set_q        <= drain_set;
       hold_q       <= report_hold;
       active_q     <= (active_q & ~accept_ended_q) | set_q;
-      queued_ended <= (queued_ended & ~accept_ended_q) | (port_take ? hub_ended : '0);
-      queued_tlast <= (queued_tlast && !accept_tlast_q) || (port_take && hub_tlast);
+      queued_ended <= (queued_ended & ~accept_ended_q) | (channel_take ? hub_ended : '0);
+      queued_tlast <= (queued_tlast && !accept_tlast_q) || (channel_take && hub_tlast);
     end
   end
 
