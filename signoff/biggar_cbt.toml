@@ -37,13 +37,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis; the RTL ties scan_out low"
 
-# Scan ports in functional mode, where scan_en holds them off every path
+# Scan ports in functional mode, where no receiver samples them: timed with
+# no outside delay, so that every endpoint stays constrained
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.5333]
+input_ns  = [0.0, 0.0]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.5333]
+output_ns = [0.0, 0.0]
