@@ -90,6 +90,99 @@ dict for {name entry} $sram_sinks {
 }
 
 # ============================================================================
+# SRAM clock lead
+# ============================================================================
+# Every SRAM input needs 50 ps of hold at every corner, which on the register
+# tree took about ten hold buffers on each of the 1,040 input pins. Each SRAM
+# stack gets a clock buffer of its own beside its clock pins instead. The
+# buffer is fed from the branch net that brings the SRAMs' clock nearest to
+# sram_clock_lead ahead of their register leaf, measured with the buffer and
+# its wires in place. The read data, which leaves an SRAM 218 ps after its
+# clock, gains the same time.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set stacks {}
+dict for {name entry} $sram_sinks {
+  set inst [$block findInst $name]
+  dict lappend stacks [[$inst getBBox] xMin] $inst
+}
+set stack_index 0
+dict for {stack_x insts} $stacks {
+  set leaf_arrival 0.0
+  foreach inst $insts {
+    set arrival [get_property [get_pins [$inst getName]/$sram_clock_pin] arrival_max_rise]
+    set leaf_arrival [expr {max($leaf_arrival, $arrival)}]
+  }
+  set first_pin [[lindex $insts 0] findITerm $sram_clock_pin]
+
+  # Branch nets from the leaf up to the root
+  set candidates {}
+  set net [$first_pin getNet]
+  while {1} {
+    lappend candidates $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+
+  # Buffer beside the clock pins, on the side of the logic
+  lassign [$first_pin getAvgXY] found pin_x pin_y
+  set box [[lindex $insts 0] getBBox]
+  set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -1 : 1}]
+  set buffer_x [expr {($side < 0 ? [$box xMin] : [$box xMax]) + $side * 3 * $dbu}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] sram_clock_buffer_$stack_index]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set stack_net [odb::dbNet_create $block sram_clock_$stack_index]
+  $stack_net setSigType CLOCK
+  [$buffer findITerm Y] connect $stack_net
+  foreach inst $insts {
+    set pin [$inst findITerm $sram_clock_pin]
+    $pin disconnect
+    $pin connect $stack_net
+  }
+
+  # The candidate nearest to the lead. The lead grows towards the root, so
+  # the search stops at the first net that reaches it.
+  set input [$buffer findITerm A]
+  set best ""
+  foreach net $candidates {
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival 0.0
+    foreach inst $insts {
+      set pin_arrival [get_property [get_pins [$inst getName]/$sram_clock_pin] arrival_max_rise]
+      set arrival [expr {max($arrival, $pin_arrival)}]
+    }
+    set lead [expr {$leaf_arrival - $arrival}]
+    set error [expr {abs($lead - $sram_clock_lead)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_lead $lead
+    }
+    $input disconnect
+    if {$lead >= $sram_clock_lead} {
+      break
+    }
+  }
+  $input connect $best
+  puts [format "SRAM stack %d: buffer on %s, %.1f ps ahead of the leaf" $stack_index [$best getName] $best_lead]
+  incr stack_index
+}
+
+if {$level eq "biggar_cbt"} {
+  source $::env(PROJECT)/flow/clock_align.tcl
+}
+
+# ============================================================================
 # Repair with the built tree
 # ============================================================================
 # The SDC is read again so that its port delays count from the registers'

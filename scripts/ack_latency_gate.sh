@@ -84,7 +84,54 @@ else
       sources+=("$work/cells/${group}_$vt.v")
     done
   done
-  sources+=(tests/models/seq_cells.v "$top_netlist" "$slice_netlist")
+
+  # Top netlist behind a wrapper that passes its inputs on through a process
+  # In the netlists, logic fed only by signals that the bench writes through
+  # its virtual interface was evaluated once, at time zero (the APB address
+  # decode kept every access local). In a small case, a clock gate clocked
+  # straight from the bench clock never opened. Every input, the clocks
+  # included, is therefore copied 1 ps after it changes, by a process that
+  # the simulator wakes on the change.
+  wrapped=$work/biggar_cbt_wrapped.v
+  sed 's/^module biggar_cbt(/module biggar_cbt_gates(/' "$top_netlist" > "$wrapped"
+  awk '
+    /^module biggar_cbt_gates\(/ {
+      inside = 1
+      header = $0
+      sub(/^module biggar_cbt_gates/, "module biggar_cbt", header)
+      open_list = ($0 !~ /\);/)
+      next
+    }
+    inside && open_list { header = header "\n" $0; if ($0 ~ /\);/) open_list = 0; next }
+    inside && /^endmodule/ { inside = 0 }
+    inside && /^  (input|output) / { sub(/;$/, ""); port[++count] = $0 }
+    END {
+      if (count == 0) exit 1
+      print ""
+      print "`timescale 1ns/1ps"
+      print header
+      for (i = 1; i <= count; i++) print port[i] ";"
+      for (i = 1; i <= count; i++) {
+        n = split(port[i], word, " ")
+        name[i] = word[n]
+        pin[i] = name[i]
+        if (word[1] == "input") {
+          pin[i] = name[i] "_held"
+          printf "  reg %s%s;\n", (n == 3) ? word[2] " " : "", pin[i]
+          printf "  always @(%s) %s <= #0.001 %s;\n", name[i], pin[i], name[i]
+        }
+      }
+      print "  biggar_cbt_gates u_gates ("
+      for (i = 1; i <= count; i++) printf "    .%s(%s)%s\n", name[i], pin[i], (i < count) ? "," : ""
+      print "  );"
+      print "endmodule"
+    }
+  ' "$wrapped" > "$work/biggar_cbt_wrapper.v" || fail "no ports found in module biggar_cbt of $top_netlist"
+  cat "$work/biggar_cbt_wrapper.v" >> "$wrapped"
+  held=$(grep -c '_held <= #0.001' "$wrapped" || true)
+  [ "$held" -gt 0 ] || fail "the wrapper of $top_netlist holds no inputs"
+
+  sources+=(tests/models/seq_cells.v "$wrapped" "$slice_netlist")
 fi
 sources+=(tests/ack_latency_monitor.sv $bench_files)
 
