@@ -294,9 +294,20 @@ register tree against it, so that each slice pin is clocked earlier than the
 top's registers by about that delay. Because the maximum belongs to the
 slice's latest register, the slice's registers then come out early at the
 slow corner by about half the spread between the two arcs. The clock gates share the
-macro tree with the slices and are not delayed with the register tree, so the
-top's gated registers are clocked several hundred picoseconds ahead of its
-ungated ones.
+macro tree with the slices and are not delayed with the register tree.
+
+The flow therefore aligns the top's tree before repair, at the slow corner.
+The target is the slices' registers, that is the mean over the slices of the
+``clk`` pin's arrival plus the middle of the two tree paths. Buffers are taken
+out of the delay line until the free registers' mean meets the target. Then
+each clock gate whose registers come more than 100 ps before the target is
+moved onto the net of the line or of the free registers' tree that arrives
+early by the depth of the gate's own branch, the nearest such net within
+40 ps. A register left on the slices' branches is moved the same way. Late
+gates are left in place, because a move across the die adds more wire than it
+saves. On the previous pass's slice views this brought the free registers from
+1,331 to 1,181 ps against a target of 1,147 ps, and the top's registers to a
+range of 1,064 to 1,433 ps (median 1,255 ps).
 
 The flow reports the balance in ``reports/7_cts.balance.rpt`` and in
 ``reports/11_final_CORNER.balance.rpt``. For each slice and corner they give
