@@ -72,6 +72,29 @@ proc tree_below {net} {
   return [list $registers $nets]
 }
 
+# Port at the root of a clock pin's tree, through buffers and clock gates
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -154,7 +177,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  if {[$clock_pin getNet] eq "NULL"} {
+  if {[$clock_pin getNet] eq "NULL" || [clock_port_of $clock_pin] ne "clk"} {
     continue
   }
   set arrival [rise_arrival [$inst getName]/CLK]
@@ -173,7 +196,7 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     continue
   }
   set driver [driver_of [$iterm getNet]]
-  if {$driver ne "" && ![string match ICG* [[$driver getMaster] getName]]} {
+  if {$driver ne "" && ![string match ICG* [[$driver getMaster] getName]] && [clock_port_of $iterm] eq "clk"} {
     lappend early $iterm $target
   }
 }
