@@ -379,7 +379,31 @@ DB_LEVEL     ?= $(if $(findstring biggar_cbt,$(DB)),biggar_cbt,cbt_slice)
 SLICE_DB     ?= $(SLICE)/6_place.odb
 FLUSH_NETLISTS := $(FLUSH)/$(DB_LEVEL)_scan.v $(if $(filter biggar_cbt,$(DB_LEVEL)),$(FLUSH)/cbt_slice_scan.v)
 
-.PHONY: check-reset-x check-reset-x-selftest scan-flush scan-flush-selftest
+.PHONY: check-reset-x check-reset-x-selftest scan-flush scan-flush-selftest bench-cases
+
+# The bench must fail on each bad RTL in tests/cases/bench_*.sed, applied to a
+# copy of the sources; a case that changes no file is stale and fails too
+BENCH_CASES := $(wildcard tests/cases/bench_*.sed)
+
+bench-cases:
+	@for case in $(BENCH_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  copy=$(BUILD)/bench_cases/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  cp -r rtl tb designs design.json signoff $$copy/; \
+	  sed -i -f $$case $$copy/rtl/*.sv; \
+	  if diff -rq rtl $$copy/rtl > /dev/null; then \
+	    echo "$$case changes no RTL file" >&2; exit 1; \
+	  fi; \
+	  if (cd $$copy && signoff run signoff/biggar_cbt.toml --only design,bench -j $(THREADS) \
+	        --out $$copy/result > $$copy/signoff.log 2>&1); then \
+	    echo "the bench passed $$case" >&2; exit 1; \
+	  fi; \
+	  if ! grep -q '^FAIL  bench' $$copy/signoff.log || ! grep -q '^PASS  design' $$copy/signoff.log; then \
+	    echo "$$case did not fail in the bench, see $$copy/signoff.log" >&2; exit 1; \
+	  fi; \
+	  echo "the bench rejected $$case as expected"; \
+	done
 
 check-reset-x:
 	scripts/reset_x.sh $(RESET_X_ARGS) --work $(CHECKS)/reset_x

@@ -16,10 +16,11 @@ module cbt_directory (
   output logic [3:0]  found_level,
   output logic [35:0] found_lo,       // fence of the found entry
   output logic [35:0] found_hi,       // next entry's fence - 1, or 36'hF_FFFF_FFFE when it is the last entry
+  output logic [35:0] found_next,     // next entry's fence; not valid for the last entry
   output logic        found_last,     // no entry above the found one
   // merge update (pulses, end of the pack phase)
   input  logic        wr_en,          // rewrite entry wr_index (fence unchanged)
-  input  logic [4:0]  wr_index,
+  input  logic [4:0]  wr_index,       // held for at least one cycle before wr_en
   input  logic [4:0]  wr_leaf,
   input  logic [5:0]  wr_fill,
   input  logic        wr_swap,
@@ -51,7 +52,6 @@ module cbt_directory (
 
   // Entry state
   logic [35:0]      fence [DEPTH];
-  logic [35:0]      upper [DEPTH];
   logic [4:0]       leaf  [DEPTH];
   logic [5:0]       fill  [DEPTH];
   logic             swap  [DEPTH];
@@ -76,7 +76,7 @@ module cbt_directory (
   logic             pick_swap;
   logic [3:0]       pick_level;
   logic [35:0]      pick_lo;
-  logic [35:0]      pick_hi;
+  logic [35:0]      pick_next;
   logic             pick_last;
 
   // Fence compare
@@ -99,7 +99,7 @@ module cbt_directory (
     pick_swap  = 1'b0;
     pick_level = '0;
     pick_lo    = '0;
-    pick_hi    = '0;
+    pick_next  = '0;
     pick_last  = 1'b0;
     for (int k = 0; k < DEPTH; k++) begin
       pick_index = pick_index | ({5{hit[k]}} & 5'(k));
@@ -108,7 +108,9 @@ module cbt_directory (
       pick_swap  = pick_swap  | (hit[k] & swap[k]);
       pick_level = pick_level | ({4{hit[k]}} & level[k]);
       pick_lo    = pick_lo    | ({36{hit[k]}} & fence[k]);
-      pick_hi    = pick_hi    | ({36{hit[k]}} & upper[k]);
+      if (k + 1 < DEPTH) begin
+        pick_next = pick_next | ({36{hit[k]}} & fence[k+1]);
+      end
       pick_last  = pick_last  | (hit[k] & last[k]);
     end
   end
@@ -122,10 +124,14 @@ module cbt_directory (
       found_swap  <= pick_swap;
       found_level <= pick_level;
       found_lo    <= pick_lo;
-      found_hi    <= pick_hi;
+      found_next  <= pick_next;
       found_last  <= pick_last;
     end
   end
+
+  // The last key is taken from the next fence after the search, so that no
+  // entry holds a copy of it.
+  assign found_hi = found_last ? LAST_UPPER : found_next - 36'd1;
 
   // ==========================================================================
   // Update
@@ -134,36 +140,90 @@ module cbt_directory (
   logic             insert;
   logic             remove;
   logic             remove_only;
-  logic [35:0]      insert_upper;
   logic [DEPTH-1:0] write_hit;
   logic [DEPTH-1:0] insert_hit;
   logic [DEPTH-1:0] move_up;
   logic [DEPTH-1:0] move_down;
-  logic [DEPTH-1:0] upper_down;
 
   assign insert      = wr_en && ins_en;
   assign remove      = rm_en && valid[1];
   assign remove_only = rm_en && !valid[1];
 
-  // The last key of the split entry is decremented here, at the write, so
-  // that the search cycle carries no subtractor.
-  assign insert_upper = ins_fence - 36'd1;
-
   // Entry decode
+  // The write index is decoded a cycle ahead, so that the pack cycle carries
+  // only the enables to the entry registers.
+  logic [DEPTH-1:0] index_at;
+  logic [DEPTH-2:0] index_above;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      index_at[k] <= (int'(wr_index) == k);
+    end
+    for (int k = 0; k < DEPTH - 1; k++) begin
+      index_above[k] <= (int'(wr_index) < k);
+    end
+  end
+
+  assign write_hit  = index_at & {DEPTH{wr_en}};
+  assign insert_hit = {index_at[DEPTH-2:0], 1'b0} & {DEPTH{insert}};
+  assign move_up    = {index_above, 1'b0} & {DEPTH{insert}};
+
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      write_hit[k]  = wr_en && (int'(wr_index) == k);
-      insert_hit[k] = insert && (int'(wr_index) + 1 == k);
-      move_up[k]    = insert && (int'(wr_index) + 1 < k);
-      move_down[k]  = remove && (int'(rm_index) <= k);
-      upper_down[k] = remove && (int'(rm_index) <= k + 1);
+      move_down[k] = remove && (int'(rm_index) <= k);
     end
   end
 
   // Entry registers
+  // The word an entry takes is chosen by the decoded write index and the
+  // removal flag only, so the late enables reach just the load of each
+  // entry. A shift, an insert and a write never meet on one entry, and a
+  // removal never comes with a write.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     localparam int BELOW = (k == 0) ? 0 : k - 1;
     localparam int ABOVE = (k == DEPTH - 1) ? k : k + 1;
+
+    logic        take_below;
+    logic        take_insert;
+    logic        load;
+    logic [4:0]  leaf_next;
+    logic [5:0]  fill_next;
+    logic        swap_next;
+    logic [3:0]  level_next;
+
+    if (k == 0) begin : g_first
+      assign take_below  = 1'b0;
+      assign take_insert = 1'b0;
+    end else begin : g_next
+      assign take_below  = index_above[k-1];
+      assign take_insert = index_at[k-1];
+    end
+
+    assign load = move_up[k] || insert_hit[k] || write_hit[k] || move_down[k];
+
+    always_comb begin
+      if (remove) begin
+        leaf_next  = leaf[ABOVE];
+        fill_next  = fill[ABOVE];
+        swap_next  = swap[ABOVE];
+        level_next = level[ABOVE];
+      end else if (take_below) begin
+        leaf_next  = leaf[BELOW];
+        fill_next  = fill[BELOW];
+        swap_next  = swap[BELOW];
+        level_next = level[BELOW];
+      end else if (take_insert) begin
+        leaf_next  = ins_leaf;
+        fill_next  = ins_fill;
+        swap_next  = ins_swap;
+        level_next = ins_level;
+      end else begin
+        leaf_next  = wr_leaf;
+        fill_next  = wr_fill;
+        swap_next  = wr_swap;
+        level_next = wr_level;
+      end
+    end
 
     // Only entry 0 is reset; the other entries are ignored while not valid.
     always_ff @(posedge clk) begin
@@ -173,26 +233,11 @@ module cbt_directory (
         swap[k]  <= 1'b0;
         level[k] <= '0;
       end else begin
-        if (move_up[k]) begin
-          leaf[k]  <= leaf[BELOW];
-          fill[k]  <= fill[BELOW];
-          swap[k]  <= swap[BELOW];
-          level[k] <= level[BELOW];
-        end else if (insert_hit[k]) begin
-          leaf[k]  <= ins_leaf;
-          fill[k]  <= ins_fill;
-          swap[k]  <= ins_swap;
-          level[k] <= ins_level;
-        end else if (write_hit[k]) begin
-          leaf[k]  <= wr_leaf;
-          fill[k]  <= wr_fill;
-          swap[k]  <= wr_swap;
-          level[k] <= wr_level;
-        end else if (move_down[k]) begin
-          leaf[k]  <= leaf[ABOVE];
-          fill[k]  <= fill[ABOVE];
-          swap[k]  <= swap[ABOVE];
-          level[k] <= level[ABOVE];
+        if (load) begin
+          leaf[k]  <= leaf_next;
+          fill[k]  <= fill_next;
+          swap[k]  <= swap_next;
+          level[k] <= level_next;
         end
         if (k == 0 && remove_only) begin
           fill[k] <= '0;
@@ -203,30 +248,17 @@ module cbt_directory (
       end
     end
 
-    // Last key of the range
-    always_ff @(posedge clk) begin
-      if (k == 0 && reset_all) begin
-        upper[k] <= LAST_UPPER;
-      end else if (move_up[k] || insert_hit[k]) begin
-        upper[k] <= upper[BELOW];
-      end else if (write_hit[k] && ins_en) begin
-        upper[k] <= insert_upper;
-      end else if (upper_down[k]) begin
-        upper[k] <= upper[ABOVE];
-      end
-    end
-
     // Fence
     if (k == 0) begin : g_base
       assign fence[k] = '0;
     end else begin : g_fence
+      logic [35:0] fence_next;
+
+      assign fence_next = remove ? fence[ABOVE] : (take_below ? fence[BELOW] : ins_fence);
+
       always_ff @(posedge clk) begin
-        if (move_up[k]) begin
-          fence[k] <= fence[BELOW];
-        end else if (insert_hit[k]) begin
-          fence[k] <= ins_fence;
-        end else if (move_down[k]) begin
-          fence[k] <= fence[ABOVE];
+        if (move_up[k] || insert_hit[k] || move_down[k]) begin
+          fence[k] <= fence_next;
         end
       end
     end

@@ -42,7 +42,7 @@ module cbt_drain_engine
   input  logic [5:0]                        found_fill,
   input  logic                              found_swap,
   input  logic [UNIT_W-1:0]                 found_lo,
-  input  logic [UNIT_W-1:0]                 found_hi,
+  input  logic [UNIT_W-1:0]                 found_next,
   input  logic                              found_last,
 
   // Merge hand-over
@@ -289,7 +289,7 @@ module cbt_drain_engine
     if (opening) begin
       position <= '0;
     end else if (advance && !found_last) begin
-      position <= found_hi + UNIT_W'(1);
+      position <= found_next;
     end
   end
 
@@ -421,23 +421,40 @@ module cbt_drain_engine
   // Stream buffer
   // ==========================================================================
 
-  logic                  first_half;
-  logic [ROW_SLOTS-1:0]  candidates;
-  logic [ROW_SLOTS-1:0]  pick;
-  logic [EXTENT_W-1:0]   next_word;
-  logic                  any_valid;
+  // Each half picks its lowest valid slot and forms its report word, and
+  // the older half is chosen last, so that the choice of half runs beside
+  // the picks and the length subtract.
+  logic                                first_half;
+  logic [1:0][ROW_SLOTS-1:0]           half_pick;
+  logic [1:0][EXTENT_W-1:0]            half_report;
+  logic [ROW_SLOTS-1:0]                pick;
+  logic [EXTENT_W-1:0]                 report_word;
+  logic                                any_valid;
+  logic [LEAF_SLOTS-1:0][EXTENT_W-1:0] buffer_word;
 
-  assign any_valid  = !buffer_empty;
-  assign first_half = half_free[older] ? !older : older;
-  assign candidates = slot_valid[first_half];
-  assign pick       = candidates & (~candidates + ROW_SLOTS'(1));
+  assign buffer_word = slot_data;
 
-  always_comb begin
-    next_word = '0;
-    for (int k = 0; k < ROW_SLOTS; k++) begin
-      next_word = next_word | ({EXTENT_W{pick[k]}} & slot_data[first_half][k]);
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [EXTENT_W-1:0] word;
+    logic [REGION_W-1:0] length_m1;
+
+    assign half_pick[h] = slot_valid[h] & (~slot_valid[h] + ROW_SLOTS'(1));
+
+    always_comb begin
+      word = '0;
+      for (int k = 0; k < ROW_SLOTS; k++) begin
+        word = word | ({EXTENT_W{half_pick[h][k]}} & buffer_word[h*ROW_SLOTS+k]);
+      end
     end
+
+    assign length_m1      = word[EX_LEN_HI:EX_LEN_LO] - word[REGION_W-1:0];
+    assign half_report[h] = {word[EX_COARSE], word[EX_GEN_HI:EX_GEN_LO], length_m1, word[EX_START_HI:EX_START_LO]};
   end
+
+  assign any_valid   = !buffer_empty;
+  assign first_half  = half_free[older] ? !older : older;
+  assign pick        = half_pick[first_half];
+  assign report_word = half_report[first_half];
 
   assign link_free   = !drn_valid || drn_ready;
   assign load_whole  = link_free && whole_pending;
@@ -524,13 +541,6 @@ module cbt_drain_engine
   // ==========================================================================
   // Drain link register
   // ==========================================================================
-
-  logic [EXTENT_W-1:0] report_word;
-  logic [REGION_W-1:0] length_m1;
-
-  assign length_m1   = next_word[EX_LEN_HI:EX_LEN_LO] - next_word[REGION_W-1:0];
-  assign report_word = {next_word[EX_COARSE], next_word[EX_GEN_HI:EX_GEN_LO], length_m1,
-                        next_word[EX_START_HI:EX_START_LO]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -32,7 +32,7 @@ module cbt_merge
   output logic [35:0]      res_split_fence,
   output logic [31:0]      res_drained,
   output logic [2047:0]    res_leaf,
-  output logic [33*64-1:0] res_slots
+  output logic [1023:0]    res_row
 );
 
   localparam int SLOTS    = LEAF_SLOTS;
@@ -82,43 +82,123 @@ module cbt_merge
   // Slot flags
   // --------------------------------------------------------------------------
 
-  // At width 32 the second row is flagged straight from the read data in the
-  // cap1 cycle. The flag registers are then loaded by cap1 only. At width 16
-  // every slot is flagged from the leaf registers one cycle later, and the
-  // registers load every cycle because their sources are stable then.
+  // One compare unit flags a row at a time. At width 32 it takes each row
+  // straight from the read data, row 0 in the cap0 cycle and row 1 in the
+  // cap1 cycle. At width 16 it takes the leaf registers a cycle later. The
+  // flags of row 0 wait in registers, because the drain decision and the
+  // mode of the pass are known only in the cycle of row 1.
+  logic                           row_first;
   logic                           flag_load;
-  logic [SLOTS-1:0][EXTENT_W-1:0] source;
+  logic [ROW-1:0][EXTENT_W-1:0]   source;
 
-  assign flag_load = (MERGE_WIDTH == 32) ? cap1 : 1'b1;
+  if (MERGE_WIDTH == 32) begin : g_wide
+    assign row_first = cap0;
+    assign flag_load = cap1;
+    assign source    = row_data;
+  end else begin : g_narrow
+    logic cap1_seen;
 
-  for (genvar k = 0; k < SLOTS; k++) begin : g_source
-    if (MERGE_WIDTH == 32 && k >= ROW) begin : g_row
-      assign source[k] = row_data[EXTENT_W*(k-ROW) +: EXTENT_W];
-    end else begin : g_leaf
-      assign source[k] = leaf[k];
+    always_ff @(posedge clk) begin
+      cap1_seen <= cap1;
     end
+
+    assign row_first = cap1;
+    assign flag_load = cap1_seen;
+    assign source    = flag_load ? leaf[SLOTS-1:ROW] : leaf[ROW-1:0];
   end
 
   // Rounding mask of the flags
   logic [7:0]                     flag_mask;
+  logic [OFFSET_W-1:0]            flag_fill;
 
   assign flag_mask = round_en ? mask : 8'd0;
+  assign flag_fill = {{(OFFSET_W-8){1'b0}}, flag_mask};
 
-  // Per slot
+  // Per slot of the row
   // Every compare below is on the offsets within a region. A leaf holds only
   // extents inside its key range [lo, hi] and the op range lies inside it as
   // well, so the clip to lo and hi never decides these compares. The merge
   // step's candidate compares are made here as well, a cycle early. Their
   // rounding equals the merge step's whenever M' takes a candidate, because
   // an insert is never a compaction-only pass.
+  logic [ROW-1:0]                 unit_present;
+  logic [ROW-1:0]                 unit_old;
+  logic [ROW-1:0]                 unit_touch;
+  logic [ROW-1:0]                 unit_beyond;
+  logic [ROW-1:0]                 unit_abut;
+  logic [ROW-1:0]                 unit_below_lo;
+  logic [ROW-1:0]                 unit_above_hi;
+  logic [ROW-1:0]                 unit_start_below;
+  logic [ROW-1:0]                 unit_end_above;
+  logic [ROW-1:0][OFFSET_W-1:0]   start_floor;
+  logic [ROW-1:0][OFFSET_W-1:0]   end_ceiling;
+
+  for (genvar k = 0; k < ROW; k++) begin : g_flag
+    logic in_fill;
+    logic in_region;
+    logic above_region;
+    logic reach_end;
+    logic reach_start;
+
+    assign in_fill         = (fill > {1'b0, flag_load, 4'(k)});
+    assign unit_present[k] = in_fill && (source[k][EX_START_HI:EX_START_LO] != START_NONE);
+    assign unit_old[k]     = unit_present[k] && gen_at_or_below(source[k][EX_GEN_HI:EX_GEN_LO], drain_tag);
+    assign start_floor[k]  = source[k][OFFSET_HI:0] & ~flag_fill;
+    assign end_ceiling[k]  = source[k][EX_LEN_HI:EX_LEN_LO] | flag_fill;
+    assign in_region       = (source[k][EX_START_HI:AREA_LO] == m_start[UNIT_W-1:AREA_LO]);
+    assign above_region    = (source[k][EX_START_HI:AREA_LO] > m_last[UNIT_W-1:AREA_LO]);
+    assign reach_end       = at_most_next(start_floor[k], m_last[OFFSET_HI:0]);
+    assign reach_start     = at_most_next(m_start[OFFSET_HI:0], end_ceiling[k]);
+
+    assign unit_touch[k]       = in_region && reach_end && reach_start;
+    assign unit_beyond[k]      = above_region || (in_region && !reach_end);
+    assign unit_below_lo[k]    = (source[k][EX_START_HI:AREA_LO] == lo[UNIT_W-1:AREA_LO]) && (start_floor[k] < lo[OFFSET_HI:0]);
+    assign unit_above_hi[k]    = (source[k][EX_START_HI:AREA_LO] == hi[UNIT_W-1:AREA_LO]) && (end_ceiling[k] > hi[OFFSET_HI:0]);
+    assign unit_start_below[k] = (start_floor[k] < m_start[OFFSET_HI:0]);
+    assign unit_end_above[k]   = (end_ceiling[k] > m_last[OFFSET_HI:0]);
+
+    // Join with the slot below, which is live whenever joins are enabled.
+    // Slot 0 of row 1 joins slot 15, already in the leaf registers.
+    if (k == 0) begin : g_first
+      assign unit_abut[k] = flag_load
+                         && (source[k][EX_START_HI:AREA_LO] == leaf[ROW-1][EX_START_HI:AREA_LO])
+                         && at_most_next(start_floor[k], leaf[ROW-1][EX_LEN_HI:EX_LEN_LO] | flag_fill);
+    end else begin : g_next
+      assign unit_abut[k] = (source[k][EX_START_HI:AREA_LO] == source[k-1][EX_START_HI:AREA_LO])
+                         && at_most_next(start_floor[k], end_ceiling[k-1]);
+    end
+  end
+
+  // Row 0 flags
+  logic [ROW-1:0]                 first_present;
+  logic [ROW-1:0]                 first_old;
+  logic [ROW-1:0]                 first_touch;
+  logic [ROW-1:0]                 first_beyond;
+  logic [ROW-1:0]                 first_abut;
+  logic [ROW-1:0]                 first_below_lo;
+  logic [ROW-1:0]                 first_above_hi;
+  logic [ROW-1:0]                 first_start_below;
+  logic [ROW-1:0]                 first_end_above;
+
+  always_ff @(posedge clk) begin
+    if (row_first) begin
+      first_present     <= unit_present;
+      first_old         <= unit_old;
+      first_touch       <= unit_touch;
+      first_beyond      <= unit_beyond;
+      first_abut        <= unit_abut;
+      first_below_lo    <= unit_below_lo;
+      first_above_hi    <= unit_above_hi;
+      first_start_below <= unit_start_below;
+      first_end_above   <= unit_end_above;
+    end
+  end
+
+  // Whole leaf
   logic [SLOTS-1:0]               in_fill;
   logic [SLOTS-1:0]               present;
   logic [SLOTS-1:0]               drained;
   logic [SLOTS-1:0]               live;
-  logic [SLOTS-1:0]               in_region;
-  logic [SLOTS-1:0]               above_region;
-  logic [SLOTS-1:0]               reach_end;
-  logic [SLOTS-1:0]               reach_start;
   logic [SLOTS-1:0]               touch;
   logic [SLOTS-1:0]               beyond;
   logic [SLOTS-1:0]               abut;
@@ -126,36 +206,21 @@ module cbt_merge
   logic [SLOTS-1:0]               above_hi;
   logic [SLOTS-1:0]               start_below;
   logic [SLOTS-1:0]               end_above;
-  logic [SLOTS-1:0][OFFSET_W-1:0] start_floor;
-  logic [SLOTS-1:0][OFFSET_W-1:0] end_ceiling;
 
-  for (genvar k = 0; k < SLOTS; k++) begin : g_flag
-    assign in_fill[k]      = (fill > 6'(k));
-    assign present[k]      = in_fill[k] && (source[k][EX_START_HI:EX_START_LO] != START_NONE);
-    assign drained[k]      = drain_all && present[k] && gen_at_or_below(source[k][EX_GEN_HI:EX_GEN_LO], drain_tag);
-    assign live[k]         = present[k] && !drained[k];
-    assign start_floor[k]  = source[k][OFFSET_HI:0] & ~{{(OFFSET_W-8){1'b0}}, flag_mask};
-    assign end_ceiling[k]  = source[k][EX_LEN_HI:EX_LEN_LO] | {{(OFFSET_W-8){1'b0}}, flag_mask};
-    assign in_region[k]    = (source[k][EX_START_HI:AREA_LO] == m_start[UNIT_W-1:AREA_LO]);
-    assign above_region[k] = (source[k][EX_START_HI:AREA_LO] > m_last[UNIT_W-1:AREA_LO]);
-    assign reach_end[k]    = at_most_next(start_floor[k], m_last[OFFSET_HI:0]);
-    assign reach_start[k]  = at_most_next(m_start[OFFSET_HI:0], end_ceiling[k]);
-    assign touch[k]        = live[k] && in_region[k] && reach_end[k] && reach_start[k];
-    assign beyond[k]       = live[k] && (above_region[k] || (in_region[k] && !reach_end[k]));
-    assign below_lo[k]     = (source[k][EX_START_HI:AREA_LO] == lo[UNIT_W-1:AREA_LO]) && (start_floor[k] < lo[OFFSET_HI:0]);
-    assign above_hi[k]     = (source[k][EX_START_HI:AREA_LO] == hi[UNIT_W-1:AREA_LO]) && (end_ceiling[k] > hi[OFFSET_HI:0]);
-    assign start_below[k]  = (start_floor[k] < m_start[OFFSET_HI:0]);
-    assign end_above[k]    = (end_ceiling[k] > m_last[OFFSET_HI:0]);
-
-    // Join with the slot below, which is live whenever joins are enabled
-    if (k == 0) begin : g_first
-      assign abut[k] = 1'b0;
-    end else begin : g_next
-      assign abut[k] = live[k]
-                    && (source[k][EX_START_HI:AREA_LO] == source[k-1][EX_START_HI:AREA_LO])
-                    && at_most_next(start_floor[k], end_ceiling[k-1]);
-    end
+  for (genvar k = 0; k < SLOTS; k++) begin : g_fill
+    assign in_fill[k] = (fill > 6'(k));
   end
+
+  assign present     = {unit_present, first_present};
+  assign drained     = {unit_old, first_old} & {SLOTS{drain_all}};
+  assign live        = present & ~drained;
+  assign touch       = live & {unit_touch, first_touch};
+  assign beyond      = live & {unit_beyond, first_beyond};
+  assign abut        = live & {unit_abut, first_abut};
+  assign below_lo    = {unit_below_lo, first_below_lo};
+  assign above_hi    = {unit_above_hi, first_above_hi};
+  assign start_below = {unit_start_below, first_start_below};
+  assign end_above   = {unit_end_above, first_end_above};
 
   // Mode
   logic                           hole;
@@ -173,7 +238,7 @@ module cbt_merge
   logic [SLOTS-1:0]               slot_drained;
   logic [SLOTS-1:0]               slot_absorbed;
   logic [SLOTS-1:0]               slot_beyond;
-  logic [SLOTS-1:0]               slot_join;
+  (* keep *) logic [SLOTS-1:0]    slot_join;
   logic [SLOTS-1:0]               slot_below_lo;
   logic [SLOTS-1:0]               slot_above_hi;
   logic [SLOTS-1:0]               slot_start_below;
@@ -182,8 +247,14 @@ module cbt_merge
   logic                           round_active;
   logic                           insert_active;
 
+  // A second copy of the join flags feeds the run ends and generations.
+  // Both copies are kept apart in synthesis, so that the closure and the
+  // removed counts see a light load.
+  (* keep *) logic [SLOTS-1:1]    slot_link;
+
   always_ff @(posedge clk) begin
     if (flag_load) begin
+      slot_link        <= abut[SLOTS-1:1] & {(SLOTS-1){round_next}};
       slot_live        <= live;
       slot_drained     <= drained;
       slot_absorbed    <= touch & {SLOTS{insert_next}};
@@ -212,8 +283,6 @@ module cbt_merge
   logic [SLOTS-1:0]               end_clipped;
   logic [SLOTS-1:0][OFFSET_W-1:0] round_start;
   logic [SLOTS-1:0][OFFSET_W-1:0] round_end;
-  logic [SLOTS-1:0][OFFSET_W-1:0] start_candidate;
-  logic [SLOTS-1:0][OFFSET_W-1:0] end_candidate;
 
   assign round_mask = round_active ? mask : 8'd0;
   assign round_fill = {{(OFFSET_W-8){1'b0}}, round_mask};
@@ -225,8 +294,6 @@ module cbt_merge
     assign end_clipped[k]     = round_active && slot_above_hi[k];
     assign round_start[k]     = start_clipped[k] ? lo[OFFSET_HI:0] : merge_floor[k];
     assign round_end[k]       = end_clipped[k] ? hi[OFFSET_HI:0] : merge_ceiling[k];
-    assign start_candidate[k] = slot_start_below[k] ? round_start[k] : m_start[OFFSET_HI:0];
-    assign end_candidate[k]   = slot_end_above[k] ? round_end[k] : m_last[OFFSET_HI:0];
   end
 
   // Closure through join chains
@@ -304,21 +371,42 @@ module cbt_merge
   assign any_extended   = later_scan[5][0];
 
   // Merged range M'
+  // M' starts at the first extended slot's rounded start where that lies
+  // below m_start, and at m_start otherwise. Its end is found the same way
+  // from the last extended slot. The selects are split by clip, so that no
+  // per-slot candidate is formed.
+  logic [SLOTS-1:0]               start_take;
+  logic [SLOTS-1:0]               end_take;
+  logic [SLOTS-1:0]               start_floor_take;
+  logic [SLOTS-1:0]               end_ceiling_take;
   logic [OFFSET_W-1:0][SLOTS-1:0] start_term;
   logic [OFFSET_W-1:0][SLOTS-1:0] end_term;
+  logic                           start_lo;
+  logic                           end_hi;
+  logic                           start_own;
+  logic                           end_own;
   logic [OFFSET_W-1:0]            merged_start;
   logic [OFFSET_W-1:0]            merged_end;
   logic [SLOTS-1:0]               coarse_term;
   logic                           merged_coarse;
   logic [EXTENT_W-1:0]            merged_next;
 
+  assign start_take       = first_extended & slot_start_below;
+  assign end_take         = last_extended & slot_end_above;
+  assign start_floor_take = start_take & ~start_clipped;
+  assign end_ceiling_take = end_take & ~end_clipped;
+  assign start_lo         = |(start_take & start_clipped);
+  assign end_hi           = |(end_take & end_clipped);
+  assign start_own        = !any_extended || (|(first_extended & ~slot_start_below));
+  assign end_own          = !(|end_take);
+
   for (genvar b = 0; b < OFFSET_W; b++) begin : g_merged_bit
     for (genvar k = 0; k < SLOTS; k++) begin : g_slot
-      assign start_term[b][k] = first_extended[k] && start_candidate[k][b];
-      assign end_term[b][k]   = last_extended[k] && end_candidate[k][b];
+      assign start_term[b][k] = start_floor_take[k] && merge_floor[k][b];
+      assign end_term[b][k]   = end_ceiling_take[k] && merge_ceiling[k][b];
     end
-    assign merged_start[b] = (|start_term[b]) || (!any_extended && m_start[b]);
-    assign merged_end[b]   = (|end_term[b]) || (!any_extended && m_last[b]);
+    assign merged_start[b] = (|start_term[b]) || (start_lo && lo[b]) || (start_own && m_start[b]);
+    assign merged_end[b]   = (|end_term[b]) || (end_hi && hi[b]) || (end_own && m_last[b]);
   end
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_coarse
@@ -333,7 +421,7 @@ module cbt_merge
   logic [4:0][SLOTS-1:0]               run_link;
 
   assign run_value[0] = round_end;
-  assign run_link[0]  = {1'b0, slot_join[SLOTS-1:1]};
+  assign run_link[0]  = {1'b0, slot_link[SLOTS-1:1]};
 
   for (genvar l = 0; l < 5; l++) begin : g_run
     for (genvar k = 0; k < SLOTS; k++) begin : g_slot
@@ -398,16 +486,30 @@ module cbt_merge
 
   // Pack operands
   // These registers load every cycle. Their sources hold from the flag
-  // registers' load to the end of step_pack, so no load enable is needed.
-  logic [SLOTS-1:0]               pack_seen;
+  // registers' load to the cycle after step_pack, so no load enable is
+  // needed.
+  (* keep *) logic [SLOTS-1:0]    pack_seen;
   logic [SLOTS-1:0]               pack_removed;
   logic [SLOTS-1:0]               pack_clipped;
   logic [SLOTS-1:0][SHIFT_W-1:0]  pack_total;
   logic [SLOTS-1:0][OFFSET_W-1:0] pack_end;
   logic [EXTENT_W-1:0]            pack_merged;
 
+  // Entry j of E takes slot j-1 past p, M' at p and slot j before p. The
+  // three word selects are registers of their own, kept apart in synthesis,
+  // because each drives a whole word.
+  logic [ENTRIES-1:0]             seen_at;
+  (* keep *) logic [ENTRIES-1:1]  pack_below;
+  (* keep *) logic [ENTRIES-1:0]  pack_at;
+  (* keep *) logic [SLOTS-1:0]    pack_above;
+
+  assign seen_at = {1'b1, insert_seen} & ~{insert_seen, 1'b0};
+
   always_ff @(posedge clk) begin
     pack_seen    <= insert_seen;
+    pack_below   <= insert_seen;
+    pack_at      <= seen_at;
+    pack_above   <= ~insert_seen;
     pack_removed <= removed;
     pack_clipped <= start_clipped;
     pack_total   <= g_removed[5].total;
@@ -416,11 +518,16 @@ module cbt_merge
   end
 
   // Results of the merge step
+  // A full result with p in the high half keeps row 0 and sends slots 16 to
+  // 32 to the new leaf.
+  logic                           res_high;
+
   always_ff @(posedge clk) begin
     if (step_merge) begin
       res_count       <= count_next;
       res_retry       <= compact_only;
       res_p_high      <= !insert_seen[ROW-1];
+      res_high        <= !insert_seen[ROW-1] && (count_next == 6'(ENTRIES));
       res_split_fence <= fence_next;
       res_drained     <= slot_drained;
     end
@@ -430,13 +537,33 @@ module cbt_merge
   // Pack step
   // --------------------------------------------------------------------------
 
+  // The pack step makes the row written first, and the cycle after it makes
+  // the row written second from the same operands. Each pass adds the first
+  // result slot of its row to every count, so the network delivers that row
+  // at positions 0 to 15 and drops the entries below it.
+  logic                           second_pass;
+  logic [SHIFT_W-1:0]             row_base;
+
+  always_ff @(posedge clk) begin
+    second_pass <= step_pack;
+  end
+
+  always_comb begin
+    case ({second_pass, res_high})
+      2'b00:   row_base = SHIFT_W'(0);
+      2'b01:   row_base = SHIFT_W'(ROW);
+      2'b10:   row_base = SHIFT_W'(ROW);
+      default: row_base = SHIFT_W'(2 * ROW);
+    endcase
+  end
+
   // Output words of the kept slots
   logic [SLOTS-1:0][EXTENT_W-1:0] slot_word;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_word
     logic [GEN_W-1:0] generation;
     if (k + 1 < SLOTS) begin : g_run_gen
-      assign generation = slot_join[k+1] ? cur_gen : leaf[k][EX_GEN_HI:EX_GEN_LO];
+      assign generation = slot_link[k+1] ? cur_gen : leaf[k][EX_GEN_HI:EX_GEN_LO];
     end else begin : g_own_gen
       assign generation = leaf[k][EX_GEN_HI:EX_GEN_LO];
     end
@@ -450,39 +577,44 @@ module cbt_merge
   // Expanded list E with M' at p
   // Entry j moves down by the removed slots up to slot j-1. Past p that count
   // includes the entry's own slot, which matters only for a removed entry,
-  // and a removed entry never moves.
+  // and a removed entry never moves. The count of 32 plus the row base of 32
+  // wraps to 0, which leaves that entry at position 32, outside the row.
   logic [ENTRIES-1:0][EXTENT_W-1:0] entry_word;
   logic [ENTRIES-1:0]               entry_keep;
   logic [ENTRIES-1:0][SHIFT_W-1:0]  entry_shift;
 
   for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
     if (j == 0) begin : g_first
-      assign entry_word[j]  = pack_seen[j] ? pack_merged : slot_word[j];
+      assign entry_word[j]  = ({EXTENT_W{pack_at[j]}} & pack_merged) | ({EXTENT_W{pack_above[j]}} & slot_word[j]);
       assign entry_keep[j]  = pack_seen[j] ? insert_active : !pack_removed[j];
-      assign entry_shift[j] = '0;
+      assign entry_shift[j] = row_base;
     end else if (j < SLOTS) begin : g_middle
-      assign entry_word[j]  = pack_seen[j-1] ? slot_word[j-1] : (pack_seen[j] ? pack_merged : slot_word[j]);
+      assign entry_word[j]  = ({EXTENT_W{pack_below[j]}} & slot_word[j-1]) | ({EXTENT_W{pack_at[j]}} & pack_merged)
+                            | ({EXTENT_W{pack_above[j]}} & slot_word[j]);
       assign entry_keep[j]  = pack_seen[j-1] ? !pack_removed[j-1] : (pack_seen[j] ? insert_active : !pack_removed[j]);
-      assign entry_shift[j] = pack_total[j-1];
+      assign entry_shift[j] = pack_total[j-1] + row_base;
     end else begin : g_last
-      assign entry_word[j]  = pack_seen[j-1] ? slot_word[j-1] : pack_merged;
+      assign entry_word[j]  = ({EXTENT_W{pack_below[j]}} & slot_word[j-1]) | ({EXTENT_W{pack_at[j]}} & pack_merged);
       assign entry_keep[j]  = pack_seen[j-1] ? !pack_removed[j-1] : insert_active;
-      assign entry_shift[j] = pack_total[j-1];
+      assign entry_shift[j] = pack_total[j-1] + row_base;
     end
   end
 
   // Compaction network
-  // Three radix-4 stages move each kept entry down by its removed count,
-  // low digit first, so no two entries ever meet. A free position takes the
-  // AND of nothing, so an empty result slot reads all ones.
+  // Three radix-4 stages move each kept entry down by its count, low digit
+  // first, so no two kept entries ever meet. A position takes the AND of the
+  // words that stay or arrive there, so an empty position reads all ones.
+  // The remaining digits travel with their entries, and the last stage forms
+  // the row only.
   for (genvar s = 0; s < 3; s++) begin : g_stage
-    localparam int STEP = 1 << (2 * s);
+    localparam int STEP  = 1 << (2 * s);
+    localparam int WIDTH = (s == 2) ? ROW : ENTRIES;
 
     logic [ENTRIES-1:0][EXTENT_W-1:0] word_in;
     logic [ENTRIES-1:0]               keep_in;
     logic [ENTRIES-1:0][1:0]          digit;
     logic [ENTRIES-1:0][3:0]          move;
-    logic [ENTRIES-1:0][EXTENT_W-1:0] word_out;
+    logic [WIDTH-1:0][EXTENT_W-1:0]   word_out;
 
     if (s == 0) begin : g_from_entry
       assign word_in = entry_word;
@@ -508,7 +640,7 @@ module cbt_merge
       end
     end
 
-    for (genvar x = 0; x < ENTRIES; x++) begin : g_position
+    for (genvar x = 0; x < WIDTH; x++) begin : g_position
       logic [3:0][EXTENT_W-1:0] term;
       for (genvar d = 0; d < 4; d++) begin : g_term
         if (x + d * STEP < ENTRIES) begin : g_source
@@ -520,7 +652,6 @@ module cbt_merge
       assign word_out[x] = term[0] & term[1] & term[2] & term[3];
     end
 
-    // Remaining digits travel with their entries
     if (s < 2) begin : g_carry
       localparam int REST_W = SHIFT_W - 2 * (s + 1);
 
@@ -554,10 +685,10 @@ module cbt_merge
     end
   end
 
-  // Result
+  // Result row
   always_ff @(posedge clk) begin
-    if (step_pack) begin
-      res_slots <= g_stage[2].word_out;
+    if (step_pack || second_pass) begin
+      res_row <= g_stage[2].word_out;
     end
   end
 

@@ -65,6 +65,8 @@ module cbt_sequencer
   input  logic [3:0]                    found_level,
   input  logic [UNIT_W-1:0]             found_lo,
   input  logic [UNIT_W-1:0]             found_hi,
+  input  logic [UNIT_W-1:0]             found_next,
+  input  logic                          found_last,
   output logic                          wr_en,
   output logic [4:0]                    wr_index,
   output logic [4:0]                    wr_leaf,
@@ -105,7 +107,7 @@ module cbt_sequencer
   input  logic                          res_retry,
   input  logic                          res_p_high,
   input  logic [UNIT_W-1:0]             res_split_fence,
-  input  logic [33*EXTENT_W-1:0]        res_slots,
+  input  logic [ROW_SLOTS*EXTENT_W-1:0] res_row,
 
   // SRAM port
   output logic                          sram_enable,
@@ -152,7 +154,6 @@ module cbt_sequencer
   // at the granule of its own window.
   logic              op_valid;
   logic [1:0]        op_kind;
-  logic              op_round;
   logic [UNIT_W-1:0] op_start;
   logic [UNIT_W-1:0] op_last;
 
@@ -180,7 +181,6 @@ module cbt_sequencer
   logic              write_pending;
   logic [5:0]        write0_address;
   logic [5:0]        write1_address;
-  logic              high_split;
 
   // ==========================================================================
   // Phase 0: rounding and search
@@ -195,7 +195,11 @@ module cbt_sequencer
 
   // Remainders start on a fence or a region boundary and are not rounded
   // down again, which would take them back into the leaf they came from.
-  assign key_next      = (op_kind == KIND_UPDATE && op_round) ? (op_start & ~UNIT_W'(mask)) : op_start;
+  // Whether the key is rounded is kept in a register of its own, set with
+  // the op fields, so that the search key waits on one flop.
+  logic key_round;
+
+  assign key_next      = key_round ? (op_start & ~UNIT_W'(mask)) : op_start;
   assign last_next     = op_last | UNIT_W'(mask);
   assign top_region    = &key_next[UNIT_W-1:REGION_W];
   assign region_end    = top_region ? SPACE_LAST : {key_next[UNIT_W-1:REGION_W], {REGION_W{1'b1}}};
@@ -214,8 +218,24 @@ module cbt_sequencer
     end
   end
 
-  assign search_en  = (phase[0] && op_valid) || (phase[1] && walk_search);
-  assign search_key = phase[1] ? walk_key : key_next;
+  // The walk's key is chosen by four copies of phase 1, kept apart in
+  // synthesis, each for nine bits of the key, because phase 1 itself has a
+  // wide load.
+  (* keep *) logic [3:0] walk_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_phase <= '0;
+    end else begin
+      walk_phase <= {4{phase[0]}};
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_search_key
+    assign search_key[9*q +: 9] = walk_phase[q] ? walk_key[9*q +: 9] : key_next[9*q +: 9];
+  end
+
+  assign search_en = (phase[0] && op_valid) || (phase[1] && walk_search);
 
   // ==========================================================================
   // Phase 1: entry copy, cut and remainder
@@ -223,7 +243,9 @@ module cbt_sequencer
 
   logic hi_below;
 
-  assign hi_below = (found_hi < last_cut);
+  // The compare is made on the next fence, so that it does not wait for the
+  // decrement of the last key.
+  assign hi_below = !found_last && (found_next <= last_cut);
 
   always_ff @(posedge clk) begin
     if (phase[1] && op_valid) begin
@@ -242,7 +264,7 @@ module cbt_sequencer
 
   always_ff @(posedge clk) begin
     if (phase[1] && op_valid && op_kind == KIND_UPDATE) begin
-      remainder_start <= hi_below ? found_hi + UNIT_W'(1) : region_next;
+      remainder_start <= hi_below ? found_next : region_next;
       remainder_last  <= last_round;
     end
   end
@@ -314,7 +336,6 @@ module cbt_sequencer
     if (phase[WINDOW-1]) begin
       write0_address <= split ? {free_leaf, 1'b0} : {op_leaf, entry_swap};
       write1_address <= split ? {free_leaf, 1'b1} : {op_leaf, !entry_swap};
-      high_split     <= split && res_p_high;
     end
   end
 
@@ -365,14 +386,15 @@ module cbt_sequencer
 
   always_ff @(posedge clk) begin
     if (select) begin
+      if (take_remainder || take_queue || take_rework || take_remove) begin
+        key_round <= take_queue;
+      end
       if (take_remainder) begin
         op_kind  <= KIND_UPDATE;
-        op_round <= 1'b0;
         op_start <= remainder_start;
         op_last  <= remainder_last;
       end else if (take_queue) begin
         op_kind  <= KIND_UPDATE;
-        op_round <= 1'b1;
         op_start <= head_start;
         op_last  <= head_last;
         op_gen   <= head_generation;
@@ -392,15 +414,10 @@ module cbt_sequencer
   // Row data and bypass
   // ==========================================================================
 
-  logic [ROW_W-1:0] row0_data;
-  logic [ROW_W-1:0] row1_data;
-
-  assign row0_data = high_split ? res_slots[ROW_W +: ROW_W] : res_slots[0 +: ROW_W];
-  assign row1_data = {res_slots[ROW_W+EXTENT_W +: ROW_W-EXTENT_W],
-                      high_split ? res_slots[2*ROW_W +: EXTENT_W] : res_slots[ROW_W +: EXTENT_W]};
-
-  // Row 1 of the previous op is written in phase 3, after this op has read
-  // it, so a read of that address takes the pending data instead.
+  // The merge holds row 0 of its result from the pack cycle and row 1 from
+  // the cycle after. Row 1 of the previous op is written in phase 3, after
+  // this op has read it, so a read of that address takes the pending data
+  // instead.
   logic bypass_next;
 
   always_comb begin
@@ -423,7 +440,7 @@ module cbt_sequencer
       bypass <= bypass_next;
     end
 
-    assign row_data[EXTENT_W*e +: EXTENT_W] = bypass ? row1_data[EXTENT_W*e +: EXTENT_W]
+    assign row_data[EXTENT_W*e +: EXTENT_W] = bypass ? res_row[EXTENT_W*e +: EXTENT_W]
                                                      : sram_rdata[EXTENT_W*e +: EXTENT_W];
   end
 
@@ -453,8 +470,7 @@ module cbt_sequencer
                       | ({6{drain_read}}  & drain_address)
                       | ({6{drain_write}} & drain_address);
 
-  assign sram_wdata = ({ROW_W{phase[0]}} & row0_data)
-                    | ({ROW_W{phase[3]}} & row1_data)
+  assign sram_wdata = ({ROW_W{phase[0] || phase[3]}} & res_row)
                     | ({ROW_W{phase[5]}} & drain_data);
 
 endmodule

@@ -134,6 +134,7 @@ module cbt_slice
   logic [3:0]        found_level;
   logic [UNIT_W-1:0] found_lo;
   logic [UNIT_W-1:0] found_hi;
+  logic [UNIT_W-1:0] found_next;
   logic              found_last;
   logic              wr_en;
   logic [4:0]        wr_index;
@@ -181,7 +182,7 @@ module cbt_slice
   logic [UNIT_W-1:0]      res_split_fence;
   logic [LEAF_SLOTS-1:0]  res_drained;
   logic [LEAF_W-1:0]      res_leaf;
-  logic [33*EXTENT_W-1:0] res_slots;
+  logic [ROW_W-1:0]       res_row;
 
   // SRAM
   logic              sram_enable;
@@ -341,6 +342,8 @@ module cbt_slice
     .found_level     (found_level),
     .found_lo        (found_lo),
     .found_hi        (found_hi),
+    .found_next      (found_next),
+    .found_last      (found_last),
     .wr_en           (wr_en),
     .wr_index        (wr_index),
     .wr_leaf         (wr_leaf),
@@ -379,7 +382,7 @@ module cbt_slice
     .res_retry       (res_retry),
     .res_p_high      (res_p_high),
     .res_split_fence (res_split_fence),
-    .res_slots       (res_slots),
+    .res_row         (res_row),
     .sram_enable     (sram_enable),
     .sram_write      (sram_write),
     .sram_address    (sram_address),
@@ -408,6 +411,7 @@ module cbt_slice
     .found_level   (found_level),
     .found_lo      (found_lo),
     .found_hi      (found_hi),
+    .found_next    (found_next),
     .found_last    (found_last),
     .wr_en         (wr_en),
     .wr_index      (wr_index),
@@ -467,7 +471,7 @@ module cbt_slice
     .res_split_fence (res_split_fence),
     .res_drained     (res_drained),
     .res_leaf        (res_leaf),
-    .res_slots       (res_slots)
+    .res_row         (res_row)
   );
 
   // --------------------------------------------------------------------------
@@ -502,7 +506,7 @@ module cbt_slice
     .found_fill       (found_fill),
     .found_swap       (found_swap),
     .found_lo         (found_lo),
-    .found_hi         (found_hi),
+    .found_next       (found_next),
     .found_last       (found_last),
     .drain_all        (drain_all),
     .res_drained      (res_drained),

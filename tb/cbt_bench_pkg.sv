@@ -1308,6 +1308,131 @@ package cbt_bench_pkg;
       end
     endtask
 
+    // Single units four apart, written in ascending order, leave every leaf
+    // but the top one with 16 extents. Units two above them then bring
+    // alternate leaves to 32, so that directory entries e and e + 16 differ
+    // in fill. The keys lie just above 2**28, so high fence bits are set.
+    task fill_orders(bit [7:0] mask, string where);
+      localparam int ROWS   = 16;
+      localparam int LEAVES = 24;
+      longint    base[8];
+      int        count[8];
+      bit [31:0] stat;
+      int        level;
+
+      // Ascending units
+      for (int s = 0; s < 8; s++) begin
+        if (!mask[s]) continue;
+        base[s] = 64'h1000_0000 + 64'h10_0000 * longint'(s);
+        count[s] = ROWS * LEAVES + 1;
+        for (int j = 0; j < count[s]; j++) send_list[s].push_back(base[s] + 4 * longint'(j));
+      end
+      deep_send();
+      for (int s = 0; s < 8; s++) begin
+        if (!mask[s]) continue;
+        read_level(s, level, stat);
+        expect_true(level == 0 && stat[5:0] == 6'(32 - LEAVES),
+                    $sformatf("%s: session %0d at level %0d with %0d free leaves after %0d ascending units, expected 0 and %0d (Specification 5.4)",
+                              where, s, level, stat[5:0], count[s], 32 - LEAVES));
+      end
+
+      // Alternate leaves to 32, each session in its own order
+      for (int s = 0; s < 8; s++) begin
+        int entry[$];
+        if (!mask[s]) continue;
+        for (int e = 0; e < LEAVES - 1; e++) if ((e < 16) ^ e[0] ^ s[0]) entry.push_back(e);
+        case (s % 3)
+          1: entry.reverse();
+          2: entry.shuffle();
+          default: ;
+        endcase
+        foreach (entry[i]) begin
+          for (int k = 0; k < ROWS; k++) begin
+            int j;
+            j = ROWS * entry[i] + ((s % 2 == 0) ? k : ROWS - 1 - k);
+            send_list[s].push_back(base[s] + 4 * longint'(j) + 2);
+          end
+          count[s] += ROWS;
+        end
+      end
+      deep_send();
+      for (int s = 0; s < 8; s++) begin
+        if (!mask[s]) continue;
+        read_level(s, level, stat);
+        expect_true(stat[5:0] == 6'(32 - LEAVES),
+                    $sformatf("%s: session %0d has %0d free leaves once its leaves were filled to 32, expected %0d (Specification 5.4)",
+                              where, s, stat[5:0], 32 - LEAVES));
+      end
+
+      // Full drains, one extent a unit
+      drain_groups(mask, 8'd0, 1'b0);
+      for (int s = 0; s < 8; s++) begin
+        if (!mask[s]) continue;
+        expect_true(group_rec[s] != null && group_rec[s].ended && group_rec[s].extents == count[s],
+                    $sformatf("%s: session %0d sent %0d extents for %0d units that neither touch nor overlap (Interface 6.1, 6.5)",
+                              where, s, group_rec[s] == null ? -1 : group_rec[s].extents, count[s]));
+        expect_true(model.pending_units(s) == 0,
+                    $sformatf("%s: session %0d holds %0d written units after the full drain (Interface 6.5)", where, s, model.pending_units(s)));
+      end
+    endtask
+
+    // Units 64 apart stay apart at granule levels 1 to 5. They fill the
+    // lowest two leaves at the older generation, and units four apart at
+    // the newer one bring the slice to low water, so the granule doubles
+    // and the probe leaves are reworked first. The drain up to the older
+    // generation must send each probe as an extent of its own. It empties
+    // the probe leaves, which holds the level for the full drain.
+    task granule_probes(bit [7:0] mask, string where);
+      localparam int PROBES = 32;
+      localparam int FILL   = 457;
+      longint    base[8];
+      int        level[8];
+      bit [31:0] stat;
+
+      // Probes, then the newer generation up to low water
+      for (int s = 0; s < 8; s++) begin
+        if (!mask[s]) continue;
+        base[s] = 64'h2_0000_0000 + 64'h100_0000 * longint'(s);
+        for (int k = 0; k < PROBES; k++) send_list[s].push_back(base[s] + 64 * longint'(k) + 2);
+      end
+      deep_send();
+      for (int s = 0; s < 8; s++) if (mask[s]) bump_gen(s);
+      for (int s = 0; s < 8; s++) begin
+        if (!mask[s]) continue;
+        for (int j = 0; j < FILL; j++) send_list[s].push_back(base[s] + 64 * PROBES + 4 * longint'(j));
+      end
+      deep_send();
+
+      // Drain of the probes
+      level_reads = 1'b0;
+      drain_group(mask, 8'd1, 0, 1'b0);
+      level_reads = 1'b1;
+      for (int s = 0; s < 8; s++) begin
+        level[s] = -1;
+        if (!mask[s]) continue;
+        read_level(s, level[s], stat);
+        $display("%s: session %0d at level %0d with %0d free leaves after the probe drain", where, s, level[s], stat[5:0]);
+        expect_true(level[s] >= 1 && level[s] <= 5 && stat[5:0] > 6'd2,
+                    $sformatf("%s: session %0d at level %0d with %0d free leaves after the probe drain, expected level 1 to 5 and more than 2 free",
+                              where, s, level[s], stat[5:0]));
+        expect_true(group_rec[s] != null && group_rec[s].ended && group_rec[s].extents == PROBES,
+                    $sformatf("%s: session %0d sent %0d extents for %0d units 64 apart (Interface 6.1)",
+                              where, s, group_rec[s] == null ? -1 : group_rec[s].extents, PROBES));
+        model.isolated_check(group_rec[s], where);
+        model.granule_check(group_rec[s], level[s], where);
+      end
+
+      // Full drain at the held level
+      drain_group(mask, 8'd0, 0, 1'b0);
+      for (int s = 0; s < 8; s++) begin
+        if (!mask[s]) continue;
+        model.granule_check(group_rec[s], level[s], where);
+        expect_true(model.pending_units(s) == 0,
+                    $sformatf("%s: session %0d holds %0d written units after the full drain (Interface 6.5)", where, s, model.pending_units(s)));
+        check_empty_stat(s, where);
+      end
+    endtask
+
     // ========================================================================
     // Small checks
     // ========================================================================
@@ -1786,7 +1911,7 @@ package cbt_bench_pkg;
       drain_rec ra2;
       bit [7:0] g;
       bit err;
-      watchdog_cycles = 20000;
+      watchdog_cycles = 30000;
       setup_all(8'd2);
       read_width();
 
@@ -1932,6 +2057,9 @@ package cbt_bench_pkg;
       ready_mode = 0;
       stop_traffic();
       drain_groups(8'hFF, 8'd0, 1'b0);
+
+      // Leaves of 16 and 32 extents in both halves of the directory
+      fill_orders(8'hFF, "fill orders");
     endtask
 
     // ========================================================================
@@ -2237,6 +2365,9 @@ package cbt_bench_pkg;
 
       // Every slice to low water, then drains by generation
       deep_traffic(8'hFF, 520, 1'b1, "low water", 0);
+
+      // Neighbours 64 apart through a doubling
+      granule_probes(8'hFF, "probes");
     endtask
 
     // ========================================================================

@@ -828,6 +828,31 @@ package cbt_ref_model;
       end
     endfunction
 
+    // Every granule of 2**level units that a reported extent holds has a
+    // write in it. The level must be at or above every granule level that
+    // the slice has used since it was last empty.
+    function void granule_check(drain_rec r, int level, string where);
+      longint size;
+      int     shown;
+      if (r == null || r.failed || r.aborted || r.lenient || !r.ended || level < 0 || level > 8) return;
+      size = longint'(1) << level;
+      shown = 0;
+      foreach (r.sent[i]) begin
+        longint a;
+        longint b;
+        a = longint'(r.sent[i][35:0]);
+        b = a + longint'(r.sent[i][54:36]);
+        for (longint blk = a - (a % size); blk <= b && shown < 4; blk += size) begin
+          if (!ss[r.session].written.overlaps(blk, blk + size - 1)) begin
+            fail($sformatf("%s: session %0d extent [%0d,%0d] holds the granule at %0d of %0d units with no write in it (Interface 6.1, 6.2)",
+                           where, r.session, a, b, blk, size));
+            shown++;
+            break;
+          end
+        end
+      end
+    endfunction
+
     // A drain up to this generation may defer writes of newer generations
     function bit may_defer(int s, bit [7:0] limit);
       longint u;
