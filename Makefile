@@ -390,7 +390,7 @@ bench-cases:
 	  name=$$(basename $$case .sed); \
 	  copy=$(BUILD)/bench_cases/$$name; \
 	  rm -rf $$copy; mkdir -p $$copy; \
-	  cp -r rtl tb designs design.json signoff $$copy/; \
+	  cp -r rtl tb designs design.json signoff doc flow constraints $$copy/; \
 	  sed -i -f $$case $$copy/rtl/*.sv; \
 	  if diff -rq rtl $$copy/rtl > /dev/null; then \
 	    echo "$$case changes no RTL file" >&2; exit 1; \
