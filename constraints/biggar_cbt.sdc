@@ -69,10 +69,10 @@ if {$mode eq "func"} {
   set_output_delay {*}$clk_outside -max 480 $ack_out
   set_input_delay  {*}$clk_outside -max 590 $report_in
   set_output_delay {*}$clk_outside -max 590 $report_out
-  # In func no receiver samples the scan ports, so they are timed with no
-  # outside delay, which keeps every endpoint constrained
-  set_input_delay  {*}$clk_outside -max 0 $clk_scan_in
-  set_output_delay {*}$clk_outside -max 0 $clk_scan_out
+  # In func no receiver samples the scan ports. They are timed with a
+  # tenth of the period outside, which keeps every endpoint constrained.
+  set_input_delay  {*}$clk_outside -max [expr {0.1 * $clk_period}] $clk_scan_in
+  set_output_delay {*}$clk_outside -max [expr {0.1 * $clk_period}] $clk_scan_out
 } else {
   set_input_delay  {*}$clk_outside -max 4000 [concat $command_in $report_in $clk_scan_in [get_ports {rst_n scan_en test_mode}]]
   set_output_delay {*}$clk_outside -max 4000 [concat $command_out $ack_out $report_out $clk_scan_out]

@@ -165,7 +165,7 @@ only, 10% on its cells. Port budgets are those of the specification's limits:
 out, APB 4000 ps in and out against ``pclk``, and every port 4000 ps in
 ``shift``. Scan chain 4 is timed against ``pclk`` and chains 0 to 3 against
 ``clk``. In ``func`` no receiver samples the scan ports, so they are timed
-with no outside delay.
+with a tenth of the period outside.
 
 The exceptions are listed in the next table.
 

@@ -38,13 +38,13 @@ stage  = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis; the RTL ties scan_out low"
 
 # Scan ports in functional mode, where no receiver samples them: timed with
-# no outside delay, so that every endpoint stays constrained
+# a tenth of the period outside, so that every endpoint stays constrained
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
+input_ns  = [0.0, 0.1067]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1067]
