@@ -112,5 +112,12 @@ gives. The following changes are open, in order of cost:
 - a feedthrough in each slice for the control and status buses, which moves
   them off the spine at the cost of one station a slice.
 
+The second change was made, with a channel station between the hub and port
+stations, and the slice's drain link pins were spread along the hub edges.
+The top's global route then converged with no overflow on the previous
+pass's slice views (run ``top-grt-3``). On this pass's slice views it ended
+with 709 overflow on two scan-chain hops through ``u_slice_5`` (run
+``top-grt-4``). The control read data was left at 32 bits a slice.
+
 The flat slack of every segment will be reported here once both levels are
 routed and timed flat (``make flat-timing``).

@@ -32,12 +32,40 @@ Run               Level          Stage          WNS (ps) TNS (ns) Hold    Overfl
 ``top-grt-1``     ``biggar_cbt`` global route   not run  not run  not run 46,614   421,360 (core)   Bus Plan, section 3
 ``bench-2``       both           RTL bench      n/a      n/a      n/a     n/a      n/a              Run bench-2
 ``checks-1``      both           own checks     n/a      n/a      n/a     n/a      n/a              Run checks-1
+``slice-synth-3`` ``cbt_slice``  synthesis      n/a      n/a      n/a     n/a      18,079 (synth)   Commit 693c7bc message
+``slice-place-3`` ``cbt_slice``  detailed place -514     -1,871   -6.5    not run  41,872 (core)    Run slice-place-3 to slice-grt-3
+``slice-cts-3``   ``cbt_slice``  clock tree     -611     -2,556   -213.2  not run  41,872 (core)    Run slice-place-3 to slice-grt-3
+``slice-cts-4``   ``cbt_slice``  clock tree     -721     -2,832   +9.6    not run  41,872 (core)    Run slice-place-3 to slice-grt-3
+``slice-grt-3``   ``cbt_slice``  global route   not read not read not read 86       41,872 (core)    Run slice-place-3 to slice-grt-3
+``top-grt-2``     ``biggar_cbt`` global route   not read not read not read 10,134   425,335 (core)   Runs top-grt-2 and top-grt-3
+``top-grt-3``     ``biggar_cbt`` global route   not read not read not read 0        425,335 (core)   Runs top-grt-2 and top-grt-3
+``top-place-3``   ``biggar_cbt`` detailed place -163     -6.4     -6.0    not run  425,335 (core)   none
+``top-cts-3``     ``biggar_cbt`` clock tree     -196     -11.0    -330.2  not run  425,335 (core)   none
+``top-grt-4``     ``biggar_cbt`` global route   not read not read not read 709      425,335 (core)   none
+``bench-3``       both           RTL bench      n/a      n/a      n/a     n/a      n/a              Commit 693c7bc message
 ================= ============== ============== ======== ======== ======= ======== ================ ==================================
 
 Run ``slice-gpl-2`` repeats ``slice-gpl-1`` on the RTL after the merge's
 compare was shortened and empty leaves were removed ahead of rework steps. It
 synthesized to 140,521 cells. Its worst path was not read, and it has no record
 of its own. No run has reached detailed routing, so there is no DRC count yet.
+
+Runs ``top-place-3`` to ``top-grt-4`` built the top of commit c046f74 in
+``build/biggar_cbt`` with 4 threads: placement on slice views of run
+``slice-place-3``, then the tree and global route on views of run
+``slice-cts-4``. Run ``top-cts-3`` is the first with the clock alignment
+(free registers 1,356 to 1,156 ps against 1,129 ps for the slices' registers;
+slice offsets -18 to -40 ps at the slow corner). Its worst paths are the
+``cmd_data`` inputs (-196 ps), whose port registers sit early in the spread
+of the top's registers, and, after placement, the intake's session match into
+the acknowledge unit's status entries (-163 ps). Run ``top-grt-4`` ended with
+709 overflow, all on two scan-chain hops from the channel between columns 0
+and 1 to the hub, whose repeaters the placer had set on the straight line
+through ``u_slice_5``. A scratch copy of the stage script with congestion
+allowed repeated it; routing,
+repair and the antenna check finished, and the stage then stopped in its
+report (EST-0005 after the incremental route), so the top has no routed
+database in this pass.
 
 Run ``slice-cts-2`` built the slice's clock tree on the database of run
 ``slice-place-2`` with hold repair only (``CTS_SETUP_REPAIR=0``), in 1,069 s

@@ -11,41 +11,50 @@ tracker slices (`cbt_slice`, four `fakeram7_64x256` each) under the top
 
 ![Biggar-CBT top after the clock tree](runs/biggar_cbt_cts.png)
 
-The picture shows the top after its clock tree (run `top-place-2`), with the
-eight slices in two rows, the hub and the keep-out at the north edge, and the
-top's own cells in the west strip, the spine and the hub. The slice after its
-clock tree is in `runs/cbt_slice_cts.png`.
+The picture shows the top after its clock tree (run `top-cts-3`), with the
+eight slices in two rows, the hub and the keep-out at the north edge, the
+top's cells in the west strip, the spine and the hub, and the three report
+stations at the south ends of the west strip and the hub and in the report
+channel. The slice after its clock tree (run `slice-cts-4`) is in
+`runs/cbt_slice_cts.png`. Both pictures are written by `flow/image.tcl`.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow are
-complete at full size, and the flow now has its own stages from synthesis to
-GDS (clock tree, global and detailed route, fill, final database, GDS, SPEF
-and views). In this pass the slice went through its clock tree (run
-`slice-cts-2`) and into global routing, which was still removing overflow when
-the pass ended, so neither level has a routed database or a full `signoff run`
-yet. The top was placed on views written from the slice's clock tree database
-(run `top-place-2`). The slice is 1.6 times the size bar and misses setup by
-523 ps after placement, because four of its pipeline steps each need about
-1.5 ns of logic as written (run `slice-place-2`).
+The design is **not signed off**. Neither level has a detailed route, a GDS
+or a full `signoff run` yet. In this pass both levels reached global routing
+on the designed floorplan. The slice's global route ended with 86 overflow
+after 20 rounds (run `slice-grt-3`, 229,091 at the start of the previous
+pass's run), after its SRAMs were clocked 156 to 164 ps ahead of their
+registers, which cut the hold buffers from 15,326 to 9,791, and its drain link
+pins were spread along the hub edge. The top's global route converged with no
+overflow once the report stream moved to a channel on the south edge (run
+`top-grt-3`, 46,614 in the previous pass); the rebuild on this pass's slice
+views ended with 709 overflow on two scan-chain hops (run `top-grt-4`).
+
+The routed pass used the slice netlist of commit bfc3dea (125,146 cells). The
+slice RTL of commit 693c7bc synthesizes to 100,090 cells and shortens its four
+long steps (pre-layout estimate -361 ps against -867 ps); it passes the bench,
+coverage and mutants (27 of 30) but has not been placed. It is still 1.3 times
+the size bar.
 
 The targets and the measured results are given in the next table. Each figure
 names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice WNS -523 ps after detailed placement, -624 ps after the tree; top -38 ps on functional paths, -398 ps on scan ports in `func` | `slice-place-2`, `slice-cts-2`, `top-place-2` |
-| Update interval | one update per 6 cycles at merge width 32 | 6.00 cycles | `bench-2`, `test=workload` |
-| Merge compare width | 16 to 32 | 32 | `bench-2` |
-| Acknowledge latency | at most 11 cycles, every slice | 8 cycles on every slice (RTL); the gate-level bench fails | `checks-1` |
-| Slice size | about 26,000 cells (bar 78,000) | 125,146 cells after synthesis (124,351 at width 16) | `slice-synth-2` |
-| Slice utilization | 53% | 57.2% after placement, 61.3% after the tree | `slice-place-2`, `slice-cts-2` |
-| Top size | about 15,000 own cells | 11,128 cells after synthesis | `top-place-2` |
-| Die outline | about 2:1, long side east-west | 922.3 x 460.1 um (2.005) | `top-place-2` |
-| SLVT share | at most 25% of cells | slice 2.3%, top 6.2% after placement | `slice-place-2`, `top-place-2` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `bench-2` |
-| Scan flush | every chain | slice: 4 chains pass; top not run | `checks-1` |
-| Four-state reset | no control output unknown | fails on the last flags `rpt_tlast`, `drn_last`, `fto_last` | `checks-1` |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice WNS -514 ps after placement, -721 ps after the tree (hold repair only); top -163 ps after placement, -196 ps after the tree | `slice-place-3`, `slice-cts-4`, `top-place-3`, `top-cts-3` |
+| Update interval | one update per 6 cycles at merge width 32 | 6.00 cycles | `bench-3`, `test=workload` |
+| Merge compare width | 16 to 32 | 32 | `bench-3` |
+| Acknowledge latency | at most 11 cycles, every slice | 8 cycles on every slice, RTL and synthesized netlists; routed netlists not run | `bench-3`, `checks-1` and commit 8b5d731 |
+| Slice size | about 26,000 cells (bar 78,000) | 100,090 cells after synthesis (125,146 in the routed pass) | `slice-synth-3` |
+| Slice utilization | 53% | 57.0% after placement, 60.2% after the tree | `slice-place-3`, `slice-cts-4` |
+| Top size | about 15,000 own cells | 11,848 cells after synthesis | `top-place-3` |
+| Die outline | about 2:1, long side east-west | 922.3 x 464.4 um (1.986) | `top-place-3` |
+| SLVT share | at most 25% of cells | slice 3.2%, top 4.3% after the tree | `slice-cts-4`, `top-cts-3` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `bench-3` |
+| Scan flush | every chain | slice: 4 chains pass (previous pass); top not run | `checks-1` |
+| Four-state reset | no control output unknown | passes (62 control outputs) | commit bfc3dea |
+| Global route | no overflow | slice 86, top 709 (0 on the previous pass's slice views) | `slice-grt-3`, `top-grt-4`, `top-grt-3` |
 | IR drop | 3% per rail (2.5% top, 0.5% slice) | not run | none |
 | Flat timing, both modes and corners | closed | not run on routed data | `checks-1` |
 | DRC, LVS, antennas | clean | not run | none |
@@ -90,10 +99,13 @@ Other targets:
 | `make images` | placed pictures of both levels |
 | `make check-flow check-floorplan` | flow and floorplan checks of both placed levels |
 | `make check-reset-x scan-flush flat-timing ack-latency-gate check-routed` | the project's own checks |
+| `make bench-cases` | shows the bench failing on each bad RTL edit in `tests/cases/bench_*.sed` |
 
-`CTS_SETUP_REPAIR=0` makes the clock tree stage repair hold only, which run
-`slice-cts-2` used because a setup round at the slice's miss takes most of an
-hour.
+`CTS_SETUP_REPAIR=0` makes the clock tree stage repair hold only, which runs
+`slice-cts-2` and `slice-cts-4` used because a setup round at the slice's miss
+takes most of an hour. In this pass the slice stages after synthesis and the
+top stages were run one at a time with `flow/run_stage.sh`, because flow
+scripts changed between stages; `make` runs the same scripts.
 
 `build/` may be a link to a cache folder. A stage is redone when the content of
 its inputs changes.
