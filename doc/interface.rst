@@ -253,7 +253,7 @@ raises the session's wholly-dirty mark and is acknowledged ``DIRTY``.
 ---------------
 
 A command that matches no session is acknowledged ``UNTRACKED`` as soon as all
-older commands have been acknowledged, and at the earliest two edges after it
+older commands have been acknowledged, and at the earliest three edges after it
 was accepted. A command that matches a session is acknowledged with the status
 that its slice returns. Without contention every acknowledge comes at most 11
 edges after its command was accepted. The acknowledge latency of a matched

@@ -118,8 +118,9 @@ Edge  Register
 
 A matched command is therefore acknowledged 8 edges after it was accepted,
 three under the bound of 11. The acknowledge unit holds a 16-entry in-order
-queue of tags. An unmatched command has its status from edge 1 and leaves as
-soon as it reaches the head of the queue.
+queue of tags, written at edge 2 from a register after the session match. An
+unmatched command has its status from edge 2 and leaves as soon as it reaches
+the head of the queue.
 
 4.2 Drain merge
 ---------------

@@ -23,8 +23,8 @@ module cbt_ack
   localparam int DEPTH   = 16;
   localparam int INDEX_W = 4;
 
-  // Queue index travels from edge 1 to the status write at edge 7
-  localparam int INDEX_STAGES = 6;
+  // Queue index travels from edge 2 to the status write at edge 7
+  localparam int INDEX_STAGES = 5;
 
   // Slices of columns 0 and 1 (0, 1, 4 and 5) return status one edge early
   localparam logic [SESSIONS-1:0] NEAR_SLICES = 8'b0011_0011;
@@ -82,12 +82,36 @@ module cbt_ack
   end
 
   // --------------------------------------------------------------------------
+  // Allocation register
+  // --------------------------------------------------------------------------
+
+  // The session match ends in the west strip at edge 1, and a queue entry
+  // is written one edge later, so that the match does not drive the queue's
+  // write enables.
+  logic        alloc_valid_q;
+  logic        alloc_miss_q;
+  logic [15:0] alloc_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_valid_q <= 1'b0;
+    end else begin
+      alloc_valid_q <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_miss_q <= alloc_miss;
+    alloc_tag_q  <= alloc_tag;
+  end
+
+  // --------------------------------------------------------------------------
   // In-order queue
   // --------------------------------------------------------------------------
 
-  // A command holds its entry from edge 1 until its acknowledge leaves, at
+  // A command holds its entry from edge 2 until its acknowledge leaves, at
   // edge 8 at the latest, and one command is accepted per cycle. No more than
-  // seven entries are ever in use, so the queue cannot overflow.
+  // six entries are ever in use, so the queue cannot overflow.
   logic [DEPTH-1:0]                      done_q;
   logic [DEPTH-1:0][1:0]                 status_entry;
   logic [DEPTH-1:0][15:0]                tag_entry;
@@ -115,8 +139,8 @@ module cbt_ack
       if (status_valid_q) begin
         done_q[index_line[INDEX_STAGES-1]] <= 1'b1;
       end
-      if (alloc_valid) begin
-        done_q[write_index] <= alloc_miss;
+      if (alloc_valid_q) begin
+        done_q[write_index] <= alloc_miss_q;
         write_index         <= write_index + INDEX_W'(1);
       end
     end
@@ -126,9 +150,9 @@ module cbt_ack
     if (status_valid_q) begin
       status_entry[index_line[INDEX_STAGES-1]] <= status_q;
     end
-    if (alloc_valid) begin
-      tag_entry[write_index] <= alloc_tag;
-      if (alloc_miss) begin
+    if (alloc_valid_q) begin
+      tag_entry[write_index] <= alloc_tag_q;
+      if (alloc_miss_q) begin
         status_entry[write_index] <= ST_UNTRACKED;
       end
     end

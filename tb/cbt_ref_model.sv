@@ -479,7 +479,7 @@ package cbt_ref_model;
                          tag, c.session, lat, lat_matched));
         if (lat > lat_max) lat_max = lat;
       end else if (!c.loose) begin
-        due = c.accept_cycle + 2;
+        due = c.accept_cycle + 3;
         if (last_ack_cycle + 1 > due) due = last_ack_cycle + 1;
         if (cycle != due)
           fail($sformatf("unmatched tag %04h acknowledged at edge %0d, expected edge %0d (accepted %0d) (Interface 5.2)",
