@@ -218,6 +218,13 @@ $(TOP)/biggar_cbt_placed.png: $(TOP)/6_place.odb flow/image.tcl flow/image.py
 
 images: $(SLICE)/cbt_slice_placed.png $(TOP)/biggar_cbt_placed.png
 
+# Bump feed points of the top grid for the IR check. The file is committed,
+# so this runs only when the top's outline or grid changes.
+power-sources: $(TOP)/4_pdn.odb
+	INPUT_DB=$< OUTPUT=signoff/biggar_cbt.power.toml openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+.PHONY: power-sources
+
 # Flow checks of the slice through global placement, in both modes
 ci-flow: $(SLICE)/5_global_place.odb
 	LEVEL=cbt_slice BUILD_DIR=$(SLICE) INPUT_DB=$< SIGNOFF_MODE=func \

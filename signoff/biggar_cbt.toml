@@ -2,7 +2,7 @@
 # biggar_cbt.toml - sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include  = "signoff/biggar_cbt.limits.toml"
+include  = ["signoff/biggar_cbt.limits.toml", "signoff/biggar_cbt.power.toml"]
 design   = "design.json"
 patience = 4
 
