@@ -217,6 +217,15 @@ M7 straps stop at the keep-out's obstructions. M8 and M9 have no resistance in
 the platform's RC settings, so a drop analysis needs ``set_layer_rc`` of
 8.4e-3 and 8.9e-3 on them first.
 
+The top is fed from bumps of 16 um on a 43.2 um grid over the whole die, with
+VDD and VSS in a checkerboard, so that each rail has a bump every 61 um along
+the diagonals. Each bump sits over the M9 strap of its own net that is
+nearest to its grid point and feeds that strap at points 2 um apart along its
+height. These points are the sources of the static IR-drop check at the top.
+They are generated from the top's grid by ``make power-sources`` into the
+sign-off configuration, and must be generated again whenever the top's
+outline or grid changes. The slice is fed over its M6 supply pins.
+
 5. Clock Plan
 =============
 

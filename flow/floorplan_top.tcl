@@ -97,7 +97,9 @@ foreach layer_name $keepout_layers {
 # Pins
 # ============================================================================
 # The APB port, pclk, presetn and the scan ports are on the south edge, APB
-# and the pclk chain under the hub next to the control unit. The report port
+# and the pclk chain under the hub next to the control unit. The clk chains'
+# ports lie under column 0, where the chains enter the first slice and leave
+# the last one. The report port
 # enters the west edge at its south end, beside its station. The command and
 # acknowledge ports, clk and rst_n take the rest of the west edge.
 set apb_pins {}
@@ -119,7 +121,8 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-*" $report_station_height]
 set_io_pin_constraint -pin_names $report_pins -region [format "left:0-%.3f" $report_station_height]
 set_io_pin_constraint -pin_names $apb_pins -region [format "bottom:%.3f-%.3f" $hub_x0 $hub_x1]
-set_io_pin_constraint -pin_names $scan_pins -region [format "bottom:0-%.3f" $hub_x0]
+set_io_pin_constraint -pin_names $scan_pins -region [format "bottom:%.3f-%.3f" \
+  [lindex $column_x 0] [expr {[lindex $column_x 0] + $slice_width}]]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.192
 
 # ============================================================================

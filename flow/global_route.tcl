@@ -30,8 +30,12 @@ read_sdc $sdc_file
 # Route
 # ============================================================================
 # A database with overflow is kept for inspection, and the stage fails, so
-# that detailed routing never starts on it.
-if {[catch {global_route -congestion_iterations $route_iterations -congestion_report_file $congestion_file -verbose} message]} {
+# that detailed routing never starts on it. ROUTE_ALLOW_CONGESTION=1 lets a
+# run go on to detailed routing with the overflow left, to reach a routed
+# database whose violations are then counted.
+set allow_congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)}]
+set congestion_args [expr {$allow_congestion ? "-allow_congestion" : ""}]
+if {[catch {global_route -congestion_iterations $route_iterations -congestion_report_file $congestion_file -verbose {*}$congestion_args} message]} {
   write_db $build_dir/8_global_route_overflow.odb
   error "global route ended with overflow ($message), see $congestion_file"
 }
@@ -48,7 +52,7 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
-if {[catch {global_route -end_incremental -congestion_report_file $congestion_file} message]} {
+if {[catch {global_route -end_incremental -congestion_report_file $congestion_file {*}$congestion_args} message]} {
   write_db $build_dir/8_global_route_overflow.odb
   error "global route after repair ended with overflow ($message), see $congestion_file"
 }
@@ -61,7 +65,10 @@ repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_antennas -report_file $build_dir/reports/8_global_route.antenna.rpt
 global_connect
 
-set report_parasitics global_routing
+# After an incremental route with overflow left, estimate_parasitics
+# -global_routing stops with EST-0005, so that run reports on placement
+# parasitics
+set report_parasitics [expr {$allow_congestion ? "placement" : "global_routing"}]
 source $::env(PROJECT)/flow/report.tcl
 report_clock_skew > $build_dir/reports/8_global_route.clock.rpt
 write_db $build_dir/8_global_route.odb

@@ -130,6 +130,113 @@ proc split_chains {insts count} {
   return $chains
 }
 
+# Flops in bands along one axis of a region, each band reversed from the
+# last. With an even count of bands the run ends where it began. Each item
+# is {x y inst}.
+proc banded {items axis bands low high} {
+  set keyed {}
+  set step [expr {max(1, ($high - $low) / $bands)}]
+  foreach item $items {
+    lassign $item x y inst
+    if {$axis eq "y"} {
+      set band [expr {min($bands - 1, max(0, ($x - $low) / $step))}]
+      set along $y
+    } else {
+      set band [expr {min($bands - 1, max(0, ($y - $low) / $step))}]
+      set along $x
+    }
+    lappend keyed [list $band [expr {$band % 2 ? -$along : $along}] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Global placement still leaves some cells over the slices. Such a cell is
+# counted at the nearest slice edge, where legalization will put it.
+proc free_location {inst boxes} {
+  lassign [$inst getLocation] x y
+  foreach box $boxes {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set moves [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 1}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 1}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 1}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 1}]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+      break
+    }
+  }
+  return [list $x $y]
+}
+
+# The top's clk flops in one path along its open areas, from the scan ports
+# on the south edge back to the first slice's scan pins at the spine. A hop
+# between two flops then never crosses a slice east to west, where the top
+# has no horizontal layer.
+proc channel_path {insts} {
+  set block [ord::get_db_block]
+  set slice_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend slice_boxes [$inst getBBox]
+    }
+  }
+  set west  [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
+  set south [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
+  set first [[$block findInst u_slice_0] getBBox]
+  set hub_x0 [[[$block findInst u_slice_1] getBBox] xMax]
+  set hub_x1 [[[$block findInst u_slice_2] getBBox] xMin]
+  set spine_y [expr {([$first yMin] + [[[$block findInst u_slice_4] getBBox] yMax]) / 2}]
+  lassign [[$block findBTerm "scan_in\[0\]"] getFirstPinLocation] found port_x port_y
+
+  set groups {south_west {} west {} south_east {} hub {} east_low {} east_high {} centre {}}
+  foreach inst $insts {
+    lassign [free_location $inst $slice_boxes] x y
+    set item [list $x $y $inst]
+    if {$x < $west} {
+      dict lappend groups west $item
+    } elseif {$x >= $hub_x0 && $x < $hub_x1} {
+      dict lappend groups hub $item
+    } elseif {$y < $south} {
+      dict lappend groups [expr {$x < $port_x ? "south_west" : "south_east"}] $item
+    } elseif {$x >= $hub_x1} {
+      dict lappend groups [expr {$y < $spine_y ? "east_low" : "east_high"}] $item
+    } else {
+      dict lappend groups centre $item
+    }
+  }
+
+  # South channel west to the strip, the strip up and back, the south
+  # channel east to the hub, the hub up and back, the east half out along
+  # its south side and back along its north side, then the spine west
+  set core [$block getCoreArea]
+  set path [lreverse [banded [dict get $groups south_west] x 1 0 1]]
+  lappend path {*}[banded [dict get $groups west] y 4 [$core xMin] $west]
+  lappend path {*}[banded [dict get $groups south_east] x 1 0 1]
+  lappend path {*}[banded [dict get $groups hub] y 6 $hub_x0 $hub_x1]
+  lappend path {*}[banded [dict get $groups east_low] x 1 0 1]
+  lappend path {*}[lreverse [banded [dict get $groups east_high] x 1 0 1]]
+  lappend path {*}[lreverse [banded [dict get $groups centre] x 1 0 1]]
+  return $path
+}
+
+# Chains of one path, each taking every count-th flop, so that every chain
+# runs the whole path and ends near the same place
+proc interleaved_chains {ordered count} {
+  set chains {}
+  for {set index 0} {$index < $count} {incr index} {
+    set chain {}
+    for {set position $index} {$position < [llength $ordered]} {incr position $count} {
+      lappend chain [lindex $ordered $position]
+    }
+    lappend chains [fix_end $chain]
+  }
+  return $chains
+}
+
 # Connect SI along a chain from a start net, and return the net of its end
 proc stitch {chain start_net} {
   set net $start_net
@@ -185,7 +292,7 @@ if {$level eq "cbt_slice"} {
   # Chains 0 to 3 run through the top's clk flops and then the slices, in
   # the order that the RTL joins them
   set slice_order {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_7 u_slice_6 u_slice_5 u_slice_4}
-  set chains [split_chains [dict get $flops clk] $top_clk_chains]
+  set chains [interleaved_chains [channel_path [dict get $flops clk]] $top_clk_chains]
   set first [$block findInst [lindex $slice_order 0]]
   set last  [$block findInst [lindex $slice_order end]]
   for {set index 0} {$index < $top_clk_chains} {incr index} {

@@ -2,8 +2,9 @@
 # cbt_slice.toml - sign-off configuration of the tracker slice
 # ----------------------------------------------------------------------------
 
-include = "signoff/cbt_slice.limits.toml"
-design  = "designs/cbt_slice.json"
+include  = "signoff/cbt_slice.limits.toml"
+design   = "designs/cbt_slice.json"
+patience = 4
 
 [files]
 synth = "build/cbt_slice/1_synth.v"
