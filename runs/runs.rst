@@ -43,6 +43,13 @@ Run               Level          Stage          WNS (ps) TNS (ns) Hold    Overfl
 ``top-cts-3``     ``biggar_cbt`` clock tree     -196     -11.0    -330.2  not run  425,335 (core)   none
 ``top-grt-4``     ``biggar_cbt`` global route   not read not read not read 709      425,335 (core)   none
 ``bench-3``       both           RTL bench      n/a      n/a      n/a     n/a      n/a              Commit 693c7bc message
+``slice-place-4`` ``cbt_slice``  detailed place -274     -412.8   -5.6    not run  36,462 (core)    Runs slice-place-4 to top-grt-5
+``slice-cts-5``   ``cbt_slice``  clock tree     -491     -1,071   +10.7   not run  36,462 (core)    Runs slice-place-4 to top-grt-5
+``slice-grt-4``   ``cbt_slice``  global route   not read not read not read 1,128    36,462 (core)    Runs slice-place-4 to top-grt-5
+``top-place-4``   ``biggar_cbt`` detailed place -521     -3.2     -6.5    not run  376,604 (core)   Runs slice-place-4 to top-grt-5
+``top-cts-4``     ``biggar_cbt`` clock tree     -164     -10.6    -243.4  not run  376,604 (core)   Runs slice-place-4 to top-grt-5
+``top-grt-5``     ``biggar_cbt`` global route   not read not read not read 1,320    376,604 (core)   Runs slice-place-4 to top-grt-5
+``bench-4``       both           RTL bench      n/a      n/a      n/a     n/a      n/a              Commit b6a4c45 message
 ================= ============== ============== ======== ======== ======= ======== ================ ==================================
 
 Run ``slice-gpl-2`` repeats ``slice-gpl-1`` on the RTL after the merge's
