@@ -34,11 +34,12 @@ foreach inst [$block getInsts] {
 set height_excess [expr {($west_strip_width + 2 * $channel_width + $hub_width + $east_margin_width \
                           - 2 * $spine_width - 2 * $south_edge_width - 2 * $north_edge_width) / 4.0}]
 
-# Core area at the target utilization, with taps every tap_distance in each row
-set core_area [expr {($cell_area + $macro_area) / $slice_utilization}]
+# Core area at the target utilization after repair, with taps every
+# tap_distance in each row
+set core_area [expr {($cell_area + $macro_area) * $slice_repair_growth / $slice_utilization}]
 set core_width [expr {(-$height_excess + sqrt($height_excess ** 2 + 4 * $core_area)) / 2.0}]
 set tap_area [expr {($core_width + $height_excess) / $row_height * ($core_width / $tap_distance + 2) * 0.108 * $row_height}]
-set core_area [expr {($cell_area + $macro_area + $tap_area) / $slice_utilization}]
+set core_area [expr {($cell_area + $macro_area + $tap_area) * $slice_repair_growth / $slice_utilization}]
 set core_width [expr {(-$height_excess + sqrt($height_excess ** 2 + 4 * $core_area)) / 2.0}]
 
 # Die sides: an odd multiple of half the macro step, so that mirrored copies
@@ -50,8 +51,9 @@ set die_height [format %.3f $die_height]
 set core_box [list $slice_core_margin $slice_core_margin \
                    [expr {$die_width - $slice_core_margin}] [expr {$die_height - $slice_core_margin}]]
 puts [format "Cell area %.1f um2, macro area %.1f um2, tap area %.1f um2" $cell_area $macro_area $tap_area]
-puts [format "Slice die %.3f x %.3f um, planned utilization %.1f%%" $die_width $die_height \
-      [expr {100.0 * ($cell_area + $macro_area + $tap_area) / (($die_width - 2 * $slice_core_margin) * ($die_height - 2 * $slice_core_margin))}]]
+puts [format "Slice die %.3f x %.3f um, synthesized utilization %.1f%%, %.1f%% after repair growth" $die_width $die_height \
+      [expr {100.0 * ($cell_area + $macro_area + $tap_area) / (($die_width - 2 * $slice_core_margin) * ($die_height - 2 * $slice_core_margin))}] \
+      [expr {100.0 * ($cell_area + $macro_area + $tap_area) * $slice_repair_growth / (($die_width - 2 * $slice_core_margin) * ($die_height - 2 * $slice_core_margin))}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl

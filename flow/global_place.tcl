@@ -68,6 +68,10 @@ if {$level eq "biggar_cbt"} {
     [hold_station u_west_station [$core xMin] [$core yMin] [expr {[$south_0 xMin] - 2 * $dbu}] $box_top]]
 }
 
+if {[dict get $pre_place_buffers $level]} {
+  repair_design -pre_placement
+}
+
 set density [dict get $place_density $level]
 if {[dict get $timing_driven $level]} {
   global_placement -timing_driven -density $density

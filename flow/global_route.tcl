@@ -46,7 +46,7 @@ if {[catch {global_route -congestion_iterations $route_iterations -congestion_re
 # Setup was repaired after the tree. Only hold is repaired here, because a
 # setup round on the slice takes the better part of an hour.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 # GRT_HOLD_REPAIR=0 leaves hold as the tree stage left it, for a trial route
 # of a layout whose hold repair would not finish (the top's registers once
 # spread over 750 ps, and its hold repair made no pass in 30 minutes)

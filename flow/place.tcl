@@ -9,8 +9,9 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # Repair
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct -max_passes $repair_passes
 
 # Legal placement

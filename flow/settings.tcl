@@ -23,6 +23,11 @@ set macro_step_y  2.16
 
 # Slice
 set slice_utilization   0.53
+# Repair adds cells after synthesis: 15% of the cell area by placement and
+# 30% by the routed database in run slice-drt-2, where a core sized on the
+# synthesized area reached 63.2%. The core is sized for the routed
+# utilization to land near 55% and the placed one near 50%.
+set slice_repair_growth 1.15
 set slice_core_margin   1.08
 set slice_max_layer     M6
 set slice_pin_layers    {M4 M5}
@@ -97,6 +102,18 @@ set repair_passes     1000
 # 30 minutes a round, on one thread, at the slice's 140,000 cells, so the
 # slice is placed for wirelength and repaired for timing afterwards.
 set timing_driven     {cbt_slice 0 biggar_cbt 1}
+
+# Buffer trees built before global placement, by level. Without them the
+# slice's controls of 1,000 and more loads (the directory's removal select,
+# the window phase into the drain buffer) were repaired after placement as
+# chains of up to 20 buffers along loads spread over the whole core, for up
+# to 1.3 ns on one net (run slice-drt-2).
+set pre_place_buffers {cbt_slice 1 biggar_cbt 0}
+
+# Slew and capacitance are repaired with a margin, because routed wires
+# load the nets more than the placement estimate does (2,153 pins over the
+# slew limit in run slice-drt-2)
+set design_margin     20
 
 # ============================================================================
 # Clock tree
