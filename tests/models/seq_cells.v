@@ -2,54 +2,127 @@
 // seq_cells.v - sequential and physical cells for gate-level simulation
 // ----------------------------------------------------------------------------
 
+`timescale 1ns/1ps
+
 // The library's own sequential models take their clock and data through
 // timing-check wires, which Verilator leaves undriven, so those cells are
 // written here for the three Vt flavours.
 
+// Clock-to-output delay of flops, latches and the SRAM read port (ns).
+// A gated clock rises some evaluation steps after the clock it gates, so
+// without this delay a flop behind a clock gate takes the value that an
+// ungated flop wrote at the same edge.
+`define CBT_CLOCK_TO_Q 0.010
+
+// ============================================================================
+// Output commit
+// ============================================================================
+// A delayed assignment in each cell gives Verilator one coroutine per flop,
+// and the slice's 11,500 flops then neither built nor ran in useful time, so
+// the delay is scheduled once for all cells. A cell stamps each new value
+// with its time and requests a commit, and the commit event that comes
+// CBT_CLOCK_TO_Q later drives the outputs of the cells with that stamp.
+package cbt_cell_outputs;
+  bit      request = 1'b0;
+  bit      commit  = 1'b0;
+  realtime source  = 0.0;
+endpackage
+
+module cbt_output_commit;
+  realtime last = -1.0;
+
+  initial forever begin
+    wait (cbt_cell_outputs::request);
+    cbt_cell_outputs::request = 1'b0;
+    if ($realtime != last) begin
+      last = $realtime;
+      fork
+        begin
+          automatic realtime stamp = $realtime;
+          #(`CBT_CLOCK_TO_Q);
+          cbt_cell_outputs::source = stamp;
+          cbt_cell_outputs::commit = ~cbt_cell_outputs::commit;
+        end
+      join_none
+    end
+  end
+endmodule
+
+bind biggar_cbt cbt_output_commit u_output_commit ();
+
+`define CBT_CAPTURE \
+  changed = $realtime; \
+  cbt_cell_outputs::request = 1'b1;
+
+`define CBT_COMMIT(out, value) \
+  always @(cbt_cell_outputs::commit) if (changed == cbt_cell_outputs::source) out = value;
+
+// ============================================================================
+// Cells
+// ============================================================================
 `define CBT_DFF(name) \
 module name (QN, D, CLK); \
   output reg QN; \
   input D, CLK; \
-  always @(posedge CLK) QN <= ~D; \
+  reg state; \
+  realtime changed; \
+  always @(posedge CLK) begin state <= ~D; `CBT_CAPTURE end \
+  `CBT_COMMIT(QN, state) \
 endmodule
 
 `define CBT_DFF_Q(name) \
 module name (Q, D, CLK); \
   output reg Q; \
   input D, CLK; \
-  always @(posedge CLK) Q <= D; \
+  reg state; \
+  realtime changed; \
+  always @(posedge CLK) begin state <= D; `CBT_CAPTURE end \
+  `CBT_COMMIT(Q, state) \
 endmodule
 
 `define CBT_DFF_ASYNC(name) \
 module name (QN, D, RESETN, SETN, CLK); \
   output reg QN; \
   input D, RESETN, SETN, CLK; \
+  reg state; \
+  realtime changed; \
   always @(posedge CLK or negedge RESETN or negedge SETN) begin \
-    if (!RESETN) QN <= 1'b1; \
-    else if (!SETN) QN <= 1'b0; \
-    else QN <= ~D; \
+    if (!RESETN) state <= 1'b1; \
+    else if (!SETN) state <= 1'b0; \
+    else state <= ~D; \
+    `CBT_CAPTURE \
   end \
+  `CBT_COMMIT(QN, state) \
 endmodule
 
 `define CBT_SCAN_DFF(name) \
 module name (QN, D, SE, SI, CLK); \
   output reg QN; \
   input D, SE, SI, CLK; \
-  always @(posedge CLK) QN <= ~(SE ? SI : D); \
+  reg state; \
+  realtime changed; \
+  always @(posedge CLK) begin state <= ~(SE ? SI : D); `CBT_CAPTURE end \
+  `CBT_COMMIT(QN, state) \
 endmodule
 
 `define CBT_LATCH_HIGH(name) \
 module name (Q, D, CLK); \
   output reg Q; \
   input D, CLK; \
-  always_latch if (CLK) Q = D; \
+  reg state; \
+  realtime changed; \
+  always @(CLK or D) if (CLK) begin state = D; `CBT_CAPTURE end \
+  `CBT_COMMIT(Q, state) \
 endmodule
 
 `define CBT_LATCH_LOW(name) \
 module name (Q, D, CLK); \
   output reg Q; \
   input D, CLK; \
-  always_latch if (!CLK) Q = D; \
+  reg state; \
+  realtime changed; \
+  always @(CLK or D) if (!CLK) begin state = D; `CBT_CAPTURE end \
+  `CBT_COMMIT(Q, state) \
 endmodule
 
 `define CBT_CLOCK_GATE(name) \
