@@ -330,6 +330,7 @@ ACK_TOP_NETLIST   ?= $(TOP)/11_final.v
 ACK_SLICE_NETLIST ?= $(SLICE)/11_final.v
 
 .PHONY: flat-timing flat-timing-selftest ack-latency-gate ack-latency-gate-selftest check-routed check-routed-selftest
+.PHONY: gate-bench gate-bench-selftest
 
 flat-timing:
 	scripts/flat_timing.sh $(FLAT_ARGS) --out $(BUILD)/flat_timing
@@ -355,6 +356,22 @@ ack-latency-gate-selftest:
 	else \
 	  echo "ack_latency_gate rejected a limit of 7 cycles as expected"; \
 	fi
+
+# Every bench run of the sign-off configuration on both netlists
+gate-bench:
+	scripts/ack_latency_gate.sh --runs --top $(ACK_TOP_NETLIST) --slice $(ACK_SLICE_NETLIST) \
+	  --threads $(THREADS) --work $(BUILD)/gate_bench
+
+# The workload must fail with the clock gate of directory entry 1 held shut
+GATE_CASE := tests/cases/gate_bench_entry_load_low.sed
+
+gate-bench-selftest:
+	@if scripts/ack_latency_gate.sh --top $(ACK_TOP_NETLIST) --slice $(ACK_SLICE_NETLIST) --case $(GATE_CASE) \
+	      --threads $(THREADS) --work $(BUILD)/gate_bench_selftest; then \
+	  echo "the gate-level bench passed $(GATE_CASE)" >&2; exit 1; \
+	fi
+	@grep -m 3 '^BENCH FAIL' $(BUILD)/gate_bench_selftest/sim_gate_top_workload_1.log
+	@echo "the gate-level bench rejected $(GATE_CASE) as expected"
 
 check-routed: $(SLICE)/11_final.odb $(TOP)/11_final.odb
 	LEVEL=cbt_slice BUILD_DIR=$(SLICE) INPUT_DB=$(SLICE)/11_final.odb SETTINGS=flow/settings.tcl \
