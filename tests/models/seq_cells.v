@@ -9,8 +9,8 @@
 // written here for the three Vt flavours.
 
 // Clock-to-output delay of flops, latches and the SRAM read port (ns).
-// A gated clock rises some evaluation steps after the clock it gates, so
-// without this delay a flop behind a clock gate takes the value that an
+// A gated clock can rise some evaluation steps after the clock it gates, and
+// without this delay a flop behind the gate then takes the value that an
 // ungated flop wrote at the same edge.
 `define CBT_CLOCK_TO_Q 0.010
 
