@@ -84,8 +84,8 @@ module cbt_sequencer
   output logic [3:0]                    ins_level,
   output logic                          take_en,
   output logic [4:0]                    take_leaf,
+  output logic                          rm_search,
   output logic                          rm_en,
-  output logic [4:0]                    rm_index,
   input  logic [5:0]                    free_count,
   input  logic [4:0]                    free_leaf,
 
@@ -273,9 +273,18 @@ module cbt_sequencer
   end
 
   // Leaf removal for the drain
-  assign remove_ack = phase[1] && op_valid && op_kind == KIND_REMOVE;
-  assign rm_en      = remove_ack && remove_live && (found_leaf == remove_leaf) && !clearing;
-  assign rm_index   = found_index;
+  // The removal cycle is registered from the op's search, so that the
+  // directory's removal enable starts at a flop.
+  logic remove_turn;
+
+  assign rm_search = phase[0] && op_valid && op_kind == KIND_REMOVE && !clearing;
+
+  always_ff @(posedge clk) begin
+    remove_turn <= rst_n && rm_search;
+  end
+
+  assign remove_ack = remove_turn;
+  assign rm_en      = remove_turn && remove_live && (found_leaf == remove_leaf) && !clearing;
 
   // ==========================================================================
   // Merge controls

@@ -153,8 +153,8 @@ module cbt_slice
   logic [3:0]        ins_level;
   logic              take_en;
   logic [4:0]        take_leaf;
+  logic              rm_search;
   logic              rm_en;
-  logic [4:0]        rm_index;
   logic              rework_needed;
   logic [UNIT_W-1:0] rework_key;
   logic              tree_empty;
@@ -365,8 +365,8 @@ module cbt_slice
     .ins_level       (ins_level),
     .take_en         (take_en),
     .take_leaf       (take_leaf),
+    .rm_search       (rm_search),
     .rm_en           (rm_en),
-    .rm_index        (rm_index),
     .free_count      (free_count),
     .free_leaf       (free_leaf),
     .cap0            (cap0),
@@ -435,8 +435,8 @@ module cbt_slice
     .ins_level     (ins_level),
     .take_en       (take_en),
     .take_leaf     (take_leaf),
+    .rm_search     (rm_search),
     .rm_en         (rm_en),
-    .rm_index      (rm_index),
     .cur_level     (level),
     .level_clear   (level_clear),
     .rework_needed (rework_needed),
