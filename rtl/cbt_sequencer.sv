@@ -16,6 +16,7 @@ module cbt_sequencer
   output logic                          phase_decide,
   output logic                          phase_row_check,
   output logic                          phase_row_write,
+  output logic                          phase_merge_step,
   output logic                          window_end,
 
   // Queue
@@ -143,11 +144,12 @@ module cbt_sequencer
     end
   end
 
-  assign phase_search    = phase[1];
-  assign phase_decide    = phase[2];
-  assign phase_row_check = phase[4];
-  assign phase_row_write = phase[5];
-  assign window_end      = phase[WINDOW-1];
+  assign phase_search     = phase[1];
+  assign phase_decide     = phase[2];
+  assign phase_row_check  = phase[4];
+  assign phase_row_write  = phase[5];
+  assign phase_merge_step = phase[WINDOW-2];
+  assign window_end       = phase[WINDOW-1];
 
   // ==========================================================================
   // Operation registers

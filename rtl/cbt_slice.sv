@@ -121,6 +121,7 @@ module cbt_slice
   logic              phase_decide;
   logic              phase_row_check;
   logic              phase_row_write;
+  logic              phase_merge_step;
   logic              window_end;
   logic              select_continue;
   logic              op_merge;
@@ -307,6 +308,7 @@ module cbt_slice
     .phase_decide    (phase_decide),
     .phase_row_check (phase_row_check),
     .phase_row_write (phase_row_write),
+    .phase_merge_step (phase_merge_step),
     .window_end      (window_end),
     .queue_empty     (queue_empty),
     .head_start      (head_start),
@@ -499,6 +501,7 @@ module cbt_slice
     .phase_decide     (phase_decide),
     .phase_row_check  (phase_row_check),
     .phase_row_write  (phase_row_write),
+    .phase_merge_step (phase_merge_step),
     .window_end       (window_end),
     .select_continue  (select_continue),
     .op_merge         (op_merge),
