@@ -450,9 +450,30 @@ module cbt_sequencer
   assign load_pack  = step_pack || pack_second;
   assign load_drain = drain_write_next && !drain_pending;
 
+  // Each extent's source select is a register of its own, set in the cycle
+  // before a load, so that the merge result meets one mux on its way in.
+  // Only the pack loads follow the last two cycles of a window, and the
+  // drain's load never does.
+  logic                 pack_next;
+  logic [ROW_SLOTS-1:0] pack_select;
+
+  assign pack_next = step_merge || step_pack;
+
+  for (genvar e = 0; e < ROW_SLOTS; e++) begin : g_row
+    (* keep *) logic from_pack;
+
+    always_ff @(posedge clk) begin
+      from_pack <= pack_next;
+    end
+
+    assign pack_select[e] = from_pack;
+  end
+
   always_ff @(posedge clk) begin
     if (load_pack || load_drain) begin
-      row_word <= ({ROW_SLOTS*EXTENT_W{load_pack}} & pack_row) | ({ROW_SLOTS*EXTENT_W{load_drain}} & sram_rdata);
+      for (int e = 0; e < ROW_SLOTS; e++) begin
+        row_word[EXTENT_W*e +: EXTENT_W] <= pack_select[e] ? pack_row[EXTENT_W*e +: EXTENT_W] : sram_rdata[EXTENT_W*e +: EXTENT_W];
+      end
     end
   end
 
@@ -468,18 +489,23 @@ module cbt_sequencer
     end
   end
 
-  // Each extent has a select register of its own, kept apart in synthesis,
-  // because the row data feeds the merge flags straight from the SRAM and
-  // one register would drive 1,024 select lines.
+  // Each quarter of an extent has a select register of its own, kept apart
+  // in synthesis, because the row data feeds the merge flags straight from
+  // the SRAM and one register would drive 1,024 select lines.
+  localparam int PART_W = EXTENT_W / 4;
+
   for (genvar e = 0; e < ROW_SLOTS; e++) begin : g_bypass
-    (* keep *) logic bypass;
+    for (genvar q = 0; q < 4; q++) begin : g_part
+      localparam int LOW = EXTENT_W * e + PART_W * q;
 
-    always_ff @(posedge clk) begin
-      bypass <= bypass_next;
+      (* keep *) logic bypass;
+
+      always_ff @(posedge clk) begin
+        bypass <= bypass_next;
+      end
+
+      assign row_data[LOW +: PART_W] = bypass ? row_word[LOW +: PART_W] : sram_rdata[LOW +: PART_W];
     end
-
-    assign row_data[EXTENT_W*e +: EXTENT_W] = bypass ? row_word[EXTENT_W*e +: EXTENT_W]
-                                                     : sram_rdata[EXTENT_W*e +: EXTENT_W];
   end
 
   // ==========================================================================
