@@ -312,8 +312,6 @@ module cbt_directory (
   // ==========================================================================
 
   logic [DEPTH-1:0] stale;
-  logic [DEPTH-1:0] stale_prefix;
-  logic [DEPTH-1:0] stale_first;
   logic [DEPTH-1:0] free_prefix;
   logic [DEPTH-1:0] free_first;
   logic [35:0]      stale_key;
@@ -326,27 +324,47 @@ module cbt_directory (
     end
   end
 
-  // Lowest set bits
+  // Lowest free leaf
   always_comb begin
-    stale_prefix = stale;
-    free_prefix  = free_map;
+    free_prefix = free_map;
     for (int stage = 0; stage < 5; stage++) begin
-      stale_prefix = stale_prefix | (stale_prefix << (1 << stage));
-      free_prefix  = free_prefix | (free_prefix << (1 << stage));
+      free_prefix = free_prefix | (free_prefix << (1 << stage));
     end
   end
 
-  assign stale_first = stale & ~(stale_prefix << 1);
-  assign free_first  = free_map & ~(free_prefix << 1);
+  assign free_first = free_map & ~(free_prefix << 1);
 
   always_comb begin
-    stale_key   = '0;
     lowest_free = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      stale_key   = stale_key | ({36{stale_first[k]}} & fence[k]);
       lowest_free = lowest_free | ({5{free_first[k]}} & 5'(k));
     end
   end
+
+  // Lowest stale fence
+  // A tree of pairs, each taking its lower half where that has a stale
+  // entry, so that the level compare meets five selects.
+  logic [5:0][DEPTH-1:0]       stale_any;
+  logic [5:0][DEPTH-1:0][35:0] stale_fence;
+
+  assign stale_any[0] = stale;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_stale_leaf
+    assign stale_fence[0][k] = fence[k];
+  end
+
+  for (genvar l = 0; l < 5; l++) begin : g_stale_tree
+    for (genvar n = 0; n < (DEPTH >> (l + 1)); n++) begin : g_node
+      assign stale_any[l+1][n]   = stale_any[l][2*n] || stale_any[l][2*n+1];
+      assign stale_fence[l+1][n] = stale_any[l][2*n] ? stale_fence[l][2*n] : stale_fence[l][2*n+1];
+    end
+    for (genvar n = (DEPTH >> (l + 1)); n < DEPTH; n++) begin : g_unused
+      assign stale_any[l+1][n]   = 1'b0;
+      assign stale_fence[l+1][n] = '0;
+    end
+  end
+
+  assign stale_key = stale_any[5][0] ? stale_fence[5][0] : '0;
 
   // Status registers
   always_ff @(posedge clk) begin

@@ -225,19 +225,20 @@ module cbt_sequencer
 
   // The walk's key is chosen by four copies of phase 1, kept apart in
   // synthesis, each for nine bits of the key, because phase 1 itself has a
-  // wide load.
-  (* keep *) logic [3:0] walk_phase;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walk_phase <= '0;
-    end else begin
-      walk_phase <= {4{phase[0]}};
-    end
-  end
-
+  // wide load. Each copy has a block of its own, because synthesis merges
+  // equal bits of one vector even where it keeps the vector.
   for (genvar q = 0; q < 4; q++) begin : g_search_key
-    assign search_key[9*q +: 9] = walk_phase[q] ? walk_key[9*q +: 9] : key_next[9*q +: 9];
+    (* keep *) logic walk_phase;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        walk_phase <= 1'b0;
+      end else begin
+        walk_phase <= phase[0];
+      end
+    end
+
+    assign search_key[9*q +: 9] = walk_phase ? walk_key[9*q +: 9] : key_next[9*q +: 9];
   end
 
   assign search_en = (phase[0] && op_valid) || (phase[1] && walk_search);
