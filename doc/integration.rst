@@ -35,26 +35,33 @@ that keeps every origin on its step.
 ---------
 
 The core area is the standard-cell area, counted with every flop as its scan
-flop, plus the four SRAMs and the tap cells, divided by the utilization of 53%.
-The core has a margin of 1.08 um on every side. The slice is taller than it is
-wide by the amount that makes the die 2:1 (section 1.3):
+flop, plus the four SRAMs and the tap cells, grown by 15% for the cells that
+placement and tree repair add, and divided by the utilization of 53%. The
+growth was measured on the first routed slice (run ``slice-drt-2``), whose
+core was sized without it: repair added 15% of the cell area by placement and
+30% by the routed database, and the routed utilization reached 63.2%. With
+the growth the placed slice is at 51.7% and the slice after its tree at 55.2%
+(runs ``slice-place-7`` and ``slice-cts-8``). The core has a margin of
+1.08 um on every side. The slice is taller than it is wide by the amount that
+makes the die 2:1 (section 1.3):
 
     H - W = (strip + 2 channel + hub + east margin - 2 spine - 2 south edge - 2 north edge) / 4 = 24.98 um
 
 The south edge enters this sum at 4.32 um, its first value. The top has since
 widened it to the 8.64 um report channel (section 1.3), which leaves the die
-at a ratio of 1.986. The figures of the current netlist (125,146 cells) are
-given in the next table.
+at a ratio of 1.990. The figures of the netlist of commit 740e688 (100,143
+cells, run ``slice-synth-5``) are given in the next table.
 
 ============================== =====================
 Quantity                       Value
 ============================== =====================
-Standard cells, as scan cells  15,741 um2
+Standard cells, as scan cells  12,902 um2
 SRAMs (4 x 33.25 x 46.80 um)   6,224 um2
 Tap cells, estimated           226 um2
-Core at 53%                    41,869 um2
-Die, on the grid steps         195.048 x 219.240 um
-Core                           192.888 x 217.080 um
+Repair growth                  15%
+Core at 53%                    41,966 um2
+Die, on the grid steps         195.480 x 219.240 um
+Core                           193.320 x 217.080 um
 ============================== =====================
 
 The SRAMs stand in two stacks of two against the north edge of the core. The
@@ -89,10 +96,10 @@ to east and from south to north.
 Strip              Width      Contents
 ================== ========== =============================================================
 West strip         43.200 um  port pins and registers, intake, acknowledge unit
-Column 0, 1        195.048 um ``u_slice_0``, ``u_slice_1`` (north), ``u_slice_4``, ``u_slice_5``
+Column 0, 1        195.480 um ``u_slice_0``, ``u_slice_1`` (north), ``u_slice_4``, ``u_slice_5``
 Channel            11.880 um  between columns 0 and 1, and between columns 2 and 3
 Hub                64.584 um  broadcast station, drain merge, control, 50 um keep-out
-Column 2, 3        195.048 um ``u_slice_2``, ``u_slice_3`` (north), ``u_slice_6``, ``u_slice_7``
+Column 2, 3        195.480 um ``u_slice_2``, ``u_slice_3`` (north), ``u_slice_6``, ``u_slice_7``
 East margin        10.584 um  tie cells of column 3's feedthrough inputs
 Report channel     8.640 um   report stream from the hub's south end to the west strip
 South row          219.240 um ``u_slice_4`` to ``u_slice_7``, MX in the west half, R180 in the east
@@ -101,7 +108,7 @@ North row          219.240 um ``u_slice_0`` to ``u_slice_3``, R0 in the west hal
 North edge         5.400 um   rows above the north row
 ================== ========== =============================================================
 
-The die is therefore 922.320 x 464.400 um, a ratio of 1.986. The hub width
+The die is therefore 924.048 x 464.400 um, a ratio of 1.990. The hub width
 holds the 50 um keep-out with 7.292 um on each side. The core has a margin of
 1.08 um.
 
@@ -422,7 +429,11 @@ writes ``11_final_CORNER.spef`` and times the level at that corner into
 with each corner's SPEF, one corner a session. With
 ``SLICE_VIEWS_SOURCE=7_cts`` they are written from the tree database with
 estimated parasitics instead, so that the top can start before the slice is
-routed.
+routed. Views written from ``6_place`` serve the top's placement only. Their
+clock tree path on ``clk`` is the delay of the slice's clock net before its
+own tree (3,865 ps at the slow corner in run ``slice-place-7``), and the top's
+tree builder balanced the top's registers to it, at over 11 ns (run
+``top-cts-6``).
 
 A stage is redone when the content of an input changes: its scripts, the SDC,
 the settings, the sources or the previous stage's database. Each stage keeps a
