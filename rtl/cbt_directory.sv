@@ -34,9 +34,8 @@ module cbt_directory (
   input  logic        take_en,        // mark take_leaf as used (with ins_en)
   input  logic [4:0]  take_leaf,
   // removal (pulse; never in the same cycle as wr_en)
-  input  logic        rm_search,      // search_en of a removal op, the cycle before rm_en
-  input  logic        rm_en,          // delete the found entry, free its leaf, entries above shift down; entry 0's fence stays 0;
-                                      // when only one entry is valid: set its fill to 0 instead
+  input  logic        rm_en,          // delete entry rm_index, free its leaf, entries above shift down; entry 0's fence stays 0;
+  input  logic [4:0]  rm_index,       // when only one entry is valid: set its fill to 0 instead
   // granule
   input  logic [3:0]  cur_level,
   input  logic        level_clear,    // every entry's level <= 0
@@ -153,19 +152,6 @@ module cbt_directory (
   assign remove      = rm_en && valid[1];
   assign remove_only = rm_en && !valid[1];
 
-  // Removal decode
-  // Each entry registers its own shift from the removal op's search, where
-  // the index is still the fence compare, so that rm_en reaches only one
-  // gate per entry. The search result is held into the removal cycle.
-  logic [DEPTH-1:0] shift_at;
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH - 1; k++) begin
-      shift_at[k] <= rm_search && !covered[k+1];
-    end
-    shift_at[DEPTH-1] <= rm_search;
-  end
-
   // Entry decode
   // The write index is decoded a cycle ahead, so that the pack cycle carries
   // only the enables to the entry registers.
@@ -185,13 +171,17 @@ module cbt_directory (
   assign insert_hit = {index_at[DEPTH-2:0], 1'b0} & {DEPTH{insert}};
   assign move_up    = {index_above, 1'b0} & {DEPTH{insert}};
 
-  assign move_down = shift_at & {DEPTH{remove}};
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      move_down[k] = remove && (int'(rm_index) <= k);
+    end
+  end
 
   // Entry registers
-  // The word an entry takes is chosen by registered selects only, so the
-  // late enables reach just the load of each entry. A shift, an insert and
-  // a write never meet on one entry, and a removal never comes with a write,
-  // so the removal decode alone can select the entry above.
+  // The word an entry takes is chosen by the decoded write index and the
+  // removal flag only, so the late enables reach just the load of each
+  // entry. A shift, an insert and a write never meet on one entry, and a
+  // removal never comes with a write.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     localparam int BELOW = (k == 0) ? 0 : k - 1;
     localparam int ABOVE = (k == DEPTH - 1) ? k : k + 1;
@@ -215,7 +205,7 @@ module cbt_directory (
     assign load = move_up[k] || insert_hit[k] || write_hit[k] || move_down[k];
 
     always_comb begin
-      if (shift_at[k]) begin
+      if (remove) begin
         leaf_next  = leaf[ABOVE];
         fill_next  = fill[ABOVE];
         swap_next  = swap[ABOVE];
@@ -267,7 +257,7 @@ module cbt_directory (
     end else begin : g_fence
       logic [35:0] fence_next;
 
-      assign fence_next = shift_at[k] ? fence[ABOVE] : (take_below ? fence[BELOW] : ins_fence);
+      assign fence_next = remove ? fence[ABOVE] : (take_below ? fence[BELOW] : ins_fence);
 
       always_ff @(posedge clk) begin
         if (move_up[k] || insert_hit[k] || move_down[k]) begin
@@ -302,8 +292,8 @@ module cbt_directory (
       free_map[take_leaf] <= 1'b0;
       free_count          <= free_count - 6'd1;
     end else if (remove) begin
-      free_map[found_leaf] <= 1'b1;
-      free_count           <= free_count + 6'd1;
+      free_map[leaf[rm_index]] <= 1'b1;
+      free_count               <= free_count + 6'd1;
     end
   end
 
@@ -312,6 +302,8 @@ module cbt_directory (
   // ==========================================================================
 
   logic [DEPTH-1:0] stale;
+  logic [DEPTH-1:0] stale_prefix;
+  logic [DEPTH-1:0] stale_first;
   logic [DEPTH-1:0] free_prefix;
   logic [DEPTH-1:0] free_first;
   logic [35:0]      stale_key;
@@ -324,47 +316,27 @@ module cbt_directory (
     end
   end
 
-  // Lowest free leaf
+  // Lowest set bits
   always_comb begin
-    free_prefix = free_map;
+    stale_prefix = stale;
+    free_prefix  = free_map;
     for (int stage = 0; stage < 5; stage++) begin
-      free_prefix = free_prefix | (free_prefix << (1 << stage));
+      stale_prefix = stale_prefix | (stale_prefix << (1 << stage));
+      free_prefix  = free_prefix | (free_prefix << (1 << stage));
     end
   end
 
-  assign free_first = free_map & ~(free_prefix << 1);
+  assign stale_first = stale & ~(stale_prefix << 1);
+  assign free_first  = free_map & ~(free_prefix << 1);
 
   always_comb begin
+    stale_key   = '0;
     lowest_free = '0;
     for (int k = 0; k < DEPTH; k++) begin
+      stale_key   = stale_key | ({36{stale_first[k]}} & fence[k]);
       lowest_free = lowest_free | ({5{free_first[k]}} & 5'(k));
     end
   end
-
-  // Lowest stale fence
-  // A tree of pairs, each taking its lower half where that has a stale
-  // entry, so that the level compare meets five selects.
-  logic [5:0][DEPTH-1:0]       stale_any;
-  logic [5:0][DEPTH-1:0][35:0] stale_fence;
-
-  assign stale_any[0] = stale;
-
-  for (genvar k = 0; k < DEPTH; k++) begin : g_stale_leaf
-    assign stale_fence[0][k] = fence[k];
-  end
-
-  for (genvar l = 0; l < 5; l++) begin : g_stale_tree
-    for (genvar n = 0; n < (DEPTH >> (l + 1)); n++) begin : g_node
-      assign stale_any[l+1][n]   = stale_any[l][2*n] || stale_any[l][2*n+1];
-      assign stale_fence[l+1][n] = stale_any[l][2*n] ? stale_fence[l][2*n] : stale_fence[l][2*n+1];
-    end
-    for (genvar n = (DEPTH >> (l + 1)); n < DEPTH; n++) begin : g_unused
-      assign stale_any[l+1][n]   = 1'b0;
-      assign stale_fence[l+1][n] = '0;
-    end
-  end
-
-  assign stale_key = stale_any[5][0] ? stale_fence[5][0] : '0;
 
   // Status registers
   always_ff @(posedge clk) begin

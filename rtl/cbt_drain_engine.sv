@@ -23,7 +23,6 @@ module cbt_drain_engine
   input  logic                              phase_decide,
   input  logic                              phase_row_check,
   input  logic                              phase_row_write,
-  input  logic                              phase_merge_step,
   input  logic                              window_end,
   input  logic                              select_continue,
   input  logic                              op_merge,
@@ -119,13 +118,11 @@ module cbt_drain_engine
   logic              row0_survived;
 
   // Stream buffer
-  logic [1:0][ROW_SLOTS-1:0]               slot_valid;
-  logic [1:0][ROW_SLOTS-1:0]               slot_first;
+  logic [1:0][ROW_SLOTS-1:0]              slot_valid;
   logic [1:0][ROW_SLOTS-1:0][EXTENT_W-1:0] slot_data;
-  logic                                    older;
-  logic                                    last_any;
-  logic [UNIT_W-1:0]                       last_top;
-  logic                                    floor_update;
+  logic                                   older;
+  logic [LEAF_SLOTS-1:0]                  last_load;
+  logic                                   floor_update;
 
   logic              buffer_empty;
   logic [1:0]        half_free;
@@ -135,20 +132,6 @@ module cbt_drain_engine
   logic              load_whole;
   logic              load_extent;
   logic              load_end;
-
-  // Lowest and highest set bits
-  function automatic logic [ROW_SLOTS-1:0] lowest(input logic [ROW_SLOTS-1:0] bits);
-    return bits & (~bits + ROW_SLOTS'(1));
-  endfunction
-
-  function automatic logic [LEAF_SLOTS-1:0] highest(input logic [LEAF_SLOTS-1:0] bits);
-    logic [LEAF_SLOTS-1:0] scan;
-    scan = bits;
-    for (int step = 1; step < LEAF_SLOTS; step = step * 2) begin
-      scan = scan | (scan >> step);
-    end
-    return bits & ~(scan >> 1);
-  endfunction
 
   assign half_free[0]  = ~|slot_valid[0];
   assign half_free[1]  = ~|slot_valid[1];
@@ -494,60 +477,29 @@ module cbt_drain_engine
   // Stream buffer
   // ==========================================================================
 
-  // Slot loads
-  // Each slot has its own load enable and source select, registered in the
-  // cycle before the load, so that no phase or clearing net reaches the
-  // buffer words. A slot is loaded only when it becomes valid, and no other
-  // slot is read before its next load. A clear that comes after the enables
-  // are registered still lets the words load, which the cleared valid bits
-  // then hide.
-  logic [1:0][ROW_SLOTS-1:0] row_take;
-  logic                      leaf_turn;
+  // Each half picks its lowest valid slot and forms its report word, and
+  // the older half is chosen last, so that the choice of half runs beside
+  // the picks and the length subtract.
+  logic                                first_half;
+  logic [1:0][ROW_SLOTS-1:0]           half_pick;
+  logic [1:0][EXTENT_W-1:0]            half_report;
+  logic [ROW_SLOTS-1:0]                pick;
+  logic [EXTENT_W-1:0]                 report_word;
+  logic                                any_valid;
+  logic [LEAF_SLOTS-1:0][EXTENT_W-1:0] buffer_word;
 
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      for (int k = 0; k < ROW_SLOTS; k++) begin
-        row_take[h][k] <= rst_n && !clearing && row_check && (step_half == 1'(h)) && loaded[k];
-      end
-    end
-    leaf_turn <= rst_n && !clearing && phase_merge_step && piggyback;
-  end
-
-  for (genvar h = 0; h < 2; h++) begin : g_load
-    for (genvar k = 0; k < ROW_SLOTS; k++) begin : g_slot
-      logic leaf_take;
-
-      assign leaf_take = leaf_turn && res_drained[h*ROW_SLOTS+k];
-
-      always_ff @(posedge clk) begin
-        if (leaf_take) begin
-          slot_data[h][k] <= res_leaf[EXTENT_W*(h*ROW_SLOTS+k) +: EXTENT_W];
-        end else if (row_take[h][k]) begin
-          slot_data[h][k] <= load_word[k];
-        end
-      end
-    end
-  end
-
-  // Report words
-  // Each half keeps its lowest valid slot in a register, which takes the
-  // next one as the slot is sent, and forms its report word from it. The
-  // older half is chosen last, so that the choice of half runs beside the
-  // length subtract.
-  logic                      first_half;
-  logic [ROW_SLOTS-1:0]      pick;
-  logic [EXTENT_W-1:0]       report_word;
-  logic                      any_valid;
-  logic [1:0][EXTENT_W-1:0]  half_report;
+  assign buffer_word = slot_data;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic [EXTENT_W-1:0] word;
     logic [REGION_W-1:0] length_m1;
 
+    assign half_pick[h] = slot_valid[h] & (~slot_valid[h] + ROW_SLOTS'(1));
+
     always_comb begin
       word = '0;
       for (int k = 0; k < ROW_SLOTS; k++) begin
-        word = word | ({EXTENT_W{slot_first[h][k]}} & slot_data[h][k]);
+        word = word | ({EXTENT_W{half_pick[h][k]}} & buffer_word[h*ROW_SLOTS+k]);
       end
     end
 
@@ -557,7 +509,7 @@ module cbt_drain_engine
 
   assign any_valid   = !buffer_empty;
   assign first_half  = half_free[older] ? !older : older;
-  assign pick        = slot_first[first_half];
+  assign pick        = half_pick[first_half];
   assign report_word = half_report[first_half];
 
   assign link_free   = !drn_valid || drn_ready;
@@ -568,53 +520,51 @@ module cbt_drain_engine
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
       slot_valid <= '0;
-      slot_first <= '0;
     end else begin
       if (load_extent) begin
         slot_valid[first_half] <= slot_valid[first_half] & ~pick;
-        slot_first[first_half] <= lowest(slot_valid[first_half] & ~pick);
       end
       if (row_load) begin
         slot_valid[step_half] <= row_loaded;
-        slot_first[step_half] <= lowest(row_loaded);
       end
       if (leaf_load) begin
-        slot_valid    <= res_drained;
-        slot_first[0] <= lowest(res_drained[ROW_SLOTS-1:0]);
-        slot_first[1] <= lowest(res_drained[LEAF_SLOTS-1:ROW_SLOTS]);
+        slot_valid <= res_drained;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (row_load) begin
-      older <= half_free[!step_half] ? step_half : !step_half;
+      slot_data[step_half] <= load_word;
+      older                <= half_free[!step_half] ? step_half : !step_half;
     end
     if (leaf_load) begin
-      older <= 1'b0;
+      slot_data <= res_leaf;
+      older     <= 1'b0;
     end
   end
 
-  // Floor
-  // The highest last unit of a load is taken with the load, and becomes the
-  // floor in the cycle after it.
-  logic [LEAF_SLOTS-1:0] row_top;
-  logic [LEAF_SLOTS-1:0] leaf_top;
-  logic [UNIT_W-1:0]     row_last;
-  logic [UNIT_W-1:0]     leaf_last;
-
-  assign row_top  = highest({16'd0, row_loaded});
-  assign leaf_top = highest(res_drained);
+  // Floor of the next compares, taken in the cycle after a load from the
+  // highest slot loaded
+  logic [LEAF_SLOTS-1:0] top_scan;
+  logic [LEAF_SLOTS-1:0] top_pick;
+  logic [UNIT_W-1:0]     top_last;
 
   always_comb begin
-    row_last  = '0;
-    leaf_last = '0;
-    for (int k = 0; k < ROW_SLOTS; k++) begin
-      row_last = row_last | ({UNIT_W{row_top[k]}} & {load_word[k][EX_START_HI:REGION_W], load_word[k][EX_LEN_HI:EX_LEN_LO]});
+    top_scan = last_load;
+    for (int step = 1; step < LEAF_SLOTS; step = step * 2) begin
+      top_scan = top_scan | (top_scan >> step);
     end
+  end
+
+  assign top_pick = last_load & ~(top_scan >> 1);
+
+  always_comb begin
+    top_last = '0;
     for (int k = 0; k < LEAF_SLOTS; k++) begin
-      leaf_last = leaf_last | ({UNIT_W{leaf_top[k]}} &
-                  {res_leaf[EXTENT_W*k+REGION_W +: UNIT_W-REGION_W], res_leaf[EXTENT_W*k+EX_LEN_LO +: REGION_W]});
+      top_last = top_last | ({UNIT_W{top_pick[k]}} &
+                 {slot_data[k/ROW_SLOTS][k%ROW_SLOTS][EX_START_HI:REGION_W],
+                  slot_data[k/ROW_SLOTS][k%ROW_SLOTS][EX_LEN_HI:EX_LEN_LO]});
     end
   end
 
@@ -626,22 +576,21 @@ module cbt_drain_engine
       floor_update <= row_load || leaf_load;
       if (opening) begin
         has_floor <= 1'b0;
-      end else if (floor_update && last_any) begin
+      end else if (floor_update && |last_load) begin
         has_floor <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (leaf_load) begin
-      last_any <= |res_drained;
-      last_top <= leaf_last;
-    end else if (row_load) begin
-      last_any <= |row_loaded;
-      last_top <= row_last;
+    if (row_load) begin
+      last_load <= step_half ? {row_loaded, 16'd0} : {16'd0, row_loaded};
     end
-    if (floor_update && last_any) begin
-      floor_unit <= last_top;
+    if (leaf_load) begin
+      last_load <= res_drained;
+    end
+    if (floor_update && |last_load) begin
+      floor_unit <= top_last;
     end
   end
 

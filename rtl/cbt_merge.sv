@@ -619,65 +619,84 @@ module cbt_merge
   // Three radix-4 stages move each kept entry down by its count, low digit
   // first, so no two kept entries ever meet. A position takes the AND of the
   // words that stay or arrive there, so an empty position reads all ones.
-  // The moves of every stage are decoded straight from the entry counts:
-  // the entry at position x before stage s is the one whose lower digits
-  // of the count equal its distance from x. The stages then wait on no
-  // carried digits, and the last stage forms the row only.
-  logic [2:0][ENTRIES-1:0][3:0] move;
-
-  for (genvar x = 0; x < ENTRIES; x++) begin : g_decode
-    for (genvar d = 0; d < 4; d++) begin : g_digit
-      logic [3:0]  first_term;
-      logic [15:0] last_term;
-
-      assign move[0][x][d] = entry_keep[x] && (entry_shift[x][1:0] == 2'(d));
-
-      for (genvar t = 0; t < 4; t++) begin : g_first
-        if (x + t < ENTRIES) begin : g_source
-          assign first_term[t] = entry_keep[x+t] && (entry_shift[x+t][1:0] == 2'(t)) && (entry_shift[x+t][3:2] == 2'(d));
-        end else begin : g_none
-          assign first_term[t] = 1'b0;
-        end
-      end
-
-      for (genvar t = 0; t < 16; t++) begin : g_last
-        if (x + t < ENTRIES) begin : g_source
-          assign last_term[t] = entry_keep[x+t] && (entry_shift[x+t][3:0] == 4'(t)) && (entry_shift[x+t][5:4] == 2'(d));
-        end else begin : g_none
-          assign last_term[t] = 1'b0;
-        end
-      end
-
-      assign move[1][x][d] = |first_term;
-      assign move[2][x][d] = |last_term;
-    end
-  end
-
+  // The remaining digits travel with their entries, and the last stage forms
+  // the row only.
   for (genvar s = 0; s < 3; s++) begin : g_stage
     localparam int STEP  = 1 << (2 * s);
     localparam int WIDTH = (s == 2) ? ROW : ENTRIES;
 
     logic [ENTRIES-1:0][EXTENT_W-1:0] word_in;
+    logic [ENTRIES-1:0]               keep_in;
+    logic [ENTRIES-1:0][1:0]          digit;
+    logic [ENTRIES-1:0][3:0]          move;
     logic [WIDTH-1:0][EXTENT_W-1:0]   word_out;
 
     if (s == 0) begin : g_from_entry
       assign word_in = entry_word;
+      assign keep_in = entry_keep;
+      for (genvar y = 0; y < ENTRIES; y++) begin : g_digit
+        assign digit[y] = entry_shift[y][1:0];
+      end
     end else if (s == 1) begin : g_from_first
       assign word_in = g_stage[0].word_out;
+      assign keep_in = g_stage[0].g_carry.keep_out;
+      for (genvar y = 0; y < ENTRIES; y++) begin : g_digit
+        assign digit[y] = g_stage[0].g_carry.shift_out[y][1:0];
+      end
     end else begin : g_from_second
       assign word_in = g_stage[1].word_out;
+      assign keep_in = g_stage[1].g_carry.keep_out;
+      assign digit   = g_stage[1].g_carry.shift_out;
+    end
+
+    for (genvar y = 0; y < ENTRIES; y++) begin : g_move
+      for (genvar d = 0; d < 4; d++) begin : g_digit
+        assign move[y][d] = keep_in[y] && (digit[y] == 2'(d));
+      end
     end
 
     for (genvar x = 0; x < WIDTH; x++) begin : g_position
       logic [3:0][EXTENT_W-1:0] term;
       for (genvar d = 0; d < 4; d++) begin : g_term
         if (x + d * STEP < ENTRIES) begin : g_source
-          assign term[d] = word_in[x+d*STEP] | {EXTENT_W{!move[s][x+d*STEP][d]}};
+          assign term[d] = word_in[x+d*STEP] | {EXTENT_W{!move[x+d*STEP][d]}};
         end else begin : g_none
           assign term[d] = '1;
         end
       end
       assign word_out[x] = term[0] & term[1] & term[2] & term[3];
+    end
+
+    if (s < 2) begin : g_carry
+      localparam int REST_W = SHIFT_W - 2 * (s + 1);
+
+      logic [ENTRIES-1:0]             keep_out;
+      logic [ENTRIES-1:0][REST_W-1:0] shift_out;
+      logic [ENTRIES-1:0][REST_W-1:0] rest;
+
+      for (genvar y = 0; y < ENTRIES; y++) begin : g_rest
+        if (s == 0) begin : g_first
+          assign rest[y] = entry_shift[y][SHIFT_W-1:2];
+        end else begin : g_second
+          assign rest[y] = g_stage[0].g_carry.shift_out[y][REST_W+1:2];
+        end
+      end
+
+      for (genvar x = 0; x < ENTRIES; x++) begin : g_position
+        logic [3:0]             hit;
+        logic [3:0][REST_W-1:0] part;
+        for (genvar d = 0; d < 4; d++) begin : g_term
+          if (x + d * STEP < ENTRIES) begin : g_source
+            assign hit[d]  = move[x+d*STEP][d];
+            assign part[d] = rest[x+d*STEP] & {REST_W{move[x+d*STEP][d]}};
+          end else begin : g_none
+            assign hit[d]  = 1'b0;
+            assign part[d] = '0;
+          end
+        end
+        assign keep_out[x]  = |hit;
+        assign shift_out[x] = part[0] | part[1] | part[2] | part[3];
+      end
     end
   end
 

@@ -16,7 +16,6 @@ module cbt_sequencer
   output logic                          phase_decide,
   output logic                          phase_row_check,
   output logic                          phase_row_write,
-  output logic                          phase_merge_step,
   output logic                          window_end,
 
   // Queue
@@ -85,8 +84,8 @@ module cbt_sequencer
   output logic [3:0]                    ins_level,
   output logic                          take_en,
   output logic [4:0]                    take_leaf,
-  output logic                          rm_search,
   output logic                          rm_en,
+  output logic [4:0]                    rm_index,
   input  logic [5:0]                    free_count,
   input  logic [4:0]                    free_leaf,
 
@@ -144,12 +143,11 @@ module cbt_sequencer
     end
   end
 
-  assign phase_search     = phase[1];
-  assign phase_decide     = phase[2];
-  assign phase_row_check  = phase[4];
-  assign phase_row_write  = phase[5];
-  assign phase_merge_step = phase[WINDOW-2];
-  assign window_end       = phase[WINDOW-1];
+  assign phase_search    = phase[1];
+  assign phase_decide    = phase[2];
+  assign phase_row_check = phase[4];
+  assign phase_row_write = phase[5];
+  assign window_end      = phase[WINDOW-1];
 
   // ==========================================================================
   // Operation registers
@@ -225,20 +223,19 @@ module cbt_sequencer
 
   // The walk's key is chosen by four copies of phase 1, kept apart in
   // synthesis, each for nine bits of the key, because phase 1 itself has a
-  // wide load. Each copy has a block of its own, because synthesis merges
-  // equal bits of one vector even where it keeps the vector.
-  for (genvar q = 0; q < 4; q++) begin : g_search_key
-    (* keep *) logic walk_phase;
+  // wide load.
+  (* keep *) logic [3:0] walk_phase;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        walk_phase <= 1'b0;
-      end else begin
-        walk_phase <= phase[0];
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_phase <= '0;
+    end else begin
+      walk_phase <= {4{phase[0]}};
     end
+  end
 
-    assign search_key[9*q +: 9] = walk_phase ? walk_key[9*q +: 9] : key_next[9*q +: 9];
+  for (genvar q = 0; q < 4; q++) begin : g_search_key
+    assign search_key[9*q +: 9] = walk_phase[q] ? walk_key[9*q +: 9] : key_next[9*q +: 9];
   end
 
   assign search_en = (phase[0] && op_valid) || (phase[1] && walk_search);
@@ -276,18 +273,9 @@ module cbt_sequencer
   end
 
   // Leaf removal for the drain
-  // The removal cycle is registered from the op's search, so that the
-  // directory's removal enable starts at a flop.
-  logic remove_turn;
-
-  assign rm_search = phase[0] && op_valid && op_kind == KIND_REMOVE && !clearing;
-
-  always_ff @(posedge clk) begin
-    remove_turn <= rst_n && rm_search;
-  end
-
-  assign remove_ack = remove_turn;
-  assign rm_en      = remove_turn && remove_live && (found_leaf == remove_leaf) && !clearing;
+  assign remove_ack = phase[1] && op_valid && op_kind == KIND_REMOVE;
+  assign rm_en      = remove_ack && remove_live && (found_leaf == remove_leaf) && !clearing;
+  assign rm_index   = found_index;
 
   // ==========================================================================
   // Merge controls
@@ -451,30 +439,9 @@ module cbt_sequencer
   assign load_pack  = step_pack || pack_second;
   assign load_drain = drain_write_next && !drain_pending;
 
-  // Each extent's source select is a register of its own, set in the cycle
-  // before a load, so that the merge result meets one mux on its way in.
-  // Only the pack loads follow the last two cycles of a window, and the
-  // drain's load never does.
-  logic                 pack_next;
-  logic [ROW_SLOTS-1:0] pack_select;
-
-  assign pack_next = step_merge || step_pack;
-
-  for (genvar e = 0; e < ROW_SLOTS; e++) begin : g_row
-    (* keep *) logic from_pack;
-
-    always_ff @(posedge clk) begin
-      from_pack <= pack_next;
-    end
-
-    assign pack_select[e] = from_pack;
-  end
-
   always_ff @(posedge clk) begin
     if (load_pack || load_drain) begin
-      for (int e = 0; e < ROW_SLOTS; e++) begin
-        row_word[EXTENT_W*e +: EXTENT_W] <= pack_select[e] ? pack_row[EXTENT_W*e +: EXTENT_W] : sram_rdata[EXTENT_W*e +: EXTENT_W];
-      end
+      row_word <= ({ROW_SLOTS*EXTENT_W{load_pack}} & pack_row) | ({ROW_SLOTS*EXTENT_W{load_drain}} & sram_rdata);
     end
   end
 
@@ -490,23 +457,18 @@ module cbt_sequencer
     end
   end
 
-  // Each quarter of an extent has a select register of its own, kept apart
-  // in synthesis, because the row data feeds the merge flags straight from
-  // the SRAM and one register would drive 1,024 select lines.
-  localparam int PART_W = EXTENT_W / 4;
-
+  // Each extent has a select register of its own, kept apart in synthesis,
+  // because the row data feeds the merge flags straight from the SRAM and
+  // one register would drive 1,024 select lines.
   for (genvar e = 0; e < ROW_SLOTS; e++) begin : g_bypass
-    for (genvar q = 0; q < 4; q++) begin : g_part
-      localparam int LOW = EXTENT_W * e + PART_W * q;
+    (* keep *) logic bypass;
 
-      (* keep *) logic bypass;
-
-      always_ff @(posedge clk) begin
-        bypass <= bypass_next;
-      end
-
-      assign row_data[LOW +: PART_W] = bypass ? row_word[LOW +: PART_W] : sram_rdata[LOW +: PART_W];
+    always_ff @(posedge clk) begin
+      bypass <= bypass_next;
     end
+
+    assign row_data[EXTENT_W*e +: EXTENT_W] = bypass ? row_word[EXTENT_W*e +: EXTENT_W]
+                                                     : sram_rdata[EXTENT_W*e +: EXTENT_W];
   end
 
   // ==========================================================================

@@ -121,7 +121,6 @@ module cbt_slice
   logic              phase_decide;
   logic              phase_row_check;
   logic              phase_row_write;
-  logic              phase_merge_step;
   logic              window_end;
   logic              select_continue;
   logic              op_merge;
@@ -154,8 +153,8 @@ module cbt_slice
   logic [3:0]        ins_level;
   logic              take_en;
   logic [4:0]        take_leaf;
-  logic              rm_search;
   logic              rm_en;
+  logic [4:0]        rm_index;
   logic              rework_needed;
   logic [UNIT_W-1:0] rework_key;
   logic              tree_empty;
@@ -308,7 +307,6 @@ module cbt_slice
     .phase_decide    (phase_decide),
     .phase_row_check (phase_row_check),
     .phase_row_write (phase_row_write),
-    .phase_merge_step (phase_merge_step),
     .window_end      (window_end),
     .queue_empty     (queue_empty),
     .head_start      (head_start),
@@ -367,8 +365,8 @@ module cbt_slice
     .ins_level       (ins_level),
     .take_en         (take_en),
     .take_leaf       (take_leaf),
-    .rm_search       (rm_search),
     .rm_en           (rm_en),
+    .rm_index        (rm_index),
     .free_count      (free_count),
     .free_leaf       (free_leaf),
     .cap0            (cap0),
@@ -437,8 +435,8 @@ module cbt_slice
     .ins_level     (ins_level),
     .take_en       (take_en),
     .take_leaf     (take_leaf),
-    .rm_search     (rm_search),
     .rm_en         (rm_en),
+    .rm_index      (rm_index),
     .cur_level     (level),
     .level_clear   (level_clear),
     .rework_needed (rework_needed),
@@ -501,7 +499,6 @@ module cbt_slice
     .phase_decide     (phase_decide),
     .phase_row_check  (phase_row_check),
     .phase_row_write  (phase_row_write),
-    .phase_merge_step (phase_merge_step),
     .window_end       (window_end),
     .select_continue  (select_continue),
     .op_merge         (op_merge),

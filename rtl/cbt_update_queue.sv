@@ -77,39 +77,15 @@ module cbt_update_queue
     end
   end
 
-  // Read slot
-  // A one-hot copy of the read pointer selects the head, so that each bit
-  // drives one entry instead of half the queue.
-  logic [QUEUE_DEPTH-1:0] read_slot;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_slot <= QUEUE_DEPTH'(1);
-    end else if (flush) begin
-      read_slot <= QUEUE_DEPTH'(1) << write_pointer[3:0];
-    end else if (read_take) begin
-      read_slot <= {read_slot[QUEUE_DEPTH-2:0], read_slot[QUEUE_DEPTH-1]};
-    end
-  end
-
   // Head register
   // The head is taken only in the select cycle, and a pop happens only in
   // that cycle, so a copy of the head a cycle late is enough. A push into
   // the empty queue passes straight to the copy.
-  logic [ENTRY_W-1:0] head_next;
-
-  always_comb begin
-    head_next = '0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      head_next = head_next | ({ENTRY_W{read_slot[i]}} & entry[i]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (push && empty) begin
       {head_generation, head_last, head_start} <= incoming;
     end else begin
-      {head_generation, head_last, head_start} <= head_next;
+      {head_generation, head_last, head_start} <= entry[read_pointer[3:0]];
     end
   end
 
