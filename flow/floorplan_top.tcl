@@ -49,8 +49,50 @@ foreach {name column row} $slice_sites {
 }
 
 # ============================================================================
-# Keep-out
+# Column channels and keep-out
 # ============================================================================
+# Rows are cut out of a box, so that no cell, tap or filler lands in it
+proc cut_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site    [$row getSite]
+    set step    [$row getSpacing]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set x_start [$box xMin]
+    set x_end   [$box xMax]
+    set y       [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $x_start) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x_start $y $orient HORIZONTAL $west_sites $step
+    }
+    set east_start [expr {int(ceil(double($x1 - $x_start) / $step)) * $step + $x_start}]
+    set east_sites [expr {($x_end - $east_start) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
+    }
+  }
+}
+
+# The channels between columns 0 and 1 and between columns 2 and 3 take no
+# cells in their middle part, 40 um clear of each end. Their only nets there
+# are the drain links, which pass from pin to pin. A cell placed there for
+# wire length reached the hub straight through the next slice, where the top
+# has no horizontal layer (run top-grt-10). Cutting the whole channel moved
+# the cells at its spine end into the corner of the spine and the hub, which
+# then overflowed (run top-grt-11).
+set channel_end [expr {round(40.0 * $dbu)}]
+foreach {west east} {u_slice_0 u_slice_1 u_slice_4 u_slice_5 u_slice_2 u_slice_3 u_slice_6 u_slice_7} {
+  set west_box [[$block findInst $west] getBBox]
+  set east_box [[$block findInst $east] getBBox]
+  cut_rows [$west_box xMax] [expr {[$west_box yMin] + $channel_end}] [$east_box xMin] [expr {[$east_box yMax] - $channel_end}]
+}
+
 # The monitor site is centred on the north edge inside the hub. It takes no
 # cells and no wires below M8.
 set keepout_x0 [expr {($hub_x0 + $hub_x1 - $keepout_size) / 2.0}]
@@ -58,34 +100,8 @@ set keepout_x1 [expr {$keepout_x0 + $keepout_size}]
 set keepout_y0 [expr {$die_height - $keepout_size}]
 set keepout_y1 $die_height
 create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
-
-# Rows are cut at the keep-out, so that no tap or filler lands in it
-set cut_x0 [expr {round($keepout_x0 * $dbu)}]
-set cut_x1 [expr {round($keepout_x1 * $dbu)}]
-set cut_y0 [expr {round($keepout_y0 * $dbu)}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $cut_y0 || [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} {
-    continue
-  }
-  set site    [$row getSite]
-  set step    [$row getSpacing]
-  set name    [$row getName]
-  set orient  [$row getOrient]
-  set x_start [$box xMin]
-  set x_end   [$box xMax]
-  set y       [$box yMin]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($cut_x0 - $x_start) / $step}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $x_start $y $orient HORIZONTAL $west_sites $step
-  }
-  set east_start [expr {int(ceil(double($cut_x1 - $x_start) / $step)) * $step + $x_start}]
-  set east_sites [expr {($x_end - $east_start) / $step}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
-  }
-}
+cut_rows [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * $dbu)}] \
+         [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}]
 set tech [$db getTech]
 foreach layer_name $keepout_layers {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] \

@@ -15,7 +15,12 @@ repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct -max_passes $repair_passes
 
 # Legal placement
-detailed_placement
+set displacement [dict get $legal_displacement $level]
+if {[llength $displacement]} {
+  detailed_placement -max_displacement $displacement
+} else {
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

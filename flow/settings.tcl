@@ -110,6 +110,11 @@ set timing_driven     {cbt_slice 0 biggar_cbt 1}
 # to 1.3 ns on one net (run slice-drt-2).
 set pre_place_buffers {cbt_slice 1 biggar_cbt 0}
 
+# Largest move of legalization after repair, in um, by level. At the top the
+# ties of the outer columns' feedthrough ready inputs start beside their pins
+# in the blocked column channels and go to the spine, up to 100 um away.
+set legal_displacement {cbt_slice {} biggar_cbt {60 120}}
+
 # Slew and capacitance are repaired with a margin, because routed wires
 # load the nets more than the placement estimate does (2,153 pins over the
 # slew limit in run slice-drt-2)
