@@ -116,6 +116,14 @@ The keep-out is centred on the north edge inside the hub. It carries a hard
 placement blockage, the rows are cut around it, and it has routing
 obstructions on M1 to M7. M8 and M9 cross it.
 
+The channels between columns 0 and 1 and between columns 2 and 3 have no
+rows in their middle, 40 um clear of each end. A cell there reaches the hub
+or the west strip only through the spine or the report channel, and the
+router took one such net straight through ``u_slice_5`` instead (run
+``top-grt-12``). The rows at the channel ends stay, because the spine's
+buses use them (cutting the whole channel gave 7,467 overflow at the corner
+of the spine and the hub, run ``top-grt-11``).
+
 The ``cmd_*``, ``ack_*``, ``clk`` and ``rst_n`` pins are on the west edge
 above 43.2 um, and the ``rpt_*`` pins on the west edge below it, beside the
 report port station. The APB port, ``pclk``, ``presetn`` and scan chain 4 are

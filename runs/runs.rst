@@ -67,6 +67,32 @@ Run               Level          Stage          WNS (ps) TNS (ns) Hold     Overf
 ``top-grt-8``     ``biggar_cbt`` global route   -256.1   -32.0    -607.0   1,342    not run 377,358 (core)   Run slice-synth-4 to top-drt-3
 ``top-drt-2``     ``biggar_cbt`` detailed route not run  not run  not run  1,342    58      377,358 (core)   Run slice-synth-4 to top-drt-3
 ``top-drt-3``     ``biggar_cbt`` detailed route not run  not run  not run  1,342    100     377,358 (core)   Run slice-synth-4 to top-drt-3
+``slice-synth-5`` ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,131 (synth)   Runs slice-synth-5 to top-drt-6
+``slice-place-7`` ``cbt_slice``  detailed place -294.1   -316.2   +14.0    not run  not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
+``slice-cts-8``   ``cbt_slice``  clock tree     -411.1   -535.0   +10.5    not run  not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
+``slice-grt-7``   ``cbt_slice``  global route   stopped  stopped  -18.3    109      not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
+``slice-grt-8``   ``cbt_slice``  global route   -464.1   -579.4   -66.8    109      not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
+``slice-drt-3``   ``cbt_slice``  detailed route not run  not run  not run  109      running 41,966 (core)    Runs slice-synth-5 to top-drt-6
+``slice-synth-6`` ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,473 (synth)   Runs slice-synth-5 to top-drt-6
+``slice-place-8`` ``cbt_slice``  detailed place -314.8   -257.2   +13.8    not run  not run 42,762 (core)    Runs slice-synth-5 to top-drt-6
+``slice-cts-9``   ``cbt_slice``  clock tree     -430.3   -440.2   +10.6    not run  not run 42,762 (core)    Runs slice-synth-5 to top-drt-6
+``slice-grt-9``   ``cbt_slice``  global route   stopped  stopped  stopped  39,530   not run 42,762 (core)    Runs slice-synth-5 to top-drt-6
+``top-place-7``   ``biggar_cbt`` detailed place -50.3    -0.10    +15.6    not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-cts-6``     ``biggar_cbt`` clock tree     stopped  stopped  stopped  not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-cts-7``     ``biggar_cbt`` clock tree     -144.1   -20.0    -391.8   not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-grt-9``     ``biggar_cbt`` global route   stopped  stopped  stopped  344      not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-grt-10``    ``biggar_cbt`` global route   -453.9   -303.7   -611.4   344      not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-drt-4``     ``biggar_cbt`` detailed route stopped  stopped  stopped  344      stopped 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-place-8``   ``biggar_cbt`` detailed place failed   failed   failed   not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-place-9``   ``biggar_cbt`` detailed place -3.6     -0.004   +16.9    not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-grt-11``    ``biggar_cbt`` global route   not read not read not read 7,467    not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-place-10``  ``biggar_cbt`` detailed place -50.3    -0.10    +15.6    not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-grt-12``    ``biggar_cbt`` global route   -453.9   -303.7   -611.4   344      not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-drt-5``     ``biggar_cbt`` detailed route not read not read not read 344      3       426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-place-11``  ``biggar_cbt`` detailed place -169.2   -4.2     +15.3    not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-cts-10``    ``biggar_cbt`` clock tree     -197.6   -54.9    -471.7   not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-grt-13``    ``biggar_cbt`` global route   -637.0   -424.1   -910.4   0        not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-drt-6``     ``biggar_cbt`` detailed route not run  not run  not run  0        running 426,134 (core)   Runs slice-synth-5 to top-drt-6
 ================= ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Run ``slice-gpl-2`` repeats ``slice-gpl-1`` on the RTL after the merge's

@@ -9,84 +9,89 @@ slice drains its extents, and the top merges the eight drain links onto a
 tracker slices (`cbt_slice`, four `fakeram7_64x256` each) under the top
 (`biggar_cbt`).
 
-![Biggar-CBT top after the clock tree](runs/biggar_cbt_cts.png)
+![Biggar-CBT top, routed](runs/biggar_cbt_routed.png)
 
-The picture shows the top after its clock tree (run `top-cts-5`), with the
-eight slices in two rows, the hub and the keep-out at the north edge, the
-top's cells in the west strip, the spine and the hub, and the report stations
-at the south ends of the west strip and the hub. The routed slice (run
-`slice-drt-2`) is in `runs/cbt_slice_routed.png` and the routed top (run
-`top-drt-3`) in `runs/biggar_cbt_routed.png`. The pictures are written by
+The picture shows the routed top (run `top-drt-5`), with the eight slices in
+two rows, the hub and the keep-out at the north edge, and the top's cells in
+the west strip, the spine, the hub and the channels. The slice after its
+clock tree (run `slice-cts-8`) is in `runs/cbt_slice_cts.png`, with its SRAM
+stacks at the north corners. The routed slice of the previous pass (run
+`slice-drt-2`) is in `runs/cbt_slice_routed.png`. The pictures are written by
 `flow/image.tcl`.
 
 ## Status
 
-The design is **not signed off**. In this pass the slice was routed to GDS
-and went through every check group of `signoff`. The top was routed and
-streamed, and its layout and deck checks did not finish before the runs
-were stopped. The slice fails its gate-level bench (`gatesim`) in every run,
-with all-zero drained extents. Side-by-side simulations of the synthesized netlist against the RTL,
-per unit in Verilator and with the bench's recorded slice ports replayed in
-Icarus (62,927 cycles), found no difference. A Verilator run of the netlist
-with each clock gate modelled as a latch and an AND gate showed flops behind
-the gates taking the next cycle's data, which is the likely cause, but this is
-not yet shown for the command's own simulation. The slice's `rtl` check failed
-because synthesis folded the directory's entry arrays into wide memories and
-renamed their registers. The arrays are now packed (commit 740e688), and the
-check passes on a new synthesis of that RTL, which has not been laid out yet.
-The records are in `runs/route_6.rst`.
+The design is **not signed off**, and the sign-off command has not yet run
+on this pass's layout. Its latest figures are those of the previous pass
+(runs `slice-drt-2` and `top-drt-3`), listed in `signoff/pending`.
 
-In this pass the slice RTL of commit 3b244a1 was taken to GDS for the first
-time. Its global route had no overflow and its detailed route left 2 M4
-spacing violations. The sign-off command then ran every check group on it, in
-six parts, each with its own output folder. DRC, LVS, placement, grid,
-macros, parasitics, corners, SDC, constraints, exceptions, equivalence of the
-routed to the synthesized netlist, structure, crossings and the RTL bench
-pass. Setup misses by 852 ps at the slow corner and hold by 36 ps at the fast
-one, 2,153 pins exceed the slew limit, 67 ports have no buffer, port
-registers are up to 93 ps from their mean clock arrival, and the slice-level
-mutants catch 25 of 30. Power and IR drop could not run, because their
-workload fails on the netlist, and the routing rules check was killed
-(exit -9) while other runs shared the memory. The `goals` and `record` checks
-need the figures of a whole run, so they gave errors in the parts that ran.
+This pass took the slice RTL of commit 740e688 through a flow that builds the
+buffer trees of high-fanout nets before global placement, buffers every
+port, repairs slew and capacitance with a 20% margin and sizes the slice core
+for the cells that repair adds. Placed setup went from -434.6 to -294.1 ps
+and TNS from -944 to -316 ns, and the placed utilization from 57.6% to 51.7%.
+After the tree the slice is at -411.1 ps (-598.7 ps before). Its global
+route left 109 overflow near the SRAMs' data pins, and hold repair on the
+routed parasitics made no pass in 55 minutes, so the route went on without
+it. Its detailed route (run `slice-drt-3`, 12 threads) had not finished
+when this pass was recorded: its first pass left 71,683 violations, against
+65,910 in the first pass of run `slice-drt-2`, which then converged to 2.
 
-The top of commit b6a4c45 was built on the slice's views and streamed with
-the slice's GDS. Its global route ended with 1,342 overflow on nets that the
-router took across `u_slice_5` on M6, and its detailed route, capped at five
-passes, left 100 violations, most of them such shorts. Its tree spreads the
-registers from 1,083 to 1,545 ps, and hold repair on that tree made no pass
-in 30 minutes, so the top was routed with hold at -607 ps. The top's scan
-chains flush in simulation, and the routed checks of the floorplan, scan,
-keep-out, layers and SLVT share pass at the top. In `signoff` the top's logic
-checks pass (structure, equivalence, RTL, crossings), and its timing misses
-by -291 ps setup and -346 ps hold at the slow corner.
+The top was placed at -50.3 ps on the new slice views, and its tree brings
+the slices' registers within 8 ps of the top's mean. Hold is -391.8 ps on
+input ports into the drain merge's west station and was not repaired. The
+top's global route overflows by 344 on one net that the placer took through
+`u_slice_5` from a drain-merge cell in the channel between columns 0 and 1.
+Its detailed route, capped at eight passes, left 3 violations (run
+`top-drt-5`): two M6 shorts of that net over `u_slice_5` and one M3 short in
+the hub. The top's routed floorplan, scan, keep-out, layer and SLVT checks
+pass on it. With rows cut from the middle of the column channels (commit
+9c4e80f) the top's global route has no overflow (run `top-grt-13`), at
+-637.0 ps setup on placement parasitics against -453.9 ps. Its detailed route (run `top-drt-6`) had
+not finished when this pass was recorded.
+
+The gate-level bench failures of the sign-off command (`gatesim`) come from
+its simulation model, not from the netlists. With the slice's clock gates
+folded into enables in the command's own flattened netlist, the failing runs
+pass, and the project's own gate-level bench (`make gate-bench`) passes all
+12 bench runs on both levels' synthesized and routed netlists, with an
+acknowledge latency of 8 cycles on every slice. These rows, and the power and
+IR-drop rows whose workload is the same run, stand in `signoff/pending` as
+'tool:' rows (record `runs/gatesim_1.rst`).
+
+A change of the slice RTL that registers the worst paths' selects lowered
+the placed TNS to -257 ns but not the worst slack, and its global route
+overflowed by 39,530, so it stays off main. The records are in
+`runs/route_7.rst`.
 
 The targets and the measured results are given in the next table. Each figure
 names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice setup -852 ps, hold -36 ps (sign-off, routed); top -256 ps after global route | `slice-drt-2`, `top-grt-8` |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -294.1 ps placed, -411.1 ps after the tree, not yet routed; sign-off on the previous pass's routed slice -852 ps setup, -36 ps hold; top -50.3 ps placed, -453.9 ps after global route | `slice-place-7`, `slice-cts-8`, `slice-drt-2`, `top-place-7`, `top-grt-12` |
 | Update interval | one update per 6 cycles at merge width 32 | 6.00 cycles (RTL) | `bench-5` |
 | Merge compare width | 16 to 32 | 32 | `bench-5` |
-| Acknowledge latency | at most 11 cycles, every slice | 8 cycles on every slice (RTL); gate level not meaningful while the netlist fails the bench | `bench-5` |
-| Slice size | about 26,000 cells (bar 78,000) | 100,269 cells after synthesis (98,912 without buffers and ties) | `slice-synth-4` |
-| Slice utilization | 53% | 57.6% after placement, 63.2% routed | `slice-place-6`, `slice-drt-2` |
-| Top size | about 15,000 own cells | 14,504 cells after placement | `top-place-6` |
-| Die outline | about 2:1, long side east-west | 867.0 x 438.5 um (1.977) | `top-drt-3` |
-| SLVT share | at most 25% of cells | slice 2.1%, top 4.4%, routed | `slice-drt-2`, `top-drt-3` |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 17 of 20 (also after commit 740e688); slice's own draw 25 of 30 | `bench-5`, `slice-drt-2` |
-| Scan flush | every chain | slice 4 chains pass (routed); top 5 chains pass with the slice's traced chains (placed) | `slice-drt-2`, `top-place-6` |
+| Acknowledge latency | at most 11 cycles, every slice | 8 cycles on every slice, gate level, routed netlists of the previous pass | `gatesim-1` |
+| Slice size | about 26,000 cells (bar 78,000) | 100,143 cells after synthesis | `slice-synth-5` |
+| Slice utilization | 53% | 51.7% after placement, 55.2% after the tree, 56.4% after global route | `slice-place-7`, `slice-cts-8`, `slice-grt-8` |
+| Top size | about 15,000 own cells | 14,735 cells after placement | `top-place-7` |
+| Die outline | about 2:1, long side east-west | 924.048 x 464.400 um (1.990) | `top-place-7` |
+| SLVT share | at most 25% of cells | slice 4.0% after the tree; top 0.0% placed | `slice-cts-8`, `top-place-7` |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 17 of 20; slice's own draw 25 of 30 | `bench-5`, `slice-drt-2` |
+| Scan flush | every chain | previous pass: slice 4 chains pass (routed); top 5 chains pass with the slice's traced chains (placed) | `slice-drt-2`, `top-place-6` |
 | Four-state reset | no control output unknown | passes (62 control outputs) | commit bfc3dea |
-| Global route | no overflow | slice 0, top 1,342 | `slice-grt-6`, `top-grt-8` |
-| DRC, LVS, antennas | clean | slice DRC and LVS pass (the kit has no antenna rules); top DRC and LVS did not finish; route violations: slice 2, top 100 | `slice-drt-2`, `top-drt-3` |
-| IR drop | 3% per rail (2.5% top, 0.5% slice) | not measured: its workload fails on the netlist | `slice-drt-2` |
-| Flat timing, both modes and corners | closed | func at SS: setup -858.7 ps, hold -398.0 ps; shift and FF not finished | `top-drt-3` |
+| Global route | no overflow | slice 109, top 344 | `slice-grt-8`, `top-grt-12` |
+| DRC, LVS, antennas | clean | slice not yet routed (previous pass: 2 route violations, DRC and LVS pass); top route violations 3, DRC and LVS not run (the slice GDS of this pass does not exist yet) | `slice-drt-2`, `top-drt-5` |
+| IR drop | 3% per rail (2.5% top, 0.5% slice) | not measured: the command's gate-level workload fails under its model | `gatesim-1` |
+| Flat timing, both modes and corners | closed | previous pass, func at SS: setup -858.7 ps, hold -398.0 ps; not run on this pass | `top-drt-3` |
 
 Open items stand in `signoff/pending` with their figures. The project's own
-checks are `make check-reset-x`, `scan-flush`, `flat-timing`,
+checks are `make check-reset-x`, `scan-flush`, `flat-timing`, `gate-bench`,
 `ack-latency-gate` and `check-routed`, each with a `-selftest` target that
-shows it failing on a bad input from `tests/cases/`.
+shows it failing on a bad input from `tests/cases/`. `make gate-bench` stands
+in for the command's `gatesim` until the command can simulate the netlists.
+Power and IR drop have no stand-in and stay unmeasured.
 
 ## Tools
 
@@ -122,20 +127,21 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in one folder |
 | `make images` | placed pictures of both levels |
 | `make check-flow check-floorplan` | flow and floorplan checks of both placed levels |
-| `make check-reset-x scan-flush flat-timing ack-latency-gate check-routed` | the project's own checks |
+| `make check-reset-x scan-flush flat-timing gate-bench ack-latency-gate check-routed` | the project's own checks; `gate-bench` runs every bench run on the routed netlists |
 | `make bench-cases` | shows the bench failing on each bad RTL edit in `tests/cases/bench_*.sed` |
 
 `ROUTE_ALLOW_CONGESTION=1` lets the global route stage go on with overflow
 left, so that a detailed route can count the violations. Without it the stage
-fails on overflow. `CTS_SETUP_REPAIR=0` makes the clock tree stage repair hold
-only, as runs `slice-cts-2`, `slice-cts-4` and `slice-cts-5` did, because a
-setup round at the slice's miss takes most of an hour. In this pass the slice
-ran through `make` (its tree with `CTS_SETUP_REPAIR=0`). The top was placed
-through `make` on slice views written from the slice's placement, and its
-later stages ran one at a time with `flow/run_stage.sh` on views from the
-slice's tree, with `ROUTE_ALLOW_CONGESTION=1`, `GRT_HOLD_REPAIR=0` and
-`DETAIL_ROUTE_ITERATIONS=5`, and then streamed with the final slice views and
-GDS. `make` runs the same scripts on the final views throughout.
+fails on overflow. `GRT_HOLD_REPAIR=0` leaves out the hold repair of that
+stage. `CTS_SETUP_REPAIR=0` makes the clock tree stage repair hold only,
+because a setup round at the slice's miss takes most of an hour. In this pass
+the slice ran through `make` to its tree (with `CTS_SETUP_REPAIR=0`), and its
+later stages one at a time with `flow/run_stage.sh`, with
+`ROUTE_ALLOW_CONGESTION=1` and `GRT_HOLD_REPAIR=0`. The top ran stage by stage
+with `flow/run_stage.sh` from its floorplan: through placement on slice views
+written from the slice's placement, from the tree on on views of the slice's
+tree, with the same two settings and `DETAIL_ROUTE_ITERATIONS=8`. `make` runs
+the same scripts on the final views throughout.
 
 `build/` may be a link to a cache folder. A stage is redone when the content of
 its inputs changes.
