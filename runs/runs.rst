@@ -72,7 +72,7 @@ Run               Level          Stage          WNS (ps) TNS (ns) Hold     Overf
 ``slice-cts-8``   ``cbt_slice``  clock tree     -411.1   -535.0   +10.5    not run  not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
 ``slice-grt-7``   ``cbt_slice``  global route   stopped  stopped  -18.3    109      not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
 ``slice-grt-8``   ``cbt_slice``  global route   -464.1   -579.4   -66.8    109      not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
-``slice-drt-3``   ``cbt_slice``  detailed route not run  not run  not run  109      running 41,966 (core)    Runs slice-synth-5 to top-drt-6
+``slice-drt-3``   ``cbt_slice``  detailed route not run  not run  not run  109      partial 41,966 (core)    Runs slice-synth-5 to top-drt-6
 ``slice-synth-6`` ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,473 (synth)   Runs slice-synth-5 to top-drt-6
 ``slice-place-8`` ``cbt_slice``  detailed place -314.8   -257.2   +13.8    not run  not run 42,762 (core)    Runs slice-synth-5 to top-drt-6
 ``slice-cts-9``   ``cbt_slice``  clock tree     -430.3   -440.2   +10.6    not run  not run 42,762 (core)    Runs slice-synth-5 to top-drt-6
@@ -92,8 +92,12 @@ Run               Level          Stage          WNS (ps) TNS (ns) Hold     Overf
 ``top-place-11``  ``biggar_cbt`` detailed place -169.2   -4.2     +15.3    not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
 ``top-cts-10``    ``biggar_cbt`` clock tree     -197.6   -54.9    -471.7   not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
 ``top-grt-13``    ``biggar_cbt`` global route   -637.0   -424.1   -910.4   0        not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-drt-6``     ``biggar_cbt`` detailed route not run  not run  not run  0        running 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-drt-6``     ``biggar_cbt`` detailed route not run  not run  not run  0        partial 426,134 (core)   Runs slice-synth-5 to top-drt-6
 ================= ============== ============== ======== ======== ======== ======== ======= ================ ====================================
+
+Rows ``slice-drt-3`` and ``top-drt-6`` are detailed routes that had not
+finished when this table was written (DRC column ``partial``). Runs marked
+``stopped`` were ended by hand, and their record says why.
 
 Run ``slice-gpl-2`` repeats ``slice-gpl-1`` on the RTL after the merge's
 compare was shortened and empty leaves were removed ahead of rework steps. It
