@@ -16,6 +16,11 @@ if {![file exists $spef_file]} {
   error "no SPEF written for $corner_role: extraction found no routed wire"
 }
 
+# The summary is timed on the SPEF as written. Timed on the extraction
+# in the session itself, the routed slice read -200.3 ps at the slow corner
+# where the written SPEF gives -851.7 ps (run slice-drt-2).
+read_spef $spef_file
+
 set report_parasitics extracted
 source $::env(PROJECT)/flow/report.tcl
 report_clock_skew > $build_dir/reports/$stage.clock.rpt
