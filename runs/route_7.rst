@@ -197,9 +197,19 @@ overflow                 344              7,467            0
 The slack after global route is on placement parasitics, because the stage
 report falls back to them when overflow is allowed. The middle cut routes,
 at the cost of worse setup slack, and it is the top's floorplan from commit
-9c4e80f on.
+9c4e80f on. Its detailed route (run ``top-drt-6``, 6 threads, at most 20
+passes, 2,485 s) ended with no violations::
 
-The routed top of run ``top-drt-5`` is in ``runs/biggar_cbt_routed.png`` and
+    [INFO DRT-0199]   Number of violations = 7117.
+    [INFO DRT-0199]   Number of violations = 1443.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its routed floorplan check passes with the same die and chains as run
+``top-drt-5``, SLVT 3.5%, and 19,285 nets routed, none above M7 and none in
+the keep-out.
+
+The routed top of run ``top-drt-6`` is in ``runs/biggar_cbt_routed.png`` and
 the slice after its tree (run ``slice-cts-8``) in ``runs/cbt_slice_cts.png``.
 
 5. Not Run

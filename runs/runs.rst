@@ -92,11 +92,11 @@ Run               Level          Stage          WNS (ps) TNS (ns) Hold     Overf
 ``top-place-11``  ``biggar_cbt`` detailed place -169.2   -4.2     +15.3    not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
 ``top-cts-10``    ``biggar_cbt`` clock tree     -197.6   -54.9    -471.7   not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
 ``top-grt-13``    ``biggar_cbt`` global route   -637.0   -424.1   -910.4   0        not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-drt-6``     ``biggar_cbt`` detailed route not run  not run  not run  0        partial 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-drt-6``     ``biggar_cbt`` detailed route not run  not run  not run  0        0       426,134 (core)   Runs slice-synth-5 to top-drt-6
 ================= ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
-Rows ``slice-drt-3`` and ``top-drt-6`` are detailed routes that had not
-finished when this table was written (DRC column ``partial``). Runs marked
+Row ``slice-drt-3`` is a detailed route that had not finished when this
+table was written (DRC column ``partial``). Runs marked
 ``stopped`` were ended by hand, and their record says why.
 
 Run ``slice-gpl-2`` repeats ``slice-gpl-1`` on the RTL after the merge's

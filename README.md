@@ -11,9 +11,10 @@ tracker slices (`cbt_slice`, four `fakeram7_64x256` each) under the top
 
 ![Biggar-CBT top, routed](runs/biggar_cbt_routed.png)
 
-The picture shows the routed top (run `top-drt-5`), with the eight slices in
-two rows, the hub and the keep-out at the north edge, and the top's cells in
-the west strip, the spine, the hub and the channels. The slice after its
+The picture shows the routed top (run `top-drt-6`), with the eight slices in
+two rows, the hub and the keep-out at the north edge, the top's cells in the
+west strip, the spine and the hub, and the column channels with no rows in
+their middle. The slice after its
 clock tree (run `slice-cts-8`) is in `runs/cbt_slice_cts.png`, with its SRAM
 stacks at the north corners. The routed slice of the previous pass (run
 `slice-drt-2`) is in `runs/cbt_slice_routed.png`. The pictures are written by
@@ -47,8 +48,9 @@ Its detailed route, capped at eight passes, left 3 violations (run
 the hub. The top's routed floorplan, scan, keep-out, layer and SLVT checks
 pass on it. With rows cut from the middle of the column channels (commit
 9c4e80f) the top's global route has no overflow (run `top-grt-13`), at
--637.0 ps setup on placement parasitics against -453.9 ps. Its detailed route (run `top-drt-6`) had
-not finished when this pass was recorded.
+-637.0 ps setup on placement parasitics against -453.9 ps, and its detailed
+route ends with no violations (run `top-drt-6`, 2,485 s with 6 threads). Its
+routed floorplan, scan, keep-out, layer and SLVT (3.5%) checks pass.
 
 The gate-level bench failures of the sign-off command (`gatesim`) come from
 its simulation model, not from the netlists. With the slice's clock gates
@@ -77,12 +79,12 @@ names the run that made it (records in `runs/`).
 | Slice utilization | 53% | 51.7% after placement, 55.2% after the tree, 56.4% after global route | `slice-place-7`, `slice-cts-8`, `slice-grt-8` |
 | Top size | about 15,000 own cells | 14,735 cells after placement | `top-place-7` |
 | Die outline | about 2:1, long side east-west | 924.048 x 464.400 um (1.990) | `top-place-7` |
-| SLVT share | at most 25% of cells | slice 4.0% after the tree; top 0.0% placed | `slice-cts-8`, `top-place-7` |
+| SLVT share | at most 25% of cells | slice 4.0% after the tree; top 3.5% routed | `slice-cts-8`, `top-drt-6` |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 17 of 20; slice's own draw 25 of 30 | `bench-5`, `slice-drt-2` |
 | Scan flush | every chain | previous pass: slice 4 chains pass (routed); top 5 chains pass with the slice's traced chains (placed) | `slice-drt-2`, `top-place-6` |
 | Four-state reset | no control output unknown | passes (62 control outputs) | commit bfc3dea |
-| Global route | no overflow | slice 109, top 344 | `slice-grt-8`, `top-grt-12` |
-| DRC, LVS, antennas | clean | slice not yet routed (previous pass: 2 route violations, DRC and LVS pass); top route violations 3, DRC and LVS not run (the slice GDS of this pass does not exist yet) | `slice-drt-2`, `top-drt-5` |
+| Global route | no overflow | slice 109, top 0 | `slice-grt-8`, `top-grt-13` |
+| DRC, LVS, antennas | clean | slice not yet routed (previous pass: 2 route violations, DRC and LVS pass); top route violations 0, DRC and LVS not run (the slice GDS of this pass does not exist yet) | `slice-drt-2`, `top-drt-6` |
 | IR drop | 3% per rail (2.5% top, 0.5% slice) | not measured: the command's gate-level workload fails under its model | `gatesim-1` |
 | Flat timing, both modes and corners | closed | previous pass, func at SS: setup -858.7 ps, hold -398.0 ps; not run on this pass | `top-drt-3` |
 
