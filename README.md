@@ -56,8 +56,9 @@ The gate-level bench failures of the sign-off command (`gatesim`) come from
 its simulation model, not from the netlists. With the slice's clock gates
 folded into enables in the command's own flattened netlist, the failing runs
 pass, and the project's own gate-level bench (`make gate-bench`) passes all
-12 bench runs on both levels' synthesized and routed netlists, with an
-acknowledge latency of 8 cycles on every slice. These rows, and the power and
+12 bench runs on both levels' synthesized netlists and on the routed
+netlists of the previous pass, with an acknowledge latency of 8 cycles on
+every slice. These rows, and the power and
 IR-drop rows whose workload is the same run, stand in `signoff/pending` as
 'tool:' rows (record `runs/gatesim_1.rst`).
 
@@ -142,7 +143,8 @@ later stages one at a time with `flow/run_stage.sh`, with
 `ROUTE_ALLOW_CONGESTION=1` and `GRT_HOLD_REPAIR=0`. The top ran stage by stage
 with `flow/run_stage.sh` from its floorplan: through placement on slice views
 written from the slice's placement, from the tree on on views of the slice's
-tree, with the same two settings and `DETAIL_ROUTE_ITERATIONS=8`. `make` runs
+tree, with the same two settings and `DETAIL_ROUTE_ITERATIONS=8` (20 for
+run `top-drt-6`). `make` runs
 the same scripts on the final views throughout.
 
 `build/` may be a link to a cache folder. A stage is redone when the content of
