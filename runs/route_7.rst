@@ -218,7 +218,8 @@ the slice after its tree (run ``slice-cts-8``) in ``runs/cbt_slice_cts.png``.
 The following was not run on this pass's layout, or did not finish:
 
 - the slice's detailed route (run ``slice-drt-3``, 12 threads), which had
-  done its first pass (71,683 violations) when this record was written, and
+  done two passes (71,683 and 20,429 violations, against 65,910 and 19,198
+  in run ``slice-drt-2``) when this record was written, and
   with it the slice's fill, GDS, SPEF and final views,
 - the top's final stage and GDS, which need the slice's GDS,
 - the sign-off command at either level, flat timing, the scan flush and the

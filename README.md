@@ -35,8 +35,9 @@ After the tree the slice is at -411.1 ps (-598.7 ps before). Its global
 route left 109 overflow near the SRAMs' data pins, and hold repair on the
 routed parasitics made no pass in 55 minutes, so the route went on without
 it. Its detailed route (run `slice-drt-3`, 12 threads) had not finished
-when this pass was recorded: its first pass left 71,683 violations, against
-65,910 in the first pass of run `slice-drt-2`, which then converged to 2.
+when this pass was recorded: its first two passes left 71,683 and 20,429
+violations, against 65,910 and 19,198 in run `slice-drt-2`, which then
+converged to 2.
 
 The top was placed at -50.3 ps on the new slice views, and its tree brings
 the slices' registers within 8 ps of the top's mean. Hold is -391.8 ps on
