@@ -42,13 +42,30 @@ dict for {name entry} $sram_sinks {
 }
 
 # ============================================================================
+# Slice clock pins
+# ============================================================================
+# The slices get a trunk of their own in clock_top.tcl, so the tree builder
+# sees the top's registers and clock gates alone
+if {$level eq "biggar_cbt"} {
+  foreach inst [get_cells -filter "ref_name == cbt_slice" *] {
+    [[$block findInst [get_full_name $inst]] findITerm clk] disconnect
+  }
+}
+
+# ============================================================================
 # Tree
 # ============================================================================
 # No non-default rules on the tree: on a layout with overflow, global routing
 # drops them one clock net at a time and starts its rounds again, and did not
-# finish in over an hour at the top.
+# finish in over an hour at the top. At the top the builder buffers its own
+# long wires every 100 um, which took the top's registers from a spread of
+# 332 ps to 200 ps, before the long-wire repair.
+set tree_options {}
+if {$level eq "biggar_cbt"} {
+  set tree_options {-distance_between_buffers 100}
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$tree_options
 
 # ============================================================================
 # SRAMs on the register tree
@@ -179,7 +196,7 @@ dict for {stack_x insts} $stacks {
 }
 
 if {$level eq "biggar_cbt"} {
-  source $::env(PROJECT)/flow/clock_align.tcl
+  source $::env(PROJECT)/flow/clock_top.tcl
 }
 
 # ============================================================================
