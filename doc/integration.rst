@@ -311,27 +311,31 @@ The top's timing uses only the check and output arcs, so paths across a slice
 edge are timed right whatever the top's tree delivers, but the slice's
 registers are clocked at the pin's arrival plus the slice's insertion delay.
 
-The top's tree builder takes the mean of the rising and falling
-``max_clock_tree_path`` as the insertion delay of each slice ``clk`` pin. It
-builds the slice pins and the clock gates as a macro tree and delays the top's
-register tree against it, so that each slice pin is clocked earlier than the
-top's registers by about that delay. Because the maximum belongs to the
-slice's latest register, the slice's registers then come out early at the
-slow corner by about half the spread between the two arcs. The clock gates share the
-macro tree with the slices and are not delayed with the register tree.
+The top's clock is built in three parts (``flow/clock_top.tcl``):
 
-The flow therefore aligns the top's tree before repair, at the slow corner.
-The target is the slices' registers, that is the mean over the slices of the
-``clk`` pin's arrival plus the middle of the two tree paths. Buffers are taken
-out of the delay line until the free registers' mean meets the target. Then
-each clock gate whose registers come more than 100 ps before the target is
-moved onto the net of the line or of the free registers' tree that arrives
-early by the depth of the gate's own branch, the nearest such net within
-40 ps. A register left on the slices' branches is moved the same way. Late
-gates are left in place, because a move across the die adds more wire than it
-saves. On the previous pass's slice views this brought the free registers from
-1,331 to 1,181 ps against a target of 1,147 ps, and the top's registers to a
-range of 1,064 to 1,433 ps (median 1,255 ps).
+1. The eight slice ``clk`` pins are taken off the clock net before the tree is
+   built, so that the tree builder sees the top's registers and clock gates
+   alone. It buffers its long wires every 100 um, which took the top's
+   registers from a spread of 332 to 200 ps, and its buffers are legalized
+   before anything is measured.
+2. The slice pins are driven by a trunk of the flow's own, from a buffer beside
+   the ``clk`` port. It is an H-tree along the spine: each node is a buffer at
+   the middle of the pins it serves, and the pins are halved from west to east
+   and then north from south. A wire longer than 100 um gets repeaters at equal
+   steps, the same in every branch, so every pin sees the same stages.
+3. A delay line of clock buffers is put between the port and the first stage
+   of the register tree, until the top's registers meet the slices' registers
+   (pin arrival plus the middle of the view's two tree paths) within half a
+   stage. The line is shared by every top register, so it adds no skew among
+   them. Its buffers lose more of their delay at the fast corner than the
+   slice's tree does, so the line is set on the mean of the two corners.
+
+The tree builder still leaves a few branches late or early, among them the
+branches that its long-wire repair buffered after balancing. A branch more
+than 40 ps from the target is fed from the nearest inner net of the tree or of
+the delay line, within 120 um, and padded with clock buffers for the rest; a
+branch that does not come closer is put back. Nets behind a clock gate are
+never used as a source.
 
 The flow reports the balance in ``reports/7_cts.balance.rpt`` and in
 ``reports/11_final_CORNER.balance.rpt``. For each slice and corner they give
