@@ -20,6 +20,8 @@ usage: $0 --top-netlist V --slice-netlist V (--top-spef S --slice-spef S | --no-
   --unannotated N    drivers allowed without parasitics (0)
   --out DIR          reports and logs (build/flat_timing)
   --threads N        threads of each sta run (4)
+  --modes "M ..."     modes to time (func shift)
+  --corners "C ..."   corners to time (slow fast)
 EOF
   exit 2
 }
@@ -34,6 +36,8 @@ clock_tree=1
 unannotated=0
 out=$project/build/flat_timing
 threads=4
+modes="func shift"
+corners="slow fast"
 while [ $# -gt 0 ]; do
   case $1 in
     --top-netlist)   top_netlist=$(realpath -m "$2"); shift ;;
@@ -46,6 +50,8 @@ while [ $# -gt 0 ]; do
     --unannotated)   unannotated=$2; shift ;;
     --out)           out=$(realpath -m "$2"); shift ;;
     --threads)       threads=$2; shift ;;
+    --modes)         modes=$2; shift ;;
+    --corners)       corners=$2; shift ;;
     *)               usage ;;
   esac
   shift
@@ -64,8 +70,10 @@ if [ -n "$case_file" ]; then
 fi
 
 failed=0
-for mode in func shift; do
-  for corner in slow fast; do
+for mode in $modes; do
+  case $mode in func|shift) ;; *) echo "unknown mode $mode" >&2; exit 2 ;; esac
+  for corner in $corners; do
+    case $corner in slow|fast) ;; *) echo "unknown corner $corner" >&2; exit 2 ;; esac
     name=${mode}_${corner}
     start=$(date +%s)
     status=0
