@@ -209,8 +209,9 @@ Its routed floorplan check passes with the same die and chains as run
 ``top-drt-5``, SLVT 3.5%, and 19,285 nets routed, none above M7 and none in
 the keep-out.
 
-The routed top of run ``top-drt-6`` is in ``runs/biggar_cbt_routed.png`` and
-the slice after its tree (run ``slice-cts-8``) in ``runs/cbt_slice_cts.png``.
+The slice after its tree (run ``slice-cts-8``) is in
+``runs/cbt_slice_cts.png``. The routed top of run ``top-drt-6`` was the
+picture ``runs/biggar_cbt_routed.png`` until run ``top-drt-7`` replaced it.
 
 5. Not Run
 ==========
