@@ -70,7 +70,7 @@ endef
 # Stages after placement, the final files and one extraction a corner
 # route_stages LEVEL_DIR LEVEL SDC [FINAL_INPUTS]
 define route_stages
-$(eval $(call stage,$(1),$(2),7_cts,flow/cts.tcl,$(1)/6_place.odb,$(3),flow/clock_balance.tcl flow/clock_top.tcl))
+$(eval $(call stage,$(1),$(2),7_cts,flow/cts.tcl,$(1)/6_place.odb,$(3),flow/clock_balance.tcl flow/clock_top.tcl flow/slice_views.tcl))
 $(eval $(call stage,$(1),$(2),8_global_route,flow/global_route.tcl,$(1)/7_cts.odb,$(3)))
 $(eval $(call stage,$(1),$(2),9_detail_route,flow/detail_route.tcl,$(1)/8_global_route.odb,$(3)))
 $(eval $(call stage,$(1),$(2),10_fill,flow/fill.tcl,$(1)/9_detail_route.odb,$(3)))
@@ -84,7 +84,7 @@ endef
 # parasitics LEVEL_DIR LEVEL SDC ROLE CORNER
 define parasitics
 $(1)/11_final_$(4).digest: FORCE $(1)/11_final.odb
-	@flow/digest.sh $$@ flow/parasitics.tcl flow/clock_balance.tcl $(STAGE_COMMON) $(3) $(1)/11_final.odb CORNER=$(5)
+	@flow/digest.sh $$@ flow/parasitics.tcl flow/clock_balance.tcl flow/slice_views.tcl $(STAGE_COMMON) $(3) $(1)/11_final.odb CORNER=$(5)
 $(1)/11_final_$(4).spef: $(1)/11_final_$(4).digest
 	LEVEL=$(2) BUILD_DIR=$(1) STAGE=11_final_$(4) CORNER=$(5) INPUT_DB=$(1)/11_final.odb \
 	  flow/run_stage.sh $(2) 11_final_$(4) flow/parasitics.tcl

@@ -19,23 +19,12 @@ set clock_net    [$clock_port getNet]
 # ============================================================================
 # Slice insertion delay
 # ============================================================================
-# A slice's registers see the clock at the pin's arrival plus the middle of
-# the view's rising min and max clock tree paths, as clock_balance.tcl reads
-# them
+# A slice's registers see the clock at the pin's arrival plus the view's
+# insertion delay
+source $::env(PROJECT)/flow/slice_views.tcl
 set slice_inside {}
 foreach role {slow fast} {
-  set file [open $::env(SLICE_VIEWS)/cbt_slice_$role.lib r]
-  set text [read $file]
-  close $file
-  set values {}
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      error "cbt_slice_$role.lib has no ${kind}_clock_tree_path on clk"
-    }
-    lappend values $value
-  }
-  dict set slice_inside $role [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  dict set slice_inside $role [slice_clock_inside $role]
 }
 
 # ============================================================================
