@@ -122,25 +122,49 @@ with 709 overflow on two scan-chain hops through ``u_slice_5`` (run
 4. Flat Slack of the Routed Pass
 ================================
 
-Both levels were routed in run ``top-drt-3`` (slice run ``slice-drt-2``) and
-timed flat by ``make flat-timing`` with the routed netlists and the SPEF of
-each level, at the slow corner in mode ``func``. The shift mode and the fast
-corner were not timed in this pass. The whole design has a setup WNS of
--858.7 ps and a hold WNS of -398.0 ps. The next table gives the worst slack of
-each segment for each slice, setup over hold, in ps.
+The top of run ``top-drt-7`` and the slice of run ``slice-drt-3`` were timed
+flat (run ``flat-timing-2``, ``scripts/flat_timing.sh``) with the routed
+netlists and the SPEF of each level, in mode ``func`` at the slow corner.
+The fast corner follows below. At the slow corner the whole design has a setup WNS of -1,740.8 ps, which lies
+inside the slices, and a hold WNS of -68.4 ps. The next table gives the worst
+slack of each segment for each slice, setup over hold, in ps.
 
-======= ============== ============== ============== ============== ============== =============== =============== ==============
-Segment ``u_slice_0``  ``u_slice_1``  ``u_slice_2``  ``u_slice_3``  ``u_slice_4``  ``u_slice_5``   ``u_slice_6``   ``u_slice_7``
-======= ============== ============== ============== ============== ============== =============== =============== ==============
-bc      360.1 / 301.4  114.0 / 351.9  65.8 / 240.0   -101.5 / 337.3 377.3 / 276.8  121.5 / 329.6   81.0 / 239.2    -64.4 / 322.1
-st      385.0 / 177.4  669.2 / 85.2   151.1 / 115.3  40.3 / 124.6   422.8 / 168.5  671.9 / 87.2    151.3 / 118.4   15.8 / 143.9
-ctl     -73.3 / 398.7  38.5 / 221.7   56.3 / 225.8   -146.6 / 403.4 -59.5 / 406.1  52.5 / 242.8    62.0 / 201.2    -109.4 / 286.8
-link    -341.9 / 260.6 -341.9 / -78.8 -377.7 / -68.5 -377.7 / 224.4 -334.3 / 265.9 -334.3 / -115.3 -340.4 / -118.4 -340.4 / 258.5
-======= ============== ============== ============== ============== ============== =============== =============== ==============
+======= ============== ============== ============== ============== ============== ============== ============== ==============
+Segment ``u_slice_0``  ``u_slice_1``  ``u_slice_2``  ``u_slice_3``  ``u_slice_4``  ``u_slice_5``  ``u_slice_6``  ``u_slice_7``
+======= ============== ============== ============== ============== ============== ============== ============== ==============
+bc      264.7 / 123.3  185.3 / 271.3  194.8 / 230.5  -61.9 / 407.5  286.2 / 139.9  177.1 / 284.0  190.4 / 217.6  -61.4 / 359.2
+st      427.4 / 86.0   629.9 / 51.7   43.9 / 108.4   -77.8 / 232.6  440.2 / 113.6  631.5 / 57.7   63.5 / 113.9   -80.6 / 242.4
+ctl     2.1 / 176.7    254.1 / 183.3  260.9 / 146.6  21.7 / 325.4   1.8 / 153.0    260.1 / 177.0  267.0 / 128.8  21.7 / 317.3
+link    -197.5 / 237.9 -197.5 / 44.4  -198.0 / 48.4  -198.0 / 236.5 -197.5 / 238.1 -197.5 / 64.7  -198.8 / 57.7  -198.8 / 236.5
+======= ============== ============== ============== ============== ============== ============== ============== ==============
 
-The report stream at the top's ports has -3.0 ps setup and -246.6 ps hold.
-The worst path across a slice boundary runs from the feedthrough's skid
-count in ``u_slice_2`` into the drain slot flags of ``u_slice_3``
-(-377.7 ps), so the drain links' miss lies mostly inside the slices, whose own
-setup miss is -852 ps. The hold misses of the links follow the top's clock
-spread, whose hold was not repaired in this pass.
+The report stream at the top's ports has -163.3 ps setup and +43.5 ps hold.
+The worst path across a slice boundary runs from the feedthrough's skid count
+in ``u_slice_6`` into the drain data register of ``u_slice_7`` (-198.8 ps),
+and every drain link misses by about the same, so the miss lies in the
+slices' own feedthrough and drain logic, not in the channel. The broadcast
+and the status return miss only at column 3 (``u_slice_3`` and
+``u_slice_7``), the farthest from the hub station. With the top's own clock
+trunk every segment now meets hold, where the flat timing of run
+``top-drt-3`` had the links of columns 1 and 2 missing hold by up to 118 ps.
+
+At the fast corner (same run) every segment meets setup, and the whole
+design has -963.7 ps of setup inside the slices and -76.0 ps of hold. The
+next table gives the segments at the fast corner, setup over hold, in ps.
+
+======= ============== ============== ============== ============== ============== ============== ============== ==============
+Segment ``u_slice_0``  ``u_slice_1``  ``u_slice_2``  ``u_slice_3``  ``u_slice_4``  ``u_slice_5``  ``u_slice_6``  ``u_slice_7``
+======= ============== ============== ============== ============== ============== ============== ============== ==============
+bc      593.3 / -26.8  627.2 / 72.7   629.6 / 67.2   385.2 / 199.5  592.1 / -17.9  602.6 / 78.7   631.2 / 60.3   384.9 / 150.2
+st      707.7 / -0.6   833.5 / -18.9  355.8 / 44.2   263.6 / 128.2  729.9 / 22.5   837.1 / -16.2  378.2 / 50.4   262.1 / 140.8
+ctl     414.8 / 5.4    642.0 / 75.9   592.5 / 29.3   450.6 / 169.4  414.5 / -5.5   613.2 / 73.8   641.7 / 22.0   450.3 / 165.8
+link    251.7 / 99.6   251.7 / 31.0   252.1 / 29.8   252.1 / 99.6   251.9 / 99.9   251.9 / 31.2   251.7 / 19.4   251.7 / 99.6
+======= ============== ============== ============== ============== ============== ============== ============== ==============
+
+The report stream has +65.5 ps setup and -2.5 ps hold at the fast corner.
+The hold misses of up to 26.8 ps are at column 0 (broadcast and control) and
+column 1 (status return), the slices nearest the west strip, and follow the
+top's clock spread after routing (slice registers 44 to 54 ps after the top's
+mean at the slow corner). They are the kind that the ECO stage's hold repair
+is for. Flat timing in mode ``shift`` was not run in this pass.
+

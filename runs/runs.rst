@@ -13,91 +13,101 @@ Each run that decided something is listed below, with a record of its own
 where the last column names one. Times are wall-clock on this machine. Slack is
 at the SS corner in mode ``func`` with the flow's placement parasitics.
 
-================= ============== ============== ======== ======== ======== ======== ======= ================ ====================================
-Run               Level          Stage          WNS (ps) TNS (ns) Hold     Overflow DRC     Area (um2)       Record
-================= ============== ============== ======== ======== ======== ======== ======= ================ ====================================
-``bench-1``       both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Run bench-1
-``slice-gpl-1``   ``cbt_slice``  global place   -1,782   -4,604   not run  not run  not run 22,343 (synth)   Run slice-gpl-1
-``slice-place-1`` ``cbt_slice``  detailed place -420     -1,520   not run  not run  not run 44,571 (core)    Runs slice-place-1 and top-place-1
-``top-place-1``   ``biggar_cbt`` detailed place -106     -7.9     not run  not run  not run 445,490 (core)   Runs slice-place-1 and top-place-1
-``slice-gpl-2``   ``cbt_slice``  global place   -1,698   -5,345   not run  not run  not run 21,900 (synth)   none
-``top-gpl-1``     ``biggar_cbt`` global place   -943     -60      not run  not run  not run 359,676 (design) Run top-gpl-1
-``slice-synth-2`` ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     20,855 (synth)   Runs slice-synth-2 and slice-place-2
-``slice-place-2`` ``cbt_slice``  detailed place -523     -1,929   -0.1     not run  not run 41,872 (core)    Runs slice-synth-2 and slice-place-2
-``slice-cts-2``   ``cbt_slice``  clock tree     -624     -2,457   -44.9    not run  not run 41,872 (core)    none
-``top-place-2``   ``biggar_cbt`` detailed place -398     -3.1     -6.4     not run  not run 421,360 (core)   Run top-place-2
-``top-cts-2``     ``biggar_cbt`` clock tree     -540     -32.8    -16.5    not run  not run 421,360 (core)   Run top-place-2
-``slice-grt-1``   ``cbt_slice``  global route   not run  not run  not run  229,091  not run 41,872 (core)    none
-``slice-grt-2``   ``cbt_slice``  global route   not run  not run  not run  over     not run 41,872 (core)    none
-``top-grt-1``     ``biggar_cbt`` global route   not run  not run  not run  46,614   not run 421,360 (core)   Bus Plan, section 3
-``bench-2``       both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Run bench-2
-``checks-1``      both           own checks     n/a      n/a      n/a      n/a      n/a     n/a              Run checks-1
-``slice-synth-3`` ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,079 (synth)   Commit 693c7bc message
-``slice-place-3`` ``cbt_slice``  detailed place -514     -1,871   -6.5     not run  not run 41,872 (core)    Run slice-place-3 to slice-grt-3
-``slice-cts-3``   ``cbt_slice``  clock tree     -611     -2,556   -213.2   not run  not run 41,872 (core)    Run slice-place-3 to slice-grt-3
-``slice-cts-4``   ``cbt_slice``  clock tree     -721     -2,832   +9.6     not run  not run 41,872 (core)    Run slice-place-3 to slice-grt-3
-``slice-grt-3``   ``cbt_slice``  global route   not read not read not read 86       not run 41,872 (core)    Run slice-place-3 to slice-grt-3
-``top-grt-2``     ``biggar_cbt`` global route   not read not read not read 10,134   not run 425,335 (core)   Runs top-grt-2 and top-grt-3
-``top-grt-3``     ``biggar_cbt`` global route   not read not read not read 0        not run 425,335 (core)   Runs top-grt-2 and top-grt-3
-``top-place-3``   ``biggar_cbt`` detailed place -163     -6.4     -6.0     not run  not run 425,335 (core)   none
-``top-cts-3``     ``biggar_cbt`` clock tree     -196     -11.0    -330.2   not run  not run 425,335 (core)   none
-``top-grt-4``     ``biggar_cbt`` global route   not read not read not read 709      not run 425,335 (core)   none
-``bench-3``       both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Commit 693c7bc message
-``slice-place-4`` ``cbt_slice``  detailed place -274     -412.8   -5.6     not run  not run 36,462 (core)    Runs slice-place-4 to top-grt-5
-``slice-cts-5``   ``cbt_slice``  clock tree     -491     -1,071   +10.7    not run  not run 36,462 (core)    Runs slice-place-4 to top-grt-5
-``slice-grt-4``   ``cbt_slice``  global route   not read not read not read 1,128    not run 36,462 (core)    Runs slice-place-4 to top-grt-5
-``top-place-4``   ``biggar_cbt`` detailed place -521     -3.2     -6.5     not run  not run 376,604 (core)   Runs slice-place-4 to top-grt-5
-``top-cts-4``     ``biggar_cbt`` clock tree     -164     -10.6    -243.4   not run  not run 376,604 (core)   Runs slice-place-4 to top-grt-5
-``top-grt-5``     ``biggar_cbt`` global route   not read not read not read 1,320    not run 376,604 (core)   Runs slice-place-4 to top-grt-5
-``bench-4``       both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Commit b6a4c45 message
-``slice-place-5`` ``cbt_slice``  detailed place -390.6   not read n/a      not run  not run 36,462 (core)    Run slice-place-5 to top-drt-1
-``slice-cts-6``   ``cbt_slice``  clock tree     not read not read not read not run  not run 36,462 (core)    Run slice-place-5 to top-drt-1
-``slice-grt-5``   ``cbt_slice``  global route   -689.9   not read -19.3    0        not run 36,462 (core)    Run slice-place-5 to top-drt-1
-``slice-drt-1``   ``cbt_slice``  detailed route not run  not run  not run  0        stopped 36,462 (core)    Run slice-place-5 to top-drt-1
-``top-grt-6``     ``biggar_cbt`` global route   -252     not read -339     1,320    not run 376,604 (core)   Run slice-place-5 to top-drt-1
-``top-drt-1``     ``biggar_cbt`` detailed route not run  not run  not run  1,320    0       376,604 (core)   Run slice-place-5 to top-drt-1
-``bench-5``       both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Run bench-5
-``slice-synth-4`` ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,145 (synth)   Run slice-synth-4 to top-drt-3
-``slice-place-6`` ``cbt_slice``  detailed place -434.6   -944.3   -6.4     not run  not run 36,551 (core)    Run slice-synth-4 to top-drt-3
-``slice-cts-7``   ``cbt_slice``  clock tree     -598.7   -1,554   -11.9    not run  not run 36,551 (core)    Run slice-synth-4 to top-drt-3
-``slice-grt-6``   ``cbt_slice``  global route   -802.8   -2,218   -28.8    0        not run 36,551 (core)    Run slice-synth-4 to top-drt-3
-``slice-drt-2``   ``cbt_slice``  sign-off       -851.7   -2,593   -36.1    0        2       36,551 (core)    Run slice-synth-4 to top-drt-3
-``top-place-6``   ``biggar_cbt`` detailed place -38.0    -0.09    -6.5     not run  not run 377,358 (core)   Run slice-synth-4 to top-drt-3
-``top-cts-5``     ``biggar_cbt`` clock tree     -219.5   -11.6    -370.2   not run  not run 377,358 (core)   Run slice-synth-4 to top-drt-3
-``top-grt-8``     ``biggar_cbt`` global route   -256.1   -32.0    -607.0   1,342    not run 377,358 (core)   Run slice-synth-4 to top-drt-3
-``top-drt-2``     ``biggar_cbt`` detailed route not run  not run  not run  1,342    58      377,358 (core)   Run slice-synth-4 to top-drt-3
-``top-drt-3``     ``biggar_cbt`` detailed route not run  not run  not run  1,342    100     377,358 (core)   Run slice-synth-4 to top-drt-3
-``slice-synth-5`` ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,131 (synth)   Runs slice-synth-5 to top-drt-6
-``slice-place-7`` ``cbt_slice``  detailed place -294.1   -316.2   +14.0    not run  not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
-``slice-cts-8``   ``cbt_slice``  clock tree     -411.1   -535.0   +10.5    not run  not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
-``slice-grt-7``   ``cbt_slice``  global route   stopped  stopped  -18.3    109      not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
-``slice-grt-8``   ``cbt_slice``  global route   -464.1   -579.4   -66.8    109      not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
-``slice-drt-3``   ``cbt_slice``  detailed route not run  not run  not run  109      partial 41,966 (core)    Runs slice-synth-5 to top-drt-6
-``slice-synth-6`` ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,473 (synth)   Runs slice-synth-5 to top-drt-6
-``slice-place-8`` ``cbt_slice``  detailed place -314.8   -257.2   +13.8    not run  not run 42,762 (core)    Runs slice-synth-5 to top-drt-6
-``slice-cts-9``   ``cbt_slice``  clock tree     -430.3   -440.2   +10.6    not run  not run 42,762 (core)    Runs slice-synth-5 to top-drt-6
-``slice-grt-9``   ``cbt_slice``  global route   stopped  stopped  stopped  39,530   not run 42,762 (core)    Runs slice-synth-5 to top-drt-6
-``top-place-7``   ``biggar_cbt`` detailed place -50.3    -0.10    +15.6    not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-cts-6``     ``biggar_cbt`` clock tree     stopped  stopped  stopped  not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-cts-7``     ``biggar_cbt`` clock tree     -144.1   -20.0    -391.8   not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-grt-9``     ``biggar_cbt`` global route   stopped  stopped  stopped  344      not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-grt-10``    ``biggar_cbt`` global route   -453.9   -303.7   -611.4   344      not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-drt-4``     ``biggar_cbt`` detailed route stopped  stopped  stopped  344      stopped 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-place-8``   ``biggar_cbt`` detailed place failed   failed   failed   not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-place-9``   ``biggar_cbt`` detailed place -3.6     -0.004   +16.9    not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-grt-11``    ``biggar_cbt`` global route   not read not read not read 7,467    not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-place-10``  ``biggar_cbt`` detailed place -50.3    -0.10    +15.6    not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-grt-12``    ``biggar_cbt`` global route   -453.9   -303.7   -611.4   344      not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-drt-5``     ``biggar_cbt`` detailed route not read not read not read 344      3       426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-place-11``  ``biggar_cbt`` detailed place -169.2   -4.2     +15.3    not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-cts-10``    ``biggar_cbt`` clock tree     -197.6   -54.9    -471.7   not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-grt-13``    ``biggar_cbt`` global route   -637.0   -424.1   -910.4   0        not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
-``top-drt-6``     ``biggar_cbt`` detailed route not run  not run  not run  0        0       426,134 (core)   Runs slice-synth-5 to top-drt-6
-================= ============== ============== ======== ======== ======== ======== ======= ================ ====================================
+==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
+Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Overflow DRC     Area (um2)       Record
+==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
+``bench-1``          both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Run bench-1
+``slice-gpl-1``      ``cbt_slice``  global place   -1,782   -4,604   not run  not run  not run 22,343 (synth)   Run slice-gpl-1
+``slice-place-1``    ``cbt_slice``  detailed place -420     -1,520   not run  not run  not run 44,571 (core)    Runs slice-place-1 and top-place-1
+``top-place-1``      ``biggar_cbt`` detailed place -106     -7.9     not run  not run  not run 445,490 (core)   Runs slice-place-1 and top-place-1
+``slice-gpl-2``      ``cbt_slice``  global place   -1,698   -5,345   not run  not run  not run 21,900 (synth)   none
+``top-gpl-1``        ``biggar_cbt`` global place   -943     -60      not run  not run  not run 359,676 (design) Run top-gpl-1
+``slice-synth-2``    ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     20,855 (synth)   Runs slice-synth-2 and slice-place-2
+``slice-place-2``    ``cbt_slice``  detailed place -523     -1,929   -0.1     not run  not run 41,872 (core)    Runs slice-synth-2 and slice-place-2
+``slice-cts-2``      ``cbt_slice``  clock tree     -624     -2,457   -44.9    not run  not run 41,872 (core)    none
+``top-place-2``      ``biggar_cbt`` detailed place -398     -3.1     -6.4     not run  not run 421,360 (core)   Run top-place-2
+``top-cts-2``        ``biggar_cbt`` clock tree     -540     -32.8    -16.5    not run  not run 421,360 (core)   Run top-place-2
+``slice-grt-1``      ``cbt_slice``  global route   not run  not run  not run  229,091  not run 41,872 (core)    none
+``slice-grt-2``      ``cbt_slice``  global route   not run  not run  not run  over     not run 41,872 (core)    none
+``top-grt-1``        ``biggar_cbt`` global route   not run  not run  not run  46,614   not run 421,360 (core)   Bus Plan, section 3
+``bench-2``          both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Run bench-2
+``checks-1``         both           own checks     n/a      n/a      n/a      n/a      n/a     n/a              Run checks-1
+``slice-synth-3``    ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,079 (synth)   Commit 693c7bc message
+``slice-place-3``    ``cbt_slice``  detailed place -514     -1,871   -6.5     not run  not run 41,872 (core)    Run slice-place-3 to slice-grt-3
+``slice-cts-3``      ``cbt_slice``  clock tree     -611     -2,556   -213.2   not run  not run 41,872 (core)    Run slice-place-3 to slice-grt-3
+``slice-cts-4``      ``cbt_slice``  clock tree     -721     -2,832   +9.6     not run  not run 41,872 (core)    Run slice-place-3 to slice-grt-3
+``slice-grt-3``      ``cbt_slice``  global route   not read not read not read 86       not run 41,872 (core)    Run slice-place-3 to slice-grt-3
+``top-grt-2``        ``biggar_cbt`` global route   not read not read not read 10,134   not run 425,335 (core)   Runs top-grt-2 and top-grt-3
+``top-grt-3``        ``biggar_cbt`` global route   not read not read not read 0        not run 425,335 (core)   Runs top-grt-2 and top-grt-3
+``top-place-3``      ``biggar_cbt`` detailed place -163     -6.4     -6.0     not run  not run 425,335 (core)   none
+``top-cts-3``        ``biggar_cbt`` clock tree     -196     -11.0    -330.2   not run  not run 425,335 (core)   none
+``top-grt-4``        ``biggar_cbt`` global route   not read not read not read 709      not run 425,335 (core)   none
+``bench-3``          both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Commit 693c7bc message
+``slice-place-4``    ``cbt_slice``  detailed place -274     -412.8   -5.6     not run  not run 36,462 (core)    Runs slice-place-4 to top-grt-5
+``slice-cts-5``      ``cbt_slice``  clock tree     -491     -1,071   +10.7    not run  not run 36,462 (core)    Runs slice-place-4 to top-grt-5
+``slice-grt-4``      ``cbt_slice``  global route   not read not read not read 1,128    not run 36,462 (core)    Runs slice-place-4 to top-grt-5
+``top-place-4``      ``biggar_cbt`` detailed place -521     -3.2     -6.5     not run  not run 376,604 (core)   Runs slice-place-4 to top-grt-5
+``top-cts-4``        ``biggar_cbt`` clock tree     -164     -10.6    -243.4   not run  not run 376,604 (core)   Runs slice-place-4 to top-grt-5
+``top-grt-5``        ``biggar_cbt`` global route   not read not read not read 1,320    not run 376,604 (core)   Runs slice-place-4 to top-grt-5
+``bench-4``          both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Commit b6a4c45 message
+``slice-place-5``    ``cbt_slice``  detailed place -390.6   not read n/a      not run  not run 36,462 (core)    Run slice-place-5 to top-drt-1
+``slice-cts-6``      ``cbt_slice``  clock tree     not read not read not read not run  not run 36,462 (core)    Run slice-place-5 to top-drt-1
+``slice-grt-5``      ``cbt_slice``  global route   -689.9   not read -19.3    0        not run 36,462 (core)    Run slice-place-5 to top-drt-1
+``slice-drt-1``      ``cbt_slice``  detailed route not run  not run  not run  0        stopped 36,462 (core)    Run slice-place-5 to top-drt-1
+``top-grt-6``        ``biggar_cbt`` global route   -252     not read -339     1,320    not run 376,604 (core)   Run slice-place-5 to top-drt-1
+``top-drt-1``        ``biggar_cbt`` detailed route not run  not run  not run  1,320    0       376,604 (core)   Run slice-place-5 to top-drt-1
+``bench-5``          both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Run bench-5
+``slice-synth-4``    ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,145 (synth)   Run slice-synth-4 to top-drt-3
+``slice-place-6``    ``cbt_slice``  detailed place -434.6   -944.3   -6.4     not run  not run 36,551 (core)    Run slice-synth-4 to top-drt-3
+``slice-cts-7``      ``cbt_slice``  clock tree     -598.7   -1,554   -11.9    not run  not run 36,551 (core)    Run slice-synth-4 to top-drt-3
+``slice-grt-6``      ``cbt_slice``  global route   -802.8   -2,218   -28.8    0        not run 36,551 (core)    Run slice-synth-4 to top-drt-3
+``slice-drt-2``      ``cbt_slice``  sign-off       -851.7   -2,593   -36.1    0        2       36,551 (core)    Run slice-synth-4 to top-drt-3
+``top-place-6``      ``biggar_cbt`` detailed place -38.0    -0.09    -6.5     not run  not run 377,358 (core)   Run slice-synth-4 to top-drt-3
+``top-cts-5``        ``biggar_cbt`` clock tree     -219.5   -11.6    -370.2   not run  not run 377,358 (core)   Run slice-synth-4 to top-drt-3
+``top-grt-8``        ``biggar_cbt`` global route   -256.1   -32.0    -607.0   1,342    not run 377,358 (core)   Run slice-synth-4 to top-drt-3
+``top-drt-2``        ``biggar_cbt`` detailed route not run  not run  not run  1,342    58      377,358 (core)   Run slice-synth-4 to top-drt-3
+``top-drt-3``        ``biggar_cbt`` detailed route not run  not run  not run  1,342    100     377,358 (core)   Run slice-synth-4 to top-drt-3
+``slice-synth-5``    ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,131 (synth)   Runs slice-synth-5 to top-drt-6
+``slice-place-7``    ``cbt_slice``  detailed place -294.1   -316.2   +14.0    not run  not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
+``slice-cts-8``      ``cbt_slice``  clock tree     -411.1   -535.0   +10.5    not run  not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
+``slice-grt-7``      ``cbt_slice``  global route   stopped  stopped  -18.3    109      not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
+``slice-grt-8``      ``cbt_slice``  global route   -464.1   -579.4   -66.8    109      not run 41,966 (core)    Runs slice-synth-5 to top-drt-6
+``slice-drt-3``      ``cbt_slice``  detailed route -1,740.8 -1,095.7 -13.0    109      2       41,966 (core)    Runs slice-drt-3 to top-eco-1
+``slice-synth-6``    ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,473 (synth)   Runs slice-synth-5 to top-drt-6
+``slice-place-8``    ``cbt_slice``  detailed place -314.8   -257.2   +13.8    not run  not run 42,762 (core)    Runs slice-synth-5 to top-drt-6
+``slice-cts-9``      ``cbt_slice``  clock tree     -430.3   -440.2   +10.6    not run  not run 42,762 (core)    Runs slice-synth-5 to top-drt-6
+``slice-grt-9``      ``cbt_slice``  global route   stopped  stopped  stopped  39,530   not run 42,762 (core)    Runs slice-synth-5 to top-drt-6
+``top-place-7``      ``biggar_cbt`` detailed place -50.3    -0.10    +15.6    not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-cts-6``        ``biggar_cbt`` clock tree     stopped  stopped  stopped  not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-cts-7``        ``biggar_cbt`` clock tree     -144.1   -20.0    -391.8   not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-grt-9``        ``biggar_cbt`` global route   stopped  stopped  stopped  344      not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-grt-10``       ``biggar_cbt`` global route   -453.9   -303.7   -611.4   344      not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-drt-4``        ``biggar_cbt`` detailed route stopped  stopped  stopped  344      stopped 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-place-8``      ``biggar_cbt`` detailed place failed   failed   failed   not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-place-9``      ``biggar_cbt`` detailed place -3.6     -0.004   +16.9    not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-grt-11``       ``biggar_cbt`` global route   not read not read not read 7,467    not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-place-10``     ``biggar_cbt`` detailed place -50.3    -0.10    +15.6    not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-grt-12``       ``biggar_cbt`` global route   -453.9   -303.7   -611.4   344      not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-drt-5``        ``biggar_cbt`` detailed route not read not read not read 344      3       426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-place-11``     ``biggar_cbt`` detailed place -169.2   -4.2     +15.3    not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-cts-10``       ``biggar_cbt`` clock tree     -197.6   -54.9    -471.7   not run  not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-grt-13``       ``biggar_cbt`` global route   -637.0   -424.1   -910.4   0        not run 426,134 (core)   Runs slice-synth-5 to top-drt-6
+``top-drt-6``        ``biggar_cbt`` detailed route -705.1   -209.2   -612.1   0        0       426,134 (core)   Runs slice-synth-5 to top-drt-6, Runs slice-drt-3 to top-eco-1
+``top-cts-11``       ``biggar_cbt`` clock tree     -127.9   -6.8     -122.0   not run  not run 426,134 (core)   Runs slice-drt-3 to top-eco-1
+``top-grt-14``       ``biggar_cbt`` global route   -202.2   -13.9    -126.5   0        not run 426,134 (core)   Runs slice-drt-3 to top-eco-1
+``top-drt-7``        ``biggar_cbt`` detailed route -135.5   -8.5     -132.8   0        0       426,134 (core)   Runs slice-drt-3 to top-eco-1
+``slice-eco-1``      ``cbt_slice``  ECO            stopped  stopped  stopped  n/a      not run 41,966 (core)    Runs slice-drt-3 to top-eco-1
+``top-eco-1``        ``biggar_cbt`` ECO            failed   failed   failed   n/a      failed  426,134 (core)   Runs slice-drt-3 to top-eco-1
+``signoff-slice-1``  ``cbt_slice``  sign-off       -1,740.8 -1,097   -13.0    109      0       41,966 (core)    Runs slice-drt-3 to top-eco-1
+``signoff-top-1``    ``biggar_cbt`` sign-off       -135.5   -10.8    -119.1   0        partial 426,134 (core)   Runs slice-drt-3 to top-eco-1
+``flat-timing-2``    both           flat timing    -1,740.8 -8,713   -68.4    n/a      n/a     n/a              Runs slice-drt-3 to top-eco-1
+``gatesim-2``        both           gate-level     n/a      n/a      n/a      n/a      n/a     n/a              Runs slice-drt-3 to top-eco-1
+==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
-Row ``slice-drt-3`` is a detailed route that had not finished when this
-table was written (DRC column ``partial``). Runs marked
-``stopped`` were ended by hand, and their record says why.
+Rows of routed runs give the flow's timing on the extracted SPEF of each
+corner, and the top's row ``top-drt-6`` that of its final stage on the slice
+of run ``slice-drt-3``. Runs marked ``stopped`` were ended by hand, and their
+record says why.
 
 Run ``slice-gpl-2`` repeats ``slice-gpl-1`` on the RTL after the merge's
 compare was shortened and empty leaves were removed ahead of rework steps. It

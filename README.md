@@ -11,84 +11,79 @@ tracker slices (`cbt_slice`, four `fakeram7_64x256` each) under the top
 
 ![Biggar-CBT top, routed](runs/biggar_cbt_routed.png)
 
-The picture shows the routed top (run `top-drt-6`), with the eight slices in
+The picture shows the routed top (run `top-drt-7`), with the eight slices in
 two rows, the hub and the keep-out at the north edge, the top's cells in the
 west strip, the spine and the hub, and the column channels with no rows in
-their middle. The slice after its
-clock tree (run `slice-cts-8`) is in `runs/cbt_slice_cts.png`, with its SRAM
-stacks at the north corners. The routed slice of the previous pass (run
-`slice-drt-2`) is in `runs/cbt_slice_routed.png`. The pictures are written by
-`flow/image.tcl`.
+their middle. The routed slice (run `slice-drt-3`) is in
+`runs/cbt_slice_routed.png`, with its SRAM stacks at the north corners. The
+pictures are written by `flow/image.tcl`.
 
 ## Status
 
-The design is **not signed off**, and the sign-off command has not yet run
-on this pass's layout. Its latest figures are those of the previous pass
-(runs `slice-drt-2` and `top-drt-3`), listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 740e688: every
+file under `rtl/` is as it was there, and the bench has 99.7% line and 99.4%
+branch coverage on it (run `bench-5`, coverage in CI). The die outline
+follows from the slice's area at 53% utilization and is derived in the
+Biggar-CBT Integration Notes, section 1.
 
-This pass took the slice RTL of commit 740e688 through a flow that builds the
-buffer trees of high-fanout nets before global placement, buffers every
-port, repairs slew and capacitance with a 20% margin and sizes the slice core
-for the cells that repair adds. Placed setup went from -434.6 to -294.1 ps
-and TNS from -944 to -316 ns, and the placed utilization from 57.6% to 51.7%.
-After the tree the slice is at -411.1 ps (-598.7 ps before). Its global
-route left 109 overflow near the SRAMs' data pins, and hold repair on the
-routed parasitics made no pass in 55 minutes, so the route went on without
-it. Its detailed route (run `slice-drt-3`, 12 threads) had not finished
-when this pass was recorded: its first two passes left 71,683 and 20,429
-violations, against 65,910 and 19,198 in run `slice-drt-2`, which then
-converged to 2.
+Both levels are routed and streamed on this RTL. The sign-off command ran
+whole at the slice (run `signoff-slice-1`), and at the top every check but
+DRC, routing and the closing project checks, which had not finished when this
+pass was recorded (run `signoff-top-1`). The records are in
+`runs/route_8.rst`. The slice passes 17 checks, among them the
+bench, coverage, mutants, equivalence, crossings, grid, placement, DRC and
+LVS, and misses setup by 1,740.8 ps at the slow corner. Its worst paths are
+long nets that no stage buffered: one drain-engine net is routed over 513 um
+to 21 loads and has 912 ps of wire delay, where placement repair saw a slew
+of 213 ps. The slice also misses its size bar (98,786 cells against 78,000),
+the slew limit on 2,276 pins, the port-register clock spread (70.8 against
+53.3 ps) and its RTL comparison, whose unpaired registers are not yet
+diagnosed.
 
-The top was placed at -50.3 ps on the new slice views, and its tree brings
-the slices' registers within 8 ps of the top's mean. Hold is -391.8 ps on
-input ports into the drain merge's west station and was not repaired. The
-top's global route overflows by 344 on one net that the placer took through
-`u_slice_5` from a drain-merge cell in the channel between columns 0 and 1.
-Its detailed route, capped at eight passes, left 3 violations (run
-`top-drt-5`): two M6 shorts of that net over `u_slice_5` and one M3 short in
-the hub. The top's routed floorplan, scan, keep-out, layer and SLVT checks
-pass on it. With rows cut from the middle of the column channels (commit
-9c4e80f) the top's global route has no overflow (run `top-grt-13`), at
--637.0 ps setup on placement parasitics against -453.9 ps, and its detailed
-route ends with no violations (run `top-drt-6`, 2,485 s with 6 threads). Its
-routed floorplan, scan, keep-out, layer and SLVT (3.5%) checks pass.
+The top's clock was rebuilt in this pass with its own trunk to the slice
+pins and one shared delay line ahead of its register tree (commit 069d054),
+which took the routed top on the same slice from -705.1 to -135.5 ps setup and
+from -612.1 to -132.8 ps hold at the slow corner. It routes with no violations
+(run `top-drt-7`) and meets setup at the typical and fast corners. In its sign-off run the
+top passes the bench, coverage, mutants, equivalence, the RTL comparison,
+crossings, grid, placement, LVS, constraints and exceptions, and misses
+setup at the slow corner (-135.5 ps, the slice-to-slice feedthrough ready),
+hold at the command inputs (-84.9 to -119.1 ps), the shift mode's APB reset
+removal (-832.8 ps), the port-register clock spread (80.9 ps) and slew on 14
+pins. Its DRC had checked 54 of 875 windows when this pass was recorded.
 
-The gate-level bench failures of the sign-off command (`gatesim`) come from
-its simulation model, not from the netlists. With the slice's clock gates
-folded into enables in the command's own flattened netlist, the failing runs
-pass, and the project's own gate-level bench (`make gate-bench`) passes all
-12 bench runs on both levels' synthesized netlists and on the routed
-netlists of the previous pass, with an acknowledge latency of 8 cycles on
-every slice. These rows, and the power and
-IR-drop rows whose workload is the same run, stand in `signoff/pending` as
-'tool:' rows (record `runs/gatesim_1.rst`).
-
-A change of the slice RTL that registers the worst paths' selects lowered
-the placed TNS to -257 ns but not the worst slack, and its global route
-overflowed by 39,530, so it stays off main. The records are in
-`runs/route_7.rst`.
+An ECO stage on the routed database (branch `eco-stage`) repaired slew and
+hold on both levels' extracted parasitics, judged on the estimate for the
+changed nets, but its incremental route failed
+at the top (314 nets left unjoined, run `top-eco-1`) and was stopped at the
+slice, so it is not part of the flow on main. The gate-level failures of the
+sign-off command (`gatesim`, and with it `power` and `ir`) come from its
+simulation model of clock-gated flops and stand as 'tool:' rows. The
+project's own gate-level bench (`make gate-bench`) stands in for it. On the routed
+netlists of runs `top-drt-7` and `slice-drt-3` it passes all 12 bench runs,
+with 8 cycles of acknowledge latency on every slice (run `gatesim-2`).
 
 The targets and the measured results are given in the next table. Each figure
 names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -294.1 ps placed, -411.1 ps after the tree, not yet routed; sign-off on the previous pass's routed slice -852 ps setup, -36 ps hold; top -50.3 ps placed, -453.9 ps after global route | `slice-place-7`, `slice-cts-8`, `slice-drt-2`, `top-place-7`, `top-grt-12` |
-| Update interval | one update per 6 cycles at merge width 32 | 6.00 cycles (RTL) | `bench-5` |
-| Merge compare width | 16 to 32 | 32 | `bench-5` |
-| Acknowledge latency | at most 11 cycles, every slice | 8 cycles on every slice, gate level, routed netlists of the previous pass | `gatesim-1` |
-| Slice size | about 26,000 cells (bar 78,000) | 100,143 cells after synthesis | `slice-synth-5` |
-| Slice utilization | 53% | 51.7% after placement, 55.2% after the tree, 56.4% after global route | `slice-place-7`, `slice-cts-8`, `slice-grt-8` |
-| Top size | about 15,000 own cells | 14,735 cells after placement | `top-place-7` |
-| Die outline | about 2:1, long side east-west | 924.048 x 464.400 um (1.990) | `top-place-7` |
-| SLVT share | at most 25% of cells | slice 4.0% after the tree; top 3.5% routed | `slice-cts-8`, `top-drt-6` |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 17 of 20; slice's own draw 25 of 30 | `bench-5`, `slice-drt-2` |
-| Scan flush | every chain | previous pass: slice 4 chains pass (routed); top 5 chains pass with the slice's traced chains (placed) | `slice-drt-2`, `top-place-6` |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -1,740.8 ps setup at SS, -13.0 ps hold at FF; top -135.5 ps setup at SS (met at TT and FF), -119.1 ps hold at SS and -84.9 ps at FF; all routed | `signoff-slice-1`, `signoff-top-1` |
+| Update interval | one update per 6 cycles at merge width 32 | 6 cycles | `signoff-slice-1` |
+| Merge compare width | 16 to 32 | 32 | `signoff-slice-1` |
+| Acknowledge latency | at most 11 cycles, every slice | 8 cycles on every slice, gate level, routed netlists | `gatesim-2` |
+| Slice size | about 26,000 cells (bar 78,000) | 98,786 cells routed, buffers and ties aside (100,139 after synthesis) | `signoff-slice-1` |
+| Slice utilization | 53% | 56.4% routed | `slice-drt-3` |
+| Top size | about 15,000 own cells | 17,431 cells routed, taps aside | `top-drt-7` |
+| Die outline | about 2:1, long side east-west | 924.048 x 464.400 um (1.990) | `top-drt-7` |
+| SLVT share | at most 25% of cells | slice 4.0%, top 2.1%, routed | `slice-drt-3`, `top-drt-7` |
+| Mutants | 85% of 30, 70% of 20 in control | top passes; slice's own draw passes | `signoff-top-1`, `signoff-slice-1` |
+| Scan flush | every chain | slice 4 chains, top 5 chains with the slices' traced chains, routed netlists | `slice-drt-3`, `top-drt-7` |
 | Four-state reset | no control output unknown | passes (62 control outputs) | commit bfc3dea |
-| Global route | no overflow | slice 109, top 0 | `slice-grt-8`, `top-grt-13` |
-| DRC, LVS, antennas | clean | slice not yet routed (previous pass: 2 route violations, DRC and LVS pass); top route violations 0, DRC and LVS not run (the slice GDS of this pass does not exist yet) | `slice-drt-2`, `top-drt-6` |
-| IR drop | 3% per rail (2.5% top, 0.5% slice) | not measured: the command's gate-level workload fails under its model | `gatesim-1` |
-| Flat timing, both modes and corners | closed | previous pass, func at SS: setup -858.7 ps, hold -398.0 ps; not run on this pass | `top-drt-3` |
+| Global route | no overflow | slice 109, top 0 | `slice-grt-8`, `top-grt-14` |
+| DRC, LVS, antennas | clean | slice DRC and LVS pass, 2 route violations; top LVS passes, route violations 0, DRC not finished | `signoff-slice-1`, `signoff-top-1` |
+| IR drop | 3% per rail (2.5% top, 0.5% slice) | not measured: the command's gate-level workload fails under its model | `signoff-slice-1` |
+| Flat timing, both modes and corners | closed | func: setup -1,740.8 ps at SS and -963.7 ps at FF, inside the slices; hold -68.4 ps at SS, -76.0 ps at FF; slice-boundary segments down to -198.8 ps (drain links, SS); shift not run | `flat-timing-2` |
 
 Open items stand in `signoff/pending` with their figures. The project's own
 checks are `make check-reset-x`, `scan-flush`, `flat-timing`, `gate-bench`,
@@ -143,10 +138,13 @@ the slice ran through `make` to its tree (with `CTS_SETUP_REPAIR=0`), and its
 later stages one at a time with `flow/run_stage.sh`, with
 `ROUTE_ALLOW_CONGESTION=1` and `GRT_HOLD_REPAIR=0`. The top ran stage by stage
 with `flow/run_stage.sh` from its floorplan: through placement on slice views
-written from the slice's placement, from the tree on on views of the slice's
-tree, with the same two settings and `DETAIL_ROUTE_ITERATIONS=8` (20 for
-run `top-drt-6`). `make` runs
-the same scripts on the final views throughout.
+written from the slice's placement (run `top-place-11`), and from the tree on
+(runs `top-cts-11` to `top-drt-7`) on the final views of run `slice-drt-3`,
+with `GRT_HOLD_REPAIR=0` and `DETAIL_ROUTE_ITERATIONS=20`. `make` runs the
+same scripts on the final views throughout.
+
+The sign-off command's `--record` wrote `runs/signoff.csv` in run
+`signoff-slice-1`; the top's run ended before its record check.
 
 `build/` may be a link to a cache folder. A stage is redone when the content of
 its inputs changes.
