@@ -43,9 +43,9 @@ TOP_SDC      := constraints/biggar_cbt.sdc
 .PHONY: all place final slice top views top-views handoff signoff-files FORCE
 .PHONY: ci-flow check-flow check-floorplan check-floorplan-selftest check-stream-selftest images clean
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-global-place slice-place
-.PHONY: slice-cts slice-global-route slice-route slice-fill slice-final
+.PHONY: slice-cts slice-global-route slice-route slice-eco slice-fill slice-final
 .PHONY: top-synth top-floorplan top-scan top-pdn top-global-place top-place
-.PHONY: top-cts top-global-route top-route top-fill top-final
+.PHONY: top-cts top-global-route top-route top-eco top-fill top-final
 
 all: final
 place: slice-place top-place
@@ -73,6 +73,9 @@ define route_stages
 $(eval $(call stage,$(1),$(2),7_cts,flow/cts.tcl,$(1)/6_place.odb,$(3),flow/clock_balance.tcl flow/clock_top.tcl flow/slice_views.tcl))
 $(eval $(call stage,$(1),$(2),8_global_route,flow/global_route.tcl,$(1)/7_cts.odb,$(3)))
 $(eval $(call stage,$(1),$(2),9_detail_route,flow/detail_route.tcl,$(1)/8_global_route.odb,$(3)))
+# The ECO stage is built only on request: its incremental route has not yet
+# ended clean (run top-eco-1), so the fill reads the detailed route
+$(eval $(call stage,$(1),$(2),9_eco,flow/eco.tcl,$(1)/9_detail_route.odb,$(3)))
 $(eval $(call stage,$(1),$(2),10_fill,flow/fill.tcl,$(1)/9_detail_route.odb,$(3)))
 $(eval $(call stage,$(1),$(2),11_final,flow/final.tcl,$(1)/10_fill.odb,$(3),flow/stream.py $(4)))
 $(1)/11_final.def $(1)/11_final.v $(1)/11_final.gds: $(1)/11_final.odb ;
@@ -139,6 +142,7 @@ $(eval $(call route_stages,$(SLICE),cbt_slice,$(SLICE_SDC)))
 slice-cts:          $(SLICE)/7_cts.odb
 slice-global-route: $(SLICE)/8_global_route.odb
 slice-route:        $(SLICE)/9_detail_route.odb
+slice-eco:          $(SLICE)/9_eco.odb
 slice-fill:         $(SLICE)/10_fill.odb
 slice-final:        $(SLICE)/11_final.gds $(SLICE)/11_final_slow.spef $(SLICE)/11_final_typical.spef $(SLICE)/11_final_fast.spef
 
@@ -175,6 +179,7 @@ $(eval $(call route_stages,$(TOP),biggar_cbt,$(TOP_SDC),$(SLICE_GDS)))
 top-cts:          $(TOP)/7_cts.odb
 top-global-route: $(TOP)/8_global_route.odb
 top-route:        $(TOP)/9_detail_route.odb
+top-eco:          $(TOP)/9_eco.odb
 top-fill:         $(TOP)/10_fill.odb
 top-final:        $(TOP)/11_final.gds $(TOP)/11_final_slow.spef $(TOP)/11_final_typical.spef $(TOP)/11_final_fast.spef
 

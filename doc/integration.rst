@@ -393,6 +393,7 @@ Target                            Stage                                        R
 ``slice-cts``                     clock tree, repair in both corners           ``7_cts.odb``
 ``slice-global-route``            global route, repair, antennas               ``8_global_route.odb``
 ``slice-route``                   detailed route                               ``9_detail_route.odb``
+``slice-eco``                     repair on extracted parasitics, on request   ``9_eco.odb``
 ``slice-fill``                    filler cells                                 ``10_fill.odb``
 ``slice-final``                   final database, DEF, netlist, GDS, and one   ``11_final.*``,
                                   extraction a corner                          ``11_final_CORNER.spef``
@@ -417,6 +418,17 @@ runs, but the ASAP7 technology LEF has no antenna rules, so it finds nothing.
 Detailed routing writes its remaining violations to
 ``reports/9_detail_route.drc.rpt`` and their count to
 ``9_detail_route.summary``.
+
+The ECO stage (``make slice-eco``, ``make top-eco``, ``flow/eco.tcl``)
+extracts the routed database and times both corners on the written SPEF,
+repairs slew and capacitance with a 10% margin and then hold with the flow's
+margin, legalizes only the new and resized cells, takes the wires off the
+changed nets and off the nets of the cells beside them, and routes them again
+inside an incremental global route. It fails when the route is left with a
+violation or an open net. Setup repair is off, because it stopped with
+GRT-0703 on the routed slice. The stage is outside the chain that ``make``
+builds, and the fill reads ``9_detail_route.odb``, because its route has not
+yet ended clean (run ``top-eco-1``).
 
 Every free site is then filled with ``FILLER`` and ``FILLERxp5`` cells of
 each Vt, because a gap takes the implant of its row. No decap cells are added

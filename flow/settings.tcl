@@ -147,6 +147,27 @@ set antenna_iterations 5
 set antenna_margin     30
 
 # ============================================================================
+# ECO on the routed database
+# ============================================================================
+# Slew and capacitance margin of the routed repair, half that of placement.
+# Every routed net is timed on its extracted wires there, and only the nets
+# that repair adds or changes are still estimates.
+set eco_design_margin  10
+
+# Setup on the routed slice misses by far, and each changed cell costs
+# rerouted nets, so the ECO's setup repair works on the worst 1% of the
+# violating endpoints. It is off (0 passes) because on the routed slice its
+# first pass stopped with GRT-0703 inside the incremental global route.
+set eco_setup_tns_pct  1
+set eco_setup_passes   0
+
+# Wires of the nets on cells beside a changed cell are destroyed with those
+# of the changed nets (1) or kept (0). An ECO's detailed route on a routed
+# block can stop with DRT-1231 on untouched nets, which routed once their
+# wires were destroyed, and a stop costs the whole route.
+set eco_reroute_neighbours 1
+
+# ============================================================================
 # Fill and final views
 # ============================================================================
 # One pair of fillers for each Vt, since a gap takes the implant of its row

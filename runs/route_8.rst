@@ -14,8 +14,7 @@ The slice of runs ``slice-place-7`` to ``slice-grt-8`` (RTL of commit
 written one corner a session. The top was then finished twice on those views:
 once on the route of run ``top-drt-6`` (stock tree with the old alignment),
 and once from its tree stage with the top's own clock trunk (commit 069d054).
-The routed top of the second build went through the ECO stage of branch
-``eco-stage``. The next table gives the stages. Slack is at the slow corner in
+The routed top of the second build went through the new ECO stage. The next table gives the stages. Slack is at the slow corner in
 mode ``func``, on extracted parasitics where the stage is routed, and the
 hold column is the worse of the slow and the fast corner.
 
@@ -144,7 +143,7 @@ routed wire adds more to the trunk than to the delay line.
 4. ECO Stage
 ============
 
-The ECO stage (``flow/eco.tcl``, branch ``eco-stage``) reads the routed
+The ECO stage (``flow/eco.tcl``) reads the routed
 database, extracts it and times both corners on the written SPEF, repairs
 slew and capacitance, then hold with the flow's 15 ps margin, legalizes only
 the new and resized cells, and reroutes the changed nets and those on cells
@@ -171,12 +170,13 @@ On the routed top of run ``top-drt-7`` (run ``top-eco-1``, 6 threads):
       Error: checkConnectivity break, net bc_valid\[7\]
       Error: checkConnectivity break, net cmd_data[16]
 
-The stage failed there, after 1,236 s. The broken nets run from the west
-strip to the slices' broadcast pins, so the likely cause is wires left in
-part on nets that were not in the reroute list, next to the buffers that hold
-repair placed in the west strip. This was not pursued further in this pass.
-The stage stays on its branch and is not part of the flow on main, and the
-top keeps the database of run ``top-drt-7``.
+The stage failed there, after 1,236 s. The broken nets include broadcast
+valid bits and command data bits, which run from the west strip to the
+slices' pins, and their reported segments reach M6 over the slices, where
+the top routes only on M7. The cause was not diagnosed in this pass. The
+stage is on main as ``make slice-eco`` and ``make top-eco``, outside the
+chain that ``make`` builds (the fill reads the detailed route), and the top
+keeps the database of run ``top-drt-7``.
 
 A first run on the routed slice of run ``slice-drt-3`` repaired 654 nets for
 slew (240 buffers) and added 2,345 hold buffers, which took the fast-corner

@@ -52,11 +52,12 @@ hold at the command inputs (-84.9 to -119.1 ps), the shift mode's APB reset
 removal (-832.8 ps), the port-register clock spread (80.9 ps) and slew on 14
 pins. Its DRC had checked 54 of 875 windows when this pass was recorded.
 
-An ECO stage on the routed database (branch `eco-stage`) repaired slew and
-hold on both levels' extracted parasitics, judged on the estimate for the
-changed nets, but its incremental route failed
-at the top (314 nets left unjoined, run `top-eco-1`) and was stopped at the
-slice, so it is not part of the flow on main. The gate-level failures of the
+An ECO stage on the routed database (`make slice-eco`, `make top-eco`)
+repaired slew and hold on both levels' extracted parasitics, judged on the
+estimate for the changed nets, but its incremental route failed at the top
+(314 nets left unjoined, run `top-eco-1`) and was stopped at the slice, so
+the chain that `make` builds leaves it out and the fill reads the detailed
+route. The gate-level failures of the
 sign-off command (`gatesim`, and with it `power` and `ir`) come from its
 simulation model of clock-gated flops and stand as 'tool:' rows. The
 project's own gate-level bench (`make gate-bench`) stands in for it. On the routed
@@ -121,6 +122,7 @@ Other targets:
 |---|---|
 | `make slice-place` | slice through detailed placement (`build/cbt_slice/6_place.odb`) |
 | `make slice-cts slice-global-route slice-route slice-final` | slice clock tree, routes, fill, final database, GDS, netlist and SPEF per corner |
+| `make slice-eco top-eco` | repair on the routed database's extracted parasitics, on request (not yet routing clean) |
 | `make views` | slice abstract and timing views from the final slice, one corner a session |
 | `make top-final` | top through the same stages on the slice's views |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in one folder |
