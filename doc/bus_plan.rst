@@ -166,5 +166,8 @@ The hold misses of up to 26.8 ps are at column 0 (broadcast and control) and
 column 1 (status return), the slices nearest the west strip, and follow the
 top's clock spread after routing (slice registers 44 to 54 ps after the top's
 mean at the slow corner). They are the kind that the ECO stage's hold repair
-is for. Flat timing in mode ``shift`` was not run in this pass.
+is for. In mode ``shift`` at the slow corner every segment meets setup and
+hold; the design meets setup (+14.6 ps) and misses hold by 834.4 ps on
+``presetn`` into the ``clk``-domain reset synchronizer. Mode ``shift`` at the
+fast corner was not run in this pass.
 

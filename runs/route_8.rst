@@ -233,9 +233,11 @@ parasitics, corners, constraints and exceptions.
 The top's run passed the bench, coverage, mutants, equivalence, the RTL
 comparison, structure, crossings, grid, placement, macros, LVS, parasitics,
 corners, constraints, SDC and exceptions. Its DRC reads the GDS in 875
-windows, of which 54 were done after about 25 minutes, so it could not end
+windows, of which 133 were done after about 52 minutes, so it could not end
 before this pass was recorded; the run was stopped there, without its
-routing, DRC and project checks (levels, goals, record). The next table
+routing, DRC and project checks (levels, goals, record). A run of routing and
+goals alone then passed routing (6 of 7 items, the seventh being the stale
+pending row) and measured no goal figure, since it ran no bench. The next table
 gives its open items.
 
 ============= ==================================================================================
@@ -251,7 +253,7 @@ clocks        port registers up to 80.9 ps from their mean at SS (13 of 299 over
 electrical    14 pins over the 320 ps slew limit at SS, worst 889 ps
 gatesim       all 24 runs fail in the command's build (rows start with 'tool:')
 power, ir     not measured: their workload is the failing gate-level run
-drc, routing  not finished
+drc           not finished (routing passes in a run of its own)
 ============= ==================================================================================
 
 The shift-mode misses come from ``presetn``, which the SDC times in
@@ -276,7 +278,9 @@ The project's own checks on the routed netlists of runs ``top-drt-7`` and
   -1,740.8 ps setup and -68.4 ps hold, with the segments in the Bus Plan,
   section 4. At the fast corner every segment meets setup, and the
   design has -963.7 ps of setup inside the slices and -76.0 ps of hold, with
-  segment hold misses up to -26.8 ps at columns 0 and 1
+  segment hold misses up to -26.8 ps at columns 0 and 1. In mode ``shift``
+  at the slow corner setup is met (+14.6 ps), every segment meets hold, and
+  the design misses hold by 834.4 ps on ``presetn``
 
 6. Not Run
 ==========
@@ -288,7 +292,7 @@ The following was not run in this pass, or did not finish:
   stay unrepaired on the routed databases,
 - setup repair on extracted parasitics, which stopped with GRT-0703 on the
   routed slice,
-- flat timing in mode ``shift``,
+- flat timing in mode ``shift`` at the fast corner,
 - the ``rtl`` check's unpaired registers at the slice, which were not
   diagnosed.
 

@@ -28,8 +28,8 @@ Biggar-CBT Integration Notes, section 1.
 
 Both levels are routed and streamed on this RTL. The sign-off command ran
 whole at the slice (run `signoff-slice-1`), and at the top every check but
-DRC, routing and the closing project checks, which had not finished when this
-pass was recorded (run `signoff-top-1`). The records are in
+DRC and the closing project checks, which had not finished when this pass
+was recorded (run `signoff-top-1`; routing ran on its own and passes). The records are in
 `runs/route_8.rst`. The slice passes 17 checks, among them the
 bench, coverage, mutants, equivalence, crossings, grid, placement, DRC and
 LVS, and misses setup by 1,740.8 ps at the slow corner. Its worst paths are
@@ -50,7 +50,7 @@ crossings, grid, placement, LVS, constraints and exceptions, and misses
 setup at the slow corner (-135.5 ps, the slice-to-slice feedthrough ready),
 hold at the command inputs (-84.9 to -119.1 ps), the shift mode's APB reset
 removal (-832.8 ps), the port-register clock spread (80.9 ps) and slew on 14
-pins. Its DRC had checked 54 of 875 windows when this pass was recorded.
+pins. Its DRC had checked 133 of 875 windows when this pass was recorded.
 
 An ECO stage on the routed database (`make slice-eco`, `make top-eco`)
 repaired slew and hold on both levels' extracted parasitics, judged on the
@@ -82,9 +82,9 @@ names the run that made it (records in `runs/`).
 | Scan flush | every chain | slice 4 chains, top 5 chains with the slices' traced chains, routed netlists | `slice-drt-3`, `top-drt-7` |
 | Four-state reset | no control output unknown | passes (62 control outputs) | commit bfc3dea |
 | Global route | no overflow | slice 109, top 0 | `slice-grt-8`, `top-grt-14` |
-| DRC, LVS, antennas | clean | slice DRC and LVS pass, 2 route violations; top LVS passes, route violations 0, DRC not finished | `signoff-slice-1`, `signoff-top-1` |
+| DRC, LVS, antennas | clean | slice DRC and LVS pass, 2 route violations; top LVS and routing pass, DRC not finished | `signoff-slice-1`, `signoff-top-1` |
 | IR drop | 3% per rail (2.5% top, 0.5% slice) | not measured: the command's gate-level workload fails under its model | `signoff-slice-1` |
-| Flat timing, both modes and corners | closed | func: setup -1,740.8 ps at SS and -963.7 ps at FF, inside the slices; hold -68.4 ps at SS, -76.0 ps at FF; slice-boundary segments down to -198.8 ps (drain links, SS); shift not run | `flat-timing-2` |
+| Flat timing, both modes and corners | closed | func: setup -1,740.8 ps at SS and -963.7 ps at FF, inside the slices; hold -68.4 ps at SS, -76.0 ps at FF; slice-boundary segments down to -198.8 ps (drain links, SS); shift at SS: setup +14.6 ps, hold -834.4 ps on presetn; shift at FF not run | `flat-timing-2` |
 
 Open items stand in `signoff/pending` with their figures. The project's own
 checks are `make check-reset-x`, `scan-flush`, `flat-timing`, `gate-bench`,
