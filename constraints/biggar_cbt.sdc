@@ -112,17 +112,20 @@ set_output_delay {*}$pclk_outside -min 0 [concat $apb_out $pclk_scan_out]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 # rst_n and presetn assert asynchronously at the reset synchronizers and are
-# released through two clocked stages. The zero input delay only names the
-# launching clock, at its source rather than at the registers' mean arrival,
-# because the bound below ignores clock latency; the assertion is bounded to
-# one clk period so that every synchronizer sees it within a cycle. Removal
-# is not a timing check for an asynchronous assertion, so hold is cut.
+# released through two clocked stages. In func the zero input delay only
+# names the launching clock, at its source rather than at the registers'
+# mean arrival, because the bound below ignores clock latency. The assertion
+# is bounded to one clk period so that every synchronizer sees it within a
+# cycle. Removal is not a timing check for an asynchronous assertion, so hold
+# is cut. In shift test_mode bypasses the synchronizers and the tester holds
+# both resets released for the whole shift, so the ports keep their shift
+# budget against their own clock and the same bound and cut apply.
 if {$mode eq "func"} {
   set_input_delay -clock clk  0 [get_ports rst_n]
   set_input_delay -clock pclk 0 [get_ports presetn]
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-  set_false_path -hold -from [get_ports {rst_n presetn}]
 }
+set_max_delay [expr {$mode eq "func" ? 1000 : $clk_period}] -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # ----------------------------------------------------------------------------
 # clk and pclk crossings

@@ -189,10 +189,12 @@ Exception                             Modes   Reason
 ===================================== ======= ====================================================================
 ``set_case_analysis`` on ``scan_en``  both    the mode definitions of the specification
 and ``test_mode``
-``set_max_delay 1000``                func    ``rst_n`` and ``presetn`` assert asynchronously at the reset
-``-ignore_clock_latency`` from                synchronizers; one ``clk`` period bounds the assertion at every
-``rst_n`` and ``presetn``, with               synchronizer. A zero input delay names the launching clock. Removal
-``set_false_path -hold``                      is no check for an asynchronous assertion
+``set_max_delay`` of one ``clk``      both    ``rst_n`` and ``presetn`` assert asynchronously at the reset
+period ``-ignore_clock_latency``              synchronizers; one ``clk`` period bounds the assertion at every
+from ``rst_n`` and ``presetn``,               synchronizer. In ``func`` a zero input delay names the launching
+with ``set_false_path -hold``                 clock. Removal is no check for an asynchronous assertion. In
+                                              ``shift`` ``test_mode`` bypasses the synchronizers and the tester
+                                              holds both resets released, so the ports keep their shift budget
 ``set_max_delay 1000``                both    ``clk`` and ``pclk`` meet only at two-stage synchronizers and at
 ``-ignore_clock_latency`` from the            data held until a synchronized handshake is seen; one ``clk``
 registers of each clock to the other          period keeps the held data settled before its qualifier. Hold is
