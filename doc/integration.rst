@@ -339,6 +339,25 @@ the delay line, within 120 um, and padded with clock buffers for the rest; a
 branch that does not come closer is put back. Nets behind a clock gate are
 never used as a source.
 
+5.3 Port Register Clock
+-----------------------
+
+Port budgets count from the mean clock arrival at a clock's registers, and
+each port register must see the clock within 5% of the period of that mean
+(53.3 ps for ``clk``). The tree builder leaves the top's port registers about
+70 to 80 ps either side of the mean, so the top's global route stage moves
+them closer on the global router's estimate, ahead of its hold repair
+(``flow/port_clock.tcl``). The port registers are found by tracing each port
+with a budget through combinational cells to the first register, and their
+arrival is read with the sign-off command's own helper at both corners. A
+leaf net whose port registers are early by more than 75% of the limit gets a
+``BUFx4_ASAP7_75t_L`` pad of its own for those registers, repeated while they
+are still early, up to six. A late port register is moved to the ungated
+leaf net, with its driver within 40 um, that brings it nearest the mean, with
+at most eight moved registers on any net, and it is put back if it does not
+come out better. No register changes its clock gate. The ECO stage runs the
+same step on extracted parasitics. It has not been run at the slice.
+
 The flow reports the balance in ``reports/7_cts.balance.rpt`` and in
 ``reports/11_final_CORNER.balance.rpt``. For each slice and corner they give
 the arrival at ``clk``, the middle of the rising minimum and maximum clock
@@ -412,10 +431,17 @@ Global routing uses a layer adjustment of 0.25 on M2 up to the level's top
 layer, with clock nets on M4 and above, and at most 20 extra rounds against
 overflow. A layout that still has overflow stops the flow before detailed
 routing, and its database is kept as ``8_global_route_overflow.odb`` beside the
-congestion report. After routing, slew and capacitance are repaired, and hold
-is repaired again on routed parasitics in both corners. Setup is repaired only
-after the tree, because a round on the slice takes the better part of an hour.
-The moved cells are then legalized and their nets rerouted. Antenna repair
+congestion report. After routing, slew and capacitance are repaired on the
+global router's estimate, and hold is repaired again in both corners inside
+an incremental route. The hold buffers are estimated from placement there,
+because with the global router's estimate for each buffer the top's hold
+repair made no pass in 18 minutes. Setup is repaired only after the tree,
+because a round on the slice takes the better part of an hour. The moved
+cells are then legalized and their nets rerouted. The slice's placement
+repair bounds every wire at 100 um, because its nets were routed at about
+twice their placement length, and one drain-engine net of 146 um bounding
+box was routed over 513 um with 912 ps of wire delay. The global route
+stage's repair leaves that bound out. Antenna repair
 runs, but the ASAP7 technology LEF has no antenna rules, so it finds nothing.
 Detailed routing writes its remaining violations to
 ``reports/9_detail_route.drc.rpt`` and their count to
@@ -426,11 +452,15 @@ extracts the routed database and times both corners on the written SPEF,
 repairs slew and capacitance with a 10% margin and then hold with the flow's
 margin, legalizes only the new and resized cells, takes the wires off the
 changed nets and off the nets of the cells beside them, and routes them again
-inside an incremental global route. It fails when the route is left with a
-violation or an open net. Setup repair is off, because it stopped with
-GRT-0703 on the routed slice. The stage is outside the chain that ``make``
-builds, and the fill reads ``9_detail_route.odb``, because its route has not
-yet ended clean (run ``top-eco-1``).
+inside an incremental global route. At the top it takes the wires off every
+signal net instead and routes the top again, globally and in detail, because
+the incremental route there left 314 nets unjoined. It fails when the route
+is left with a violation or an open net. Setup repair is off, because it
+stopped with GRT-0703 on the routed slice. The stage is outside the chain
+that ``make`` builds, and the fill reads ``9_detail_route.odb``, because its
+route has not yet ended clean (runs ``top-eco-1`` to ``top-eco-4``). A fresh
+global route of the routed top overflows on one register-tree repeater net
+that crosses ``u_slice_4`` from the spine to the south edge.
 
 Every free site is then filled with ``FILLER`` and ``FILLERxp5`` cells of
 each Vt, because a gap takes the implant of its row. No decap cells are added

@@ -114,13 +114,25 @@ foreach net [$block getNets] {
 # ============================================================================
 # Repair
 # ============================================================================
-global_route -start_incremental
+set reroute_all [expr {[dict get $eco_reroute $level] eq "all"}]
+if {!$reroute_all} {
+  global_route -start_incremental
+}
+
+# Port register clock, ahead of the repairs that read its arrival. The
+# port delays keep their reference register, the one nearest the mean.
+if {$eco_port_clock} {
+  source $::env(PROJECT)/flow/port_clock.tcl
+  align_port_clocks clk [get_property [get_clocks clk] period]
+  step_done port_clock
+  print_figures "after port clock" [eco_figures]
+}
 
 # Slew and capacitance are repaired first, and setup repair inserts no
 # buffers. Both build buffer trees from a net's wires or, failing that, from
 # its old guides, which no longer reach the pins of a net that an earlier
 # repair changed (RSZ-0074 after hold repair).
-repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin {*}$wire_args
 step_done design
 print_figures "after design repair" [eco_figures]
 
@@ -168,24 +180,45 @@ puts "ECO: [llength $changed_cells] new, resized or moved cells"
 # ============================================================================
 # Wires of changed nets
 # ============================================================================
-# A net is rerouted when it is new, when its pins changed, or when one of
-# its cells was added, resized or moved by legalization
-set reroute {}
-foreach inst $changed_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set reroute [$net getName] $net
+# With a whole reroute every signal wire is taken off and routed again from
+# a new global route. Keeping the wires of unchanged clock nets left the
+# detailed route without guides for them (DRT-0206, run top-eco-4).
+if {$reroute_all} {
+  set destroyed 0
+  set reroute [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set reroute [$net getName] $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $reroute [$net getName]]} {
-    continue
+  puts "ECO: every signal net rerouted, $destroyed of them had wires"
+  set eco_reroute_neighbours 0
+} else {
+  # A net is rerouted when it is new, when its pins changed, or when one of
+  # its cells was added, resized or moved by legalization
+  set reroute {}
+  foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] $net
+      }
+    }
   }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
-    dict set reroute $name $net
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $reroute [$net getName]]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+      dict set reroute $name $net
+    }
   }
 }
 
@@ -236,15 +269,17 @@ if {$eco_reroute_neighbours} {
   puts "ECO: $neighbour_nets more nets on [dict size $neighbours] cells beside changed cells"
 }
 
-set destroyed 0
-dict for {name net} $reroute {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+if {!$reroute_all} {
+  set destroyed 0
+  dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
+  puts "ECO: [dict size $reroute] nets to reroute, $destroyed of them had wires"
 }
-puts "ECO: [dict size $reroute] nets to reroute, $destroyed of them had wires"
 
 # ECO_ROUTE=0 ends the stage here, for a trial of the repairs alone
 if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
@@ -252,7 +287,18 @@ if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
   return
 }
 
-global_route -end_incremental -congestion_report_file $build_dir/reports/9_eco.congestion.rpt
+set congestion_file $build_dir/reports/9_eco.congestion.rpt
+# ROUTE_ALLOW_CONGESTION=1 goes on to the detailed route with the overflow
+# left, as in the global route stage
+set allow_congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)}]
+set congestion_args [expr {$allow_congestion ? "-allow_congestion" : ""}]
+if {$reroute_all} {
+  set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
+  global_route -congestion_iterations $route_iterations -congestion_report_file $congestion_file -verbose \
+    {*}$congestion_args
+} else {
+  global_route -end_incremental -congestion_report_file $congestion_file
+}
 step_done global_route
 
 # ============================================================================
@@ -260,6 +306,9 @@ step_done global_route
 # ============================================================================
 set drc_file $build_dir/reports/9_eco.drc.rpt
 file delete -force $drc_file
+if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)]} {
+  set detail_iterations $::env(DETAIL_ROUTE_ITERATIONS)
+}
 detailed_route -output_drc $drc_file -drc_report_iter_step 10 -droute_end_iter $detail_iterations \
   -verbose 1
 step_done detail_route

@@ -46,15 +46,24 @@ if {[catch {global_route -congestion_iterations $route_iterations -congestion_re
 # Setup was repaired after the tree. Only hold is repaired here, because a
 # setup round on the slice takes the better part of an hour.
 estimate_parasitics -global_routing
+
+# Port register clock, on the routed estimate, ahead of hold repair
+if {[dict get $port_clock_align $level]} {
+  source $::env(PROJECT)/flow/port_clock.tcl
+  align_port_clocks clk [get_property [get_clocks clk] period]
+}
 repair_design -slew_margin $design_margin -cap_margin $design_margin
-# GRT_HOLD_REPAIR=0 leaves hold as the tree stage left it, for a trial route
-# of a layout whose hold repair would not finish (the top's registers once
-# spread over 750 ps, and its hold repair made no pass in 30 minutes)
+
+# Hold buffers are estimated from placement, as in the ECO stage, inside an
+# incremental route that routes them at its end. With the global router's
+# estimate for each buffer, the top's hold repair made no pass in 18 minutes
+# (run top-grt-15), where the ECO stage's took 27 s. GRT_HOLD_REPAIR=0
+# leaves hold as the tree stage left it, for a trial route.
+global_route -start_incremental
 if {![info exists ::env(GRT_HOLD_REPAIR)] || $::env(GRT_HOLD_REPAIR)} {
+  est::set_parasitics_src placement
   repair_timing -hold -hold_margin $hold_margin
 }
-
-global_route -start_incremental
 detailed_placement
 check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $congestion_file {*}$congestion_args} message]} {

@@ -57,3 +57,7 @@ set sdc_file $::env(PROJECT)/constraints/$level.sdc
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
+
+# Wire length bound of design repair
+set wire_length [dict get $max_wire_length $level]
+set wire_args   [expr {[llength $wire_length] ? [list -max_wire_length $wire_length] : {}}]

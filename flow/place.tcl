@@ -11,7 +11,7 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 buffer_ports
 estimate_parasitics -placement
-repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_design -slew_margin $design_margin -cap_margin $design_margin {*}$wire_args
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct -max_passes $repair_passes
 
 # Legal placement

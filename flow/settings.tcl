@@ -120,6 +120,16 @@ set legal_displacement {cbt_slice {} biggar_cbt {60 120}}
 # slew limit in run slice-drt-2)
 set design_margin     20
 
+# Longest wire that design repair leaves without a buffer, in um, by level.
+# The slice's routed nets came out at about twice their placement length on
+# M2 and M3, and one net of 146 um bounding box to 21 loads was routed over
+# 513 um with 21 kOhm, for 912 ps of wire delay (run slice-drt-3). The top's
+# long buses have their stations, and its repair keeps the tool's own limit.
+# The global route stage's repair leaves the bound out: on the slice's
+# global-route parasitics the bounded repair ran 40 minutes and placed a
+# buffer that legalization could not place (DPL-0036, run slice-grt-10).
+set max_wire_length   {cbt_slice 100 biggar_cbt {}}
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -141,6 +151,10 @@ set hold_margin        15.0
 # Routing
 # ============================================================================
 set route_adjustment   0.25
+
+# Port register clock alignment in the global route stage, by level (see the
+# ECO section for its settings). It has not been run at the slice.
+set port_clock_align   {cbt_slice 0 biggar_cbt 1}
 set route_iterations   20
 set detail_iterations  64
 set antenna_iterations 5
@@ -166,6 +180,30 @@ set eco_setup_passes   0
 # block can stop with DRT-1231 on untouched nets, which routed once their
 # wires were destroyed, and a stop costs the whole route.
 set eco_reroute_neighbours 1
+
+# Reroute by level: the changed nets only, inside an incremental global
+# route (changed), or every signal net from a new global route (all). At the
+# top the incremental route left 314 nets whose new guides missed their pins
+# and its detailed route ended with a segmentation fault (run top-eco-1),
+# while a whole route of the top takes under an hour.
+set eco_reroute {cbt_slice changed biggar_cbt all}
+
+# Port register clock. Each port register must see the clock within 5% of
+# the period of its clock's mean arrival. The ECO moves registers beyond 75%
+# of that share, so that the rerouted clock nets keep some of it. Early groups get
+# up to port_clock_pads pads of the cell below, and a late register may move
+# to a leaf net whose driver is within port_clock_reach um and which has
+# taken fewer than port_clock_moves such registers, which bounds the slew
+# that the moves add. Ports without a budget of the specification are
+# skipped.
+set eco_port_clock    1
+set port_clock_share  0.05
+set port_clock_target 0.75
+set port_clock_pad    BUFx4_ASAP7_75t_L
+set port_clock_pads   6
+set port_clock_reach  40.0
+set port_clock_moves  8
+set port_clock_skip   {clk pclk rst_n presetn cfg_rst_n scan_en test_mode scan_in* scan_out*}
 
 # ============================================================================
 # Fill and final views
