@@ -166,8 +166,11 @@ The hold misses of up to 26.8 ps are at column 0 (broadcast and control) and
 column 1 (status return), the slices nearest the west strip, and follow the
 top's clock spread after routing (slice registers 44 to 54 ps after the top's
 mean at the slow corner). They are the kind that the ECO stage's hold repair
-is for. In mode ``shift`` at the slow corner every segment meets setup and
-hold; the design meets setup (+14.6 ps) and misses hold by 834.4 ps on
-``presetn`` into the ``clk``-domain reset synchronizer. Mode ``shift`` at the
-fast corner was not run in this pass.
+is for. In mode ``shift`` (run ``flat-timing-3``, same routes, with the reset
+ports bounded and cut for hold as in ``func``) every segment meets setup at
+both corners. At the slow corner every segment meets hold, and the design
+meets setup by 14.6 ps and misses hold by 28.7 ps. At the fast corner the
+segments miss hold as in ``func`` (down to -26.8 ps on the broadcast of
+``u_slice_0``, and -33.4 ps at the report port), and the design misses hold
+by 76.0 ps.
 

@@ -47,7 +47,8 @@ Setup uncertainty is 32 ps and hold uncertainty 8 ps on both clocks. Timing is
 signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as well.
 
 Two modes are timed. ``func`` holds ``scan_en`` and ``test_mode`` at 0.
-``shift`` holds both at 1 and runs ``clk`` and ``pclk`` at 100 MHz. Scan chains
+``shift`` holds both at 1 and runs ``clk`` and ``pclk`` at 100 MHz, and the
+tester holds ``rst_n`` and ``presetn`` released while it shifts. Scan chains
 never mix the two clocks, so no lockup latch is needed between domains.
 Clock gates are inferred in synthesis as ASAP7 ``ICGx1`` cells with their
 ``SE`` pin on ``scan_en``.

@@ -126,8 +126,9 @@ set design_margin     20
 # 513 um with 21 kOhm, for 912 ps of wire delay (run slice-drt-3). The top's
 # long buses have their stations, and its repair keeps the tool's own limit.
 # The global route stage's repair leaves the bound out: on the slice's
-# global-route parasitics the bounded repair ran 40 minutes and placed a
-# buffer that legalization could not place (DPL-0036, run slice-grt-10).
+# global-route parasitics the bounded repair found 1,466 long wires, ran 40
+# minutes and placed a buffer that legalization could not place (DPL-0036,
+# run slice-grt-10).
 set max_wire_length   {cbt_slice 100 biggar_cbt {}}
 
 # ============================================================================

@@ -102,12 +102,32 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``signoff-top-1``    ``biggar_cbt`` sign-off       -135.5   -10.8    -119.1   0        partial 426,134 (core)   Runs slice-drt-3 to top-eco-1
 ``flat-timing-2``    both           flat timing    -1,740.8 -8,713   -68.4    n/a      n/a     n/a              Runs slice-drt-3 to top-eco-1
 ``gatesim-2``        both           gate-level     n/a      n/a      n/a      n/a      n/a     n/a              Runs slice-drt-3 to top-eco-1
+``signoff-top-2``    ``biggar_cbt`` sign-off       -135.5   -10.8    -119.1   0        not run 426,134 (core)   Runs slice-place-9 to top-drt-8
+``signoff-top-3``    ``biggar_cbt`` sign-off DRC   n/a      n/a      n/a      n/a      stopped 426,134 (core)   Runs slice-place-9 to top-drt-8
+``slice-place-9``    ``cbt_slice``  detailed place -293.5   -285.0   +14.0    not run  not run 41,966 (core)    Runs slice-place-9 to top-drt-8
+``slice-cts-10``     ``cbt_slice``  clock tree     -358.8   -507.6   +10.5    not run  not run 41,966 (core)    Runs slice-place-9 to top-drt-8
+``slice-grt-10``     ``cbt_slice``  global route   failed   failed   failed   130      not run 41,966 (core)    Runs slice-place-9 to top-drt-8
+``slice-grt-11``     ``cbt_slice``  global route   -435.5   -559.1   -67.2    130      not run 41,966 (core)    Runs slice-place-9 to top-drt-8
+``slice-drt-4``      ``cbt_slice``  detailed route -841.0   -907.2   -13.7    130      2       41,966 (core)    Runs slice-place-9 to top-drt-8
+``top-eco-2``        ``biggar_cbt`` ECO            stopped  stopped  +15 est  398      stopped 426,134 (core)   Runs slice-place-9 to top-drt-8
+``top-eco-3``        ``biggar_cbt`` ECO            stopped  stopped  stopped  398      stopped 426,134 (core)   Runs slice-place-9 to top-drt-8
+``top-eco-4``        ``biggar_cbt`` ECO            failed   failed   failed   0        failed  426,134 (core)   Runs slice-place-9 to top-drt-8
+``top-grt-15``       ``biggar_cbt`` global route   stopped  stopped  stopped  0        not run 426,134 (core)   Runs slice-place-9 to top-drt-8
+``top-grt-16``       ``biggar_cbt`` global route   -150.5   -13.2    +2.7     0        not run 426,134 (core)   Runs slice-place-9 to top-drt-8
+``top-drt-8``        ``biggar_cbt`` detailed route -135.4   -8.7     -19.3    0        0       426,134 (core)   Runs slice-place-9 to top-drt-8
+``signoff-top-4``    ``biggar_cbt`` sign-off       -135.4   -11.3    -19.3    0        not run 426,134 (core)   Runs slice-place-9 to top-drt-8
+``flat-timing-3``    both           flat timing    +14.6    0        -76.0    n/a      n/a     n/a              Runs slice-place-9 to top-drt-8
+``signoff-slice-2``  ``cbt_slice``  sign-off       -841.0   -908.2   -13.7    130      not run 41,966 (core)    Runs slice-place-9 to top-drt-8
+``signoff-top-5``    ``biggar_cbt`` sign-off       -134.1   -11.4    -22.4    0        not run 426,134 (core)   Runs slice-place-9 to top-drt-8
+``flat-timing-4``    both           flat timing    -840.9   -7,217   +14.9    n/a      n/a     n/a              Runs slice-place-9 to top-drt-8
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows of routed runs give the flow's timing on the extracted SPEF of each
 corner, and the top's row ``top-drt-6`` that of its final stage on the slice
 of run ``slice-drt-3``. Runs marked ``stopped`` were ended by hand, and their
-record says why.
+record says why. Rows ``signoff-top-2`` to ``signoff-top-5`` and ``signoff-slice-2`` ran
+some of the sign-off command's checks alone (``--only``), which their record
+names.
 
 Run ``slice-gpl-2`` repeats ``slice-gpl-1`` on the RTL after the merge's
 compare was shortened and empty leaves were removed ahead of rework steps. It

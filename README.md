@@ -11,10 +11,10 @@ tracker slices (`cbt_slice`, four `fakeram7_64x256` each) under the top
 
 ![Biggar-CBT top, routed](runs/biggar_cbt_routed.png)
 
-The picture shows the routed top (run `top-drt-7`), with the eight slices in
+The picture shows the routed top (run `top-drt-8`), with the eight slices in
 two rows, the hub and the keep-out at the north edge, the top's cells in the
 west strip, the spine and the hub, and the column channels with no rows in
-their middle. The routed slice (run `slice-drt-3`) is in
+their middle. The routed slice (run `slice-drt-4`) is in
 `runs/cbt_slice_routed.png`, with its SRAM stacks at the north corners. The
 pictures are written by `flow/image.tcl`.
 
@@ -26,41 +26,55 @@ branch coverage on it (run `bench-5`, coverage in CI). The die outline
 follows from the slice's area at 53% utilization and is derived in the
 Biggar-CBT Integration Notes, section 1.
 
-Both levels are routed and streamed on this RTL. The sign-off command ran
-whole at the slice (run `signoff-slice-1`), and at the top every check but
-DRC and the closing project checks, which had not finished when this pass
-was recorded (run `signoff-top-1`; routing ran on its own and passes). The records are in
-`runs/route_8.rst`. The slice passes 17 checks, among them the
-bench, coverage, mutants, equivalence, crossings, grid, placement, DRC and
-LVS, and misses setup by 1,740.8 ps at the slow corner. Its worst paths are
-long nets that no stage buffered: one drain-engine net is routed over 513 um
-to 21 loads and has 912 ps of wire delay, where placement repair saw a slew
-of 213 ps. The slice also misses its size bar (98,786 cells against 78,000),
-the slew limit on 2,276 pins, the port-register clock spread (70.8 against
-53.3 ps) and its RTL comparison, whose unpaired registers are not yet
-diagnosed.
+Both levels are routed and streamed on this RTL. The records of this pass are
+in Biggar-CBT Runs, record "Runs slice-place-9 to top-drt-8", and those of
+the pass before in "Runs slice-drt-3 to top-eco-1". The sign-off command ran
+whole at the slice (run `signoff-slice-1`), where it passes 17 checks, among
+them the bench, coverage, mutants, equivalence, crossings, grid, placement,
+DRC and LVS. At the top every check but DRC and the closing project checks
+ran (run `signoff-top-1`), and the timing checks of both levels ran again on this pass's routes (runs
+`signoff-slice-2`, `signoff-top-4`, `signoff-top-5`). The top's DRC reads the layout in 875 windows
+and has not finished in any run.
 
-The top's clock was rebuilt in this pass with its own trunk to the slice
-pins and one shared delay line ahead of its register tree (commit 069d054),
-which took the routed top on the same slice from -705.1 to -135.5 ps setup and
-from -612.1 to -132.8 ps hold at the slow corner. It routes with no violations
-(run `top-drt-7`) and meets setup at the typical and fast corners. In its sign-off run the
-top passes the bench, coverage, mutants, equivalence, the RTL comparison,
-crossings, grid, placement, LVS, constraints and exceptions, and misses
-setup at the slow corner (-135.5 ps, the slice-to-slice feedthrough ready),
-hold at the command inputs (-84.9 to -119.1 ps), the shift mode's APB reset
-removal (-832.8 ps), the port-register clock spread (80.9 ps) and slew on 14
-pins. Its DRC had checked 133 of 875 windows when this pass was recorded.
+The slice routed in run `slice-drt-3` misses setup by 1,740.8 ps at the slow
+corner, on long nets that no stage had buffered (one drain-engine net is
+routed over 513 um to 21 loads, with 912 ps of wire delay). Its placement
+repair now bounds every wire at 100 um, which added 4,005 buffers and took
+the slice after its tree from -411.1 to -358.8 ps on placement parasitics
+(runs `slice-place-9`, `slice-cts-10`). Routed (run `slice-drt-4`), it misses setup by 841.0 ps at the slow corner,
+against 1,740.8 ps before, with 2 route violations at two SRAM read data
+pins, as before. Its worst path now starts at an SRAM's read data, whose wire
+to the first gate takes 839 ps. The slice also
+misses its size bar (98,786 cells against 78,000), the slew limit, the
+port-register clock spread and its RTL comparison, whose unpaired registers
+are not yet diagnosed.
 
-An ECO stage on the routed database (`make slice-eco`, `make top-eco`)
-repaired slew and hold on both levels' extracted parasitics, judged on the
-estimate for the changed nets, but its incremental route failed at the top
-(314 nets left unjoined, run `top-eco-1`) and was stopped at the slice, so
-the chain that `make` builds leaves it out and the fill reads the detailed
-route. The gate-level failures of the
+The top was routed again from its tree (runs `top-grt-16`, `top-drt-8`).
+Its global route stage now pads early port registers and moves late ones on
+their leaf nets (`flow/port_clock.tcl`), and repairs hold with the buffers
+estimated from placement, which took the stage's hold repair from no pass in
+18 minutes to 2,514 buffers. On the routed top, with the slice views of the route before, hold went from
+-119.1 ps to met at the slow corner and from -84.9 to -19.3 ps at the fast
+corner (runs `signoff-top-1`, `signoff-top-4`),
+and the port registers from 13 to 1 of 299 beyond the 53.3 ps bar at the slow
+corner. Setup at the slow corner stays at -135.4 ps on the slice-to-slice
+feedthrough ready, whose 688 ps inside the slice come from the slice's view.
+On the views of the new slice route the top reads -134.1 ps setup and
+-22.4 ps hold at the fast corner (run `signoff-top-5`). Its delay line was
+tuned to the older views, so the slices' registers now sit 59 to 78 ps after
+the top's mean, and a new tree for the top is the next step there.
+The shift mode's reset ports are now bounded and cut for hold as in `func`,
+which removed its -832.8 ps removal miss (run `signoff-top-2`).
+
+The ECO stage (`make slice-eco`, `make top-eco`) repairs slew and hold on
+the extracted parasitics, and at the top reroutes every signal net, but a
+fresh global route of the routed top overflows on one register-tree
+repeater net that crosses `u_slice_4` (runs `top-eco-2` to `top-eco-4`), so
+the chain that `make` builds leaves it out. The gate-level failures of the
 sign-off command (`gatesim`, and with it `power` and `ir`) come from its
-simulation model of clock-gated flops and stand as 'tool:' rows. The
-project's own gate-level bench (`make gate-bench`) stands in for it. On the routed
+simulation model of clock-gated flops and stand as 'tool:' rows; the command
+is the same installation (1.6d) as in run `signoff-slice-1`. The project's
+own gate-level bench (`make gate-bench`) stands in for it. On the routed
 netlists of runs `top-drt-7` and `slice-drt-3` it passes all 12 bench runs,
 with 8 cycles of acknowledge latency on every slice (run `gatesim-2`).
 
@@ -69,22 +83,22 @@ names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -1,740.8 ps setup at SS, -13.0 ps hold at FF; top -135.5 ps setup at SS (met at TT and FF), -119.1 ps hold at SS and -84.9 ps at FF; all routed | `signoff-slice-1`, `signoff-top-1` |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -841.0 ps setup at SS, -591.5 ps at TT, -454.0 ps at FF, -13.7 ps hold at FF; top on these slice views -134.1 ps setup at SS (met at TT and FF), hold met at SS and TT, -22.4 ps at FF; all routed | `signoff-slice-2`, `signoff-top-5` |
 | Update interval | one update per 6 cycles at merge width 32 | 6 cycles | `signoff-slice-1` |
 | Merge compare width | 16 to 32 | 32 | `signoff-slice-1` |
 | Acknowledge latency | at most 11 cycles, every slice | 8 cycles on every slice, gate level, routed netlists | `gatesim-2` |
 | Slice size | about 26,000 cells (bar 78,000) | 98,786 cells routed, buffers and ties aside (100,139 after synthesis) | `signoff-slice-1` |
-| Slice utilization | 53% | 56.4% routed | `slice-drt-3` |
-| Top size | about 15,000 own cells | 17,431 cells routed, taps aside | `top-drt-7` |
-| Die outline | about 2:1, long side east-west | 924.048 x 464.400 um (1.990) | `top-drt-7` |
-| SLVT share | at most 25% of cells | slice 4.0%, top 2.1%, routed | `slice-drt-3`, `top-drt-7` |
+| Slice utilization | 53% | 57.4% routed | `slice-drt-4` |
+| Top size | about 15,000 own cells | 19,950 cells routed, taps aside | `top-drt-8` |
+| Die outline | about 2:1, long side east-west | 924.048 x 464.400 um (1.990) | `top-drt-8` |
+| SLVT share | at most 25% of cells | slice 4.1%, top 1.8%, routed | `slice-drt-4`, `top-drt-8` |
 | Mutants | 85% of 30, 70% of 20 in control | top passes; slice's own draw passes | `signoff-top-1`, `signoff-slice-1` |
-| Scan flush | every chain | slice 4 chains, top 5 chains with the slices' traced chains, routed netlists | `slice-drt-3`, `top-drt-7` |
+| Scan flush | every chain | slice 4 chains, top 5 chains with the slices' traced chains, routed netlists | `slice-drt-3`, `top-drt-8` |
 | Four-state reset | no control output unknown | passes (62 control outputs) | commit bfc3dea |
-| Global route | no overflow | slice 109, top 0 | `slice-grt-8`, `top-grt-14` |
-| DRC, LVS, antennas | clean | slice DRC and LVS pass, 2 route violations; top LVS and routing pass, DRC not finished | `signoff-slice-1`, `signoff-top-1` |
+| Global route | no overflow | slice 130, top 0 | `slice-grt-11`, `top-grt-16` |
+| DRC, LVS, antennas | clean | slice DRC and LVS pass, 2 route violations; top LVS and routing pass, DRC not finished (25 of 875 windows in 36 minutes) | `signoff-slice-1`, `signoff-top-1`, `signoff-top-3` |
 | IR drop | 3% per rail (2.5% top, 0.5% slice) | not measured: the command's gate-level workload fails under its model | `signoff-slice-1` |
-| Flat timing, both modes and corners | closed | func: setup -1,740.8 ps at SS and -963.7 ps at FF, inside the slices; hold -68.4 ps at SS, -76.0 ps at FF; slice-boundary segments down to -198.8 ps (drain links, SS); shift at SS: setup +14.6 ps, hold -834.4 ps on presetn; shift at FF not run | `flat-timing-2` |
+| Flat timing, both modes and corners | closed | func at SS on the routes of runs `top-drt-8` and `slice-drt-4`: setup -840.9 ps inside the slices, hold +14.9 ps, slice-boundary segments down to -193.9 ps (drain links); on the routes of runs `top-drt-7` and `slice-drt-3`: func at FF setup -963.7 ps inside the slices, hold -76.0 ps; shift setup +14.6 ps at SS and +345.5 ps at FF, hold -28.7 ps at SS and -76.0 ps at FF | `flat-timing-4`, `flat-timing-2`, `flat-timing-3` |
 
 Open items stand in `signoff/pending` with their figures. The project's own
 checks are `make check-reset-x`, `scan-flush`, `flat-timing`, `gate-bench`,
@@ -136,13 +150,12 @@ left, so that a detailed route can count the violations. Without it the stage
 fails on overflow. `GRT_HOLD_REPAIR=0` leaves out the hold repair of that
 stage. `CTS_SETUP_REPAIR=0` makes the clock tree stage repair hold only,
 because a setup round at the slice's miss takes most of an hour. In this pass
-the slice ran through `make` to its tree (with `CTS_SETUP_REPAIR=0`), and its
-later stages one at a time with `flow/run_stage.sh`, with
-`ROUTE_ALLOW_CONGESTION=1` and `GRT_HOLD_REPAIR=0`. The top ran stage by stage
-with `flow/run_stage.sh` from its floorplan: through placement on slice views
-written from the slice's placement (run `top-place-11`), and from the tree on
-(runs `top-cts-11` to `top-drt-7`) on the final views of run `slice-drt-3`,
-with `GRT_HOLD_REPAIR=0` and `DETAIL_ROUTE_ITERATIONS=20`. `make` runs the
+the slice ran stage by stage with `flow/run_stage.sh` from the global
+placement of run `slice-drt-3`: its tree with `CTS_SETUP_REPAIR=0`, its
+global route with `ROUTE_ALLOW_CONGESTION=1` and `GRT_HOLD_REPAIR=0`, and its
+detailed route with `DETAIL_ROUTE_ITERATIONS=30`. The top ran from its tree
+of run `top-cts-11` on the final views of run `slice-drt-3`, with hold repair
+in its global route and `DETAIL_ROUTE_ITERATIONS=20`. `make` runs the
 same scripts on the final views throughout.
 
 The sign-off command's `--record` wrote `runs/signoff.csv` in run
