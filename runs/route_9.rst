@@ -379,8 +379,14 @@ pins over the slew limit, slow  1,194, worst 1.93 ns         11, worst 880 ps
 =============================== ============================ ============================
 
 The slice's slew misses fell from 2,276 to 1,194 pins at the slow corner
-(run ``signoff-slice-1``: worst 2.76 ns). The clock and routing checks of both runs had not reported when
-this record was written.
+(run ``signoff-slice-1``: worst 2.76 ns). At the slice, whose flow has no port register step yet, the
+port registers sit up to 95.6 ps from the mean at the slow corner (29 of 597
+over the 53.3 ps bar, worst ``u_drain/drn_data[28]``), against 70.8 ps (65
+over) on the route of run ``slice-drt-3``, and 6 clock pins exceed 60 ps of
+slew at the typical corner (71.5 ps). At the top the clock check gives the
+figures of run ``signoff-top-4`` (section 3.2), since the slice's views do
+not enter it. The slice's routing check had not reported when this record
+was written.
 
 8. Not Run
 ==========
