@@ -174,3 +174,41 @@ segments miss hold as in ``func`` (down to -26.8 ps on the broadcast of
 ``u_slice_0``, and -33.4 ps at the report port), and the design misses hold
 by 76.0 ps.
 
+5. Flat Slack of the Latest Routes
+==================================
+
+The top of run ``top-drt-8`` and the slice of run ``slice-drt-4`` were timed
+flat in mode ``func`` at the slow corner (run ``flat-timing-4``) and at the
+fast corner (run ``flat-timing-5``). Inside the slices setup misses by
+840.9 ps at the slow and 454.0 ps at the fast corner. The next table gives
+the worst slack of each segment at the slow corner, setup over hold, in ps.
+
+======= ============== ============== ============== ============== ============== ============== ============== ==============
+Segment ``u_slice_0``  ``u_slice_1``  ``u_slice_2``  ``u_slice_3``  ``u_slice_4``  ``u_slice_5``  ``u_slice_6``  ``u_slice_7``
+======= ============== ============== ============== ============== ============== ============== ============== ==============
+bc      306.0 / 113.2  199.7 / 263.8  205.3 / 231.8  -57.1 / 408.8  284.6 / 125.3  200.7 / 283.2  201.8 / 218.1  -56.6 / 361.1
+st      427.2 / 84.7   591.2 / 103.6  40.5 / 106.9   -84.6 / 231.3  442.6 / 111.6  597.9 / 99.9   58.7 / 104.9   -82.7 / 241.0
+ctl     89.7 / 175.1   263.8 / 186.3  267.8 / 152.9  29.4 / 318.5   78.8 / 154.5   269.8 / 179.5  273.9 / 133.0  29.3 / 311.8
+link    -192.8 / 240.9 -192.8 / 49.8  -193.2 / 54.9  -193.2 / 239.7 -192.8 / 241.3 -192.8 / 56.1  -193.9 / 53.7  -193.9 / 239.8
+======= ============== ============== ============== ============== ============== ============== ============== ==============
+
+The report stream at the top's ports has -175.2 ps setup and +43.6 ps hold
+at the slow corner. The next table gives the segments at the fast corner,
+setup over hold, in ps.
+
+======= ============== ============== ============== ============== ============== ============== ============== ==============
+Segment ``u_slice_0``  ``u_slice_1``  ``u_slice_2``  ``u_slice_3``  ``u_slice_4``  ``u_slice_5``  ``u_slice_6``  ``u_slice_7``
+======= ============== ============== ============== ============== ============== ============== ============== ==============
+bc      615.1 / -33.6  635.5 / 92.4   643.6 / 67.5   401.5 / 194.9  591.8 / -25.9  620.7 / 70.3   645.1 / 60.2   401.2 / 150.7
+st      707.8 / -1.7   814.7 / 4.7    353.5 / 42.6   259.4 / 126.8  731.1 / 21.1   820.5 / 2.3    374.7 / 43.4   260.9 / 139.3
+ctl     478.7 / 3.6    645.7 / 74.1   599.3 / 32.9   442.0 / 168.6  478.4 / -5.8   618.8 / 70.6   646.3 / 24.6   441.8 / 165.4
+link    281.2 / 101.3  281.2 / 36.2   281.6 / 25.7   281.6 / 101.3  281.4 / 101.6  281.4 / 26.9   281.4 / 15.8   281.4 / 101.4
+======= ============== ============== ============== ============== ============== ============== ============== ==============
+
+The report stream has +71.6 ps setup and -5.1 ps hold at the fast corner.
+The segments miss as they did on the routes before: the drain links and the
+far column's broadcast and status return in setup at the slow corner, and
+the broadcast of column 0 in hold at the fast corner. The new slice route
+changed neither the slice's feedthrough and drain logic nor its pins, so the
+link misses stay where the slice's own paths put them. Mode ``shift`` was not
+timed flat on these routes.

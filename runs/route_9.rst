@@ -385,10 +385,28 @@ over the 53.3 ps bar, worst ``u_drain/drn_data[28]``), against 70.8 ps (65
 over) on the route of run ``slice-drt-3``, and 6 clock pins exceed 60 ps of
 slew at the typical corner (71.5 ps). At the top the clock check gives the
 figures of run ``signoff-top-4`` (section 3.2), since the slice's views do
-not enter it. The slice's routing check had not reported when this record
-was written.
+not enter it. The slice's routing check passes 5 of its 6 items and fails on
+the 2 M4 spacing violations at the SRAM read data pins.
 
-8. Not Run
+8. Project Checks on the New Routes
+===================================
+
+Flat timing in mode ``func`` at the fast corner on the new pair (run
+``flat-timing-5``, 4 threads) gives -454.0 ps setup inside the slices and
+-39.1 ps hold. Every segment meets setup. The segment hold misses are the
+broadcast of ``u_slice_0`` and ``u_slice_4`` (-33.6 and -25.9 ps), the status
+return of ``u_slice_0`` (-1.7 ps), the control bus of ``u_slice_4`` (-5.8 ps)
+and the report port (-5.1 ps), much as in run ``flat-timing-2``.
+
+The gate-level bench on the routed netlists of runs ``top-drt-8`` and
+``slice-drt-4`` (run ``gatesim-3``, 3 threads, 823 s to build) passes all 12
+runs, and the workload run measures 8 cycles of acknowledge latency on each
+of the eight slices::
+
+    slice 7  max   8 cycles  limit 11     332 commands  PASS
+    PASS (gate_top, 12 of 12 runs in BENCH PASS, latency limit 11 in +test=workload +seed=1)
+
+9. Not Run
 ==========
 
 The following was not run in this pass, or did not finish:
@@ -407,9 +425,9 @@ The following was not run in this pass, or did not finish:
   (``u_merge.pack_total``, ``u_sequencer.region_next``); whether the pairing
   alone explains the 8,280 differing registers was not established,
 - a whole sign-off run at the slice on the route of run ``slice-drt-4``,
-  and flat timing on the new pair at the fast corner and in mode ``shift``,
-- the scan flush and the gate-level bench on the netlists of runs
-  ``slice-drt-4`` and ``top-drt-8``, which run for about 40 and 20 minutes;
-  the slice's chains were stitched at its global placement, which this pass
-  kept,
+  and flat timing on the new pair in mode ``shift``,
+- the scan flush on the netlist of run ``slice-drt-4``, which runs for about
+  40 minutes; the slice's chains were stitched at its global placement,
+  which this pass kept, and the top's five chains pass on the route of run
+  ``top-drt-8`` with the slice of run ``slice-drt-3``,
 - a new tree for the top on the views of run ``slice-drt-4`` (section 3.3).

@@ -120,6 +120,8 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``signoff-slice-2``  ``cbt_slice``  sign-off       -841.0   -908.2   -13.7    130      not run 41,966 (core)    Runs slice-place-9 to top-drt-8
 ``signoff-top-5``    ``biggar_cbt`` sign-off       -134.1   -11.4    -22.4    0        not run 426,134 (core)   Runs slice-place-9 to top-drt-8
 ``flat-timing-4``    both           flat timing    -840.9   -7,217   +14.9    n/a      n/a     n/a              Runs slice-place-9 to top-drt-8
+``flat-timing-5``    both           flat timing    -454.0   -189.3   -39.1    n/a      n/a     n/a              Runs slice-place-9 to top-drt-8
+``gatesim-3``        both           gate-level     n/a      n/a      n/a      n/a      n/a     n/a              Runs slice-place-9 to top-drt-8
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows of routed runs give the flow's timing on the extracted SPEF of each

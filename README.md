@@ -75,8 +75,8 @@ sign-off command (`gatesim`, and with it `power` and `ir`) come from its
 simulation model of clock-gated flops and stand as 'tool:' rows; the command
 is the same installation (1.6d) as in run `signoff-slice-1`. The project's
 own gate-level bench (`make gate-bench`) stands in for it. On the routed
-netlists of runs `top-drt-7` and `slice-drt-3` it passes all 12 bench runs,
-with 8 cycles of acknowledge latency on every slice (run `gatesim-2`).
+netlists of runs `top-drt-8` and `slice-drt-4` it passes all 12 bench runs,
+with 8 cycles of acknowledge latency on every slice (run `gatesim-3`).
 
 The targets and the measured results are given in the next table. Each figure
 names the run that made it (records in `runs/`).
@@ -86,7 +86,7 @@ names the run that made it (records in `runs/`).
 | Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -841.0 ps setup at SS, -591.5 ps at TT, -454.0 ps at FF, -13.7 ps hold at FF; top on these slice views -134.1 ps setup at SS (met at TT and FF), hold met at SS and TT, -22.4 ps at FF; all routed | `signoff-slice-2`, `signoff-top-5` |
 | Update interval | one update per 6 cycles at merge width 32 | 6 cycles | `signoff-slice-1` |
 | Merge compare width | 16 to 32 | 32 | `signoff-slice-1` |
-| Acknowledge latency | at most 11 cycles, every slice | 8 cycles on every slice, gate level, routed netlists | `gatesim-2` |
+| Acknowledge latency | at most 11 cycles, every slice | 8 cycles on every slice, gate level, routed netlists | `gatesim-3` |
 | Slice size | about 26,000 cells (bar 78,000) | 98,786 cells routed, buffers and ties aside (100,139 after synthesis) | `signoff-slice-1` |
 | Slice utilization | 53% | 57.4% routed | `slice-drt-4` |
 | Top size | about 15,000 own cells | 19,950 cells routed, taps aside | `top-drt-8` |
@@ -98,7 +98,7 @@ names the run that made it (records in `runs/`).
 | Global route | no overflow | slice 130, top 0 | `slice-grt-11`, `top-grt-16` |
 | DRC, LVS, antennas | clean | slice DRC and LVS pass, 2 route violations; top LVS and routing pass, DRC not finished (25 of 875 windows in 36 minutes) | `signoff-slice-1`, `signoff-top-1`, `signoff-top-3` |
 | IR drop | 3% per rail (2.5% top, 0.5% slice) | not measured: the command's gate-level workload fails under its model | `signoff-slice-1` |
-| Flat timing, both modes and corners | closed | func at SS on the routes of runs `top-drt-8` and `slice-drt-4`: setup -840.9 ps inside the slices, hold +14.9 ps, slice-boundary segments down to -193.9 ps (drain links); on the routes of runs `top-drt-7` and `slice-drt-3`: func at FF setup -963.7 ps inside the slices, hold -76.0 ps; shift setup +14.6 ps at SS and +345.5 ps at FF, hold -28.7 ps at SS and -76.0 ps at FF | `flat-timing-4`, `flat-timing-2`, `flat-timing-3` |
+| Flat timing, both modes and corners | closed | func on the routes of runs `top-drt-8` and `slice-drt-4`: setup -840.9 ps at SS and -454.0 ps at FF inside the slices, hold +14.9 ps at SS and -39.1 ps at FF, slice-boundary segments down to -193.9 ps setup (drain links, SS) and -33.6 ps hold (broadcast, FF); shift on the routes of runs `top-drt-7` and `slice-drt-3`: setup +14.6 ps at SS and +345.5 ps at FF, hold -28.7 ps at SS and -76.0 ps at FF | `flat-timing-4`, `flat-timing-5`, `flat-timing-3` |
 
 Open items stand in `signoff/pending` with their figures. The project's own
 checks are `make check-reset-x`, `scan-flush`, `flat-timing`, `gate-bench`,
