@@ -210,5 +210,6 @@ The segments miss as they did on the routes before: the drain links and the
 far column's broadcast and status return in setup at the slow corner, and
 the broadcast of column 0 in hold at the fast corner. The new slice route
 changed neither the slice's feedthrough and drain logic nor its pins, so the
-link misses stay where the slice's own paths put them. Mode ``shift`` was not
-timed flat on these routes.
+link misses stay where the slice's own paths put them. In mode ``shift``
+(run ``flat-timing-6``) the slow corner passes, and at the fast corner the
+segments miss hold as in ``func`` and the report port by 35.1 ps.

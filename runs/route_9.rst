@@ -398,6 +398,15 @@ broadcast of ``u_slice_0`` and ``u_slice_4`` (-33.6 and -25.9 ps), the status
 return of ``u_slice_0`` (-1.7 ps), the control bus of ``u_slice_4`` (-5.8 ps)
 and the report port (-5.1 ps), much as in run ``flat-timing-2``.
 
+In mode ``shift`` on the same pair (run ``flat-timing-6``) the slow corner
+passes, with +21.2 ps setup and +0.2 ps hold, the first flat corner of the
+design to pass. At the fast corner setup is met (+353.4 ps) and hold misses
+by 50.4 ps, with the segment misses of mode ``func`` at that corner and
+-35.1 ps at the report port.
+
+The scan flush passes all four chains of the routed slice netlist of run
+``slice-drt-4`` (2,884, 2,884, 2,884 and 2,883 flops, 1,068 s in Verilator).
+
 The gate-level bench on the routed netlists of runs ``top-drt-8`` and
 ``slice-drt-4`` (run ``gatesim-3``, 3 threads, 823 s to build) passes all 12
 runs, and the workload run measures 8 cycles of acknowledge latency on each
@@ -425,9 +434,7 @@ The following was not run in this pass, or did not finish:
   (``u_merge.pack_total``, ``u_sequencer.region_next``); whether the pairing
   alone explains the 8,280 differing registers was not established,
 - a whole sign-off run at the slice on the route of run ``slice-drt-4``,
-  and flat timing on the new pair in mode ``shift``,
-- the scan flush on the netlist of run ``slice-drt-4``, which runs for about
-  40 minutes; the slice's chains were stitched at its global placement,
-  which this pass kept, and the top's five chains pass on the route of run
-  ``top-drt-8`` with the slice of run ``slice-drt-3``,
+- the top's scan flush with the slice of run ``slice-drt-4``; the top's five
+  chains pass on the route of run ``top-drt-8`` with the slice of run
+  ``slice-drt-3``, and the slice's own four chains pass on its new route,
 - a new tree for the top on the views of run ``slice-drt-4`` (section 3.3).

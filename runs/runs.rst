@@ -122,6 +122,7 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``flat-timing-4``    both           flat timing    -840.9   -7,217   +14.9    n/a      n/a     n/a              Runs slice-place-9 to top-drt-8
 ``flat-timing-5``    both           flat timing    -454.0   -189.3   -39.1    n/a      n/a     n/a              Runs slice-place-9 to top-drt-8
 ``gatesim-3``        both           gate-level     n/a      n/a      n/a      n/a      n/a     n/a              Runs slice-place-9 to top-drt-8
+``flat-timing-6``    both           flat timing    +21.2    0        -50.4    n/a      n/a     n/a              Runs slice-place-9 to top-drt-8
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows of routed runs give the flow's timing on the extracted SPEF of each

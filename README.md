@@ -93,12 +93,12 @@ names the run that made it (records in `runs/`).
 | Die outline | about 2:1, long side east-west | 924.048 x 464.400 um (1.990) | `top-drt-8` |
 | SLVT share | at most 25% of cells | slice 4.1%, top 1.8%, routed | `slice-drt-4`, `top-drt-8` |
 | Mutants | 85% of 30, 70% of 20 in control | top passes; slice's own draw passes | `signoff-top-1`, `signoff-slice-1` |
-| Scan flush | every chain | slice 4 chains, top 5 chains with the slices' traced chains, routed netlists | `slice-drt-3`, `top-drt-8` |
+| Scan flush | every chain | slice 4 chains on its new route; top 5 chains with the slices' traced chains, routed netlists | `slice-drt-4`, `top-drt-8` |
 | Four-state reset | no control output unknown | passes (62 control outputs) | commit bfc3dea |
 | Global route | no overflow | slice 130, top 0 | `slice-grt-11`, `top-grt-16` |
 | DRC, LVS, antennas | clean | slice DRC and LVS pass, 2 route violations; top LVS and routing pass, DRC not finished (25 of 875 windows in 36 minutes) | `signoff-slice-1`, `signoff-top-1`, `signoff-top-3` |
 | IR drop | 3% per rail (2.5% top, 0.5% slice) | not measured: the command's gate-level workload fails under its model | `signoff-slice-1` |
-| Flat timing, both modes and corners | closed | func on the routes of runs `top-drt-8` and `slice-drt-4`: setup -840.9 ps at SS and -454.0 ps at FF inside the slices, hold +14.9 ps at SS and -39.1 ps at FF, slice-boundary segments down to -193.9 ps setup (drain links, SS) and -33.6 ps hold (broadcast, FF); shift on the routes of runs `top-drt-7` and `slice-drt-3`: setup +14.6 ps at SS and +345.5 ps at FF, hold -28.7 ps at SS and -76.0 ps at FF | `flat-timing-4`, `flat-timing-5`, `flat-timing-3` |
+| Flat timing, both modes and corners | closed | on the routes of runs `top-drt-8` and `slice-drt-4`: func setup -840.9 ps at SS and -454.0 ps at FF inside the slices, hold +14.9 ps at SS and -39.1 ps at FF, slice-boundary segments down to -193.9 ps setup (drain links, SS) and -33.6 ps hold (broadcast, FF); shift passes at SS (+21.2 ps setup, +0.2 ps hold), hold -50.4 ps at FF | `flat-timing-4`, `flat-timing-5`, `flat-timing-6` |
 
 Open items stand in `signoff/pending` with their figures. The project's own
 checks are `make check-reset-x`, `scan-flush`, `flat-timing`, `gate-bench`,
