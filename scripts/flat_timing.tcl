@@ -363,6 +363,150 @@ proc report_segments {} {
 }
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+# Each slice port's budget is the share of the period spent outside the
+# slice, counted from the mean clock arrival at the slice's registers, as the
+# slice's SDC counts it. Outside is what the flat design needs: an input's
+# latest arrival, or for an output the period less its required time and
+# the setup uncertainty. Room is the largest budget that the slice's own path
+# leaves, and the two differ by the slack. Hierarchical pins have no timing
+# vertex, so the leaf pins just inside the boundary stand for them.
+set setup_uncertainty 32e-12
+
+proc slice_mean_arrivals {} {
+  global slices
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set slice [lindex [split [get_full_name $pin] /] 0]
+    if {$slice ni $slices} {
+      continue
+    }
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found clk]} {
+      continue
+    }
+    dict for {corner time} [dict get $found clk] {
+      dict lappend sums $slice $time
+    }
+  }
+  set means {}
+  foreach slice $slices {
+    if {![dict exists $sums $slice]} {
+      fail "no clk register clock arrival found in $slice"
+      continue
+    }
+    set times [dict get $sums $slice]
+    dict set means $slice [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+# {outside room} of one slice pin in seconds, or nothing without a timed path
+proc pin_budget {pin slice mean} {
+  global setup_uncertainty
+  set period [[sta::find_clock clk] period]
+  set input  [expr {[get_property $pin direction] eq "input"}]
+  set found {}
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set leaf [$pins next]
+    if {![$leaf is_leaf] || ![string match $slice/* [get_full_name $leaf]]} {
+      continue
+    }
+    if {!($input ? [$leaf is_load] : [$leaf is_driver])} {
+      continue
+    }
+    set vertex  [lindex [$leaf vertices] 0]
+    set latest  [sta::vertex_worst_arrival_path $vertex max]
+    set tightest [sta::vertex_worst_slack_path $vertex max]
+    if {$latest eq "NULL" || $tightest eq "NULL"} {
+      continue
+    }
+
+    # A vertex that no path reaches keeps an infinite time
+    set arrival  [$latest arrival]
+    set required [$tightest required]
+    if {abs($arrival) > 1e-6 || abs($required) > 1e-6} {
+      continue
+    }
+    if {$input} {
+      set budget [list [expr {$arrival - $mean}] [expr {$required - $mean}]]
+    } else {
+      set budget [list [expr {$period + $mean - $setup_uncertainty - $required}] \
+                       [expr {$period + $mean - $setup_uncertainty - $arrival}]]
+    }
+    if {![llength $found]} {
+      set found $budget
+    } else {
+      set found [list [expr {max([lindex $found 0], [lindex $budget 0])}] \
+                      [expr {min([lindex $found 1], [lindex $budget 1])}]]
+    }
+  }
+  $pins finish
+  return $found
+}
+
+proc share {seconds} {
+  set period [[sta::find_clock clk] period]
+  return [format "%s (%.1f%%)" [ps $seconds] [expr {100.0 * $seconds / $period}]]
+}
+
+proc report_budgets {} {
+  global slices
+  set groups {
+    bc        in  {bc_*}
+    ctl       in  {ctl_valid ctl_write ctl_addr* ctl_wdata*}
+    rst       in  {rst_n cfg_rst_n}
+    fti       in  {fti_valid fti_last fti_data*}
+    drn_ready in  {drn_ready}
+    fto_ready in  {fto_ready}
+    st        out {st_*}
+    ctl_rdata out {ctl_rdata*}
+    drn       out {drn_valid drn_last drn_data*}
+    fti_ready out {fti_ready}
+    fto       out {fto_valid fto_last fto_data*}
+  }
+  set means [slice_mean_arrivals]
+  sta::find_requireds
+  note ""
+  note "Slice port budgets, worst over the slices, ps and share of the period"
+  note [format "  %-10s %-4s %5s %18s %18s  %s" group dir pins outside room "pin of the worst outside share"]
+  foreach {group direction patterns} $groups {
+    set outside {}
+    set room {}
+    set where ""
+    set counted 0
+    foreach slice [dict keys $means] {
+      foreach pattern $patterns {
+        foreach pin [get_pins -quiet $slice/$pattern] {
+          set budget [pin_budget $pin $slice [dict get $means $slice]]
+          if {![llength $budget]} {
+            continue
+          }
+          incr counted
+          lassign $budget pin_outside pin_room
+          if {![llength $outside] || $pin_outside > $outside} {
+            set outside $pin_outside
+            set where [get_full_name $pin]
+          }
+          if {![llength $room] || $pin_room < $room} {
+            set room $pin_room
+          }
+        }
+      }
+    }
+    if {!$counted} {
+      fail "no timed pin in slice port group $group"
+      note [format "  %-10s %-4s %5s" $group $direction "none"]
+      continue
+    }
+    note [format "  %-10s %-4s %5d %18s %18s  %s" $group $direction $counted [share $outside] [share $room] $where]
+  }
+}
+
+# ============================================================================
 # Run
 # ============================================================================
 note "Flat timing of biggar_cbt with eight cbt_slice netlists"
@@ -389,6 +533,10 @@ if {[catch {
     elapsed crossings
     report_segments
     elapsed segments
+    if {$mode eq "func"} {
+      report_budgets
+      elapsed budgets
+    }
   }
 } message]} {
   fail "error: $message"
