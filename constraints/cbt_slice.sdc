@@ -59,26 +59,41 @@ set_load 5 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Each delay is the share of the period spent outside the slice. The table
-# in the Biggar-CBT Integration Notes, section 2, gives the reasons.
+# Each delay is the share of the period spent outside the slice, set from
+# flat timing of both routed levels. The Biggar-CBT Integration Notes,
+# section 2, derive them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set broadcast_in [get_ports {bc_* ctl_valid ctl_write ctl_addr* ctl_wdata*}]
-set reset_in     [get_ports {rst_n cfg_rst_n}]
-set link_in      [get_ports {fti_valid fti_last fti_data* drn_ready fto_ready}]
-set test_in      [get_ports {scan_in* scan_en test_mode}]
-set status_out   [get_ports {st_* ctl_rdata*}]
-set link_out     [get_ports {drn_valid drn_last drn_data* fti_ready fto_valid fto_last fto_data*}]
-set test_out     [get_ports {scan_out*}]
+set broadcast_in  [get_ports {bc_*}]
+set control_in    [get_ports {ctl_valid ctl_write ctl_addr* ctl_wdata*}]
+set reset_in      [get_ports {rst_n cfg_rst_n}]
+set link_in       [get_ports {fti_valid fti_last fti_data*}]
+set drain_ready   [get_ports {drn_ready}]
+set through_ready [get_ports {fto_ready}]
+set test_in       [get_ports {scan_in* scan_en test_mode}]
+set status_out    [get_ports {st_*}]
+set read_out      [get_ports {ctl_rdata*}]
+set drain_out     [get_ports {drn_valid drn_last drn_data*}]
+set link_ready    [get_ports {fti_ready}]
+set through_out   [get_ports {fto_valid fto_last fto_data*}]
+set test_out      [get_ports {scan_out*}]
 
-set_input_delay  {*}$outside -max [expr {0.50 * $period}] $broadcast_in
-set_input_delay  {*}$outside -max [expr {0.40 * $period}] $reset_in
-set_input_delay  {*}$outside -max [expr {0.40 * $period}] $link_in
+set_input_delay  {*}$outside -max [expr {0.60 * $period}] $broadcast_in
+set_input_delay  {*}$outside -max [expr {0.55 * $period}] $control_in
+set_input_delay  {*}$outside -max [expr {0.35 * $period}] $reset_in
+set_input_delay  {*}$outside -max [expr {0.37 * $period}] $link_in
+set_input_delay  {*}$outside -max [expr {0.32 * $period}] $drain_ready
+set_input_delay  {*}$outside -max [expr {0.30 * $period}] $through_ready
 set_input_delay  {*}$outside -max [expr {0.40 * $period}] $test_in
-set_output_delay {*}$outside -max [expr {0.60 * $period}] $status_out
-set_output_delay {*}$outside -max [expr {0.60 * $period}] $link_out
+set_output_delay {*}$outside -max [expr {0.72 * $period}] $status_out
+set_output_delay {*}$outside -max [expr {0.65 * $period}] $read_out
+set_output_delay {*}$outside -max [expr {0.65 * $period}] $drain_out
+set_output_delay {*}$outside -max [expr {0.70 * $period}] $link_ready
+set_output_delay {*}$outside -max [expr {0.60 * $period}] $through_out
 set_output_delay {*}$outside -max [expr {0.60 * $period}] $test_out
 
-set_input_delay  {*}$outside -min 0 [concat $broadcast_in $reset_in $link_in $test_in]
-set_output_delay {*}$outside -min 0 [concat $status_out $link_out $test_out]
+set all_in  [concat $broadcast_in $control_in $reset_in $link_in $drain_ready $through_ready $test_in]
+set all_out [concat $status_out $read_out $drain_out $link_ready $through_out $test_out]
+set_input_delay  {*}$outside -min 0 $all_in
+set_output_delay {*}$outside -min 0 $all_out

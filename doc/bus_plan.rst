@@ -213,3 +213,17 @@ changed neither the slice's feedthrough and drain logic nor its pins, so the
 link misses stay where the slice's own paths put them. In mode ``shift``
 (run ``flat-timing-6``) the slow corner passes, and at the fast corner the
 segments miss hold as in ``func`` and the report port by 35.1 ps.
+
+6. Port Budgets from Flat Timing
+================================
+
+The flat run of these routes was repeated with the share that each slice
+port spends outside the slice (run ``flat-timing-7``, the same slack as run
+``flat-timing-4``), and the slice's port budgets were set again from it. The
+Biggar-CBT Integration Notes, section 2, give the shares, the rules and the
+new budgets. On the drain links the sending slice now keeps 32% of the
+period for its drain data and 27% for the feedthrough ready, and 5% is left
+for the channel. The link misses above come from the receiving slice's ready
+path, which spends 82.6% of the period inside, against 65% in the new
+budget. The status return of column 3 spends 79.1% outside the slice, where
+the budget gives the top 72%.

@@ -140,25 +140,67 @@ the west strip and held there through global placement.
 =====================
 
 Each budget is the share of the 1.0667 ns period spent outside the slice, as
-an input or output delay against the mean clock arrival. The next table gives
-the budgets and their reasons.
+an input or output delay against the mean clock arrival at the slice's
+registers. Every minimum delay is 0. The port drivers are
+``BUFx4_ASAP7_75t_R`` and the loads 5 fF, as at the top.
 
-=============================================== ===== ====== ==================================================================
-Ports                                           Dir   Budget Reason
-=============================================== ===== ====== ==================================================================
-``bc_*``, ``ctl_valid``, ``ctl_write``,         in    50%    launched by top registers in the west strip or hub, up to 400 um
-``ctl_addr``, ``ctl_wdata``                                  of repeated wire; the slice registers them at its pins
-``rst_n``, ``cfg_rst_n``                        in    40%    registered resets, which fan out again to every register inside
-``fti_*``, ``drn_ready``, ``fto_ready``         in    40%    a neighbour's or the hub's register across a 12 um channel; 60%
-                                                             is left for the feedthrough and drain handshakes
-``scan_in``, ``scan_en``, ``test_mode``         in    40%    as the other control inputs
-``st_*``, ``ctl_rdata``                         out   60%    registered in the slice; up to 400 um to the hub or west strip
-``drn_*``, ``fto_*``, ``fti_ready``             out   60%    registered in the slice; the receiver's 60% matches the sender's
-``scan_out``                                    out   60%    registered in the slice
-=============================================== ===== ====== ==================================================================
+The first estimate gave 50% to the broadcast and control inputs, 40% to the
+other inputs and 60% to every output. On the drain links, where one slice's
+output meets the next slice's input across a 12 um channel, those two shares
+add up to the whole period and leave nothing for the channel and the setup
+uncertainty. The budgets were therefore set again from flat timing of the
+routed top and slices with extracted parasitics, in mode ``func`` at the
+slow corner (run ``flat-timing-7``, on the routes of runs ``top-drt-8`` and
+``slice-drt-4``). For each port group the flat run gives two shares, both
+worst over the eight slices. Outside is what the flat design spends beyond
+the boundary, and room is the largest budget that the slice's own path
+leaves (the period less the 3% setup uncertainty and the inside delay).
 
-Every minimum delay is 0. The port drivers are ``BUFx4_ASAP7_75t_R`` and the
-loads 5 fF, as at the top.
+The budgets follow three rules:
+
+- A port towards the top gets its measured outside share, rounded up to the
+  next 5%.
+- A registered output keeps at least 25% inside, for the port register's
+  clock spread, its clock-to-output delay and the pin's buffer. The status
+  output is held there, so the top must shorten its own path (see below).
+- The two ends of a slice-to-slice link share the period. The sending slice
+  gets a fixed inside share, 5% is left for the channel and the clock
+  difference between the two slices, and the receiving slice gets the rest.
+  The drain data (``drn_*`` into ``fti_*``) sends with 32% inside and
+  receives with 60%. The feedthrough ready (``fti_ready`` into
+  ``drn_ready``) sends with 27% and receives with 65%.
+
+The next table gives the measured shares, the first and the new budget.
+
+=============================== ===== ======= ======= ===== ===== ==================================
+Ports                           Dir   Outside Room    First New   Slice inside against its new share
+=============================== ===== ======= ======= ===== ===== ==================================
+``bc_*``                        in    59.5%   54.1%   50%   60%   42.9% against 37%
+``ctl_valid``, ``ctl_write``,   in    54.8%   56.7%   50%   55%   40.3% against 42%
+``ctl_addr``, ``ctl_wdata``
+``rst_n``, ``cfg_rst_n``        in    34.5%   24.7%   40%   35%   72.3% against 62%
+``fti_*``                       in    45.7%   47.5%   40%   37%   49.5% against 60%
+``drn_ready``                   in    32.7%   14.4%   40%   32%   82.6% against 65%
+``fto_ready``                   in    27.1%   31.1%   40%   30%   65.9% against 67%
+``scan_in``, ``scan_en``,       in    n/a     n/a     40%   40%   timed in ``shift`` only
+``test_mode``
+``st_*``                        out   79.1%   68.3%   60%   72%   28.7% against 25%
+``ctl_rdata``                   out   62.3%   67.4%   60%   65%   29.6% against 32%
+``drn_*``                       out   62.4%   49.2%   60%   65%   47.8% against 32%
+``fti_ready``                   out   83.0%   65.5%   60%   70%   31.5% against 27%
+``fto_*``                       out   59.5%   55.3%   60%   60%   41.7% against 37%
+``scan_out``                    out   n/a     n/a     60%   60%   timed in ``shift`` only
+=============================== ===== ======= ======= ===== ===== ==================================
+
+The slice routed in run ``slice-drt-4`` is over its new inside share on the
+broadcast, reset, drain-ready, status, drain and feedthrough ports. The
+largest gaps are the drain engine's ready path (82.6% inside, from
+``drn_ready`` through the output stage's shift enable to every drain data
+register) and the drain port registers, whose clock arrives up to 96 ps
+after the slice's mean. The top must shorten the status return of column 3
+from 79.1% to 72%, which is 76 ps, by placing its hub station nearer that
+column or by a station of its own, for which the acknowledge schedule has
+three spare cycles (Biggar-CBT Specification, section 4.1).
 
 3. Timing Constraints
 =====================

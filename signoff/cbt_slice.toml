@@ -50,8 +50,8 @@ reason = "scan flip-flops and chains are inserted after synthesis; the RTL ties 
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# The slice's own first estimate, as a share of the clk period spent outside
-# the slice. The Biggar-CBT Integration Notes, section 2, give the reasons.
+# Share of the clk period spent outside the slice, set from flat timing of
+# both routed levels (Biggar-CBT Integration Notes, section 2)
 
 [[timing.port]]
 name    = ["*"]
@@ -59,13 +59,45 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name      = ["bc_*", "ctl_valid", "ctl_write", "ctl_addr*", "ctl_wdata*"]
-input_pct = [0.0, 50.0]
+name      = ["bc_*"]
+input_pct = [0.0, 60.0]
 
 [[timing.port]]
-name      = ["rst_n", "cfg_rst_n", "fti_valid", "fti_last", "fti_data*", "drn_ready", "fto_ready", "scan_in*", "scan_en", "test_mode"]
+name      = ["ctl_valid", "ctl_write", "ctl_addr*", "ctl_wdata*"]
+input_pct = [0.0, 55.0]
+
+[[timing.port]]
+name      = ["rst_n", "cfg_rst_n"]
+input_pct = [0.0, 35.0]
+
+[[timing.port]]
+name      = ["fti_valid", "fti_last", "fti_data*"]
+input_pct = [0.0, 37.0]
+
+[[timing.port]]
+name      = ["drn_ready"]
+input_pct = [0.0, 32.0]
+
+[[timing.port]]
+name      = ["fto_ready"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_en", "test_mode"]
 input_pct = [0.0, 40.0]
 
 [[timing.port]]
-name       = ["st_*", "ctl_rdata*", "drn_valid", "drn_last", "drn_data*", "fti_ready", "fto_valid", "fto_last", "fto_data*", "scan_out*"]
+name       = ["st_*"]
+output_pct = [0.0, 72.0]
+
+[[timing.port]]
+name       = ["ctl_rdata*", "drn_valid", "drn_last", "drn_data*"]
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name       = ["fti_ready"]
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name       = ["fto_valid", "fto_last", "fto_data*", "scan_out*"]
 output_pct = [0.0, 60.0]
