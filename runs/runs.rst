@@ -123,14 +123,25 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``flat-timing-5``    both           flat timing    -454.0   -189.3   -39.1    n/a      n/a     n/a              Runs slice-place-9 to top-drt-8
 ``gatesim-3``        both           gate-level     n/a      n/a      n/a      n/a      n/a     n/a              Runs slice-place-9 to top-drt-8
 ``flat-timing-6``    both           flat timing    +21.2    0        -50.4    n/a      n/a     n/a              Runs slice-place-9 to top-drt-8
+``signoff-slice-3``  ``cbt_slice``  sign-off       -841.0   -908.2   -13.7    130      0       41,966 (core)    Runs signoff-slice-3 to top-drt-9
+``signoff-top-6``    ``biggar_cbt`` sign-off       -134.1   -11.4    -22.4    0        stopped 426,134 (core)   Runs signoff-slice-3 to top-drt-9
+``signoff-top-7``    ``biggar_cbt`` sign-off       -134.1   -11.4    -22.4    0        0       426,134 (core)   Runs signoff-slice-3 to top-drt-9
+``top-cts-12``       ``biggar_cbt`` clock tree     -126.6   -9.3     -127.4   not run  not run 426,134 (core)   Runs signoff-slice-3 to top-drt-9
+``top-grt-17``       ``biggar_cbt`` global route   -142.5   -15.4    +4.9     0        not run 426,134 (core)   Runs signoff-slice-3 to top-drt-9
+``top-drt-9``        ``biggar_cbt`` detailed route -137.4   -13.7    -5.7     0        0       426,134 (core)   Runs signoff-slice-3 to top-drt-9
+``signoff-top-8``    ``biggar_cbt`` sign-off       -140.2   -14.9    -5.7     0        not run 426,134 (core)   Runs signoff-slice-3 to top-drt-9
+``flat-timing-7``    both           flat timing    -840.9   -7,217   +14.9    n/a      n/a     n/a              Runs signoff-slice-3 to top-drt-9
+``signoff-slice-4``  ``cbt_slice``  sign-off       -841.0   -901.5   -13.7    130      not run 41,966 (core)    Runs signoff-slice-3 to top-drt-9
+``rtl-names-1``      ``cbt_slice``  RTL compare    n/a      n/a      n/a      n/a      n/a     41,966 (core)    Runs signoff-slice-3 to top-drt-9
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows of routed runs give the flow's timing on the extracted SPEF of each
 corner, and the top's row ``top-drt-6`` that of its final stage on the slice
 of run ``slice-drt-3``. Runs marked ``stopped`` were ended by hand, and their
-record says why. Rows ``signoff-top-2`` to ``signoff-top-5`` and ``signoff-slice-2`` ran
-some of the sign-off command's checks alone (``--only``), which their record
-names.
+record says why. Rows ``signoff-top-2`` to ``signoff-top-5``, ``signoff-top-8``,
+``signoff-slice-2`` and ``signoff-slice-4`` ran some of the sign-off
+command's checks alone (``--only``), which their record names. Row
+``signoff-top-6`` was ended by the out-of-memory killer.
 
 Run ``slice-gpl-2`` repeats ``slice-gpl-1`` on the RTL after the merge's
 compare was shortened and empty leaves were removed ahead of rework steps. It

@@ -26,45 +26,43 @@ branch coverage on it (run `bench-5`, coverage in CI). The die outline
 follows from the slice's area at 53% utilization and is derived in the
 Biggar-CBT Integration Notes, section 1.
 
-Both levels are routed and streamed on this RTL. The records of this pass are
-in Biggar-CBT Runs, record "Runs slice-place-9 to top-drt-8", and those of
-the pass before in "Runs slice-drt-3 to top-eco-1". The sign-off command ran
-whole at the slice (run `signoff-slice-1`), where it passes 17 checks, among
-them the bench, coverage, mutants, equivalence, crossings, grid, placement,
-DRC and LVS. At the top every check but DRC and the closing project checks
-ran (run `signoff-top-1`), and the timing checks of both levels ran again on this pass's routes (runs
-`signoff-slice-2`, `signoff-top-4`, `signoff-top-5`). The top's DRC reads the layout in 875 windows
-and has not finished in any run.
+Both levels are routed and streamed on this RTL, the slice in run
+`slice-drt-4` and the top in run `top-drt-8`. The sign-off command ran whole
+on both (record "Runs signoff-slice-3 to top-drt-9" in Biggar-CBT Runs).
+The slice's run ends
+SIGNOFF OPEN with 19 checks passed, among them the bench, coverage, mutants,
+equivalence, crossings, grid, placement, DRC and LVS (run
+`signoff-slice-3`). The top's run passes 20 checks, among them its DRC for
+the first time (875 windows drawn), LVS, routing and the goals, and is open
+on its timing, clock spread, slew, the gate-level runs and the slice's open
+run (run `signoff-top-7`). Its verdict was FAIL only on three pending rows
+under which nothing failed any more, and those rows are now removed.
 
-The slice routed in run `slice-drt-3` misses setup by 1,740.8 ps at the slow
-corner, on long nets that no stage had buffered (one drain-engine net is
-routed over 513 um to 21 loads, with 912 ps of wire delay). Its placement
-repair now bounds every wire at 100 um, which added 4,005 buffers and took
-the slice after its tree from -411.1 to -358.8 ps on placement parasitics
-(runs `slice-place-9`, `slice-cts-10`). Routed (run `slice-drt-4`), it misses setup by 841.0 ps at the slow corner,
-against 1,740.8 ps before, with 2 route violations at two SRAM read data
-pins, as before. Its worst path now starts at an SRAM's read data, whose wire
-to the first gate takes 839 ps. The slice also
-misses its size bar (98,786 cells against 78,000), the slew limit, the
-port-register clock spread and its RTL comparison, whose unpaired registers
-are not yet diagnosed.
+The slice misses setup by 841.0 ps at the slow corner. Its worst path starts
+at an SRAM's read data, whose wire to the first gate takes 839 ps, and the
+merge, directory and drain logic behind the SRAMs miss on 4,535 of 24,203
+endpoints. The placed slice misses by 293.5 ps (run `slice-place-9`), far
+from the 5% of the period that placement was to reach, so the slice needs
+RTL work on its merge, directory and drain paths, not only physical fixes.
+It also misses its size bar (98,786 cells against 78,000), the slew limit,
+the port-register clock spread and the command's RTL comparison, whose cause
+is not found (renaming the unpaired registers did not change it, run
+`rtl-names-1`).
 
-The top was routed again from its tree (runs `top-grt-16`, `top-drt-8`).
-Its global route stage now pads early port registers and moves late ones on
-their leaf nets (`flow/port_clock.tcl`), and repairs hold with the buffers
-estimated from placement, which took the stage's hold repair from no pass in
-18 minutes to 2,514 buffers. On the routed top, with the slice views of the route before, hold went from
--119.1 ps to met at the slow corner and from -84.9 to -19.3 ps at the fast
-corner (runs `signoff-top-1`, `signoff-top-4`),
-and the port registers from 13 to 1 of 299 beyond the 53.3 ps bar at the slow
-corner. Setup at the slow corner stays at -135.4 ps on the slice-to-slice
-feedthrough ready, whose 688 ps inside the slice come from the slice's view.
-On the views of the new slice route the top reads -134.1 ps setup and
--22.4 ps hold at the fast corner (run `signoff-top-5`). Its delay line was
-tuned to the older views, so the slices' registers now sit 59 to 78 ps after
-the top's mean, and a new tree for the top is the next step there.
-The shift mode's reset ports are now bounded and cut for hold as in `func`,
-which removed its -832.8 ps removal miss (run `signoff-top-2`).
+The slice's port budgets were set again from flat timing of both routed
+levels (run `flat-timing-7`, Integration Notes section 2). The first
+estimate gave a slice-to-slice drain link the whole period between its two
+ends. The new budgets leave 5% for the channel, and show where each side
+must shorten its path: the slice's drain ready path (82.6% of the period
+inside, 65% given), its drain port registers and its reset fan-out, and the
+top's status return from column 3 (79.1% outside, 72% given).
+
+The top misses setup by 134.1 ps at the slow corner, on the feedthrough
+ready from one slice into the next slice's drain ready, and hold by 22.4 ps
+at the fast corner (run `signoff-top-7`). A new tree and route on the slice
+views of run `slice-drt-4` (runs `top-cts-12` to `top-drt-9`) met that hold
+and the scan output budget but spread 91 of 299 port registers beyond the
+clock bar, against 1, so the top keeps the route of run `top-drt-8`.
 
 The ECO stage (`make slice-eco`, `make top-eco`) repairs slew and hold on
 the extracted parasitics, and at the top reroutes every signal net, but a
@@ -72,32 +70,33 @@ fresh global route of the routed top overflows on one register-tree
 repeater net that crosses `u_slice_4` (runs `top-eco-2` to `top-eco-4`), so
 the chain that `make` builds leaves it out. The gate-level failures of the
 sign-off command (`gatesim`, and with it `power` and `ir`) come from its
-simulation model of clock-gated flops and stand as 'tool:' rows; the command
-is the same installation (1.6d) as in run `signoff-slice-1`. The project's
-own gate-level bench (`make gate-bench`) stands in for it. On the routed
-netlists of runs `top-drt-8` and `slice-drt-4` it passes all 12 bench runs,
-with 8 cycles of acknowledge latency on every slice (run `gatesim-3`).
+simulation model of clock-gated flops and stand as 'tool:' rows; they were
+tried again in runs `signoff-slice-3` and `signoff-top-7` and fail as
+before. The project's own gate-level bench (`make gate-bench`) stands in for
+it. On the routed netlists of runs `top-drt-8` and `slice-drt-4` it passes
+all 12 bench runs, with 8 cycles of acknowledge latency on every slice (run
+`gatesim-3`).
 
 The targets and the measured results are given in the next table. Each figure
 names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -841.0 ps setup at SS, -591.5 ps at TT, -454.0 ps at FF, -13.7 ps hold at FF; top on these slice views -134.1 ps setup at SS (met at TT and FF), hold met at SS and TT, -22.4 ps at FF; all routed | `signoff-slice-2`, `signoff-top-5` |
-| Update interval | one update per 6 cycles at merge width 32 | 6 cycles | `signoff-slice-1` |
-| Merge compare width | 16 to 32 | 32 | `signoff-slice-1` |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -841.0 ps setup at SS, -591.5 ps at TT, -454.0 ps at FF, -13.7 ps hold at FF; top on these slice views -134.1 ps setup at SS (met at TT and FF), hold met at SS and TT, -22.4 ps at FF; all routed | `signoff-slice-3`, `signoff-top-7` |
+| Update interval | one update per 6 cycles at merge width 32 | 6 cycles | `signoff-slice-3` |
+| Merge compare width | 16 to 32 | 32 | `signoff-slice-3` |
 | Acknowledge latency | at most 11 cycles, every slice | 8 cycles on every slice, gate level, routed netlists | `gatesim-3` |
-| Slice size | about 26,000 cells (bar 78,000) | 98,786 cells routed, buffers and ties aside (100,139 after synthesis) | `signoff-slice-1` |
+| Slice size | about 26,000 cells (bar 78,000) | 98,786 cells routed, buffers and ties aside (100,139 after synthesis) | `signoff-slice-3` |
 | Slice utilization | 53% | 57.4% routed | `slice-drt-4` |
 | Top size | about 15,000 own cells | 19,950 cells routed, taps aside | `top-drt-8` |
 | Die outline | about 2:1, long side east-west | 924.048 x 464.400 um (1.990) | `top-drt-8` |
 | SLVT share | at most 25% of cells | slice 4.1%, top 1.8%, routed | `slice-drt-4`, `top-drt-8` |
-| Mutants | 85% of 30, 70% of 20 in control | top passes; slice's own draw passes | `signoff-top-1`, `signoff-slice-1` |
+| Mutants | 85% of 30, 70% of 20 in control | top passes; slice's own draw passes | `signoff-top-7`, `signoff-slice-3` |
 | Scan flush | every chain | slice 4 chains on its new route; top 5 chains with the slices' traced chains, routed netlists | `slice-drt-4`, `top-drt-8` |
 | Four-state reset | no control output unknown | passes (62 control outputs) | commit bfc3dea |
 | Global route | no overflow | slice 130, top 0 | `slice-grt-11`, `top-grt-16` |
-| DRC, LVS, antennas | clean | slice DRC and LVS pass, 2 route violations; top LVS and routing pass, DRC not finished (25 of 875 windows in 36 minutes) | `signoff-slice-1`, `signoff-top-1`, `signoff-top-3` |
-| IR drop | 3% per rail (2.5% top, 0.5% slice) | not measured: the command's gate-level workload fails under its model | `signoff-slice-1` |
+| DRC, LVS, antennas | clean | slice DRC and LVS pass, 2 route violations; top DRC, LVS and routing pass | `signoff-slice-3`, `signoff-top-7` |
+| IR drop | 3% per rail (2.5% top, 0.5% slice) | not measured: the command's gate-level workload fails under its model | `signoff-slice-3`, `signoff-top-7` |
 | Flat timing, both modes and corners | closed | on the routes of runs `top-drt-8` and `slice-drt-4`: func setup -840.9 ps at SS and -454.0 ps at FF inside the slices, hold +14.9 ps at SS and -39.1 ps at FF, slice-boundary segments down to -193.9 ps setup (drain links, SS) and -33.6 ps hold (broadcast, FF); shift passes at SS (+21.2 ps setup, +0.2 ps hold), hold -50.4 ps at FF | `flat-timing-4`, `flat-timing-5`, `flat-timing-6` |
 
 Open items stand in `signoff/pending` with their figures. The project's own
@@ -149,17 +148,17 @@ Other targets:
 left, so that a detailed route can count the violations. Without it the stage
 fails on overflow. `GRT_HOLD_REPAIR=0` leaves out the hold repair of that
 stage. `CTS_SETUP_REPAIR=0` makes the clock tree stage repair hold only,
-because a setup round at the slice's miss takes most of an hour. In this pass
-the slice ran stage by stage with `flow/run_stage.sh` from the global
+because a setup round at the slice's miss takes most of an hour. The slice of run
+`slice-drt-4` ran stage by stage with `flow/run_stage.sh` from the global
 placement of run `slice-drt-3`: its tree with `CTS_SETUP_REPAIR=0`, its
 global route with `ROUTE_ALLOW_CONGESTION=1` and `GRT_HOLD_REPAIR=0`, and its
-detailed route with `DETAIL_ROUTE_ITERATIONS=30`. The top ran from its tree
-of run `top-cts-11` on the final views of run `slice-drt-3`, with hold repair
+detailed route with `DETAIL_ROUTE_ITERATIONS=30`. The top of run `top-drt-8`
+ran from its tree of run `top-cts-11` on the final views of run `slice-drt-3`, with hold repair
 in its global route and `DETAIL_ROUTE_ITERATIONS=20`. `make` runs the
 same scripts on the final views throughout.
 
-The sign-off command's `--record` wrote `runs/signoff.csv` in run
-`signoff-slice-1`; the top's run ended before its record check.
+The sign-off command's `--record` wrote `runs/signoff.csv` in runs
+`signoff-slice-3` and `signoff-top-7`.
 
 `build/` may be a link to a cache folder. A stage is redone when the content of
 its inputs changes.
