@@ -20,12 +20,12 @@ Run                 Stage                 WNS (ps) Hold (ps) Cells   Violations 
 =================== ===================== ======== ========= ======= ========== ========
 ``signoff-slice-3`` whole sign-off        -841.0   -13.7     131,238 2          6,967
 ``signoff-top-6``   whole sign-off        -134.1   -22.4     19,950  stopped    5,201
-``signoff-top-7``   whole sign-off        -134.1   -22.4     19,950  0          10,510
+``signoff-top-7``   whole sign-off        -134.1   -22.4     19,950  0          9,910
 ``top-cts-12``      clock tree            -126.6   -127.4    17,234  n/a        1,480
 ``top-grt-17``      global route          -142.5   +4.9      20,141  n/a        774
 ``top-drt-9``       detailed route        -140.2   -5.7      20,141  0          3,707
 ``flat-timing-7``   flat timing, budgets  -840.9   +14.9     n/a     n/a        1,708
-``signoff-slice-4`` slice timing, budgets -841.0   -13.7     131,238 n/a        1,779
+``signoff-slice-4`` slice timing, budgets -841.0   -13.7     131,238 n/a        3,280
 ``rtl-names-1``     RTL comparison probe  n/a      n/a       131,238 n/a        565
 =================== ===================== ======== ========= ======= ========== ========
 
@@ -74,7 +74,7 @@ after 5,201 s, while its DRC was cutting the layout into windows::
     anon-rss:11562388kB
 
 The command's own process held 11.6 GB at that point, so the second run
-(run ``signoff-top-7``, ``--record``, 12 threads, 10,510 s) was started with
+(run ``signoff-top-7``, ``--record``, 12 threads, 9,910 s) was started with
 only short jobs of under 6 GB beside it. It is the top's first whole run
 that reached its end::
 
