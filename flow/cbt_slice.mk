@@ -16,6 +16,7 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 # Synthesis
 export CORNER                  = WC
 export ASAP7_USE_VT            = RVT LVT
+export SYNTH_LOGIC_VT          = LVT
 export SYNTH_SCRIPT            = $(PROJECT)/flow/synth.tcl
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000

@@ -68,8 +68,15 @@ if {$level eq "biggar_cbt"} {
     [hold_station u_west_station [$core xMin] [$core yMin] [expr {[$south_0 xMin] - 2 * $dbu}] $box_top]]
 }
 
+# The pre-placement repair moved the slice's LVT logic to RVT wholesale
+# (87,449 LVT cells before it, 9,304 after, run slice-place-10), so RVT is
+# barred while it runs
 if {[dict get $pre_place_buffers $level]} {
+  set rvt_cells [get_lib_cells */*_ASAP7_75t_R]
+  set_dont_use $rvt_cells
   repair_design -pre_placement
+  unset_dont_use $rvt_cells
+  set_dont_use $dont_use
 }
 
 set density [dict get $place_density $level]

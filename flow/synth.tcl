@@ -44,7 +44,24 @@ setundef -zero
 # chains of small buffers. Fan-out is left to the placement stage's repair.
 set abc_script_index [expr {[lsearch -exact $abc_args -script] + 1}]
 set abc_args [lreplace $abc_args $abc_script_index $abc_script_index $::env(PROJECT)/flow/abc_map.script]
-abc {*}$abc_args
+
+# ABC sees only the logic Vt's libraries. Given RVT and LVT together it took
+# RVT for four cells in five, which left the slice's logic on the slower
+# flavour (run slice-synth-7).
+set logic_args {}
+for {set index 0} {$index < [llength $abc_args]} {incr index} {
+  set arg [lindex $abc_args $index]
+  if {$arg eq "-liberty"} {
+    incr index
+    set lib [lindex $abc_args $index]
+    if {[string match "*_$::env(SYNTH_LOGIC_VT)_*" $lib]} {
+      lappend logic_args -liberty $lib
+    }
+  } else {
+    lappend logic_args $arg
+  }
+}
+abc {*}$logic_args
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)

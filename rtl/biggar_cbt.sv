@@ -86,6 +86,16 @@ module biggar_cbt
     core_cfg_rst_n <= cfg_reset_n;
   end
 
+  // Drain merge reset in the hub
+  // A second copy of core_rst_n, kept apart in synthesis, resets the drain
+  // merge's hub half. The west strip copy alone fanned out across the spine
+  // to the hub in one cycle.
+  (* keep *) logic hub_rst_n;
+
+  always_ff @(posedge clk) begin
+    hub_rst_n <= clk_reset_n;
+  end
+
   // One more reset stage for each slice
   // The copies are kept apart in synthesis, so that each can be placed
   // beside its slice instead of one register driving the whole die.
@@ -232,6 +242,7 @@ module biggar_cbt
   cbt_drain_merge u_drain_merge (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .hub_rst_n    (hub_rst_n),
     .link_valid   (link_valid),
     .link_ready   (link_ready),
     .link_last    (link_last),

@@ -7,6 +7,7 @@ module cbt_drain_merge
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              hub_rst_n,
 
   // Drain links, one per session
   input  logic [SESSIONS-1:0]               link_valid,
@@ -101,7 +102,7 @@ module cbt_drain_merge
       .WIDTH (LINK_W)
     ) u_receive (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (hub_rst_n),
       .in_valid  (link_valid[n]),
       .in_ready  (link_ready[n]),
       .in_data   ({link_last[n], link_data[n]}),
@@ -168,7 +169,7 @@ module cbt_drain_merge
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!hub_rst_n) begin
       grant_first  <= '0;
       grant_second <= '0;
       grant_last   <= '0;
@@ -226,7 +227,7 @@ module cbt_drain_merge
     .WIDTH (HUB_W)
   ) u_hub_station (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (hub_rst_n),
     .in_valid  (beat_valid),
     .in_ready  (beat_ready),
     .in_data   ({beat_ended, beat}),
@@ -271,7 +272,7 @@ module cbt_drain_merge
     .WIDTH (PORT_W)
   ) u_channel_station (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (hub_rst_n),
     .in_valid  (hub_valid && !hold_q),
     .in_ready  (channel_ready),
     .in_data   ({hub_tlast, hub_beat}),
@@ -320,7 +321,7 @@ module cbt_drain_merge
   // The two stations past the hub hold at most one beat with rpt_tlast,
   // since any later beat needs a drain that began after it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!hub_rst_n) begin
       set_q        <= '0;
       hold_q       <= 1'b0;
       active_q     <= '0;
