@@ -433,16 +433,20 @@ its own.
 7. Running the Flow
 ===================
 
-Synthesis runs in ORFS at the slow corner, RVT for flops and clock buffers
-with LVT for logic, an empty adder map, ``-noabc`` and the delay-driven ABC
-script. The slice keeps modules above 2,000 gate equivalents; the top is
-synthesized with the slice as a macro from its abstract and slow timing view.
+Synthesis runs in ORFS at the slow corner with an empty adder map,
+``-noabc`` and the delay-driven ABC script. Flops are RVT, and ABC maps the
+logic from the LVT libraries alone. The slice's buffer trees before global
+placement are built with RVT barred, because that step otherwise moves the
+LVT logic to RVT. Clock buffers are LVT. The slice keeps modules above 2,000
+gate equivalents, and the top is synthesized with the slice as a macro from
+its abstract and slow timing view.
 The later stages are the project's own OpenROAD scripts, each saving
 ``build/LEVEL/N_stage.odb``, and repair may use SLVT up to 25% of the cells.
 The top is placed timing-driven. The slice is placed for wirelength and
 repaired afterwards, because the timing-driven buffering pass took over 30
-minutes a round at the slice's size. Timing repair works on the worst 10% of
-the violating endpoints, in at most 1,000 passes.
+minutes a round at the slice's size. Placement repair works on every
+violating endpoint in at most 3,000 passes, and the repair after the tree on
+the worst 10% of them in at most 1,000.
 
 ================================= ============================================ =====================================
 Target                            Stage                                        Result

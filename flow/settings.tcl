@@ -93,10 +93,17 @@ set sync_first_stage  {stage_1}
 set place_density     {cbt_slice 0.50 biggar_cbt 0.60}
 set setup_margin      0.0
 
-# Timing repair works on the worst 10% of the violating endpoints, in at
-# most 1,000 passes, which bounds its run time when a level misses by far
+# Timing repair after the tree works on the worst 10% of the violating
+# endpoints, in at most 1,000 passes, which bounds its run time when a level
+# misses by far
 set repair_tns_pct    10
 set repair_passes     1000
+
+# Placement repair works on every violating endpoint. Limited to the worst
+# 10%, it left the slice at -182.6 ps; a second repair over all of them took
+# it to -68.9 ps in 35 minutes on 4 threads (run slice-place-11).
+set place_repair_tns_pct 100
+set place_repair_passes  3000
 
 # Timing-driven global placement by level. Its buffering pass took over
 # 30 minutes a round, on one thread, at the slice's 140,000 cells, so the
