@@ -120,8 +120,8 @@ module cbt_drain_engine
   // Stream buffer
   logic [1:0][ROW_SLOTS-1:0]              slot_valid;
   logic [1:0][ROW_SLOTS-1:0][EXTENT_W-1:0] slot_data;
-  logic                                   older;
-  logic [LEAF_SLOTS-1:0]                  last_load;
+  (* keep *) logic [1:0][ROW_SLOTS-1:0]   send_pick;
+  logic [LEAF_SLOTS-1:0]                  top_load;
   logic                                   floor_update;
 
   logic              buffer_empty;
@@ -477,52 +477,91 @@ module cbt_drain_engine
   // Stream buffer
   // ==========================================================================
 
-  // Each half picks its lowest valid slot and forms its report word, and
-  // the older half is chosen last, so that the choice of half runs beside
-  // the picks and the length subtract.
-  logic                                first_half;
-  logic [1:0][ROW_SLOTS-1:0]           half_pick;
-  logic [1:0][EXTENT_W-1:0]            half_report;
-  logic [ROW_SLOTS-1:0]                pick;
-  logic [EXTENT_W-1:0]                 report_word;
-  logic                                any_valid;
-  logic [LEAF_SLOTS-1:0][EXTENT_W-1:0] buffer_word;
-
-  assign buffer_word = slot_data;
-
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    logic [EXTENT_W-1:0] word;
-    logic [REGION_W-1:0] length_m1;
-
-    assign half_pick[h] = slot_valid[h] & (~slot_valid[h] + ROW_SLOTS'(1));
-
-    always_comb begin
-      word = '0;
-      for (int k = 0; k < ROW_SLOTS; k++) begin
-        word = word | ({EXTENT_W{half_pick[h][k]}} & buffer_word[h*ROW_SLOTS+k]);
-      end
+  // Lowest and highest set slot of a row, by prefix OR
+  function automatic logic [ROW_SLOTS-1:0] lowest_slot(input logic [ROW_SLOTS-1:0] valid);
+    logic [ROW_SLOTS-1:0] below;
+    below = valid << 1;
+    for (int step = 1; step < ROW_SLOTS; step = step * 2) begin
+      below = below | (below << step);
     end
+    return valid & ~below;
+  endfunction
 
-    assign length_m1      = word[EX_LEN_HI:EX_LEN_LO] - word[REGION_W-1:0];
-    assign half_report[h] = {word[EX_COARSE], word[EX_GEN_HI:EX_GEN_LO], length_m1, word[EX_START_HI:EX_START_LO]};
-  end
+  function automatic logic [ROW_SLOTS-1:0] highest_slot(input logic [ROW_SLOTS-1:0] valid);
+    logic [ROW_SLOTS-1:0] above;
+    above = valid >> 1;
+    for (int step = 1; step < ROW_SLOTS; step = step * 2) begin
+      above = above | (above >> step);
+    end
+    return valid & ~above;
+  endfunction
+
+  // The slot sent next is held one-hot in send_pick, updated in the same
+  // cycle as slot_valid, so the word select starts at a flop. Sending stays
+  // in one half until it is empty and then moves to the other, which is the
+  // order the half loaded first would give. Two copies drive the word select,
+  // one for each end of the word, and send_pick itself stays with the pick
+  // logic. All three are kept, or synthesis merges them.
+  logic [ROW_SLOTS-1:0]      row_lowest;
+  logic [1:0][ROW_SLOTS-1:0] leaf_lowest;
+  logic [1:0][ROW_SLOTS-1:0] rest_lowest;
+  logic [1:0][ROW_SLOTS-1:0] row_pick;
+  logic [1:0][ROW_SLOTS-1:0] pick_sent;
+  logic [1:0][ROW_SLOTS-1:0] pick_kept;
+  logic [1:0][ROW_SLOTS-1:0] pick_leaf;
+  logic [1:0]                sending;
+  logic [1:0]                rest;
+  logic                      any_valid;
 
   assign any_valid   = !buffer_empty;
-  assign first_half  = half_free[older] ? !older : older;
-  assign pick        = half_pick[first_half];
-  assign report_word = half_report[first_half];
+  assign row_lowest  = lowest_slot(row_loaded);
+  assign leaf_lowest = {lowest_slot(res_drained[LEAF_SLOTS-1:ROW_SLOTS]), lowest_slot(res_drained[ROW_SLOTS-1:0])};
+
+  // Candidates of each half
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [ROW_SLOTS-1:0] remaining;
+
+    assign remaining      = slot_valid[h] & ~send_pick[h];
+    assign rest[h]        = |remaining;
+    assign sending[h]     = |send_pick[h];
+    assign rest_lowest[h] = lowest_slot(remaining);
+    assign row_pick[h]    = (row_load && step_half == 1'(h)) ? row_lowest : '0;
+  end
+
+  // Next pick after a send, without one and after a leaf load
+  for (genvar h = 0; h < 2; h++) begin : g_next
+    assign pick_sent[h] = (rest_lowest[h] | row_pick[h]) & {ROW_SLOTS{sending[h] || !rest[1-h]}};
+    assign pick_kept[h] = send_pick[h] | (row_pick[h] & {ROW_SLOTS{buffer_empty}});
+  end
+
+  assign pick_leaf[0] = leaf_lowest[0];
+  assign pick_leaf[1] = (res_drained[ROW_SLOTS-1:0] == '0) ? leaf_lowest[1] : '0;
 
   assign link_free   = !drn_valid || drn_ready;
   assign load_whole  = link_free && whole_pending;
   assign load_extent = link_free && !whole_pending && any_valid;
   assign load_end    = link_free && !whole_pending && !any_valid && drain_busy && walk_done && !end_sent;
 
+  logic [1:0][ROW_SLOTS-1:0] pick_next;
+
+  always_comb begin
+    if (!rst_n || clearing) begin
+      pick_next = '0;
+    end else if (leaf_load) begin
+      pick_next = pick_leaf;
+    end else if (load_extent) begin
+      pick_next = pick_sent;
+    end else begin
+      pick_next = pick_kept;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
       slot_valid <= '0;
     end else begin
       if (load_extent) begin
-        slot_valid[first_half] <= slot_valid[first_half] & ~pick;
+        slot_valid <= slot_valid & ~send_pick;
       end
       if (row_load) begin
         slot_valid[step_half] <= row_loaded;
@@ -533,36 +572,53 @@ module cbt_drain_engine
     end
   end
 
+  // Word select copies
+  (* keep *) logic [1:0][ROW_SLOTS-1:0] select_low;
+  (* keep *) logic [1:0][ROW_SLOTS-1:0] select_high;
+
+  always_ff @(posedge clk) begin
+    send_pick   <= pick_next;
+    select_low  <= pick_next;
+    select_high <= pick_next;
+  end
+
   always_ff @(posedge clk) begin
     if (row_load) begin
       slot_data[step_half] <= load_word;
-      older                <= half_free[!step_half] ? step_half : !step_half;
     end
     if (leaf_load) begin
       slot_data <= res_leaf;
-      older     <= 1'b0;
     end
   end
 
-  // Floor of the next compares, taken in the cycle after a load from the
-  // highest slot loaded
-  logic [LEAF_SLOTS-1:0] top_scan;
-  logic [LEAF_SLOTS-1:0] top_pick;
-  logic [UNIT_W-1:0]     top_last;
+  // Report word of the picked slot
+  logic [EXTENT_W-1:0] send_word;
+  logic [REGION_W-1:0] length_m1;
+  logic [EXTENT_W-1:0] report_word;
+
+  localparam int LOW_W = EX_START_HI + 1;
 
   always_comb begin
-    top_scan = last_load;
-    for (int step = 1; step < LEAF_SLOTS; step = step * 2) begin
-      top_scan = top_scan | (top_scan >> step);
+    send_word = '0;
+    for (int k = 0; k < LEAF_SLOTS; k++) begin
+      send_word[LOW_W-1:0] = send_word[LOW_W-1:0]
+                           | ({LOW_W{select_low[k/ROW_SLOTS][k%ROW_SLOTS]}} & slot_data[k/ROW_SLOTS][k%ROW_SLOTS][LOW_W-1:0]);
+      send_word[EXTENT_W-1:LOW_W] = send_word[EXTENT_W-1:LOW_W]
+                                  | ({EXTENT_W-LOW_W{select_high[k/ROW_SLOTS][k%ROW_SLOTS]}} & slot_data[k/ROW_SLOTS][k%ROW_SLOTS][EXTENT_W-1:LOW_W]);
     end
   end
 
-  assign top_pick = last_load & ~(top_scan >> 1);
+  assign length_m1   = send_word[EX_LEN_HI:EX_LEN_LO] - send_word[REGION_W-1:0];
+  assign report_word = {send_word[EX_COARSE], send_word[EX_GEN_HI:EX_GEN_LO], length_m1, send_word[EX_START_HI:EX_START_LO]};
+
+  // Floor of the next compares, taken in the cycle after a load from the
+  // highest slot loaded. The highest slot is found as the load is registered.
+  logic [UNIT_W-1:0] top_last;
 
   always_comb begin
     top_last = '0;
     for (int k = 0; k < LEAF_SLOTS; k++) begin
-      top_last = top_last | ({UNIT_W{top_pick[k]}} &
+      top_last = top_last | ({UNIT_W{top_load[k]}} &
                  {slot_data[k/ROW_SLOTS][k%ROW_SLOTS][EX_START_HI:REGION_W],
                   slot_data[k/ROW_SLOTS][k%ROW_SLOTS][EX_LEN_HI:EX_LEN_LO]});
     end
@@ -576,7 +632,7 @@ module cbt_drain_engine
       floor_update <= row_load || leaf_load;
       if (opening) begin
         has_floor <= 1'b0;
-      end else if (floor_update && |last_load) begin
+      end else if (floor_update && |top_load) begin
         has_floor <= 1'b1;
       end
     end
@@ -584,12 +640,16 @@ module cbt_drain_engine
 
   always_ff @(posedge clk) begin
     if (row_load) begin
-      last_load <= step_half ? {row_loaded, 16'd0} : {16'd0, row_loaded};
+      top_load <= step_half ? {highest_slot(row_loaded), 16'd0} : {16'd0, highest_slot(row_loaded)};
     end
     if (leaf_load) begin
-      last_load <= res_drained;
+      if (res_drained[LEAF_SLOTS-1:ROW_SLOTS] != '0) begin
+        top_load <= {highest_slot(res_drained[LEAF_SLOTS-1:ROW_SLOTS]), 16'd0};
+      end else begin
+        top_load <= {16'd0, highest_slot(res_drained[ROW_SLOTS-1:0])};
+      end
     end
-    if (floor_update && |last_load) begin
+    if (floor_update && |top_load) begin
       floor_unit <= top_last;
     end
   end
