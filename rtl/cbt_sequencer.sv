@@ -457,18 +457,21 @@ module cbt_sequencer
     end
   end
 
-  // Each extent has a select register of its own, kept apart in synthesis,
-  // because the row data feeds the merge flags straight from the SRAM and
-  // one register would drive 1,024 select lines.
+  // Every byte of the row has a select register of its own, kept apart in
+  // synthesis. The row data feeds the merge flags straight from the SRAM in
+  // the same cycle, so a select must reach its eight lines without a buffer
+  // tree.
   for (genvar e = 0; e < ROW_SLOTS; e++) begin : g_bypass
-    (* keep *) logic bypass;
+    for (genvar b = 0; b < 8; b++) begin : g_byte
+      (* keep *) logic bypass;
 
-    always_ff @(posedge clk) begin
-      bypass <= bypass_next;
+      always_ff @(posedge clk) begin
+        bypass <= bypass_next;
+      end
+
+      assign row_data[EXTENT_W*e+8*b +: 8] = bypass ? row_word[EXTENT_W*e+8*b +: 8]
+                                                    : sram_rdata[EXTENT_W*e+8*b +: 8];
     end
-
-    assign row_data[EXTENT_W*e +: EXTENT_W] = bypass ? row_word[EXTENT_W*e +: EXTENT_W]
-                                                     : sram_rdata[EXTENT_W*e +: EXTENT_W];
   end
 
   // ==========================================================================
