@@ -297,7 +297,6 @@ module cbt_merge
   logic [SLOTS-1:0]               start_clipped;
   logic [SLOTS-1:0]               end_clipped;
   logic [SLOTS-1:0][OFFSET_W-1:0] round_start;
-  logic [SLOTS-1:0][OFFSET_W-1:0] round_end;
 
   assign round_mask = round_active ? mask : 8'd0;
   assign round_fill = {{(OFFSET_W-8){1'b0}}, round_mask};
@@ -308,7 +307,6 @@ module cbt_merge
     assign start_clipped[k]   = round_active && slot_below_lo[k];
     assign end_clipped[k]     = round_active && slot_above_hi[k];
     assign round_start[k]     = start_clipped[k] ? lo[OFFSET_HI:0] : merge_floor[k];
-    assign round_end[k]       = end_clipped[k] ? hi[OFFSET_HI:0] : merge_ceiling[k];
   end
 
   // Closure through join chains
@@ -432,26 +430,41 @@ module cbt_merge
   assign merged_next = {merged_coarse, op_gen, merged_end, m_start[UNIT_W-1:AREA_LO], merged_start};
 
   // End of each run, taken from its last member
+  // The chain carries only the stored end and the clip flag, and the clip to
+  // hi and the rounding follow it. Both apply alike to every slot, and this
+  // keeps round_active, hi and the mask off the five mux levels.
   logic [5:0][SLOTS-1:0][OFFSET_W-1:0] run_value;
+  logic [5:0][SLOTS-1:0]               run_clip;
   logic [4:0][SLOTS-1:0]               run_link;
+  logic [SLOTS-1:0][OFFSET_W-1:0]      run_end;
 
-  assign run_value[0] = round_end;
-  assign run_link[0]  = {1'b0, slot_link[SLOTS-1:1]};
+  for (genvar k = 0; k < SLOTS; k++) begin : g_run_source
+    assign run_value[0][k] = leaf[k][EX_LEN_HI:EX_LEN_LO];
+  end
+
+  assign run_clip[0] = slot_above_hi;
+  assign run_link[0] = {1'b0, slot_link[SLOTS-1:1]};
 
   for (genvar l = 0; l < 5; l++) begin : g_run
     for (genvar k = 0; k < SLOTS; k++) begin : g_slot
       if (k + (1 << l) < SLOTS) begin : g_step
         assign run_value[l+1][k] = run_link[l][k] ? run_value[l][k+(1<<l)] : run_value[l][k];
+        assign run_clip[l+1][k]  = run_link[l][k] ? run_clip[l][k+(1<<l)] : run_clip[l][k];
         if (l < 4) begin : g_link
           assign run_link[l+1][k] = run_link[l][k] && run_link[l][k+(1<<l)];
         end
       end else begin : g_step_end
         assign run_value[l+1][k] = run_value[l][k];
+        assign run_clip[l+1][k]  = run_clip[l][k];
         if (l < 4) begin : g_link
           assign run_link[l+1][k] = 1'b0;
         end
       end
     end
+  end
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_run_end
+    assign run_end[k] = (round_active && run_clip[5][k]) ? hi[OFFSET_HI:0] : (run_value[5][k] | round_fill);
   end
 
   // Removal
@@ -503,8 +516,7 @@ module cbt_merge
   // These registers load every cycle. Their sources hold from the flag
   // registers' load to the cycle after step_pack, so no load enable is
   // needed.
-  (* keep *) logic [SLOTS-1:0]    pack_seen;
-  logic [SLOTS-1:0]               pack_removed;
+  logic [ENTRIES-1:0][3:0]        pack_move;
   logic [SLOTS-1:0]               pack_clipped;
   logic [SLOTS-1:0][SHIFT_W-1:0]  pack_total;
   logic [SLOTS-1:0][OFFSET_W-1:0] pack_end;
@@ -520,15 +532,37 @@ module cbt_merge
 
   assign seen_at = {1'b1, insert_seen} & ~{insert_seen, 1'b0};
 
+  // First stage moves of the compaction network
+  // The row base is a multiple of 16, so the low digit of every count is the
+  // same in both passes and the first stage's moves are decoded here.
+  logic [ENTRIES-1:0]             keep_next;
+  logic [ENTRIES-1:0][1:0]        digit_next;
+  logic [ENTRIES-1:0][3:0]        move_next;
+
+  for (genvar j = 0; j < ENTRIES; j++) begin : g_keep
+    if (j == 0) begin : g_first
+      assign keep_next[j]  = insert_seen[j] ? insert_active : !removed[j];
+      assign digit_next[j] = 2'd0;
+    end else if (j < SLOTS) begin : g_middle
+      assign keep_next[j]  = insert_seen[j-1] ? !removed[j-1] : (insert_seen[j] ? insert_active : !removed[j]);
+      assign digit_next[j] = g_removed[5].total[j-1][1:0];
+    end else begin : g_last
+      assign keep_next[j]  = insert_seen[j-1] ? !removed[j-1] : insert_active;
+      assign digit_next[j] = g_removed[5].total[j-1][1:0];
+    end
+    for (genvar d = 0; d < 4; d++) begin : g_digit
+      assign move_next[j][d] = keep_next[j] && (digit_next[j] == 2'(d));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    pack_seen    <= insert_seen;
+    pack_move    <= move_next;
     pack_below   <= insert_seen;
     pack_at      <= seen_at;
     pack_above   <= ~insert_seen;
-    pack_removed <= removed;
     pack_clipped <= start_clipped;
     pack_total   <= g_removed[5].total;
-    pack_end     <= run_value[5];
+    pack_end     <= run_end;
     pack_merged  <= merged_next;
   end
 
@@ -595,22 +629,18 @@ module cbt_merge
   // and a removed entry never moves. The count of 32 plus the row base of 32
   // wraps to 0, which leaves that entry at position 32, outside the row.
   logic [ENTRIES-1:0][EXTENT_W-1:0] entry_word;
-  logic [ENTRIES-1:0]               entry_keep;
   logic [ENTRIES-1:0][SHIFT_W-1:0]  entry_shift;
 
   for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
     if (j == 0) begin : g_first
       assign entry_word[j]  = ({EXTENT_W{pack_at[j]}} & pack_merged) | ({EXTENT_W{pack_above[j]}} & slot_word[j]);
-      assign entry_keep[j]  = pack_seen[j] ? insert_active : !pack_removed[j];
       assign entry_shift[j] = row_base;
     end else if (j < SLOTS) begin : g_middle
       assign entry_word[j]  = ({EXTENT_W{pack_below[j]}} & slot_word[j-1]) | ({EXTENT_W{pack_at[j]}} & pack_merged)
                             | ({EXTENT_W{pack_above[j]}} & slot_word[j]);
-      assign entry_keep[j]  = pack_seen[j-1] ? !pack_removed[j-1] : (pack_seen[j] ? insert_active : !pack_removed[j]);
       assign entry_shift[j] = pack_total[j-1] + row_base;
     end else begin : g_last
       assign entry_word[j]  = ({EXTENT_W{pack_below[j]}} & slot_word[j-1]) | ({EXTENT_W{pack_at[j]}} & pack_merged);
-      assign entry_keep[j]  = pack_seen[j-1] ? !pack_removed[j-1] : insert_active;
       assign entry_shift[j] = pack_total[j-1] + row_base;
     end
   end
@@ -626,32 +656,25 @@ module cbt_merge
     localparam int WIDTH = (s == 2) ? ROW : ENTRIES;
 
     logic [ENTRIES-1:0][EXTENT_W-1:0] word_in;
-    logic [ENTRIES-1:0]               keep_in;
-    logic [ENTRIES-1:0][1:0]          digit;
     logic [ENTRIES-1:0][3:0]          move;
     logic [WIDTH-1:0][EXTENT_W-1:0]   word_out;
 
     if (s == 0) begin : g_from_entry
       assign word_in = entry_word;
-      assign keep_in = entry_keep;
-      for (genvar y = 0; y < ENTRIES; y++) begin : g_digit
-        assign digit[y] = entry_shift[y][1:0];
-      end
+      assign move    = pack_move;
     end else if (s == 1) begin : g_from_first
       assign word_in = g_stage[0].word_out;
-      assign keep_in = g_stage[0].g_carry.keep_out;
-      for (genvar y = 0; y < ENTRIES; y++) begin : g_digit
-        assign digit[y] = g_stage[0].g_carry.shift_out[y][1:0];
+      for (genvar y = 0; y < ENTRIES; y++) begin : g_move
+        for (genvar d = 0; d < 4; d++) begin : g_digit
+          assign move[y][d] = g_stage[0].g_carry.keep_out[y] && (g_stage[0].g_carry.shift_out[y][1:0] == 2'(d));
+        end
       end
     end else begin : g_from_second
       assign word_in = g_stage[1].word_out;
-      assign keep_in = g_stage[1].g_carry.keep_out;
-      assign digit   = g_stage[1].g_carry.shift_out;
-    end
-
-    for (genvar y = 0; y < ENTRIES; y++) begin : g_move
-      for (genvar d = 0; d < 4; d++) begin : g_digit
-        assign move[y][d] = keep_in[y] && (digit[y] == 2'(d));
+      for (genvar y = 0; y < ENTRIES; y++) begin : g_move
+        for (genvar d = 0; d < 4; d++) begin : g_digit
+          assign move[y][d] = g_stage[1].g_carry.keep_out[y] && (g_stage[1].g_carry.shift_out[y] == 2'(d));
+        end
       end
     end
 
