@@ -25,7 +25,7 @@ module cbt_directory (
   input  logic [5:0]  wr_fill,
   input  logic        wr_swap,
   input  logic [3:0]  wr_level,
-  input  logic        ins_en,         // with wr_en: insert a new entry at wr_index + 1, entries above shift up
+  input  logic        ins_en,         // only with wr_en: insert a new entry at wr_index + 1, entries above shift up
   input  logic [35:0] ins_fence,
   input  logic [4:0]  ins_leaf,
   input  logic [5:0]  ins_fill,
@@ -148,7 +148,10 @@ module cbt_directory (
   logic [DEPTH-1:0] move_up;
   logic [DEPTH-1:0] move_down;
 
-  assign insert      = wr_en && ins_en;
+  // The insert is taken from ins_en alone, which never comes without
+  // wr_en, so that the late pack enables meet in no gate before their
+  // fanout.
+  assign insert      = ins_en;
   assign remove      = rm_en && valid[1];
   assign remove_only = rm_en && !valid[1];
 
@@ -301,33 +304,50 @@ module cbt_directory (
   // Status
   // ==========================================================================
 
+  // Lowest set bit
+  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] bits);
+    logic [DEPTH-1:0] prefix;
+    prefix = bits;
+    for (int stage = 0; stage < 5; stage++) begin
+      prefix = prefix | (prefix << (1 << stage));
+    end
+    return bits & ~(prefix << 1);
+  endfunction
+
   logic [DEPTH-1:0] stale;
-  logic [DEPTH-1:0] stale_prefix;
+  logic [DEPTH-1:0] stale_up;
+  logic [DEPTH-1:0] stale_held;
+  logic [DEPTH-1:0] stale_up_held;
+  logic [3:0]       level_held;
+  logic             level_moved;
   logic [DEPTH-1:0] stale_first;
-  logic [DEPTH-1:0] free_prefix;
   logic [DEPTH-1:0] free_first;
   logic [35:0]      stale_key;
   logic [4:0]       lowest_free;
 
-  // Entries below the granule
+  // Entries below the granule, and below the next granule up
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      stale[k] = valid[k] && (level[k] < cur_level);
+      stale[k]    = valid[k] && (level[k] < cur_level);
+      stale_up[k] = valid[k] && (level[k] <= cur_level);
     end
   end
 
-  // Lowest set bits
-  always_comb begin
-    stale_prefix = stale;
-    free_prefix  = free_map;
-    for (int stage = 0; stage < 5; stage++) begin
-      stale_prefix = stale_prefix | (stale_prefix << (1 << stage));
-      free_prefix  = free_prefix | (free_prefix << (1 << stage));
-    end
+  // Rework key, one cycle later
+  // The stale vectors are registered and the key is selected in the next
+  // cycle. Between the two cycles only the granule can move, because the
+  // entries change in the search and pack cycles only. When it has grown
+  // by one step, the vector for the next granule up is the current one. A
+  // level clear leaves no stale entry, so that key is never taken.
+  always_ff @(posedge clk) begin
+    stale_held    <= stale;
+    stale_up_held <= stale_up;
+    level_held    <= cur_level;
   end
 
-  assign stale_first = stale & ~(stale_prefix << 1);
-  assign free_first  = free_map & ~(free_prefix << 1);
+  assign level_moved = (level_held != cur_level);
+  assign stale_first = level_moved ? lowest(stale_up_held) : lowest(stale_held);
+  assign free_first  = lowest(free_map);
 
   always_comb begin
     stale_key   = '0;
