@@ -159,6 +159,8 @@ module cbt_sequencer
   logic [1:0]        op_kind;
   logic [UNIT_W-1:0] op_start;
   logic [UNIT_W-1:0] op_last;
+  logic [UNIT_W-1:0] search_start;
+  logic              search_round;
 
   // Search cycle results
   logic [UNIT_W-1:0] key;
@@ -222,31 +224,30 @@ module cbt_sequencer
   end
 
   // Search key
-  // The op's start and its rounding flag are loaded into registers of their
-  // own with the op fields, kept apart in synthesis, so that the compares
-  // in the directory start from flops placed among them. The granule can
-  // step in the select cycle (a retry after a full leaf), so the mask is
-  // applied after the register, on the low bits only.
-  (* keep *) logic [UNIT_W-1:0] search_start;
-  (* keep *) logic              search_round;
-  logic [UNIT_W-1:0]            search_op;
+  // The op's start and its rounding flag have registers of their own (see
+  // the operation select), so that the compares in the directory start
+  // from flops placed among them. The granule can step in the select cycle
+  // (a retry after a full leaf), so the mask is applied after the register,
+  // on the low bits.
+  logic [UNIT_W-1:0] search_op;
 
   assign search_op = {search_start[UNIT_W-1:8], search_start[7:0] & ~(mask & {8{search_round}})};
 
-  // The walk's key is chosen by twelve copies of phase 1, each for three
-  // bits of the key, so that every copy is placed by its own muxes.
-  (* keep *) logic [11:0] walk_phase;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walk_phase <= '0;
-    end else begin
-      walk_phase <= {12{phase[0]}};
-    end
-  end
-
+  // The walk's key is chosen by twelve copies of phase 1, kept apart in
+  // synthesis, each for three bits of the key, so that every copy is placed
+  // by its own muxes.
   for (genvar q = 0; q < 12; q++) begin : g_search_key
-    assign search_key[3*q +: 3] = walk_phase[q] ? walk_key[3*q +: 3] : search_op[3*q +: 3];
+    (* keep *) logic walk_phase;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        walk_phase <= 1'b0;
+      end else begin
+        walk_phase <= phase[0];
+      end
+    end
+
+    assign search_key[3*q +: 3] = walk_phase ? walk_key[3*q +: 3] : search_op[3*q +: 3];
   end
 
   assign search_en = (phase[0] && op_valid) || (phase[1] && walk_search);
@@ -402,29 +403,45 @@ module cbt_sequencer
   always_ff @(posedge clk) begin
     if (select) begin
       if (take_remainder || take_queue || take_rework || take_remove) begin
-        key_round    <= take_queue;
+        key_round <= take_queue;
+      end
+      if (take_remainder) begin
+        op_kind  <= KIND_UPDATE;
+        op_start <= remainder_start;
+        op_last  <= remainder_last;
+      end else if (take_queue) begin
+        op_kind  <= KIND_UPDATE;
+        op_start <= head_start;
+        op_last  <= head_last;
+        op_gen   <= head_generation;
+      end else if (take_rework) begin
+        op_kind  <= KIND_REWORK;
+        op_start <= rework_key;
+        op_last  <= rework_key;
+      end else if (take_remove) begin
+        op_kind  <= KIND_REMOVE;
+        op_start <= remove_key;
+        op_last  <= remove_key;
+      end
+    end
+  end
+
+  // Search key registers
+  // These load in every window end, clearing or not, so that synthesis
+  // does not merge them with op_start and key_round. A clear leaves no op
+  // to retry, so the next op loads them again.
+  always_ff @(posedge clk) begin
+    if (phase[WINDOW-1]) begin
+      if (take_remainder || take_queue || take_rework || take_remove) begin
         search_round <= take_queue;
       end
       if (take_remainder) begin
-        op_kind      <= KIND_UPDATE;
-        op_start     <= remainder_start;
-        op_last      <= remainder_last;
         search_start <= remainder_start;
       end else if (take_queue) begin
-        op_kind      <= KIND_UPDATE;
-        op_start     <= head_start;
-        op_last      <= head_last;
-        op_gen       <= head_generation;
         search_start <= head_start;
       end else if (take_rework) begin
-        op_kind      <= KIND_REWORK;
-        op_start     <= rework_key;
-        op_last      <= rework_key;
         search_start <= rework_key;
       end else if (take_remove) begin
-        op_kind      <= KIND_REMOVE;
-        op_start     <= remove_key;
-        op_last      <= remove_key;
         search_start <= remove_key;
       end
     end
