@@ -159,6 +159,8 @@ module cbt_sequencer
   logic [1:0]        op_kind;
   logic [UNIT_W-1:0] op_start;
   logic [UNIT_W-1:0] op_last;
+  logic [UNIT_W-1:0] search_start;
+  logic              search_round;
 
   // Search cycle results
   logic [UNIT_W-1:0] key;
@@ -221,21 +223,31 @@ module cbt_sequencer
     end
   end
 
-  // The walk's key is chosen by four copies of phase 1, kept apart in
-  // synthesis, each for nine bits of the key, because phase 1 itself has a
-  // wide load.
-  (* keep *) logic [3:0] walk_phase;
+  // Search key
+  // The op's start and its rounding flag have registers of their own (see
+  // the operation select), so that the compares in the directory start
+  // from flops placed among them. The granule can step in the select cycle
+  // (a retry after a full leaf), so the mask is applied after the register,
+  // on the low bits.
+  logic [UNIT_W-1:0] search_op;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walk_phase <= '0;
-    end else begin
-      walk_phase <= {4{phase[0]}};
+  assign search_op = {search_start[UNIT_W-1:8], search_start[7:0] & ~(mask & {8{search_round}})};
+
+  // The walk's key is chosen by twelve copies of phase 1, kept apart in
+  // synthesis, each for three bits of the key, so that every copy is placed
+  // by its own muxes.
+  for (genvar q = 0; q < 12; q++) begin : g_search_key
+    (* keep *) logic walk_phase;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        walk_phase <= 1'b0;
+      end else begin
+        walk_phase <= phase[0];
+      end
     end
-  end
 
-  for (genvar q = 0; q < 4; q++) begin : g_search_key
-    assign search_key[9*q +: 9] = walk_phase[q] ? walk_key[9*q +: 9] : key_next[9*q +: 9];
+    assign search_key[3*q +: 3] = walk_phase ? walk_key[3*q +: 3] : search_op[3*q +: 3];
   end
 
   assign search_en = (phase[0] && op_valid) || (phase[1] && walk_search);
@@ -414,6 +426,27 @@ module cbt_sequencer
     end
   end
 
+  // Search key registers
+  // These load in every window end, clearing or not, so that synthesis
+  // does not merge them with op_start and key_round. A clear leaves no op
+  // to retry, so the next op loads them again.
+  always_ff @(posedge clk) begin
+    if (phase[WINDOW-1]) begin
+      if (take_remainder || take_queue || take_rework || take_remove) begin
+        search_round <= take_queue;
+      end
+      if (take_remainder) begin
+        search_start <= remainder_start;
+      end else if (take_queue) begin
+        search_start <= head_start;
+      end else if (take_rework) begin
+        search_start <= rework_key;
+      end else if (take_remove) begin
+        search_start <= remove_key;
+      end
+    end
+  end
+
   // ==========================================================================
   // Row data and bypass
   // ==========================================================================
@@ -457,18 +490,21 @@ module cbt_sequencer
     end
   end
 
-  // Each extent has a select register of its own, kept apart in synthesis,
-  // because the row data feeds the merge flags straight from the SRAM and
-  // one register would drive 1,024 select lines.
+  // Every byte of the row has a select register of its own, kept apart in
+  // synthesis. The row data feeds the merge flags straight from the SRAM in
+  // the same cycle, so a select must reach its eight lines without a buffer
+  // tree.
   for (genvar e = 0; e < ROW_SLOTS; e++) begin : g_bypass
-    (* keep *) logic bypass;
+    for (genvar b = 0; b < 8; b++) begin : g_byte
+      (* keep *) logic bypass;
 
-    always_ff @(posedge clk) begin
-      bypass <= bypass_next;
+      always_ff @(posedge clk) begin
+        bypass <= bypass_next;
+      end
+
+      assign row_data[EXTENT_W*e+8*b +: 8] = bypass ? row_word[EXTENT_W*e+8*b +: 8]
+                                                    : sram_rdata[EXTENT_W*e+8*b +: 8];
     end
-
-    assign row_data[EXTENT_W*e +: EXTENT_W] = bypass ? row_word[EXTENT_W*e +: EXTENT_W]
-                                                     : sram_rdata[EXTENT_W*e +: EXTENT_W];
   end
 
   // ==========================================================================
