@@ -201,7 +201,8 @@ Cycle Stage     Work
                 searches its walk position with the same comparators
 2     Read 1    read logical row 1; capture row 0
 3     Compare   capture row 1; round, clip and compare all 32 extents against the new range
-4     Merge     close the absorbed run, place the new extent, count the extents to remove
+4     Merge     close the absorbed run, place the new extent, count the extents to remove, decide
+                which entries are kept and the first step of their compaction
 5     Pack      compact, split a full leaf, update the directory
 6, 10 Write     write logical row 0 and logical row 1 (cycles 0 and 4 of the next window)
 ===== ========= =====================================================================================

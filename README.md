@@ -20,14 +20,24 @@ pictures are written by `flow/image.tcl`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 740e688: every
-file under `rtl/` is as it was there, and the bench has 99.7% line and 99.4%
-branch coverage on it (run `bench-5`, coverage in CI). The die outline
-follows from the slice's area at 53% utilization and is derived in the
-Biggar-CBT Integration Notes, section 1.
+The design is **not signed off**. The bench has 99.7% line and 99.4% branch
+coverage on the RTL of this commit (run `bench-6`, coverage in CI). The die
+outline follows from the slice's area at 53% utilization and is derived in
+the Biggar-CBT Integration Notes, section 1.
 
-Both levels are routed and streamed on this RTL, the slice in run
-`slice-drt-4` and the top in run `top-drt-8`. The sign-off command ran whole
+This commit changes the RTL of the slice's drain engine, merge, directory and
+sequencer and the reset of the top's drain merge, and maps the logic to LVT
+(record "Runs slice-synth-7 to top-place-13" in Biggar-CBT Runs). Both levels
+are placed on it, not routed. The placed top meets setup with 35.4 ps to
+spare (run `top-place-13`). The placed slice misses by 198.7 ps on 532
+endpoints (run `slice-place-13`), against 293.5 ps on 1,959 before, and is
+still far from the 5% of the period that placement was to reach. Its worst
+paths are the one-cycle directory search, the merge step's joins and the
+rework key.
+
+The routed and signed-off results below are of the RTL of commit 740e688 and
+the flow before the Vt change. Both levels are routed and streamed on that
+RTL, the slice in run `slice-drt-4` and the top in run `top-drt-8`. The sign-off command ran whole
 on both (record "Runs signoff-slice-3 to top-drt-9" in Biggar-CBT Runs).
 The slice's run ends
 SIGNOFF OPEN with 19 checks passed, among them the bench, coverage, mutants,
@@ -38,13 +48,10 @@ on its timing, clock spread, slew, the gate-level runs and the slice's open
 run (run `signoff-top-7`). Its verdict was FAIL only on three pending rows
 under which nothing failed any more, and those rows are now removed.
 
-The slice misses setup by 841.0 ps at the slow corner. Its worst path starts
-at an SRAM's read data, whose wire to the first gate takes 839 ps, and the
-merge, directory and drain logic behind the SRAMs miss on 4,535 of 24,203
-endpoints. The placed slice misses by 293.5 ps (run `slice-place-9`), far
-from the 5% of the period that placement was to reach, so the slice needs
-RTL work on its merge, directory and drain paths, not only physical fixes.
-It also misses its size bar (98,786 cells against 78,000), the slew limit,
+The routed slice misses setup by 841.0 ps at the slow corner. Its worst path
+starts at an SRAM's read data, whose wire to the first gate takes 839 ps, and
+the merge, directory and drain logic behind the SRAMs miss on 4,535 of 24,203
+endpoints. It also misses its size bar (98,786 cells against 78,000), the slew limit,
 the port-register clock spread and the command's RTL comparison, whose cause
 is not found (renaming the unpaired registers did not change it, run
 `rtl-names-1`).
@@ -82,11 +89,12 @@ names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -841.0 ps setup at SS, -591.5 ps at TT, -454.0 ps at FF, -13.7 ps hold at FF; top on these slice views -134.1 ps setup at SS (met at TT and FF), hold met at SS and TT, -22.4 ps at FF; all routed | `signoff-slice-3`, `signoff-top-7` |
+| Placed timing | within about 5% of the period (-53 ps) at SS | slice -198.7 ps, top +35.4 ps, placed, RTL of this commit | `slice-place-13`, `top-place-13` |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -841.0 ps setup at SS, -591.5 ps at TT, -454.0 ps at FF, -13.7 ps hold at FF; top on these slice views -134.1 ps setup at SS (met at TT and FF), hold met at SS and TT, -22.4 ps at FF; all routed, RTL of commit 740e688 | `signoff-slice-3`, `signoff-top-7` |
 | Update interval | one update per 6 cycles at merge width 32 | 6 cycles | `signoff-slice-3` |
 | Merge compare width | 16 to 32 | 32 | `signoff-slice-3` |
 | Acknowledge latency | at most 11 cycles, every slice | 8 cycles on every slice, gate level, routed netlists | `gatesim-3` |
-| Slice size | about 26,000 cells (bar 78,000) | 98,786 cells routed, buffers and ties aside (100,139 after synthesis) | `signoff-slice-3` |
+| Slice size | about 26,000 cells (bar 78,000) | 98,786 cells routed, buffers and ties aside (100,139 after synthesis), RTL of commit 740e688; 101,213 after synthesis on this commit | `signoff-slice-3`, `slice-synth-8` |
 | Slice utilization | 53% | 57.4% routed | `slice-drt-4` |
 | Top size | about 15,000 own cells | 19,950 cells routed, taps aside | `top-drt-8` |
 | Die outline | about 2:1, long side east-west | 924.048 x 464.400 um (1.990) | `top-drt-8` |
