@@ -12,7 +12,9 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 buffer_ports
 estimate_parasitics -placement
 repair_design -slew_margin $design_margin -cap_margin $design_margin {*}$wire_args
-repair_timing -setup -setup_margin $setup_margin -repair_tns $place_repair_tns_pct -max_passes $place_repair_passes
+for {set call 0} {$call < $place_repair_calls} {incr call} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $place_repair_tns_pct -max_passes $place_repair_passes
+}
 
 # Legal placement
 set displacement [dict get $legal_displacement $level]

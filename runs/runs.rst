@@ -143,6 +143,7 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``bench-6``          both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Runs slice-synth-7 to top-place-13
 ``slice-synth-8``    ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,318 (synth)   Runs slice-synth-7 to top-place-13
 ``slice-place-13``   ``cbt_slice``  detailed place -198.7   -39.5    +14.1    not run  not run 42,573 (core)    Runs slice-synth-7 to top-place-13
+``slice-repair-3``   ``cbt_slice``  place repair   -122.6   -14.6    not read not run  not run 42,573 (core)    Runs slice-synth-7 to top-place-13
 ``top-place-13``     ``biggar_cbt`` detailed place +35.4    0        +15.4    not run  not run 426,134 (core)   Runs slice-synth-7 to top-place-13
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
