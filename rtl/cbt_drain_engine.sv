@@ -129,6 +129,8 @@ module cbt_drain_engine
 
   // Link loads
   logic              link_free;
+  logic              link_pending;
+  logic              end_pending;
   logic              load_whole;
   logic              load_extent;
   logic              load_end;
@@ -338,7 +340,12 @@ module cbt_drain_engine
   logic [ROW_SLOTS-1:0]                row_survived;
   logic [ROW_SLOTS-1:0][EXTENT_W-1:0] load_word;
 
-  assign floor_next = floor_unit + UNIT_W'(1);
+  // floor_next is registered a cycle after floor_unit to keep the increment
+  // off the write-back path. The floor moves only in the cycle after a load,
+  // never later than phase 0, and the split write-back is in phase 5.
+  always_ff @(posedge clk) begin
+    floor_next <= floor_unit + UNIT_W'(1);
+  end
 
   // Copies of the drain tag and the floor, one for the four slots of each
   // SRAM bank, so that the slot compares see a light load. The copies are a
@@ -499,9 +506,9 @@ module cbt_drain_engine
   // The slot sent next is held one-hot in send_pick, updated in the same
   // cycle as slot_valid, so the word select starts at a flop. Sending stays
   // in one half until it is empty and then moves to the other, which is the
-  // order the half loaded first would give. Two copies drive the word select,
-  // one for each end of the word, and send_pick itself stays with the pick
-  // logic. All three are kept, or synthesis merges them.
+  // order the half loaded first would give. Three copies drive the word
+  // select, one for each field group of the word, and send_pick itself stays
+  // with the pick logic. All four are kept, or synthesis merges them.
   logic [ROW_SLOTS-1:0]      row_lowest;
   logic [1:0][ROW_SLOTS-1:0] leaf_lowest;
   logic [1:0][ROW_SLOTS-1:0] rest_lowest;
@@ -537,10 +544,32 @@ module cbt_drain_engine
   assign pick_leaf[0] = leaf_lowest[0];
   assign pick_leaf[1] = (res_drained[ROW_SLOTS-1:0] == '0) ? leaf_lowest[1] : '0;
 
+  // drn_ready comes late from outside, so the pick, the slot flags and the
+  // link word each take a kept copy of drn_valid and form their own
+  // link_free. drn_valid then sees drn_ready through one gate, away from
+  // the buffer tree of the wide groups.
+  (* keep *) logic valid_pick;
+  (* keep *) logic valid_slot;
+  (* keep *) logic valid_data;
+  logic            pick_free;
+  logic            slot_free;
+  logic            data_free;
+  logic            pick_send;
+  logic            slot_send;
+
+  assign end_pending  = drain_busy && walk_done && !end_sent;
+  assign link_pending = whole_pending || any_valid || end_pending;
+
   assign link_free   = !drn_valid || drn_ready;
   assign load_whole  = link_free && whole_pending;
   assign load_extent = link_free && !whole_pending && any_valid;
-  assign load_end    = link_free && !whole_pending && !any_valid && drain_busy && walk_done && !end_sent;
+  assign load_end    = link_free && !whole_pending && !any_valid && end_pending;
+
+  assign pick_free = !valid_pick || drn_ready;
+  assign slot_free = !valid_slot || drn_ready;
+  assign data_free = !valid_data || drn_ready;
+  assign pick_send = pick_free && !whole_pending && any_valid;
+  assign slot_send = slot_free && !whole_pending && any_valid;
 
   logic [1:0][ROW_SLOTS-1:0] pick_next;
 
@@ -549,7 +578,7 @@ module cbt_drain_engine
       pick_next = '0;
     end else if (leaf_load) begin
       pick_next = pick_leaf;
-    end else if (load_extent) begin
+    end else if (pick_send) begin
       pick_next = pick_sent;
     end else begin
       pick_next = pick_kept;
@@ -560,7 +589,7 @@ module cbt_drain_engine
     if (!rst_n || clearing) begin
       slot_valid <= '0;
     end else begin
-      if (load_extent) begin
+      if (slot_send) begin
         slot_valid <= slot_valid & ~send_pick;
       end
       if (row_load) begin
@@ -573,13 +602,17 @@ module cbt_drain_engine
   end
 
   // Word select copies
+  // The length field feeds the subtract in front of drn_data, so it has a
+  // select copy of its own apart from the generation and coarse bits.
   (* keep *) logic [1:0][ROW_SLOTS-1:0] select_low;
+  (* keep *) logic [1:0][ROW_SLOTS-1:0] select_length;
   (* keep *) logic [1:0][ROW_SLOTS-1:0] select_high;
 
   always_ff @(posedge clk) begin
-    send_pick   <= pick_next;
-    select_low  <= pick_next;
-    select_high <= pick_next;
+    send_pick     <= pick_next;
+    select_low    <= pick_next;
+    select_length <= pick_next;
+    select_high   <= pick_next;
   end
 
   always_ff @(posedge clk) begin
@@ -596,15 +629,19 @@ module cbt_drain_engine
   logic [REGION_W-1:0] length_m1;
   logic [EXTENT_W-1:0] report_word;
 
-  localparam int LOW_W = EX_START_HI + 1;
+  localparam int LOW_W    = EX_START_HI + 1;
+  localparam int LENGTH_W = EX_LEN_HI - EX_LEN_LO + 1;
+  localparam int HIGH_W   = EXTENT_W - EX_GEN_LO;
 
   always_comb begin
     send_word = '0;
     for (int k = 0; k < LEAF_SLOTS; k++) begin
       send_word[LOW_W-1:0] = send_word[LOW_W-1:0]
                            | ({LOW_W{select_low[k/ROW_SLOTS][k%ROW_SLOTS]}} & slot_data[k/ROW_SLOTS][k%ROW_SLOTS][LOW_W-1:0]);
-      send_word[EXTENT_W-1:LOW_W] = send_word[EXTENT_W-1:LOW_W]
-                                  | ({EXTENT_W-LOW_W{select_high[k/ROW_SLOTS][k%ROW_SLOTS]}} & slot_data[k/ROW_SLOTS][k%ROW_SLOTS][EXTENT_W-1:LOW_W]);
+      send_word[EX_LEN_HI:EX_LEN_LO] = send_word[EX_LEN_HI:EX_LEN_LO]
+                                     | ({LENGTH_W{select_length[k/ROW_SLOTS][k%ROW_SLOTS]}} & slot_data[k/ROW_SLOTS][k%ROW_SLOTS][EX_LEN_HI:EX_LEN_LO]);
+      send_word[EXTENT_W-1:EX_GEN_LO] = send_word[EXTENT_W-1:EX_GEN_LO]
+                                      | ({HIGH_W{select_high[k/ROW_SLOTS][k%ROW_SLOTS]}} & slot_data[k/ROW_SLOTS][k%ROW_SLOTS][EXTENT_W-1:EX_GEN_LO]);
     end
   end
 
@@ -662,7 +699,26 @@ module cbt_drain_engine
     if (!rst_n) begin
       drn_valid <= 1'b0;
     end else if (link_free) begin
-      drn_valid <= load_whole || load_extent || load_end;
+      drn_valid <= link_pending;
+    end
+  end
+
+  // Copies of drn_valid
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_pick <= 1'b0;
+      valid_slot <= 1'b0;
+      valid_data <= 1'b0;
+    end else begin
+      if (pick_free) begin
+        valid_pick <= link_pending;
+      end
+      if (slot_free) begin
+        valid_slot <= link_pending;
+      end
+      if (data_free) begin
+        valid_data <= link_pending;
+      end
     end
   end
 
@@ -676,13 +732,17 @@ module cbt_drain_engine
     end
   end
 
+  // The word is chosen from registered flags alone, so drn_ready reaches
+  // only the enable.
   always_ff @(posedge clk) begin
-    if (load_whole) begin
-      drn_data <= {1'b1, whole_generation, {REGION_W{1'b1}}, START_NONE};
-    end else if (load_extent) begin
-      drn_data <= report_word;
-    end else if (load_end) begin
-      drn_data <= '0;
+    if (data_free) begin
+      if (whole_pending) begin
+        drn_data <= {1'b1, whole_generation, {REGION_W{1'b1}}, START_NONE};
+      end else if (any_valid) begin
+        drn_data <= report_word;
+      end else if (end_pending) begin
+        drn_data <= '0;
+      end
     end
   end
 
