@@ -267,6 +267,12 @@ module cbt_merge
   // removed counts see a light load.
   (* keep *) logic [SLOTS-1:1]    slot_link;
 
+  // The removed counts take a flag of their own, a rounding insert, because
+  // round_active drives the rounding of every slot and is late after its
+  // buffers. Without an insert no slot is absorbed, so the counts never see
+  // the difference.
+  logic                           round_insert;
+
   always_ff @(posedge clk) begin
     if (flag_load) begin
       slot_link        <= abut[SLOTS-1:1] & {(SLOTS-1){round_next}};
@@ -281,6 +287,7 @@ module cbt_merge
       slot_end_above   <= end_above;
       compact_only     <= compact_next;
       round_active     <= round_next;
+      round_insert     <= round_next && insert_next;
       insert_active    <= insert_next;
     end
   end
@@ -293,7 +300,6 @@ module cbt_merge
   logic [7:0]                     round_mask;
   logic [OFFSET_W-1:0]            round_fill;
   logic [SLOTS-1:0][OFFSET_W-1:0] merge_floor;
-  logic [SLOTS-1:0][OFFSET_W-1:0] merge_ceiling;
   logic [SLOTS-1:0]               start_clipped;
   logic [SLOTS-1:0]               end_clipped;
   logic [SLOTS-1:0][OFFSET_W-1:0] round_start;
@@ -303,7 +309,6 @@ module cbt_merge
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_round
     assign merge_floor[k]     = leaf[k][OFFSET_HI:0] & ~round_fill;
-    assign merge_ceiling[k]   = leaf[k][EX_LEN_HI:EX_LEN_LO] | round_fill;
     assign start_clipped[k]   = round_active && slot_below_lo[k];
     assign end_clipped[k]     = round_active && slot_above_hi[k];
     assign round_start[k]     = start_clipped[k] ? lo[OFFSET_HI:0] : merge_floor[k];
@@ -350,44 +355,59 @@ module cbt_merge
 
   assign extended = forward_hit[5] | backward_hit[5];
 
+  // Scans of the absorbed and beyond flags
+  // These start from the flag registers and run beside the closure. An
+  // extended slot at or below k exists exactly when an absorbed one does or
+  // the backward closure holds at k, and the same holds above k with the
+  // forward closure, so no scan waits for the closure.
+  logic [5:0][SLOTS-1:0]          absorbed_seen;
+  logic [5:0][SLOTS-1:0]          absorbed_later;
+  logic [5:0][SLOTS-1:0]          beyond_seen;
+
+  assign absorbed_seen[0]  = slot_absorbed;
+  assign absorbed_later[0] = slot_absorbed;
+  assign beyond_seen[0]    = slot_beyond;
+
+  for (genvar l = 0; l < 5; l++) begin : g_point
+    for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+      if (k >= (1 << l)) begin : g_seen
+        assign absorbed_seen[l+1][k] = absorbed_seen[l][k] || absorbed_seen[l][k-(1<<l)];
+        assign beyond_seen[l+1][k]   = beyond_seen[l][k] || beyond_seen[l][k-(1<<l)];
+      end else begin : g_seen_end
+        assign absorbed_seen[l+1][k] = absorbed_seen[l][k];
+        assign beyond_seen[l+1][k]   = beyond_seen[l][k];
+      end
+      if (k + (1 << l) < SLOTS) begin : g_later
+        assign absorbed_later[l+1][k] = absorbed_later[l][k] || absorbed_later[l][k+(1<<l)];
+      end else begin : g_later_end
+        assign absorbed_later[l+1][k] = absorbed_later[l][k];
+      end
+    end
+  end
+
   // Insertion point, as a thermometer: insert_seen[k] is set when p <= k
-  logic [5:0][SLOTS-1:0]          seen_scan;
-  logic [5:0][SLOTS-1:0]          later_scan;
+  logic [SLOTS-1:0]               extended_seen;
+  logic [SLOTS-1:0]               extended_later;
   logic [SLOTS-1:0]               insert_seen;
   logic [SLOTS-1:0]               first_extended;
   logic [SLOTS-1:0]               last_extended;
   logic                           any_extended;
 
-  assign seen_scan[0]  = slot_beyond | extended;
-  assign later_scan[0] = extended;
-
-  for (genvar l = 0; l < 5; l++) begin : g_point
-    for (genvar k = 0; k < SLOTS; k++) begin : g_slot
-      if (k >= (1 << l)) begin : g_seen
-        assign seen_scan[l+1][k] = seen_scan[l][k] || seen_scan[l][k-(1<<l)];
-      end else begin : g_seen_end
-        assign seen_scan[l+1][k] = seen_scan[l][k];
-      end
-      if (k + (1 << l) < SLOTS) begin : g_later
-        assign later_scan[l+1][k] = later_scan[l][k] || later_scan[l][k+(1<<l)];
-      end else begin : g_later_end
-        assign later_scan[l+1][k] = later_scan[l][k];
-      end
-    end
-  end
+  assign extended_seen  = absorbed_seen[5] | backward_hit[5];
+  assign extended_later = absorbed_later[5] | forward_hit[5];
 
   // Sorted slots put no beyond slot ahead of the first extended one, so the
   // first extended slot is the insertion point.
-  assign insert_seen    = seen_scan[5];
+  assign insert_seen    = beyond_seen[5] | extended_seen;
   assign first_extended = extended & ~{insert_seen[SLOTS-2:0], 1'b0};
-  assign last_extended  = extended & ~{1'b0, later_scan[5][SLOTS-1:1]};
-  assign any_extended   = later_scan[5][0];
+  assign last_extended  = extended & ~{1'b0, extended_later[SLOTS-1:1]};
+  assign any_extended   = absorbed_later[5][0];
 
   // Merged range M'
   // M' starts at the first extended slot's rounded start where that lies
   // below m_start, and at m_start otherwise. Its end is found the same way
   // from the last extended slot. The selects are split by clip, so that no
-  // per-slot candidate is formed.
+  // per-slot candidate is formed, and the rounding is applied once after them.
   logic [SLOTS-1:0]               start_take;
   logic [SLOTS-1:0]               end_take;
   logic [SLOTS-1:0]               start_floor_take;
@@ -398,6 +418,7 @@ module cbt_merge
   logic                           end_hi;
   logic                           start_own;
   logic                           end_own;
+  logic                           end_round;
   logic [OFFSET_W-1:0]            merged_start;
   logic [OFFSET_W-1:0]            merged_end;
   logic [SLOTS-1:0]               coarse_term;
@@ -412,14 +433,15 @@ module cbt_merge
   assign end_hi           = |(end_take & end_clipped);
   assign start_own        = !any_extended || (|(first_extended & ~slot_start_below));
   assign end_own          = !(|end_take);
+  assign end_round        = |end_ceiling_take;
 
   for (genvar b = 0; b < OFFSET_W; b++) begin : g_merged_bit
     for (genvar k = 0; k < SLOTS; k++) begin : g_slot
-      assign start_term[b][k] = start_floor_take[k] && merge_floor[k][b];
-      assign end_term[b][k]   = end_ceiling_take[k] && merge_ceiling[k][b];
+      assign start_term[b][k] = start_floor_take[k] && leaf[k][b];
+      assign end_term[b][k]   = end_ceiling_take[k] && leaf[k][EX_LEN_LO+b];
     end
-    assign merged_start[b] = (|start_term[b]) || (start_lo && lo[b]) || (start_own && m_start[b]);
-    assign merged_end[b]   = (|end_term[b]) || (end_hi && hi[b]) || (end_own && m_last[b]);
+    assign merged_start[b] = ((|start_term[b]) && !round_fill[b]) || (start_lo && lo[b]) || (start_own && m_start[b]);
+    assign merged_end[b]   = (|end_term[b]) || (end_round && round_fill[b]) || (end_hi && hi[b]) || (end_own && m_last[b]);
   end
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_coarse
@@ -472,12 +494,22 @@ module cbt_merge
 
   assign removed = ~slot_live | slot_join | extended;
 
-  // Removed slots at or below each slot
+  // Removed slots counted from the flag registers
+  // With joins enabled every slot in fill is live and the absorbed slots are
+  // one block of the sorted slots, so every removed slot is known here except
+  // the head of the first extended run. That head is added to each count at
+  // or past it once the closure is known. Without joins no head is missing.
+  logic [SLOTS-1:0]               counted;
+  logic [SLOTS-1:0]               head_late;
+
+  assign counted   = ~slot_live | slot_join | (slot_absorbed & ({slot_absorbed[SLOTS-2:0], 1'b0} | {SLOTS{!round_insert}}));
+  assign head_late = extended_seen & {SLOTS{round_insert}};
+
   for (genvar l = 0; l <= 5; l++) begin : g_removed
     logic [SLOTS-1:0][l:0] total;
     for (genvar k = 0; k < SLOTS; k++) begin : g_slot
       if (l == 0) begin : g_leaf
-        assign total[k] = removed[k];
+        assign total[k] = counted[k];
       end else if (((k >> (l - 1)) & 1) == 1) begin : g_add
         assign total[k] = {1'b0, g_removed[l-1].total[k]} + {1'b0, g_removed[l-1].total[((k >> (l - 1)) << (l - 1)) - 1]};
       end else begin : g_pass
@@ -486,22 +518,36 @@ module cbt_merge
     end
   end
 
+  // Removed slots at or below each slot
+  logic [SLOTS-1:0][SHIFT_W-1:0]  removed_total;
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_total
+    logic [SHIFT_W-1:0] plain;
+    logic [SHIFT_W-1:0] plus_head;
+    assign plain            = g_removed[5].total[k];
+    assign plus_head        = plain + SHIFT_W'(1);
+    assign removed_total[k] = head_late[k] ? plus_head : plain;
+  end
+
   // Result count: kept slots plus M'
   for (genvar l = 0; l < 5; l++) begin : g_kept
     logic [(SLOTS>>l)-1:0][l:0] total;
     for (genvar n = 0; n < (SLOTS >> l); n++) begin : g_node
       if (l == 0) begin : g_leaf
-        assign total[n] = !removed[n];
+        assign total[n] = !counted[n];
       end else begin : g_add
         assign total[n] = {1'b0, g_kept[l-1].total[2*n]} + {1'b0, g_kept[l-1].total[2*n+1]};
       end
     end
   end
 
-  // M' enters the last adder as its carry-in
+  // M' enters the last adder as its carry-in. With joins enabled it takes
+  // the place of the late head, which the kept count still holds.
+  logic                           count_merged;
   logic [5:0]                     count_next;
 
-  assign count_next = 6'(({1'b0, g_kept[4].total[0], 1'b1} + {1'b0, g_kept[4].total[1], insert_active}) >> 1);
+  assign count_merged = insert_active && !(round_insert && any_extended);
+  assign count_next   = 6'(({1'b0, g_kept[4].total[0], 1'b1} + {1'b0, g_kept[4].total[1], count_merged}) >> 1);
 
   // Split fence
   // The fence is used only when nothing is removed. No slot is extended
@@ -545,10 +591,10 @@ module cbt_merge
       assign digit_next[j] = 2'd0;
     end else if (j < SLOTS) begin : g_middle
       assign keep_next[j]  = insert_seen[j-1] ? !removed[j-1] : (insert_seen[j] ? insert_active : !removed[j]);
-      assign digit_next[j] = g_removed[5].total[j-1][1:0];
+      assign digit_next[j] = removed_total[j-1][1:0];
     end else begin : g_last
       assign keep_next[j]  = insert_seen[j-1] ? !removed[j-1] : insert_active;
-      assign digit_next[j] = g_removed[5].total[j-1][1:0];
+      assign digit_next[j] = removed_total[j-1][1:0];
     end
     for (genvar d = 0; d < 4; d++) begin : g_digit
       assign move_next[j][d] = keep_next[j] && (digit_next[j] == 2'(d));
@@ -561,7 +607,7 @@ module cbt_merge
     pack_at      <= seen_at;
     pack_above   <= ~insert_seen;
     pack_clipped <= start_clipped;
-    pack_total   <= g_removed[5].total;
+    pack_total   <= removed_total;
     pack_end     <= run_end;
     pack_merged  <= merged_next;
   end
