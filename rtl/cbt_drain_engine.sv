@@ -633,15 +633,31 @@ module cbt_drain_engine
   localparam int LENGTH_W = EX_LEN_HI - EX_LEN_LO + 1;
   localparam int HIGH_W   = EXTENT_W - EX_GEN_LO;
 
+  // Flat copies of the selects and the buffer, because Icarus takes no
+  // variable index into a multi-dimensional packed vector here
+  logic [LEAF_SLOTS-1:0] low_pick;
+  logic [LEAF_SLOTS-1:0] length_pick;
+  logic [LEAF_SLOTS-1:0] high_pick;
+
+  assign low_pick    = select_low;
+  assign length_pick = select_length;
+  assign high_pick   = select_high;
+
+  logic [LEAF_SLOTS-1:0][EXTENT_W-1:0] buffer_word;
+
+  assign buffer_word = slot_data;
+
   always_comb begin
+    logic [EXTENT_W-1:0] word;
     send_word = '0;
     for (int k = 0; k < LEAF_SLOTS; k++) begin
+      word = buffer_word[k];
       send_word[LOW_W-1:0] = send_word[LOW_W-1:0]
-                           | ({LOW_W{select_low[k/ROW_SLOTS][k%ROW_SLOTS]}} & slot_data[k/ROW_SLOTS][k%ROW_SLOTS][LOW_W-1:0]);
+                           | ({LOW_W{low_pick[k]}} & word[LOW_W-1:0]);
       send_word[EX_LEN_HI:EX_LEN_LO] = send_word[EX_LEN_HI:EX_LEN_LO]
-                                     | ({LENGTH_W{select_length[k/ROW_SLOTS][k%ROW_SLOTS]}} & slot_data[k/ROW_SLOTS][k%ROW_SLOTS][EX_LEN_HI:EX_LEN_LO]);
+                                     | ({LENGTH_W{length_pick[k]}} & word[EX_LEN_HI:EX_LEN_LO]);
       send_word[EXTENT_W-1:EX_GEN_LO] = send_word[EXTENT_W-1:EX_GEN_LO]
-                                      | ({HIGH_W{select_high[k/ROW_SLOTS][k%ROW_SLOTS]}} & slot_data[k/ROW_SLOTS][k%ROW_SLOTS][EXTENT_W-1:EX_GEN_LO]);
+                                      | ({HIGH_W{high_pick[k]}} & word[EXTENT_W-1:EX_GEN_LO]);
     end
   end
 
