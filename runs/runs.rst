@@ -133,18 +133,21 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``flat-timing-7``    both           flat timing    -840.9   -7,217   +14.9    n/a      n/a     n/a              Runs signoff-slice-3 to top-drt-9
 ``signoff-slice-4``  ``cbt_slice``  sign-off       -841.0   -901.5   -13.7    130      not run 41,966 (core)    Runs signoff-slice-3 to top-drt-9
 ``rtl-names-1``      ``cbt_slice``  RTL compare    n/a      n/a      n/a      n/a      n/a     41,966 (core)    Runs signoff-slice-3 to top-drt-9
-``slice-synth-7``    ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,136 (synth)   Runs slice-synth-7 to top-place-13
-``slice-place-10``   ``cbt_slice``  detailed place -315.5   -308.9   +14.0    not run  not run 41,966 (core)    Runs slice-synth-7 to top-place-13
-``slice-place-11``   ``cbt_slice``  detailed place -182.6   -127.8   +14.3    not run  not run 41,966 (core)    Runs slice-synth-7 to top-place-13
-``slice-repair-1``   ``cbt_slice``  place repair   -68.9    -2.8     not read not run  not run 41,966 (core)    Runs slice-synth-7 to top-place-13
-``slice-place-12``   ``cbt_slice``  detailed place -207.6   -145.3   +14.3    not run  not run 41,966 (core)    Runs slice-synth-7 to top-place-13
-``slice-repair-2``   ``cbt_slice``  place repair   -132.3   -64.8    not read not run  not run 41,966 (core)    Runs slice-synth-7 to top-place-13
-``top-place-12``     ``biggar_cbt`` detailed place +35.4    0        +15.4    not run  not run 426,134 (core)   Runs slice-synth-7 to top-place-13
-``bench-6``          both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Runs slice-synth-7 to top-place-13
-``slice-synth-8``    ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,318 (synth)   Runs slice-synth-7 to top-place-13
-``slice-place-13``   ``cbt_slice``  detailed place -198.7   -39.5    +14.1    not run  not run 42,573 (core)    Runs slice-synth-7 to top-place-13
-``slice-repair-3``   ``cbt_slice``  place repair   -122.6   -14.6    not read not run  not run 42,573 (core)    Runs slice-synth-7 to top-place-13
-``top-place-13``     ``biggar_cbt`` detailed place +35.4    0        +15.4    not run  not run 426,134 (core)   Runs slice-synth-7 to top-place-13
+``slice-synth-7``    ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,136 (synth)   Runs slice-synth-7 to slice-place-15
+``slice-place-10``   ``cbt_slice``  detailed place -315.5   -308.9   +14.0    not run  not run 41,966 (core)    Runs slice-synth-7 to slice-place-15
+``slice-place-11``   ``cbt_slice``  detailed place -182.6   -127.8   +14.3    not run  not run 41,966 (core)    Runs slice-synth-7 to slice-place-15
+``slice-repair-1``   ``cbt_slice``  place repair   -68.9    -2.8     not read not run  not run 41,966 (core)    Runs slice-synth-7 to slice-place-15
+``slice-place-12``   ``cbt_slice``  detailed place -207.6   -145.3   +14.3    not run  not run 41,966 (core)    Runs slice-synth-7 to slice-place-15
+``slice-repair-2``   ``cbt_slice``  place repair   -132.3   -64.8    not read not run  not run 41,966 (core)    Runs slice-synth-7 to slice-place-15
+``top-place-12``     ``biggar_cbt`` detailed place +35.4    0        +15.4    not run  not run 426,134 (core)   Runs slice-synth-7 to slice-place-15
+``bench-6``          both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Runs slice-synth-7 to slice-place-15
+``slice-synth-8``    ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,318 (synth)   Runs slice-synth-7 to slice-place-15
+``slice-place-13``   ``cbt_slice``  detailed place -198.7   -39.5    +14.1    not run  not run 42,573 (core)    Runs slice-synth-7 to slice-place-15
+``slice-repair-3``   ``cbt_slice``  place repair   -122.6   -14.6    not read not run  not run 42,573 (core)    Runs slice-synth-7 to slice-place-15
+``slice-place-14``   ``cbt_slice``  detailed place -164.9   -21.6    +14.1    not run  not run 42,573 (core)    Runs slice-synth-7 to slice-place-15
+``slice-synth-9``    ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,328 (synth)   Runs slice-synth-7 to slice-place-15
+``slice-place-15``   ``cbt_slice``  detailed place -172.5   -15.9    +13.9    not run  not run 42,573 (core)    Runs slice-synth-7 to slice-place-15
+``top-place-13``     ``biggar_cbt`` detailed place +35.4    0        +15.4    not run  not run 426,134 (core)   Runs slice-synth-7 to slice-place-15
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows of routed runs give the flow's timing on the extracted SPEF of each
