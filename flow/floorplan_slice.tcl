@@ -46,8 +46,11 @@ set core_width [expr {(-$height_excess + sqrt($height_excess ** 2 + 4 * $core_ar
 # keep their pins on the top's tracks
 set die_width  [expr {ceil(($core_width + 2 * $slice_core_margin - $macro_step_x / 2) / $macro_step_x) * $macro_step_x + $macro_step_x / 2}]
 set die_height [expr {round(($die_width + $height_excess - $macro_step_y / 2) / $macro_step_y) * $macro_step_y + $macro_step_y / 2}]
-set die_width  [format %.3f $die_width]
-set die_height [format %.3f $die_height]
+puts [format "Outline at the target utilization %.3f x %.3f um" $die_width $die_height]
+
+# The outline is frozen at RTL freeze, and later RTL fills it at a higher
+# utilization
+lassign $slice_die_size die_width die_height
 set core_box [list $slice_core_margin $slice_core_margin \
                    [expr {$die_width - $slice_core_margin}] [expr {$die_height - $slice_core_margin}]]
 puts [format "Cell area %.1f um2, macro area %.1f um2, tap area %.1f um2" $cell_area $macro_area $tap_area]

@@ -29,6 +29,9 @@ set slice_utilization   0.53
 # utilization to land near 55% and the placed one near 50%.
 set slice_repair_growth 1.15
 set slice_core_margin   1.08
+# Outline frozen at RTL freeze: the die that the floorplan's sizing gave on the
+# RTL of run slice-synth-11 (44,281 um2, goal at most 45,000 um2)
+set slice_die_size      {198.072 223.560}
 set slice_max_layer     M6
 set slice_pin_layers    {M4 M5}
 set sram_master         fakeram7_64x256

@@ -64,3 +64,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_ack_latency_max_cycles"
 max = 11
+
+# Outline at RTL freeze: eight slices at 53% utilization, channels, hub and
+# west strip, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 450000

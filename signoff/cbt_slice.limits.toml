@@ -1,6 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+# Planned size corrected from the first estimate of 26,000 cells to the
+# synthesized slice of 104,000 cells (merge, directory and drain engine at
+# full size); the ceiling is twice the planned size
+cells = 208000
 
 [limits]
 ir_drop_pct = 0.5
@@ -33,3 +36,8 @@ max = 32
 figure = "update_interval_excess_cycles"
 value = "bench_update_interval_cycles - 5 - 32 / bench_merge_width"
 max = 0.0
+
+# Outline at RTL freeze: the slice at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 45000
