@@ -24,7 +24,7 @@ The design has two levels, named in the table below.
 Level          Module         Instances Size                         Macros
 ============== ============== ========= ============================ ======================
 Top            ``biggar_cbt`` 1         about 15,000 own cells       8 slices
-Partition      ``cbt_slice``  8         about 26,000 cells           4 ``fakeram7_64x256``
+Partition      ``cbt_slice``  8         about 104,000 cells          4 ``fakeram7_64x256``
 ============== ============== ========= ============================ ======================
 
 The slice is hardened once and placed eight times as ``u_slice_0`` to
@@ -199,8 +199,9 @@ Cycle Stage     Work
                 and the leaf's key range; round the range end to the granule
 1     Read 0    read logical row 0; cut the range at the leaf's key range and the region; the drain
                 searches its walk position with the same comparators
-2     Read 1    read logical row 1; capture row 0
-3     Compare   capture row 1; round, clip and compare all 32 extents against the new range
+2     Read 1    read logical row 1; capture row 0 and compare its 16 extents, rounded and clipped,
+                against the new range
+3     Compare   capture row 1 and compare its 16 extents; register the flags of all 32 slots
 4     Merge     close the absorbed run, place the new extent, count the extents to remove, decide
                 which entries are kept and the first step of their compaction
 5     Pack      compact, split a full leaf, update the directory
@@ -217,9 +218,26 @@ wrote in cycle 5. The next operation reads its rows in cycles 7 and 8, before
 row 1 is written in cycle 10, so a read of that row takes the pending write
 data instead of the SRAM output. Every SRAM input is driven from a register
 through at most two gates, so the strobes and the address are registered a
-cycle ahead of their SRAM cycle. At a merge compare width of 16, the compare stage
-takes two cycles and the window is 7 cycles long. ``MERGE_WIDTH`` selects 32 or
-16; no other value is built.
+cycle ahead of their SRAM cycle.
+
+The merge compare width ``W`` is the number of a leaf's extents that the merge
+compares for each cycle that the comparison adds to the window. Five stages of
+the window do not depend on it (search, the two row reads, merge and pack), so
+the window is ``5 + 32 / W`` cycles long. The bench derives ``W`` from the
+window that it measures and prints it as the figure ``merge_width``.
+
+The merge's flag unit compares one row of 16 extents in a cycle, and no cycle
+compares 32 extents. Row 0 is compared in cycle 2, straight from the SRAM read
+data and beside the read of row 1, so only the compare of row 1 adds a cycle to
+the window. The window is therefore as long as a compare of all 32 extents in
+one cycle would make it, and ``W`` is 32 with the comparators of 16 extents.
+
+``MERGE_WIDTH`` selects 32 or 16, and no other value is built. It does not
+change the flag unit, which compares 16 extents a cycle at both values. At 16
+the unit takes each row from the leaf registers a cycle after its capture, row 0
+in cycle 3 and row 1 in cycle 4, so the merge and pack move to cycles 5 and 6
+and the window is 7 cycles long (``W`` = 16). ``CTRL.merge_width`` reads the
+parameter, which equals ``W`` at both values.
 
 A range that reaches past the leaf's key range, or past a multiple of ``2**19``
 units, is cut there. The rest is held as a remainder and is processed in the
@@ -315,6 +333,53 @@ directory entry but entry 0, which it empties, returns every other leaf to the
 free list, clears the mark and the granule, and ends a drain with its end
 transfer. ``st_active`` is low from the enable's fall until the clearing has
 finished and the enable is set again.
+
+5.8 Size
+--------
+
+The slice synthesizes to 103,528 cells at ``MERGE_WIDTH`` 32 (run
+``slice-synth-12``), against a planned size of 104,000 cells. The count
+includes 12,272 flip-flops, 105 clock gates and the four SRAM macros, which
+count as one cell each. The standard cells take 12,535 um2 before scan
+insertion.
+
+The cells of each unit are given below, from the synthesis statistics of the
+modules that synthesis keeps as a hierarchy. The units under 2,000 cells are
+flattened into the slice and are counted together as the rest: the register
+block, the input register, the granule engine, the feedthrough station and the
+skid buffers.
+
+================ ======= ========== =====
+Unit             Cells   Flip-flops Share
+================ ======= ========== =====
+merge            50,907  3,932      49%
+directory        22,134  2,079      21%
+drain engine     16,607  2,934      16%
+sequencer        8,708   1,610      8%
+update queue     3,527   1,377      3%
+SRAM macros      4       0          0%
+rest             1,641   340        2%
+total            103,528 12,272     100%
+================ ======= ========== =====
+
+The slice is four times the first estimate of 26,000 cells. The merge alone is
+about twice that estimate. Its merge step works on the flags of all 32 slots in
+one cycle, through closure, scan and count networks that span the leaf, and its
+compaction network, which places up to 33 entries into a row of 16, is built
+once for each 32-bit half of the extent word. It also holds the leaf in 2,048
+flip-flops. The directory holds its 32 sorted entries in 1,696 flip-flops, with a
+fence comparator and the insert and remove shifts for every entry. The drain
+engine holds a stream buffer of 32 extents, two rows of 16, with the selection
+of the extents that it sends. The sequencer's row register and the bypass and
+write masks around it span the 1,024 bits of a row, and the update queue holds
+16 entries of 80 bits.
+
+At ``MERGE_WIDTH`` 16 (run ``slice-synth-13``) the slice has 105,516 cells and
+12,274 flip-flops, with 12,735 um2 of standard cells. The merge grows by
+2,042 cells, because its flag unit selects each row from one of the two halves
+of the leaf registers, and the other units change by 53 cells or fewer. The
+width of 16 is therefore both larger and slower, and ``MERGE_WIDTH`` stays at
+32.
 
 6. Floorplan
 ============
