@@ -204,7 +204,7 @@ Register     Bits    Reset  Field
 ``CTRL``     1       0      ``lba_4k``: LBA size is 4096 bytes when set, else 512 bytes
 ``CTRL``     8       0      ``active``: the session matches commands (read only)
 ``CTRL``     9       0      ``clearing``: the slice is clearing its state (read only)
-``CTRL``     23:16   32     ``merge_width``: merge compare width of the slice (read only)
+``CTRL``     23:16   32     ``merge_width``: merge step width in extents (read only)
 ``NSID``     31:0    0      namespace ID of the session
 ``GEN``      7:0     0      current generation
 ``DRAIN``    7:0     0      write: start a drain up to this generation. read: last tag written

@@ -220,24 +220,20 @@ data instead of the SRAM output. Every SRAM input is driven from a register
 through at most two gates, so the strobes and the address are registered a
 cycle ahead of their SRAM cycle.
 
-The merge compare width ``W`` is the number of a leaf's extents that the merge
-compares for each cycle that the comparison adds to the window. Five stages of
-the window do not depend on it (search, the two row reads, merge and pack), so
-the window is ``5 + 32 / W`` cycles long. The bench derives ``W`` from the
-window that it measures and prints it as the figure ``merge_width``.
+The merge compare width is the number of a leaf's extents that the merge step
+takes in one cycle, and it is 32. The merge step works on the flags of all 32
+slots and the new extent in cycle 4. The flag unit ahead of it compares one row
+of 16 extents a cycle, row 0 in cycle 2 straight from the SRAM read data beside
+the read of row 1, and row 1 in cycle 3. No cycle compares 32 extents, and the
+comparison adds no cycle beyond the second read. ``CTRL.merge_width`` reads the
+merge step's width, and the bench prints it as the figure ``merge_width``.
 
-The merge's flag unit compares one row of 16 extents in a cycle, and no cycle
-compares 32 extents. Row 0 is compared in cycle 2, straight from the SRAM read
-data and beside the read of row 1, so only the compare of row 1 adds a cycle to
-the window. The window is therefore as long as a compare of all 32 extents in
-one cycle would make it, and ``W`` is 32 with the comparators of 16 extents.
-
-``MERGE_WIDTH`` selects 32 or 16, and no other value is built. It does not
-change the flag unit, which compares 16 extents a cycle at both values. At 16
-the unit takes each row from the leaf registers a cycle after its capture, row 0
-in cycle 3 and row 1 in cycle 4, so the merge and pack move to cycles 5 and 6
-and the window is 7 cycles long (``W`` = 16). ``CTRL.merge_width`` reads the
-parameter, which equals ``W`` at both values.
+``MERGE_WIDTH`` selects 32 or 16, and no other value is built. It changes
+neither the flag unit nor the merge step. At 16 the flag unit takes each row
+from the leaf registers a cycle after its capture, row 0 in cycle 3 and row 1
+in cycle 4, so the merge and pack move to cycles 5 and 6 and the window is 7
+cycles long. That build is larger (section 5.8) and slower without a narrower
+merge, so the slice is built at 32.
 
 A range that reaches past the leaf's key range, or past a multiple of ``2**19``
 units, is cut there. The rest is held as a remainder and is processed in the

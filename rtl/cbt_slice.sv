@@ -202,9 +202,7 @@ module cbt_slice
   // Registers and control bus
   // --------------------------------------------------------------------------
 
-  cbt_slice_regs #(
-    .MERGE_WIDTH (MERGE_WIDTH)
-  ) u_regs (
+  cbt_slice_regs u_regs (
     .clk             (clk),
     .rst_n           (rst_n),
     .cfg_rst_n       (cfg_rst_n),

@@ -4,9 +4,7 @@
 
 module cbt_slice_regs
   import cbt_pkg::*;
-#(
-  parameter int MERGE_WIDTH = 32
-) (
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             cfg_rst_n,
@@ -160,7 +158,7 @@ module cbt_slice_regs
 
   always_comb begin
     case (select)
-      REG_CTRL:    read_value = {8'd0, 8'(MERGE_WIDTH), 6'd0, clearing, enable && !clearing, 7'd0, enable};
+      REG_CTRL:    read_value = {8'd0, 8'(LEAF_SLOTS), 6'd0, clearing, enable && !clearing, 7'd0, enable};
       REG_GEN:     read_value = {24'd0, generation};
       REG_DRAIN:   read_value = {23'd0, drain_busy, drain_tag};
       REG_STAT:    read_value = {mark_generation, 7'd0, mark_set, 4'd0, level, 2'd0, free_leaves};
