@@ -482,9 +482,47 @@ Port            Dir   Width Description
 ``fto_data``    out   64    feedthrough output extent
 =============== ===== ===== ==================================================================
 
-The feedthrough is a registered two-entry buffer from ``fti_*`` to ``fto_*``
-with no other function. Its ready outputs are registered, so that neither a
-link nor a feedthrough has a combinational path through the slice.
+The drain link and the feedthrough each leave the slice from a two-entry
+buffer with a registered ready. The feedthrough buffer runs from ``fti_*`` to
+``fto_*`` and has no other function. The drain port buffer takes the drain
+engine's transfers. ``drn_*`` and ``fto_*`` are driven from the head registers
+of their buffers, and ``drn_ready`` and ``fto_ready`` load only the registers
+of their own buffer. ``fti_ready`` is decoded from the feedthrough buffer's
+count register. Neither a link nor a feedthrough therefore has a combinational
+path through the slice, and a ready that enters the slice reaches registers
+only.
+
+A transfer is held on its port, with its ``last`` and data, until it is
+accepted. ``drn_last`` and ``fto_last`` carry meaning only while their
+``valid`` is high. While the receiving ready stays high each port carries one
+transfer a cycle. The timing of the two buffers is given in the next table,
+counted in edges as in section 2.
+
+=============================== ===================================================================
+Path                            Timing
+=============================== ===================================================================
+``fti_*`` to ``fto_*``          a transfer taken at ``fti_*`` at edge ``e`` is accepted at ``fto_*``
+                                at edge ``e + 1`` at the earliest
+drain engine to ``drn_*``       one edge in the buffer, after the engine's own link register
+                                (Biggar-CBT Specification, section 5.6)
+``fto_ready`` to ``fti_ready``  ``fti_ready`` is low while the buffer holds two transfers, so it
+                                changes only at an edge and never with ``fto_ready``
+=============================== ===================================================================
+
+A drain ends in the slice, and ``DRAIN`` bit 8 falls, at the edge at which its
+end transfer enters the drain port buffer. The end transfer, and at most one
+extent ahead of it, may then still wait at ``drn_*``. The session's drain stays
+active at the top until the end marker is accepted at the report port, so a
+new drain of the session cannot begin before they have left.
+
+Disabling a session in mid-transfer empties neither buffer, so the transfers
+in them are sent and the drain's end transfer follows them (section 6.6).
+``rst_n`` empties both buffers at its first edge. ``drn_valid`` and
+``fto_valid`` are low and ``drn_last`` and ``fto_last`` are 0 from that edge,
+and the transfers that the buffers held are lost, as is the drain in progress
+(section 8.1). ``drn_data`` and ``fto_data`` are not reset. From the first
+edge of the reset until it ends, ``fti_ready`` is high and a transfer taken at
+``fti_*`` is dropped.
 
 The slice registers that ``ctl_addr`` selects are ``CTRL`` (0), ``GEN`` (2),
 ``DRAIN`` (3), ``STAT`` (4), ``UPDATES`` (6) and ``BUSY`` (7), with the fields

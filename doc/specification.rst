@@ -262,8 +262,8 @@ and no drain, the engine sends a rework step for the lowest entry whose
 holds a copy of a leaf across a window, so no update can be overwritten by an
 engine's old copy.
 
-5.6 Drain engine
-----------------
+5.6 Drain engine and drain link
+-------------------------------
 
 A drain request reaches the slice over the control bus. The engine records the
 queue's write position at that moment, and begins once every update before that
@@ -305,6 +305,45 @@ The stream buffer holds 32 extents with a valid mask and sends one a cycle on
 the drain link. The walk reads a row only while the buffer has room for 16
 more, and a merge hands over a whole leaf only while the buffer is empty. A
 stalled report port therefore holds no leaf, only the drain itself.
+
+Each transfer passes two registers on its way to the port. The engine's link
+register takes it from the stream buffer at an edge where the register is
+empty or its transfer leaves, and the drain port station, a two-entry buffer
+with a registered ready, takes it at the next edge. The station's head
+registers drive ``drn_valid``, ``drn_last`` and ``drn_data``, and ``drn_ready``
+loads only the station's registers. The ready that the link register sees is
+decoded from the station's count register, so the port's ready never reaches
+the stream buffer or the walk. The stages of one transfer are given in the
+next table.
+
+===== ===========================================================================
+Edge  Register
+===== ===========================================================================
+0     link register loaded, slot cleared in the stream buffer
+1     port station, ``drn_valid`` high with the transfer's ``drn_last`` and
+      ``drn_data``
+2     earliest acceptance at the port
+===== ===========================================================================
+
+A transfer is therefore on the port one edge later than from the link register
+alone. While ``drn_ready`` stays high the link carries one transfer a cycle and
+the station holds one. When ``drn_ready`` falls, the station takes one more
+transfer and the link register holds a third, and the transfers resume back to
+back at the edge where ``drn_ready`` is high again.
+
+The drain ends at the edge at which its end transfer enters the station, where
+``DRAIN`` bit 8 falls. The end transfer, and at most one extent ahead of it,
+may then still wait in the station. A new drain cannot begin before they leave,
+because the top holds the session's drain active until the end marker is
+accepted at the report port. Clearing leaves the link register and the station
+alone, so the transfers in them are sent and the end transfer follows. A reset
+empties both, and the transfers held there are lost with the drain.
+
+The ready that the top returns on each link comes from the count register of a
+receive buffer in the hub (section 4.2) or of the neighbouring slice's
+feedthrough, and the feedthrough's own ``fto_ready`` loads only its buffer's
+registers. Every ready thus runs from a register across at most one channel
+into registers.
 
 5.7 Clearing
 ------------

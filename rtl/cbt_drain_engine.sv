@@ -71,11 +71,11 @@ module cbt_drain_engine
   output logic [4:0]                        remove_leaf,
   input  logic                              remove_ack,
 
-  // Drain link
-  output logic                              drn_valid,
-  input  logic                              drn_ready,
-  output logic                              drn_last,
-  output logic [EXTENT_W-1:0]               drn_data
+  // Drain link to the port station
+  output logic                              link_valid,
+  input  logic                              link_ready,
+  output logic                              link_last,
+  output logic [EXTENT_W-1:0]               link_data
 );
 
   // ==========================================================================
@@ -144,12 +144,14 @@ module cbt_drain_engine
   // ==========================================================================
 
   // The walk starts once every update queued before the request has been
-  // taken and no piece of it is left as a remainder or retry.
+  // taken and no piece of it is left as a remainder or retry. The drain ends
+  // as its end transfer enters the port station, which may still hold it
+  // until the port accepts it.
   logic accept;
 
   assign accept     = drain_start && !drain_busy;
   assign start_walk = waiting && window_end && (read_pointer == marker) && !select_continue && !clearing;
-  assign end_taken  = drn_valid && drn_ready && drn_last;
+  assign end_taken  = link_valid && link_ready && link_last;
   assign mark_clear = opening && mark_set && gen_at_or_below(mark_generation, drain_tag);
 
   always_ff @(posedge clk) begin
@@ -547,32 +549,13 @@ module cbt_drain_engine
   assign pick_leaf[0] = leaf_lowest[0];
   assign pick_leaf[1] = (res_drained[ROW_SLOTS-1:0] == '0) ? leaf_lowest[1] : '0;
 
-  // drn_ready comes late from outside, so the pick, the slot flags and the
-  // link word each take a kept copy of drn_valid and form their own
-  // link_free. drn_valid then sees drn_ready through one gate, away from
-  // the buffer tree of the wide groups.
-  (* keep *) logic valid_pick;
-  (* keep *) logic valid_slot;
-  (* keep *) logic valid_data;
-  logic            pick_free;
-  logic            slot_free;
-  logic            data_free;
-  logic            pick_send;
-  logic            slot_send;
-
   assign end_pending  = drain_busy && walk_done && !end_sent;
   assign link_pending = whole_pending || any_valid || end_pending;
 
-  assign link_free   = !drn_valid || drn_ready;
+  assign link_free   = !link_valid || link_ready;
   assign load_whole  = link_free && whole_pending;
   assign load_extent = link_free && !whole_pending && any_valid;
   assign load_end    = link_free && !whole_pending && !any_valid && end_pending;
-
-  assign pick_free = !valid_pick || drn_ready;
-  assign slot_free = !valid_slot || drn_ready;
-  assign data_free = !valid_data || drn_ready;
-  assign pick_send = pick_free && !whole_pending && any_valid;
-  assign slot_send = slot_free && !whole_pending && any_valid;
 
   logic [1:0][ROW_SLOTS-1:0] pick_next;
 
@@ -581,7 +564,7 @@ module cbt_drain_engine
       pick_next = '0;
     end else if (leaf_load) begin
       pick_next = pick_leaf;
-    end else if (pick_send) begin
+    end else if (load_extent) begin
       pick_next = pick_sent;
     end else begin
       pick_next = pick_kept;
@@ -592,7 +575,7 @@ module cbt_drain_engine
     if (!rst_n || clearing) begin
       slot_valid <= '0;
     end else begin
-      if (slot_send) begin
+      if (load_extent) begin
         slot_valid <= slot_valid & ~send_pick;
       end
       if (row_load) begin
@@ -605,7 +588,7 @@ module cbt_drain_engine
   end
 
   // Word select copies
-  // The length field feeds the subtract in front of drn_data, so it has a
+  // The length field feeds the subtract in front of link_data, so it has a
   // select copy of its own apart from the generation and coarse bits.
   (* keep *) logic [1:0][ROW_SLOTS-1:0] select_low;
   (* keep *) logic [1:0][ROW_SLOTS-1:0] select_length;
@@ -716,51 +699,32 @@ module cbt_drain_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drn_valid <= 1'b0;
+      link_valid <= 1'b0;
     end else if (link_free) begin
-      drn_valid <= link_pending;
-    end
-  end
-
-  // Copies of drn_valid
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_pick <= 1'b0;
-      valid_slot <= 1'b0;
-      valid_data <= 1'b0;
-    end else begin
-      if (pick_free) begin
-        valid_pick <= link_pending;
-      end
-      if (slot_free) begin
-        valid_slot <= link_pending;
-      end
-      if (data_free) begin
-        valid_data <= link_pending;
-      end
+      link_valid <= link_pending;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drn_last <= 1'b0;
+      link_last <= 1'b0;
     end else if (load_whole || load_extent) begin
-      drn_last <= 1'b0;
+      link_last <= 1'b0;
     end else if (load_end) begin
-      drn_last <= 1'b1;
+      link_last <= 1'b1;
     end
   end
 
-  // The word is chosen from registered flags alone, so drn_ready reaches
+  // The word is chosen from registered flags alone, so link_ready reaches
   // only the enable.
   always_ff @(posedge clk) begin
-    if (data_free) begin
+    if (link_free) begin
       if (whole_pending) begin
-        drn_data <= {1'b1, whole_generation, {REGION_W{1'b1}}, START_NONE};
+        link_data <= {1'b1, whole_generation, {REGION_W{1'b1}}, START_NONE};
       end else if (any_valid) begin
-        drn_data <= report_word;
+        link_data <= report_word;
       end else if (end_pending) begin
-        drn_data <= '0;
+        link_data <= '0;
       end
     end
   end

@@ -118,6 +118,12 @@ module cbt_slice
   logic [ROW_SLOTS-1:0] drain_split;
   logic [REGION_W-1:0]  drain_floor;
 
+  // Drain link inside the slice
+  logic                 link_valid;
+  logic                 link_ready;
+  logic                 link_last;
+  logic [EXTENT_W-1:0]  link_data;
+
   // Window
   logic              phase_search;
   logic              phase_decide;
@@ -542,10 +548,27 @@ module cbt_slice
     .remove_key       (remove_key),
     .remove_leaf      (remove_leaf),
     .remove_ack       (remove_ack),
-    .drn_valid        (drn_valid),
-    .drn_ready        (drn_ready),
-    .drn_last         (drn_last),
-    .drn_data         (drn_data)
+    .link_valid       (link_valid),
+    .link_ready       (link_ready),
+    .link_last        (link_last),
+    .link_data        (link_data)
+  );
+
+  // Drain port station
+  // The head registers of this buffer are the drain port registers, so
+  // drn_ready loads only them and the engine sees a registered ready.
+  cbt_skid #(
+    .WIDTH  (EXTENT_W + 1),
+    .FLAG_W (1)
+  ) u_drain_station (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (link_valid),
+    .in_ready  (link_ready),
+    .in_data   ({link_last, link_data}),
+    .out_valid (drn_valid),
+    .out_ready (drn_ready),
+    .out_data  ({drn_last, drn_data})
   );
 
   // --------------------------------------------------------------------------
