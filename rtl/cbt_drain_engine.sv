@@ -549,6 +549,19 @@ module cbt_drain_engine
   assign pick_leaf[0] = leaf_lowest[0];
   assign pick_leaf[1] = (res_drained[ROW_SLOTS-1:0] == '0) ? leaf_lowest[1] : '0;
 
+  // The pick, the slot flags and the link word each take a kept copy of
+  // link_valid and form their own link_free, so that each wide group has an
+  // enable tree of its own. One shared link_free synthesizes to about 570
+  // more cells.
+  (* keep *) logic valid_pick;
+  (* keep *) logic valid_slot;
+  (* keep *) logic valid_data;
+  logic            pick_free;
+  logic            slot_free;
+  logic            data_free;
+  logic            pick_send;
+  logic            slot_send;
+
   assign end_pending  = drain_busy && walk_done && !end_sent;
   assign link_pending = whole_pending || any_valid || end_pending;
 
@@ -557,6 +570,12 @@ module cbt_drain_engine
   assign load_extent = link_free && !whole_pending && any_valid;
   assign load_end    = link_free && !whole_pending && !any_valid && end_pending;
 
+  assign pick_free = !valid_pick || link_ready;
+  assign slot_free = !valid_slot || link_ready;
+  assign data_free = !valid_data || link_ready;
+  assign pick_send = pick_free && !whole_pending && any_valid;
+  assign slot_send = slot_free && !whole_pending && any_valid;
+
   logic [1:0][ROW_SLOTS-1:0] pick_next;
 
   always_comb begin
@@ -564,7 +583,7 @@ module cbt_drain_engine
       pick_next = '0;
     end else if (leaf_load) begin
       pick_next = pick_leaf;
-    end else if (load_extent) begin
+    end else if (pick_send) begin
       pick_next = pick_sent;
     end else begin
       pick_next = pick_kept;
@@ -575,7 +594,7 @@ module cbt_drain_engine
     if (!rst_n || clearing) begin
       slot_valid <= '0;
     end else begin
-      if (load_extent) begin
+      if (slot_send) begin
         slot_valid <= slot_valid & ~send_pick;
       end
       if (row_load) begin
@@ -705,6 +724,25 @@ module cbt_drain_engine
     end
   end
 
+  // Copies of link_valid
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_pick <= 1'b0;
+      valid_slot <= 1'b0;
+      valid_data <= 1'b0;
+    end else begin
+      if (pick_free) begin
+        valid_pick <= link_pending;
+      end
+      if (slot_free) begin
+        valid_slot <= link_pending;
+      end
+      if (data_free) begin
+        valid_data <= link_pending;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_last <= 1'b0;
@@ -718,7 +756,7 @@ module cbt_drain_engine
   // The word is chosen from registered flags alone, so link_ready reaches
   // only the enable.
   always_ff @(posedge clk) begin
-    if (link_free) begin
+    if (data_free) begin
       if (whole_pending) begin
         link_data <= {1'b1, whole_generation, {REGION_W{1'b1}}, START_NONE};
       end else if (any_valid) begin
