@@ -11,6 +11,28 @@ hierarchy -check -top $::env(DESIGN_NAME)
 yosys proc
 setattr -set keep 1 a:keep %ci1 t:\$*dff* %i
 
+# Marked registers one bit a cell
+# wreduce ignores keep and folds the bits of one register that share a D
+# input, which left one flip-flop of four copies loaded from one source. A
+# one-bit cell has nothing to fold. simplemap would split them too, but
+# keep_hierarchy cannot cost the fine flip-flops it makes.
+set split_map $::env(OBJECTS_DIR)/split_kept_dff.v
+set map_file [open $split_map w]
+puts $map_file {
+(* techmap_celltype = "$dff" *)
+module split_kept_dff #(parameter WIDTH = 1, parameter CLK_POLARITY = 1'b1)
+  (input CLK, input [WIDTH-1:0] D, output [WIDTH-1:0] Q);
+  wire _TECHMAP_FAIL_ = WIDTH == 1;
+  genvar i;
+  for (i = 0; i < WIDTH; i = i + 1) begin : bit
+    $dff #(.WIDTH(1), .CLK_POLARITY(CLK_POLARITY)) ff (.CLK(CLK), .D(D[i]), .Q(Q[i]));
+  end
+endmodule
+}
+close $map_file
+techmap -map $split_map t:\$dff a:keep %i
+setattr -set keep 1 a:keep %ci1 t:\$*dff* %i
+
 # Coarse synthesis, keeping the large modules
 synth -run :fine
 convert_liberty_areas
