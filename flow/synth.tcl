@@ -31,6 +31,8 @@ endmodule
 }
 close $map_file
 techmap -map $split_map t:\$dff a:keep %i
+
+# The mapped cells do not inherit keep, so it is set again from the wires.
 setattr -set keep 1 a:keep %ci1 t:\$*dff* %i
 
 # Coarse synthesis, keeping the large modules
