@@ -24,7 +24,7 @@ module split_kept_dff #(parameter WIDTH = 1, parameter CLK_POLARITY = 1'b1)
   (input CLK, input [WIDTH-1:0] D, output [WIDTH-1:0] Q);
   wire _TECHMAP_FAIL_ = WIDTH == 1;
   genvar i;
-  for (i = 0; i < WIDTH; i = i + 1) begin : bit
+  for (i = 0; i < WIDTH; i = i + 1) begin : g_bit
     $dff #(.WIDTH(1), .CLK_POLARITY(CLK_POLARITY)) ff (.CLK(CLK), .D(D[i]), .Q(Q[i]));
   end
 endmodule

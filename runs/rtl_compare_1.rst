@@ -39,7 +39,7 @@ Run                   RTL      Netlist            Registers                 Macr
 ``signoff-slice-3``   7ee3dd0  routed             8,280 of 11,491 differ    24 differ     169      6,601
 ``rtl-compare-2``     7ee3dd0  synthesized        11,615 of 11,615 equal    1,060 equal   169      599
 ``rtl-compare-1``     a91ceaf  synthesized        12,305 of 12,305 equal    1,060 equal   169      487
-``rtl-compare-3``     a91ceaf  synthesized, split 12,305 of 12,305 equal    1,060 equal   169      495
+``rtl-compare-3``     a91ceaf  synthesized, split 12,305 of 12,305 equal    1,060 equal   169      485
 ===================== ======== ================== ========================= ============= ======== ========
 
 Run ``rtl-compare-2`` read the synthesized netlist that run
