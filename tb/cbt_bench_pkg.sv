@@ -2332,6 +2332,74 @@ package cbt_bench_pkg;
         end
       join
       ready_mode = 0;
+
+      // Short drains and an empty one held behind a long drain
+      held_ends("held ends");
+    endtask
+
+    // With the port held, the beats of session 2 fill the port register and
+    // the stations, so the hub holds at most the two transfers of a receive
+    // buffer of any other link, and the feedthrough in slice 1 two more of
+    // session 0. Sessions 1 and 0 send four and six extents, so each slice
+    // still holds at least three transfers of its drain, the end transfer
+    // among them, and DRAIN bit 8 must read 1 (Interface 4.2). Session 3
+    // sends its end marker alone through the feedthrough in slice 2. Every
+    // request completes before the port is released, so rpt_tlast is set on
+    // exactly one beat, the one that carries the last end marker.
+    task held_ends(string where);
+      localparam int LONG = 40;
+      int        count[4];
+      drain_rec  r[4];
+      bit        err[4];
+      bit [31:0] data;
+      int        tlast_before;
+      int        pairs_before;
+      longint    last_end;
+      count = '{6, 4, LONG, 0};
+      foreach (flow[s]) flow[s].mode = 0;
+      drain_now(3);
+      for (int s = 0; s < 4; s++)
+        for (int k = 0; k < count[s]; k++) send_list[s].push_back(64'h6_0000 + 64'h1000 * s + 4 * longint'(k));
+      deep_send();
+
+      // Requests under a held port, the long drain first
+      ready_mode = 2;
+      tlast_before = model.tlast_beats;
+      pairs_before = model.end_pairs;
+      for (int s = 0; s < 4; s++) drain_busy[s] = 1'b1;
+      drain_start(2, model.ss[2].gen, r[2], err[2]);
+      cycles(150);
+      for (int s = 1; s >= 0; s--) drain_start(s, model.ss[s].gen, r[s], err[s]);
+      drain_start(3, model.ss[3].gen, r[3], err[3]);
+      cycles(60);
+      for (int s = 0; s < 2; s++) begin
+        rd(ra(s, O_DRAIN), data);
+        expect_true(data[8] == 1'b1,
+                    $sformatf("%s: DRAIN bit 8 of session %0d low while its slice still holds at least three of its %0d transfers (Interface 4.2)",
+                              where, s, count[s] + 1));
+      end
+
+      // Release
+      ready_mode = 0;
+      last_end = 0;
+      for (int s = 0; s < 4; s++) begin
+        if (r[s] != null && !err[s]) drain_finish(r[s], 3000);
+        drain_busy[s] = 1'b0;
+        if (r[s] != null && r[s].ended) begin
+          expect_true(r[s].extents == count[s],
+                      $sformatf("%s: session %0d sent %0d extents before its end marker, expected %0d (Interface 6.5)", where, s, r[s].extents, count[s]));
+          if (r[s].ended_cycle > last_end) last_end = r[s].ended_cycle;
+        end
+      end
+      expect_true(model.tlast_beats - tlast_before == 1 && model.tlast_cycle == last_end,
+                  $sformatf("%s: rpt_tlast on %0d beats, the last at edge %0d, expected once, on the last end marker at edge %0d (Interface 3.4)",
+                            where, model.tlast_beats - tlast_before, model.tlast_cycle, last_end));
+      $display("%s: %0d beats with two end markers", where, model.end_pairs - pairs_before);
+      cycles(20);
+      for (int s = 0; s < 4; s++) begin
+        rd(ra(s, O_DRAIN), data);
+        expect_true(data[8] == 1'b0, $sformatf("%s: DRAIN bit 8 of session %0d set after its end marker was accepted (Interface 4.2)", where, s));
+      end
     endtask
 
     // ========================================================================
@@ -2421,19 +2489,75 @@ package cbt_bench_pkg;
       expect_true(model.pending_units(5) == 0, "(e) written units left after the drain up to the current generation (Interface 6.5)");
     endtask
 
+    // Each link carries one extent a cycle while its slice has extents
+    // buffered (Specification 5.6, Interface 6.5), and the walk refills the
+    // buffer with a row in every window, whether updates run or not, since
+    // the drain reads and writes its row in the window's free cycles. Where
+    // every row holds a window's worth of extents, the link therefore never
+    // idles. With rpt_tready high and at most two links busy the hub takes
+    // every transfer as it comes, so the extents of such a stretch reach the
+    // port one a cycle, give or take the few cycles that the receive buffer
+    // and stations can add. A link that idles one cycle in k falls behind by
+    // n / k over n extents.
+    function void link_rate(drain_rec r, longint from, longint below, string where);
+      localparam longint HUB_SLACK = 8;
+      longint lowest;
+      longint behind;
+      longint worst;
+      int     at;
+      int     count;
+      if (r == null || !r.ended || r.lenient || r.sent_cycle.size() != r.sent.size()) return;
+      lowest = 0;
+      worst = 0;
+      at = 0;
+      count = 0;
+      foreach (r.sent[j]) begin
+        if (r.sent_cycle[j] < from) continue;
+        if (longint'(r.sent[j][35:0]) >= below) break;
+        if (verbose && j > 0 && r.sent_cycle[j] > r.sent_cycle[j - 1] + 1)
+          $display("%s: session %0d extent %0d at %0d, %0d cycles after the one before", where, r.session, j,
+                   r.sent_cycle[j], r.sent_cycle[j] - r.sent_cycle[j - 1]);
+        behind = r.sent_cycle[j] - longint'(j);
+        if (count == 0 || behind < lowest) lowest = behind;
+        if (behind - lowest > worst) begin
+          worst = behind - lowest;
+          at = j;
+        end
+        count++;
+      end
+      $display("%s: session %0d link %0d cycles behind one a cycle over %0d extents", where, r.session, worst, count);
+      expect_true(worst <= HUB_SLACK,
+                  $sformatf("%s: session %0d extent %0d of %0d reached the port %0d cycles later than one a cycle allows, limit %0d (Specification 5.6, Interface 6.5)",
+                            where, r.session, at, count, worst, HUB_SLACK));
+    endfunction
+
     // Two sessions drain at once with rpt_tready high. Each slice sends one
     // extent a cycle, so the pair needs beats that carry both sessions.
-    task pair_drain(int a, int b);
+    // With updates set, both sessions take single-unit writes above their
+    // top leaf all the while, so the walk shares every window with a merge
+    // until it reaches that leaf.
+    task pair_drain(int a, int b, longint top_a, longint top_b, bit updates);
       drain_rec first_rec;
       drain_rec second_rec;
       int       mixed;
       longint   offset;
       mixed = model.mixed_beats;
       ready_mode = 0;
+      if (updates) begin
+        flow_hard(a, 4.0, top_a + 64'h10_0000, 512);
+        flow_hard(b, 4.0, top_b + 64'h10_0000, 512);
+        traffic = 1'b1;
+        cycles(60);
+      end
       fork
         drain(a, model.ss[a].gen, first_rec);
         drain(b, model.ss[b].gen, second_rec);
       join
+      if (updates) begin
+        flow[a].mode = 0;
+        flow[b].mode = 0;
+        stop_traffic();
+      end
       if (first_rec != null && second_rec != null && first_rec.ended && second_rec.ended) begin
         longint spent;
         int     most;
@@ -2449,6 +2573,17 @@ package cbt_bench_pkg;
                               a, b, first_rec.extents, second_rec.extents, spent));
         expect_true(model.mixed_beats > mixed,
                     $sformatf("sessions %0d and %0d drained side by side with no beat carrying both (Interface 3.4, 6.5)", a, b));
+        begin
+          longint from;
+          from = (first_rec.complete_cycle > second_rec.complete_cycle) ? first_rec.complete_cycle : second_rec.complete_cycle;
+          if (updates) begin
+            link_rate(first_rec, from + 4, top_a, "pair drain beside updates");
+            link_rate(second_rec, from + 4, top_b, "pair drain beside updates");
+          end else begin
+            link_rate(first_rec, from + 4, START_ALL, "pair drain");
+            link_rate(second_rec, from + 4, START_ALL, "pair drain");
+          end
+        end
       end
     endtask
 
@@ -2494,7 +2629,8 @@ package cbt_bench_pkg;
                                 s, leaves[s], spent, limit));
         end
       end
-      for (int s = 0; s < 8; s += 2) pair_drain(s, s + 1);
+      for (int s = 0; s < 8; s += 2)
+        pair_drain(s, s + 1, base[s] + 4 * (COUNT - 16), base[s + 1] + 4 * (COUNT - 16), s % 4 == 0);
     endtask
 
     // ========================================================================
@@ -2638,7 +2774,7 @@ package cbt_bench_pkg;
       bit [31:0] data;
       bit [7:0] value;
       real step;
-      watchdog_cycles = 20000;
+      watchdog_cycles = 24000;
       setup_all(8'd3);
       read_width();
 
@@ -2721,8 +2857,80 @@ package cbt_bench_pkg;
         rd(ra(3, O_DRAIN), data);
         after_clk_reset($sformatf("drain sweep %0d", k), 8'b0000_1000);
       end
+
+      // Reset with extents on the links, port held and streaming
       stop_traffic();
+      reset_in_transfer(1'b1, "reset under a held port");
+      reset_in_transfer(1'b0, "reset while streaming");
       drain_groups(8'hFF, 8'd0, 1'b0);
+    endtask
+
+    // Sessions 0, 1 and 3 drain 48 extents each, 0 and 3 through the
+    // feedthroughs, when rst_n falls. With hold set the port is held low
+    // from the requests until 60 cycles after the reset, so the buffers on
+    // every link are full; otherwise the links are streaming. A reset ends
+    // the drains without end markers, so the port must offer no beat until
+    // the next DRAIN write, and every slice starts empty with its mark set
+    // at the session's generation (Interface 8.1).
+    task reset_in_transfer(bit hold, string where);
+      localparam bit [7:0] MASK = 8'b0000_1011;
+      localparam int COUNT = 48;
+      drain_rec  r[8];
+      bit        err;
+      bit [31:0] data;
+      int        offered;
+      // A newer generation, so that the marks of earlier resets absorb none of the writes
+      for (int s = 0; s < 8; s++) begin
+        if (!MASK[s]) continue;
+        bump_gen(s);
+        for (int k = 0; k < COUNT; k++) send_list[s].push_back(64'h8_0000 + 64'h1000 * s + 4 * longint'(k));
+      end
+      deep_send();
+
+      // Requests under a held port, then the reset
+      ready_mode = 2;
+      for (int s = 0; s < 8; s++) begin
+        r[s] = null;
+        if (!MASK[s]) continue;
+        drain_busy[s] = 1'b1;
+        drain_start(s, model.ss[s].gen, r[s], err);
+        if (err) r[s] = null;
+      end
+      if (!hold) ready_mode = 0;
+      cycles(hold ? 40 : 12);
+      pulse_rst(5.0 * period);
+      offered = 0;
+      for (int k = 0; k < 200; k++) begin
+        if (k == 60) ready_mode = 0;
+        @(posedge vif.clk);
+        #(period * 0.5);
+        if (vif.rpt_tvalid) offered++;
+      end
+      expect_true(offered == 0, $sformatf("%s: rpt_tvalid high in %0d of 200 cycles after rst_n with no drain requested (Interface 3.4, 8.1)",
+                                          where, offered));
+      for (int s = 0; s < 8; s++) begin
+        if (!MASK[s]) continue;
+        if (r[s] != null) drain_finish(r[s], 100);
+        drain_busy[s] = 1'b0;
+      end
+
+      // Slices after the reset
+      for (int s = 0; s < 8; s++) begin
+        drain_rec after;
+        bit [31:0] stat;
+        if (!MASK[s]) continue;
+        rd(ra(s, O_DRAIN), data);
+        expect_true(data[8:0] == 9'd0, $sformatf("%s: DRAIN of session %0d reads %03h after rst_n, reset value 0 (Interface 4.2, 8.1)",
+                                                 where, s, data[8:0]));
+        rd(ra(s, O_STAT), stat);
+        expect_true(stat[5:0] == 6'd32 && stat[11:8] == 4'd0 && stat[16] && stat[31:24] == model.ss[s].gen,
+                    $sformatf("%s: STAT of session %0d reads %08h after rst_n, expected 32 free leaves, level 0 and the mark at generation %0d (Interface 6.4, 8.1)",
+                              where, s, stat, model.ss[s].gen));
+        drain(s, model.ss[s].gen, after);
+        expect_true(after != null && after.ended && after.wn_seen && after.extents == 0,
+                    $sformatf("%s: first drain of session %0d after rst_n sent %0d extents and %0s whole-namespace extent, expected that extent alone (Interface 8.1)",
+                              where, s, after == null ? -1 : after.extents, (after != null && after.wn_seen) ? "its" : "no"));
+      end
     endtask
 
     // ========================================================================

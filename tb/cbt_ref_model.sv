@@ -191,6 +191,7 @@ package cbt_ref_model;
     longint   first_cycle;
     longint   complete_cycle;
     bit [63:0] sent[$];
+    longint   sent_cycle[$];
   endclass
 
   class session_state;
@@ -244,6 +245,9 @@ package cbt_ref_model;
     int           beats;
     int           two_lane_beats;
     int           mixed_beats;
+    int           tlast_beats;
+    longint       tlast_cycle;
+    int           end_pairs;
     longint       acks;
 
     function new();
@@ -929,7 +933,13 @@ package cbt_ref_model;
           take_whole(r, ext);
         end else begin
           take_extent(r, ext);
+          r.sent_cycle.push_back(cycle);
         end
+      end
+      if (kind[0] == 2 && kind[1] == 2) end_pairs++;
+      if (last) begin
+        tlast_beats++;
+        tlast_cycle = cycle;
       end
 
       // rpt_tlast
