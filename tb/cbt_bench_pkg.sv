@@ -2521,13 +2521,13 @@ package cbt_bench_pkg;
         if (count == 0 || behind < lowest) lowest = behind;
         if (behind - lowest > worst) begin
           worst = behind - lowest;
-          at = j;
+          at = count;
         end
         count++;
       end
       $display("%s: session %0d link %0d cycles behind one a cycle over %0d extents", where, r.session, worst, count);
       expect_true(worst <= HUB_SLACK,
-                  $sformatf("%s: session %0d extent %0d of %0d reached the port %0d cycles later than one a cycle allows, limit %0d (Specification 5.6, Interface 6.5)",
+                  $sformatf("%s: session %0d extent %0d of a stretch of %0d reached the port %0d cycles later than one a cycle allows, limit %0d (Specification 5.6, Interface 6.5)",
                             where, r.session, at, count, worst, HUB_SLACK));
     endfunction
 
