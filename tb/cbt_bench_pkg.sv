@@ -2778,6 +2778,10 @@ package cbt_bench_pkg;
       setup_all(8'd3);
       read_width();
 
+      // Reset with extents on the links, port held and streaming
+      reset_in_transfer(1'b1, "reset under a held port");
+      reset_in_transfer(1'b0, "reset while streaming");
+
       // R5: rst_n alone at its minimum length in mid-traffic
       random_state(500);
       fork
@@ -2857,11 +2861,7 @@ package cbt_bench_pkg;
         rd(ra(3, O_DRAIN), data);
         after_clk_reset($sformatf("drain sweep %0d", k), 8'b0000_1000);
       end
-
-      // Reset with extents on the links, port held and streaming
       stop_traffic();
-      reset_in_transfer(1'b1, "reset under a held port");
-      reset_in_transfer(1'b0, "reset while streaming");
       drain_groups(8'hFF, 8'd0, 1'b0);
     endtask
 
