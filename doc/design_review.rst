@@ -69,3 +69,58 @@ S5   high     The directory was unordered, so one compare could The directory is
 S6   medium   The drain sent four extents per six cycles under  The drain moves a whole row of 16 extents in     ``test=rate``
               sustained updates                                 each pair of free cycles
 ==== ======== ================================================= ================================================ ==========================
+
+1.3 Drain port station
+----------------------
+
+The drain port station sends the slice's drain link through a two-entry buffer
+with a registered ready, so that ``drn_ready`` loads registers only and every
+transfer reaches ``drn_*`` one edge later. The change was read against the
+Biggar-CBT Specification (sections 3, 4.2, 5.6 and 5.7) and the Biggar-CBT
+Interface (sections 3.4, 4.2, 8 and 9), each case in the next table was worked
+through its RTL cycle by cycle, and the bench was run on the RTL with the
+change. A case that showed no fault has a row of its own.
+
+==== ======== ================================================= ================================================ ==========================
+No.  Severity Failing case                                      Fix                                              Covered by
+==== ======== ================================================= ================================================ ==========================
+L1   none     Two drains side by side with ``rpt_tready``       No fault found. With ``drn_ready`` high the      ``test=rate``
+              high, a slice's own link and a feedthrough, with  station holds one transfer and passes one a
+              and without updates merging into another leaf,    cycle, and after a stall the transfers resume
+              must each reach one extent a cycle                back to back one edge later than before
+L2   none     Four drains under a held port, of four, six and   No fault found. ``drn_last`` is the station's    ``test=stall``, the model
+              40 extents and an empty one, two of them through  flag bit, cleared with its count, and the hub's  in every run
+              feedthroughs, then released together: one end     end markers and ``rpt_tlast`` are unchanged
+              marker each, after the session's last extent,
+              and ``rpt_tlast`` on the last of them only
+L3   none     ``rst_n`` while three drains fill the links,      No fault found. The station's count and flag     ``test=reset_clk``
+              stations and feedthroughs, once with              are reset at the slice's first reset edge, and
+              ``rpt_tready`` held low and once streaming: no    the slice leaves reset one edge after the hub,
+              stale beat after the reset, and every slice       so no transfer from before the reset is sent
+              empty with its mark at the session's generation
+L4   low      A drain of two extents behind a held port:        Open. Interface section 4.2 to say that bit 8    ``test=stall``, where the
+              ``DRAIN`` bit 8 falls as the end transfer enters  falls when the end transfer enters the drain     slice holds three or more
+              the station, while that transfer, and up to one   port station (section 9). The top keeps the      transfers
+              extent ahead of it, are still in the slice.       drain active until its end marker is accepted,
+              Interface section 4.2 still gives the bit as a    so no request is lost
+              drain in progress in the slice
+L5   none     ``rpt_tready`` held low for 400 cycles during a   No fault found. The station and the link         ``test=stall``
+              drain while updates arrive at the rated rate,     register hold three transfers, the walk reads
+              and the end of the stall                          a row only while the stream buffer has room,
+                                                                and no update is refused
+==== ======== ================================================= ================================================ ==========================
+
+The bench checks of these cases are rules of the two documents, with no cycle
+count of either RTL, so the same bench passes on the RTL before and after the
+change. The link rate is taken at the report port, because the bench does not
+reach inside the design. With ``rpt_tready`` high and at most two links busy,
+the extents of a stretch in which every row read holds a window's worth must
+reach the port one a cycle, with eight cycles allowed for the hub's buffers.
+The stretch starts after the last ``DRAIN`` write, because the hub takes no
+new beat while a ``DRAIN`` write is performed.
+
+A feedthrough buffer reset by the setup reset instead of ``rst_n`` passes the
+bench, because the hub's receive buffers are ready throughout the reset and
+take whatever such a buffer still holds. The drain port station is in the same
+position. Such a fault is not visible at the ports, so the reset of each
+buffer on a link rests on reading.
