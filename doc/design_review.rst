@@ -98,11 +98,11 @@ L3   none     ``rst_n`` while three drains fill the links,      No fault found. 
               ``rpt_tready`` held low and once streaming: no    the slice leaves reset one edge after the hub,
               stale beat after the reset, and every slice       so no transfer from before the reset is sent
               empty with its mark at the session's generation
-L4   low      A drain of two extents behind a held port:        Open. Interface section 4.2 to say that bit 8    ``test=stall``, where the
-              ``DRAIN`` bit 8 falls as the end transfer enters  falls when the end transfer enters the drain     slice holds three or more
-              the station, while that transfer, and up to one   port station (section 9). The top keeps the      transfers
-              extent ahead of it, are still in the slice.       drain active until its end marker is accepted,
-              Interface section 4.2 still gives the bit as a    so no request is lost
+L4   low      A drain of two extents behind a held port:        Interface section 4.2 now gives bit 8 as the     ``test=stall``, where the
+              ``DRAIN`` bit 8 falls as the end transfer enters  drain engine's drain, which ends as the end      slice holds three or more
+              the station, while that transfer, and up to one   transfer enters the drain port station (section  transfers
+              extent ahead of it, are still in the slice.       9). The top keeps the drain active until its end
+              Interface section 4.2 still gave the bit as a     marker is accepted, so no request is lost
               drain in progress in the slice
 L5   none     ``rpt_tready`` held low for 400 cycles during a   No fault found. The station and the link         ``test=stall``
               drain while updates arrive at the rated rate,     register hold three transfers, the walk reads

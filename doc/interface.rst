@@ -208,7 +208,7 @@ Register     Bits    Reset  Field
 ``NSID``     31:0    0      namespace ID of the session
 ``GEN``      7:0     0      current generation
 ``DRAIN``    7:0     0      write: start a drain up to this generation. read: last tag written
-``DRAIN``    8       0      drain in progress in the slice (read only)
+``DRAIN``    8       0      drain in progress in the drain engine (read only, section 9)
 ``STAT``     5:0     32     free leaves
 ``STAT``     11:8    0      granule level ``g``: the granule is ``2**g`` units (0 to 8)
 ``STAT``     16      0      wholly-dirty mark set
