@@ -36,8 +36,8 @@ R5   high     ``rst_n`` alone lost the ``clk`` copy of the      ``presetn`` rese
               session setup; ``presetn`` alone left it          ``rst_n`` keeps it and raises the mark           ``test=reset_apb``
 R6   low      Two sessions in one beat could not share one      Per-lane session and end flags in ``rpt_tuser``  ``test=drain``
               ``rpt_tlast``
-R7   medium   A split with the new extent in the lower half     A row-swap bit keeps the unchanged row in place, ``test=rate``
-              needed three writes                               so a split writes exactly two words
+R7   medium   A split with the new extent in the lower half     A row-swap bit keeps the unchanged row in        ``test=rate``
+              needed three writes                               place, so a split writes exactly two words
 R8   low      The hub was too narrow for the keep-out and the   Hub width at least ``50 + 2c + abs(s - m)`` and  floorplan check in CI
               east edge had no room for tie cells               an east margin for tie cells
 R9   low      A top share of 2% of static IR drop was missed    3% shared as 2.5% top and 0.5% slice, with       ``signoff`` ir, each level

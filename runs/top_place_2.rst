@@ -1,6 +1,6 @@
-======================================
+=======================================
 Run top-place-2: Top on Slice CTS Views
-======================================
+=======================================
 
 .. ---------------------------------------------------------------------------
 .. top_place_2.rst - top placement with per-slice reset registers
