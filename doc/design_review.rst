@@ -30,7 +30,7 @@ R2   high     A drain held a leaf while streaming, so a long    The drain reads 
               report stall overflowed the queue                 cycles of one window and streams from a buffer
 R3   high     A granule doubling stopped updates for over 126   The new granule applies at once and the merge    ``test=granule``
               cycles and overflowed the queue                   reworks each leaf when it rewrites it
-R4   high     A write acknowledged but still queued was missed  The drain request enters the queue as a marker  ``test=drain``
+R4   high     A write acknowledged but still queued was missed  The drain request enters the queue as a marker   ``test=drain``
               by a drain that walked its leaf first             and the walk position is a start key
 R5   high     ``rst_n`` alone lost the ``clk`` copy of the      ``presetn`` resets the setup in both domains,    ``test=reset_clk``,
               session setup; ``presetn`` alone left it          ``rst_n`` keeps it and raises the mark           ``test=reset_apb``

@@ -64,15 +64,15 @@ added 15% of the cell area by placement and 30% by the routed database, which
 ended at 63.2%. The core is now sized for 15% growth, which gives a die of
 195.480 x 219.240 um against 181.224 x 206.280 um before.
 
-================================ ================ ================
+================================ ================= =================
 Figure                           ``slice-place-6`` ``slice-place-7``
-================================ ================ ================
-WNS                              -434.6 ps        -294.1 ps
-TNS                              -944.3 ns        -316.2 ns
-cells, taps aside                108,391          111,742
-utilization                      57.6%            51.7%
-WNS after the tree               -598.7 ps        -411.1 ps
-================================ ================ ================
+================================ ================= =================
+WNS                              -434.6 ps         -294.1 ps
+TNS                              -944.3 ns         -316.2 ns
+cells, taps aside                108,391           111,742
+utilization                      57.6%             51.7%
+WNS after the tree               -598.7 ps         -411.1 ps
+================================ ================= =================
 
 After placement the worst paths are logic, not wire: the merge's pack
 network into the row register, the merge's slot flags, and the directory
