@@ -62,7 +62,7 @@ FORCE:
 # stage's database.
 define stage
 $(1)/$(3).digest: FORCE $(5) $(7)
-	@flow/digest.sh $$@ $(4) $(STAGE_COMMON) $(6) $(5) $(7) $(if $(findstring global_place,$(3)),flow/scan_stitch.tcl)
+	@flow/digest.sh $$@ $(4) $(STAGE_COMMON) $(6) $(5) $(7) $(if $(findstring global_place,$(3)),flow/clock_gates.tcl flow/scan_stitch.tcl)
 $(1)/$(3).odb: $(1)/$(3).digest
 	LEVEL=$(2) BUILD_DIR=$(1) STAGE=$(3) INPUT_DB=$(filter-out %/1_synth.odb,$(5)) flow/run_stage.sh $(2) $(3) $(4)
 endef

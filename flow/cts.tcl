@@ -274,6 +274,31 @@ dict for {name entry} $sram_sinks {
 # clock, gains the same time.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Location of a net's driver, or of its port
+proc net_source {net} {
+  set driver [clock_driver $net]
+  if {$driver ne ""} {
+    return [$driver getLocation]
+  }
+  lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+  return [list $x $y]
+}
+
+# Tap at the source, repeaters spread evenly towards the stack's buffer
+proc place_chain {tap repeaters source target} {
+  lassign $source x0 y0
+  lassign $target x1 y1
+  $tap setLocation $x0 $y0
+  set count [llength $repeaters]
+  set index 1
+  foreach repeater $repeaters {
+    set share [expr {double($index) / ($count + 1)}]
+    $repeater setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
+    incr index
+  }
+}
+
 set stacks {}
 dict for {name entry} $sram_sinks {
   set inst [$block findInst $name]
@@ -322,11 +347,39 @@ dict for {stack_x insts} $stacks {
     $pin connect $stack_net
   }
 
+  # The stack's wire leaves the tree through a tap buffer beside the driver
+  # of the chosen net. Hung on the net itself, the wire to the north edge
+  # loaded the trunk and made every register 53 ps later (slice-cts-13).
+  # Repeaters split that wire every sram_clock_repeat um of its longest
+  # run, from the clock port, because a single BUFx12f driving 220 to 260 um
+  # took about 130 ps of wire delay and left the east stack 58 ps ahead of
+  # its leaf instead of 150 ps (slice-cts-14).
+  set master [[ord::get_db] findMaster $clock_root_buffer]
+  set tap [odb::dbInst_create $block $master sram_clock_tap_$stack_index]
+  $tap setPlacementStatus PLACED
+  lassign [net_source [lindex $candidates end]] port_x port_y
+  set span [expr {(abs($buffer_x - $port_x) + abs($pin_y - $port_y)) / double($dbu)}]
+  set repeaters {}
+  set net [odb::dbNet_create $block sram_clock_tap_$stack_index]
+  $net setSigType CLOCK
+  [$tap findITerm Y] connect $net
+  for {set index 0} {$index < int($span / $sram_clock_repeat)} {incr index} {
+    set repeater [odb::dbInst_create $block $master sram_clock_repeater_${stack_index}_$index]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block sram_clock_repeater_${stack_index}_$index]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    lappend repeaters $repeater
+  }
+  [$buffer findITerm A] connect $net
+
   # The candidate nearest to the lead. The lead grows towards the root, so
   # the search stops at the first net that reaches it.
-  set input [$buffer findITerm A]
+  set input [$tap findITerm A]
   set best ""
   foreach net $candidates {
+    place_chain $tap $repeaters [net_source $net] [list $buffer_x $pin_y]
     $input connect $net
     estimate_parasitics -placement
     set arrival 0.0
@@ -346,8 +399,10 @@ dict for {stack_x insts} $stacks {
       break
     }
   }
+  place_chain $tap $repeaters [net_source $best] [list $buffer_x $pin_y]
   $input connect $best
-  puts [format "SRAM stack %d: buffer on %s, %.1f ps ahead of the leaf" $stack_index [$best getName] $best_lead]
+  puts [format "SRAM stack %d: tap on %s, %d repeaters, %.1f ps ahead of the leaf" \
+        $stack_index [$best getName] [llength $repeaters] $best_lead]
   incr stack_index
 }
 

@@ -92,6 +92,7 @@ if {$level eq "biggar_cbt"} {
   }
 }
 
+source $::env(PROJECT)/flow/clock_gates.tcl
 source $::env(PROJECT)/flow/scan_stitch.tcl
 global_connect
 

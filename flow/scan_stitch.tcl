@@ -119,9 +119,62 @@ proc fix_end {chain} {
   return $chain
 }
 
-# Chains of one clock, split into equal runs of the serpentine
-proc split_chains {insts count} {
-  set ordered [serpentine $insts]
+# Clock gate that drives a flop, or "" for an ungated flop
+proc clock_gate {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Flops group by group: the registers of each clock gate, and the ungated
+# registers in location clusters of scan_group_size. The groups follow the
+# serpentine of their centres, and each is walked in the direction of its
+# column. A chain then crosses between branches of the clock tree only from
+# one group to the next, and never back and forth between neighbours of
+# different gates, whose clock can differ by more than the hold margin.
+proc grouped_order {insts} {
+  set groups {}
+  set ungated {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set gate [clock_gate $inst]
+    if {$gate eq ""} {
+      lappend ungated [list $x $y $inst]
+    } else {
+      dict lappend groups $gate [list $x $y $inst]
+    }
+  }
+  if {[llength $ungated]} {
+    set index 0
+    foreach cluster [clusters $ungated [expr {int(ceil([llength $ungated] / double($::scan_group_size)))}]] {
+      dict set groups "ungated $index" $cluster
+      incr index
+    }
+  }
+  puts [format "Scan order: %d flops in %d groups, %d of them ungated" [llength $insts] [dict size $groups] [llength $ungated]]
+
+  set keyed {}
+  dict for {name items} $groups {
+    lassign [centre $items] x y
+    set column [expr {$x / $::band}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $items]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lassign $entry column key items
+    set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+    foreach item [lsort -integer $direction -index 1 $items] {
+      lappend ordered [lindex $item 2]
+    }
+  }
+  return $ordered
+}
+
+# Chains of one clock, split into equal runs of an ordered list
+proc split_chains {ordered count} {
   set size [expr {int(ceil([llength $ordered] / double($count)))}]
   set chains {}
   for {set index 0} {$index < $count} {incr index} {
@@ -280,7 +333,7 @@ proc port_net {name} {
 # ============================================================================
 set report [open $build_dir/reports/5_scan_chains.rpt w]
 if {$level eq "cbt_slice"} {
-  set chains [split_chains [dict get $flops clk] $slice_chains]
+  set chains [split_chains [grouped_order [dict get $flops clk]] $slice_chains]
   for {set index 0} {$index < $slice_chains} {incr index} {
     set chain [lindex $chains $index]
     set end [stitch $chain [port_net "scan_in\[$index\]"]]

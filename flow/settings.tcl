@@ -84,6 +84,12 @@ set slice_chains      4
 set top_clk_chains    4
 set scan_flop_swap    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_band         10.0
+
+# Registers a clock gate drives at most, by level (0 leaves the gates as
+# synthesized), and the size of the location clusters that the chains take
+# the ungated registers in
+set clock_gate_sinks  {cbt_slice 16 biggar_cbt 0}
+set scan_group_size   16
 set sync_first_stage  {stage_1}
 
 # ============================================================================
@@ -155,6 +161,7 @@ set sram_clock_pin     clk
 # SRAM clock ahead of its register leaf, at the slow corner. About 45% of it
 # remains at the fast corner, which covers the SRAMs' 50 ps of hold there.
 set sram_clock_lead    150.0
+set sram_clock_repeat  80.0
 
 # Hold is repaired with 15 ps beyond the SDC's 8 ps uncertainty, which covers
 # the step from estimated to extracted parasitics and the 4 to 6 ps that a
