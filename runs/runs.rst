@@ -161,6 +161,14 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``slice-place-18``   ``cbt_slice``  detailed place -3.3     -0.015   +14.0    not run  not run 43,375 (core)    Runs slice-synth-10 to slice-place-17
 ``slice-grt-12``     ``cbt_slice``  global route   not read not read not read 111      not run 43,375 (core)    Runs slice-cts-11 to slice-cts-13
 ``slice-grt-13``     ``cbt_slice``  global route   -263.3   -36.9    -77.5    111      not run 43,375 (core)    Runs slice-cts-11 to slice-cts-13
+``slice-synth-12``   ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,604 (synth)   Specification, section 5.8
+``slice-synth-13``   ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,804 (synth)   Specification, section 5.8
+``rtl-compare-1``    ``cbt_slice``  sign-off rtl   n/a      n/a      n/a      n/a      n/a     n/a              Runs rtl-compare-1 to rtl-compare-3
+``rtl-compare-2``    ``cbt_slice``  sign-off rtl   n/a      n/a      n/a      n/a      n/a     n/a              Runs rtl-compare-1 to rtl-compare-3
+``rtl-compare-3``    ``cbt_slice``  sign-off rtl   n/a      n/a      n/a      n/a      n/a     n/a              Runs rtl-compare-1 to rtl-compare-3
+``slice-place-19``   ``cbt_slice``  detailed place -3.3     -0.012   +14.0    not run  not run 43,375 (core)    Runs slice-place-19 to slice-grt-14
+``slice-cts-14``     ``cbt_slice``  clock tree     -0.4     -0.0004  +11.9    not run  not run 43,375 (core)    Runs slice-place-19 to slice-grt-14
+``slice-grt-14``     ``cbt_slice``  global route   not read not read not read 34       not run 43,375 (core)    Runs slice-place-19 to slice-grt-14
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows of routed runs give the flow's timing on the extracted SPEF of each
