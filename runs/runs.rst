@@ -169,6 +169,7 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``slice-place-19``   ``cbt_slice``  detailed place -3.3     -0.012   +14.0    not run  not run 43,375 (core)    Runs slice-place-19 to slice-grt-14
 ``slice-cts-14``     ``cbt_slice``  clock tree     -0.4     -0.0004  +11.9    not run  not run 43,375 (core)    Runs slice-place-19 to slice-grt-14
 ``slice-grt-14``     ``cbt_slice``  global route   not read not read not read 34       not run 43,375 (core)    Runs slice-place-19 to slice-grt-14
+``signoff-slice-5``  ``cbt_slice``  sign-off size  n/a      n/a      n/a      n/a      n/a     n/a              none
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows of routed runs give the flow's timing on the extracted SPEF of each
@@ -177,7 +178,10 @@ of run ``slice-drt-3``. Runs marked ``stopped`` were ended by hand, and their
 record says why. Rows ``signoff-top-2`` to ``signoff-top-5``, ``signoff-top-8``,
 ``signoff-slice-2`` and ``signoff-slice-4`` ran some of the sign-off
 command's checks alone (``--only``), which their record names. Row
-``signoff-top-6`` was ended by the out-of-memory killer.
+``signoff-top-6`` was ended by the out-of-memory killer. Row ``signoff-slice-5`` ran the size check
+alone on the routed slice of the RTL of commit 740e688, against the new cell
+ceiling of 208,000: it passed with 98,786 cells, and its only failure was the
+pending row that it made obsolete.
 
 Run ``slice-gpl-2`` repeats ``slice-gpl-1`` on the RTL after the merge's
 compare was shortened and empty leaves were removed ahead of rework steps. It
