@@ -35,7 +35,12 @@ Run              Placement  Gates      Spread (ps) Start (ps)     Setup     TNS 
 ================ ========== ========== =========== ============== ========= ======== ========= ============ ========
 
 The start is the setup slack on the built tree before repair, with the count
-of violating endpoints. Placement ``slice-place-19`` (5 threads) is the same
+of violating endpoints. A probe on the database of run ``slice-cts-14``, with
+the stage's clock wire setting at the slow corner, took as port registers the
+468 flip-flops that an input port reaches or that reach an output port (clock,
+reset and scan ports aside). Their clock arrives at 374.7 to 401.6 ps, at most
+14.8 ps from their mean of 389.6 ps, where the command's bar is 53.3 ps; on the
+routed slice of the RTL of commit 740e688, 29 of 597 were over it. Placement ``slice-place-19`` (5 threads) is the same
 RTL and flow as ``slice-place-18`` with the split gates and the new chain
 order. It misses setup by 3.3 ps (TNS -11.5 ps, against -15.1 ps) with 699
 more cells. Run ``slice-cts-14`` took 3,490 s at 8 threads and run
