@@ -472,3 +472,39 @@ scan-flush-selftest: $(DB)
 	$(flush_netlists)
 	scripts/scan_flush.sh $(FLUSH_ARGS) --case tests/cases/scan_flush_broken_link.sed --expect-fail \
 	  --work $(FLUSH)/$(DB_LEVEL)_selftest $(FLUSH_NETLISTS)
+
+# ============================================================================
+# Power and static IR drop
+# ============================================================================
+# Stand-in for the sign-off power and IR checks, on the activity of the own
+# gate-level workload run. The workload is simulated only when its SAIF is
+# missing: remove it after new netlists.
+POWER_IR_FINAL ?= $(BUILD)
+POWER_IR_DIR   ?= $(BUILD)/power_ir
+POWER_IR_SAIF  := $(POWER_IR_DIR)/workload.saif
+POWER_IR_ARGS   = --final $(POWER_IR_FINAL) --activity $(POWER_IR_SAIF) --threads $(THREADS)
+POWER_IR_CASE  := tests/cases/power_grid_without_m8.tcl
+
+.PHONY: power-ir power-ir-selftest
+
+$(POWER_IR_SAIF):
+	scripts/ack_latency_gate.sh --top $(POWER_IR_FINAL)/biggar_cbt/11_final.v \
+	  --slice $(POWER_IR_FINAL)/cbt_slice/11_final.v --threads $(THREADS) \
+	  --work $(POWER_IR_DIR)/activity --saif $@
+
+# The top takes each slice's power from the slice's run, whose drop verdict
+# does not hold it back
+power-ir: $(POWER_IR_SAIF)
+	status=0; \
+	scripts/power_ir.sh --level cbt_slice $(POWER_IR_ARGS) --out $(POWER_IR_DIR) || status=1; \
+	scripts/power_ir.sh --level biggar_cbt $(POWER_IR_ARGS) --out $(POWER_IR_DIR) || status=1; \
+	exit $$status
+
+# The check must reject the top grid without its M8 straps
+power-ir-selftest: $(POWER_IR_SAIF)
+	@if scripts/power_ir.sh --level biggar_cbt $(POWER_IR_ARGS) --case $(POWER_IR_CASE) \
+	      --slice-result $(POWER_IR_DIR)/cbt_slice/summary.txt --out $(POWER_IR_DIR)/selftest; then \
+	  echo "power_ir passed $(POWER_IR_CASE)" >&2; exit 1; \
+	fi
+	@grep -m 2 -E '^FAIL (grid|drop) ' $(POWER_IR_DIR)/selftest/biggar_cbt/power_ir.log
+	@echo "power_ir rejected $(POWER_IR_CASE) as expected"

@@ -21,6 +21,7 @@ usage: $0 (--rtl | --slice NETLIST [--top NETLIST]) [options]
   --work DIR         build and log folder (build/ack_latency)
   --threads N        Verilator build threads (4)
   --timeout S        time limit of each simulation in seconds (3600)
+  --saif FILE        write the activity under the bench's dut to FILE
 EOF
   exit 2
 }
@@ -35,6 +36,7 @@ plusargs="+test=workload +seed=1"
 work=$project/build/ack_latency
 threads=4
 sim_timeout=3600
+saif=""
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl)      rtl=1 ;;
@@ -47,6 +49,7 @@ while [ $# -gt 0 ]; do
     --work)     work=$(realpath -m "$2"); shift ;;
     --threads)  threads=$2; shift ;;
     --timeout)  sim_timeout=$2; shift ;;
+    --saif)     saif=$(realpath -m "$2"); shift ;;
     *)          usage ;;
   esac
   shift
@@ -194,11 +197,39 @@ else
 fi
 sources+=(tests/ack_latency_monitor.sv $bench_files)
 
+# Activity dump of the power check. Names that start with an underscore are
+# traced too, because most nets of a synthesized netlist have such names.
+# Only u_slice_0 of the eight slices is traced: with all eight, Verilator
+# wrote about 2,000 C++ files, which did not build in useful time.
+trace_flags=()
+if [ -n "$saif" ]; then
+  [ $all_runs -eq 0 ] || fail "--saif takes one run, not --runs"
+  cat > "$work/saif_dump.sv" <<EOF
+module saif_dump;
+  initial begin
+    \$dumpfile("$saif");
+    \$dumpvars(0, biggar_cbt_tb.dut);
+  end
+endmodule
+
+bind biggar_cbt_tb saif_dump u_saif_dump ();
+EOF
+  {
+    echo '`verilator_config'
+    for slice in 1 2 3 4 5 6 7; do
+      echo "tracing_off -scope \"*.u_slice_$slice*\""
+    done
+  } > "$work/saif_dump.vlt"
+  sources+=("$work/saif_dump.sv" "$work/saif_dump.vlt")
+  trace_flags=(--trace-saif --trace-underscore)
+  rm -f "$saif"
+fi
+
 # ============================================================================
 # Build
 # ============================================================================
 start=$(date +%s)
-if ! verilator --binary --timing --timescale 1ns/1ps -j "$threads" \
+if ! verilator --binary --timing --timescale 1ns/1ps -j "$threads" "${trace_flags[@]}" \
       -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
       --top-module biggar_cbt_tb --Mdir "$work/obj_$label" -o bench \
       --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
@@ -241,6 +272,10 @@ for run in "${runs[@]}"; do
   fi
   [ "$run" != "$plusargs" ] || latency_log=$log
 done
+if [ -n "$saif" ] && [ ! -s "$saif" ]; then
+  echo "no activity written to $saif" >&2
+  failed=1
+fi
 
 # ============================================================================
 # Acknowledge latency
