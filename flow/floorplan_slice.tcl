@@ -80,7 +80,7 @@ set sram [$db findMaster $sram_master]
 set sram_width  [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set upper_y [expr {floor(($core_y1 - $sram_height) / $macro_step_y) * $macro_step_y}]
-set lower_y [expr {$upper_y - $sram_height}]
+set lower_y [expr {$upper_y - $sram_height - $sram_stack_gap}]
 set west_x  $core_x0
 set east_x  [expr {floor(($core_x1 - $sram_width) / $site_width) * $site_width}]
 place_macro -macro_name [lindex $srams 0] -location [list $west_x $upper_y] -orientation MY

@@ -36,6 +36,13 @@ set slice_max_layer     M6
 set slice_pin_layers    {M4 M5}
 set sram_master         fakeram7_64x256
 
+# Gap between the two SRAMs of a stack. Each SRAM's M4 obstruction covers
+# its whole outline, and its lowest read data pin lies 0.048 um inside the
+# outline. Abutted, that pin stood 0.048 um from its neighbour's wide
+# obstruction, where M4 needs 0.072 um (the M4 spacing violations of runs
+# slice-drt-3 and slice-drt-4). Two M4 pitches keep the pins on their tracks.
+set sram_stack_gap      0.096
+
 # Top
 set channel_width       11.88
 set spine_width         11.88
