@@ -25,9 +25,12 @@ optimize_mirroring
 # Repair on the legal placement
 # Legalization moves the buffers that design repair put over a macro to the
 # nearest free row, which can make a path longer than the repair saw (84 ps
-# at the top's hub reset in run top-place-14). The changed cells are then
-# legalized again.
+# at the top's hub reset in run top-place-14). Timing repair and legalization
+# also left 153 pins over the slew limit in run slice-place-18, and no later
+# stage repairs with the wire bound, so design repair runs here once more.
+# The changed cells are then legalized again.
 estimate_parasitics -placement
+repair_design -slew_margin $design_margin -cap_margin $design_margin {*}$wire_args
 repair_timing -setup -setup_margin $setup_margin -repair_tns $place_repair_tns_pct -max_passes $place_repair_passes
 detailed_placement {*}$legal_args
 check_placement -verbose
