@@ -142,5 +142,117 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.1
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# ============================================================================
+# Read data buffers
+# ============================================================================
+# The SRAM's Liberty gives its read data a fixed delay and a slew of at most
+# 227 ps up to its 500 fF limit, so design repair never treats these nets as
+# weak. They ran up to 100 um from a column of pins on consecutive M4
+# tracks, and the routed rd_out[239] took 839 ps of wire in run slice-drt-4.
+# Each read data pin now drives a buffer held in the row of its pin beside
+# the SRAM, so that the long wire starts at a standard cell that repair can
+# split. The buffers are don't-touch, because on the SRAM's ideal drive
+# timing repair would gain by removing them.
+set row_segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set buffer_master [$db findMaster $read_buffer]
+set width         [$buffer_master getWidth]
+set row_step      [expr {round($row_height * $dbu)}]
+set site_step     [expr {round($site_width * $dbu)}]
+set buffer_gap    [expr {$read_buffer_gap * $site_step}]
+set core_bottom   [expr {round($core_y0 * $dbu)}]
+set buffers       0
+foreach name $srams bank {0 1 2 3} {
+  set inst [$block findInst $name]
+  set box  [$inst getBBox]
+  set facing_east [expr {[$inst getOrient] eq "MY"}]
+  set edge [expr {$facing_east ? [$box xMax] + round($macro_halo * $dbu) : [$box xMin] - round($macro_halo * $dbu)}]
+  set cursor {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set row_y [expr {$core_bottom + (($pin_y - $core_bottom) / $row_step) * $row_step}]
+
+    # Row segment that starts at the halo on the pin side
+    set segment {}
+    foreach candidate [dict get $row_segments $row_y] {
+      lassign $candidate x0 x1 orient
+      if {($facing_east && $x0 >= $edge && $x0 < $edge + 2 * $row_step) ||
+          (!$facing_east && $x1 <= $edge && $x1 > $edge - 2 * $row_step)} {
+        set segment $candidate
+      }
+    }
+    if {![llength $segment]} {
+      error "no row beside [[$iterm getMTerm] getName] of $name at y [expr {$row_y / double($dbu)}]"
+    }
+    lassign $segment x0 x1 orient
+    if {![dict exists $cursor $row_y]} {
+      dict set cursor $row_y [expr {$facing_east ? $x0 : $x1}]
+    }
+
+    # Next free place in the row, away from the SRAM, past taps and endcaps
+    set x [dict get $cursor $row_y]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      set lo [expr {$facing_east ? $x : $x - $width}]
+      set hi [expr {$lo + $width}]
+      if {[dict exists $taken $row_y]} {
+        foreach span [dict get $taken $row_y] {
+          lassign $span t0 t1
+          if {$lo < $t1 && $hi > $t0} {
+            set x [expr {$facing_east ? $t1 : $t0}]
+            set moved 1
+            break
+          }
+        }
+      }
+    }
+    if {$lo < $x0 || $hi > $x1} {
+      error "read data buffers of $name overrun the row at y [expr {$row_y / double($dbu)}]"
+    }
+
+    # Buffer between the pin and the net's loads
+    regexp {\[(\d+)\]} [[$iterm getMTerm] getName] -> bit
+    set pin_net [odb::dbNet_create $block "read_pin_${bank}_${bit}"]
+    set buffer  [odb::dbInst_create $block $buffer_master "read_buffer_${bank}_${bit}"]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm Y] connect $net
+    $buffer setOrient $orient
+    $buffer setLocation $lo $row_y
+    $buffer setPlacementStatus FIRM
+    dict lappend taken $row_y [list $lo $hi]
+    dict set cursor $row_y [expr {$facing_east ? $hi + $buffer_gap : $lo - $buffer_gap}]
+    incr buffers
+  }
+}
+puts "Read data buffers beside the SRAM pins: $buffers"
+
+# Later stages skip don't-touch cells in their supply connection, so the
+# buffers are connected before they are marked
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+foreach inst [$block getInsts] {
+  if {[string match read_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 report_design_area
 write_db $build_dir/2_floorplan.odb

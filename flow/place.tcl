@@ -6,6 +6,13 @@ source $::env(PROJECT)/flow/open.tcl
 set max_layer [expr {$level eq "cbt_slice" ? $slice_max_layer : $top_max_layer}]
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
+# Cells held since the floorplan become movable for repair and legalization
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Repair
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H

@@ -43,6 +43,10 @@ set sram_master         fakeram7_64x256
 # slice-drt-3 and slice-drt-4). Two M4 pitches keep the pins on their tracks.
 set sram_stack_gap      0.096
 
+# Buffer of each SRAM read data pin, and the free sites between two of them
+set read_buffer         BUFx4_ASAP7_75t_L
+set read_buffer_gap     2
+
 # Top
 set channel_width       11.88
 set spine_width         11.88
