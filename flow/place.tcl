@@ -32,13 +32,16 @@ optimize_mirroring
 # Repair on the legal placement
 # Legalization moves the buffers that design repair put over a macro to the
 # nearest free row, which can make a path longer than the repair saw (84 ps
-# at the top's hub reset in run top-place-14). Timing repair and legalization
-# also left 153 pins over the slew limit in run slice-place-18, and no later
-# stage repairs with the wire bound, so design repair runs here once more.
-# The changed cells are then legalized again.
+# at the top's hub reset in run top-place-14). Timing repair can also remove
+# the buffers of design repair, and run slice-place-18 ended with three nets
+# of 157 to 171 um over the slew limit, which no later stage repairs with
+# the wire bound. Design repair therefore runs here once more, the timing
+# repair after it keeps its buffers, and the changed cells are legalized
+# again.
 estimate_parasitics -placement
 repair_design -slew_margin $design_margin -cap_margin $design_margin {*}$wire_args
-repair_timing -setup -setup_margin $setup_margin -repair_tns $place_repair_tns_pct -max_passes $place_repair_passes
+repair_timing -setup -setup_margin $setup_margin -repair_tns $place_repair_tns_pct -max_passes $place_repair_passes \
+  -skip_buffer_removal
 detailed_placement {*}$legal_args
 check_placement -verbose
 global_connect
