@@ -6,6 +6,13 @@ source $::env(PROJECT)/flow/open.tcl
 set max_layer [expr {$level eq "cbt_slice" ? $slice_max_layer : $top_max_layer}]
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
+# Cells held since the floorplan become movable for repair and legalization
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Repair
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
@@ -25,10 +32,16 @@ optimize_mirroring
 # Repair on the legal placement
 # Legalization moves the buffers that design repair put over a macro to the
 # nearest free row, which can make a path longer than the repair saw (84 ps
-# at the top's hub reset in run top-place-14). The changed cells are then
-# legalized again.
+# at the top's hub reset in run top-place-14). Timing repair can also remove
+# the buffers of design repair, and run slice-place-18 ended with three nets
+# of 157 to 171 um over the slew limit, which no later stage repairs with
+# the wire bound. Design repair therefore runs here once more, the timing
+# repair after it keeps its buffers, and the changed cells are legalized
+# again.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns $place_repair_tns_pct -max_passes $place_repair_passes
+repair_design -slew_margin $design_margin -cap_margin $design_margin {*}$wire_args
+repair_timing -setup -setup_margin $setup_margin -repair_tns $place_repair_tns_pct -max_passes $place_repair_passes \
+  -skip_buffer_removal
 detailed_placement {*}$legal_args
 check_placement -verbose
 global_connect
