@@ -73,10 +73,10 @@ define route_stages
 $(eval $(call stage,$(1),$(2),7_cts,flow/cts.tcl,$(1)/6_place.odb,$(3),flow/clock_balance.tcl flow/clock_top.tcl flow/slice_views.tcl))
 $(eval $(call stage,$(1),$(2),8_global_route,flow/global_route.tcl,$(1)/7_cts.odb,$(3),flow/port_clock.tcl))
 $(eval $(call stage,$(1),$(2),9_detail_route,flow/detail_route.tcl,$(1)/8_global_route.odb,$(3)))
-# The ECO stage is built only on request: its route has not yet ended clean
-# (runs top-eco-1 to top-eco-4), so the fill reads the detailed route
+# The ECO stage fails on any route violation or open net, so a level whose
+# ECO route is not clean stops here and has no fill
 $(eval $(call stage,$(1),$(2),9_eco,flow/eco.tcl,$(1)/9_detail_route.odb,$(3),flow/port_clock.tcl))
-$(eval $(call stage,$(1),$(2),10_fill,flow/fill.tcl,$(1)/9_detail_route.odb,$(3)))
+$(eval $(call stage,$(1),$(2),10_fill,flow/fill.tcl,$(1)/9_eco.odb,$(3)))
 $(eval $(call stage,$(1),$(2),11_final,flow/final.tcl,$(1)/10_fill.odb,$(3),flow/stream.py $(4)))
 $(1)/11_final.def $(1)/11_final.v $(1)/11_final.gds: $(1)/11_final.odb ;
 $(eval $(call parasitics,$(1),$(2),$(3),slow,WC))

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 set ::flow_corners {WC BC}
 source $::env(PROJECT)/flow/open.tcl
 set block [ord::get_db_block]
+file delete -force $build_dir/9_eco.odb $build_dir/9_eco_violations.odb
 set max_layer [expr {$level eq "cbt_slice" ? $slice_max_layer : $top_max_layer}]
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
@@ -281,10 +282,10 @@ if {!$reroute_all} {
   puts "ECO: [dict size $reroute] nets to reroute, $destroyed of them had wires"
 }
 
-# ECO_ROUTE=0 ends the stage here, for a trial of the repairs alone
+# ECO_ROUTE=0 ends the stage here, for a trial of the repairs alone. The
+# stage then fails, so that make never takes the missing database as built.
 if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
-  puts "ECO: ECO_ROUTE=0, route and database left out"
-  return
+  error "ECO_ROUTE=0: repairs tried, route and database left out"
 }
 
 set congestion_file $build_dir/reports/9_eco.congestion.rpt
@@ -313,12 +314,16 @@ detailed_route -output_drc $drc_file -drc_report_iter_step 10 -droute_end_iter $
   -verbose 1
 step_done detail_route
 
-set violations 0
-if {[file exists $drc_file]} {
-  set file [open $drc_file r]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
+# The router writes its report even when it ends clean, so a missing report
+# means the route did not finish. The larger of the report's count and the
+# router's own is taken.
+if {![file exists $drc_file]} {
+  error "ECO route wrote no violation report $drc_file"
 }
+set file [open $drc_file r]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+set violations [expr {max($violations, [detailed_route_num_drvs])}]
 set routed [design_is_routed -verbose]
 global_connect
 

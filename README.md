@@ -148,7 +148,7 @@ Other targets:
 |---|---|
 | `make slice-place` | slice through detailed placement (`build/cbt_slice/6_place.odb`) |
 | `make slice-cts slice-global-route slice-route slice-final` | slice clock tree, routes, fill, final database, GDS, netlist and SPEF per corner |
-| `make slice-eco top-eco` | repair on the routed database's extracted parasitics, on request (not yet routing clean) |
+| `make slice-eco top-eco` | repair on the routed database's extracted parasitics and reroute, ahead of the fill; fails on any route violation or open net |
 | `make views` | slice abstract and timing views from the final slice, one corner a session |
 | `make top-final` | top through the same stages on the slice's views |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in one folder |
