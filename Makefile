@@ -191,25 +191,48 @@ top-views: $(TOP_VIEW_FILES)
 # ============================================================================
 # Hand-off and sign-off files
 # ============================================================================
+# handoff_sdc LEVEL_DIR LEVEL SDC MODE
+# The tool writes each mode's constraints from the final database, with the
+# budgets' reference registers resolved, because the project's SDC needs
+# SIGNOFF_MODE and the sign-off command's own helper
+define handoff_sdc
+$(1)/handoff_$(4).sdc: $(1)/11_final.odb $(3) scripts/handoff_sdc.tcl
+	LEVEL=$(2) BUILD_DIR=$(1) INPUT_DB=$(1)/11_final.odb SIGNOFF_MODE=$(4) SDC_FILE=$$@ \
+	  flow/run_stage.sh $(2) handoff_sdc_$(4) scripts/handoff_sdc.tcl
+endef
+
 # handoff LEVEL_DIR LEVEL VIEWS_DIR SDC
 define handoff
-$(HANDOFF)/$(2): $(1)/11_final.gds $(1)/11_final.v $(3)/$(2).lef $(4) \
-    $(foreach role,slow typical fast,$(1)/11_final_$(role).spef $(3)/$(2)_$(role).lib)
+$(eval $(call handoff_sdc,$(1),$(2),$(4),func))
+$(eval $(call handoff_sdc,$(1),$(2),$(4),shift))
+$(HANDOFF)/$(2): $(1)/11_final.odb $(1)/11_final.gds $(1)/11_final.v $(3)/$(2).lef \
+    $(foreach role,slow typical fast,$(1)/11_final_$(role).spef $(3)/$(2)_$(role).lib) \
+    $(1)/handoff_func.sdc $(1)/handoff_shift.sdc
 	rm -rf $$@
 	mkdir -p $$@
+	cp $(1)/11_final.odb $$@/$(2).odb
 	cp $(1)/11_final.gds $$@/$(2).gds
 	cp $(1)/11_final.v $$@/$(2).v
 	cp $(3)/$(2).lef $$@/$(2).lef
-	cp $(4) $$@/$(2).sdc
 	for role in slow typical fast; do \
 	  cp $(1)/11_final_$$$$role.spef $$@/$(2)_$$$$role.spef; \
 	  cp $(3)/$(2)_$$$$role.lib $$@/$(2)_$$$$role.lib; \
+	done
+	for mode in func shift; do \
+	  cp $(1)/handoff_$$$$mode.sdc $$@/$(2)_$$$$mode.sdc; \
 	done
 endef
 $(eval $(call handoff,$(SLICE),cbt_slice,$(SLICE_VIEWS),$(SLICE_SDC)))
 $(eval $(call handoff,$(TOP),biggar_cbt,$(TOP_VIEWS),$(TOP_SDC)))
 
+# Every view is read back once in a fresh tool session
 handoff: $(HANDOFF)/cbt_slice $(HANDOFF)/biggar_cbt
+	scripts/handoff_readback.sh --work $(BUILD)/handoff_readback $(HANDOFF)
+
+handoff-readback:
+	scripts/handoff_readback.sh --work $(BUILD)/handoff_readback $(HANDOFF)
+
+.PHONY: handoff-readback
 
 # Every file that the [files] and [[macro]] tables of signoff/*.toml name
 signoff-files: $(SLICE)/1_synth.odb $(SLICE)/11_final.odb $(SLICE)/11_final.gds $(SLICE_VIEW_FILES) \

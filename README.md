@@ -151,7 +151,8 @@ Other targets:
 | `make slice-eco top-eco` | repair on the routed database's extracted parasitics and reroute, ahead of the fill; fails on any route violation or open net |
 | `make views` | slice abstract and timing views from the final slice, one corner a session |
 | `make top-final` | top through the same stages on the slice's views |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in one folder |
+| `make handoff` | database, GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode of each level in `build/handoff/LEVEL`, each read back once in a fresh tool |
+| `make handoff-readback` | the read-back alone, on an existing `HANDOFF` folder |
 | `make images` | placed pictures of both levels |
 | `make check-flow check-floorplan` | flow and floorplan checks of both placed levels |
 | `make check-reset-x scan-flush flat-timing gate-bench ack-latency-gate check-routed` | the project's own checks; `gate-bench` runs every bench run on the routed netlists |
