@@ -239,6 +239,92 @@ signoff-files: $(SLICE)/1_synth.odb $(SLICE)/11_final.odb $(SLICE)/11_final.gds 
                $(TOP)/1_synth.odb $(TOP)/11_final.odb $(TOP)/11_final.gds
 
 # ============================================================================
+# Sign-off
+# ============================================================================
+# Both levels are built, the sign-off command runs whole on the slice and
+# then on the top, and the project's own checks follow. Each step writes
+# PASS or FAIL to its status file and never stops the steps after it. Only
+# SIGNOFF PASS counts, since an OPEN verdict also exits 0.
+STEPS         := $(BUILD)/signoff_steps
+SIGNOFF_BUILD := signoff-files slice-final top-final
+SIGNOFF_STEPS := signoff_cbt_slice signoff_biggar_cbt flat_timing \
+                 scan_flush_cbt_slice scan_flush_biggar_cbt reset_x ack_latency_gate \
+                 check_floorplan_cbt_slice check_floorplan_biggar_cbt \
+                 check_routed_cbt_slice check_routed_biggar_cbt
+
+# The configurations name build/ of the project, so BUILD must be that
+# folder or a link to it
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(or $(realpath $(BUILD)),$(abspath $(BUILD))),$(or $(realpath $(PROJECT)/build),$(PROJECT)/build))
+$(error make signoff: BUILD must be $(PROJECT)/build or the folder it links to)
+endif
+endif
+
+step_run = mkdir -p $(@D); if ( $(1) ) > $(@:.status=.log) 2>&1; then echo PASS > $@; else echo FAIL > $@; fi
+verdict_passed = grep -m 1 '"verdict"' $(BUILD)/signoff/$(1)/report.json | grep -q '"PASS"'
+
+# Each step follows the one before it
+$(STEPS)/signoff_cbt_slice.status: $(SIGNOFF_BUILD) FORCE
+	$(call step_run,signoff run signoff/cbt_slice.toml -j $(THREADS) && $(call verdict_passed,cbt_slice))
+
+$(STEPS)/signoff_biggar_cbt.status: $(STEPS)/signoff_cbt_slice.status
+	$(call step_run,signoff run signoff/biggar_cbt.toml -j $(THREADS) && $(call verdict_passed,biggar_cbt))
+
+$(STEPS)/flat_timing.status: $(STEPS)/signoff_biggar_cbt.status
+	$(call step_run,scripts/flat_timing.sh $(FLAT_ARGS) --out $(BUILD)/flat_timing)
+
+# Scan flush of each routed netlist, the top's with the slice's traced chains
+$(STEPS)/scan_flush_cbt_slice.status: $(STEPS)/flat_timing.status
+	$(call step_run,LEVEL=cbt_slice BUILD_DIR=$(FLUSH) INPUT_DB=$(SLICE)/11_final.odb \
+	  NETLIST=$(FLUSH)/cbt_slice_scan.v SIGNOFF_MODE=shift \
+	  flow/run_stage.sh cbt_slice scan_netlist_cbt_slice flow/scan_netlist.tcl && \
+	  scripts/scan_flush.sh --work $(FLUSH)/cbt_slice $(FLUSH)/cbt_slice_scan.v)
+
+$(STEPS)/scan_flush_biggar_cbt.status: $(STEPS)/scan_flush_cbt_slice.status
+	$(call step_run,LEVEL=biggar_cbt BUILD_DIR=$(FLUSH) INPUT_DB=$(TOP)/11_final.odb \
+	  NETLIST=$(FLUSH)/biggar_cbt_scan.v SIGNOFF_MODE=shift \
+	  flow/run_stage.sh biggar_cbt scan_netlist_biggar_cbt flow/scan_netlist.tcl && \
+	  scripts/scan_flush.sh --block-models --work $(FLUSH)/biggar_cbt $(FLUSH)/biggar_cbt_scan.v \
+	    $(FLUSH)/cbt_slice_scan.v)
+
+$(STEPS)/reset_x.status: $(STEPS)/scan_flush_biggar_cbt.status
+	$(call step_run,scripts/reset_x.sh --work $(CHECKS)/reset_x)
+
+$(STEPS)/ack_latency_gate.status: $(STEPS)/reset_x.status
+	$(call step_run,scripts/ack_latency_gate.sh --top $(TOP)/11_final.v --slice $(SLICE)/11_final.v \
+	  --threads $(THREADS) --work $(BUILD)/ack_latency)
+
+$(STEPS)/check_floorplan_cbt_slice.status: $(STEPS)/ack_latency_gate.status
+	$(call step_run,LEVEL=cbt_slice BUILD_DIR=$(SLICE) INPUT_DB=$(SLICE)/6_place.odb SETTINGS=flow/settings.tcl \
+	  flow/run_stage.sh cbt_slice check_floorplan scripts/check_floorplan.tcl)
+
+$(STEPS)/check_floorplan_biggar_cbt.status: $(STEPS)/check_floorplan_cbt_slice.status
+	$(call step_run,LEVEL=biggar_cbt BUILD_DIR=$(TOP) INPUT_DB=$(TOP)/6_place.odb SETTINGS=flow/settings.tcl \
+	  flow/run_stage.sh biggar_cbt check_floorplan scripts/check_floorplan.tcl)
+
+# The routed check also holds the SLVT share
+$(STEPS)/check_routed_cbt_slice.status: $(STEPS)/check_floorplan_biggar_cbt.status
+	$(call step_run,LEVEL=cbt_slice BUILD_DIR=$(SLICE) INPUT_DB=$(SLICE)/11_final.odb SETTINGS=flow/settings.tcl \
+	  flow/run_stage.sh cbt_slice check_routed scripts/check_routed.tcl)
+
+$(STEPS)/check_routed_biggar_cbt.status: $(STEPS)/check_routed_cbt_slice.status
+	$(call step_run,LEVEL=biggar_cbt BUILD_DIR=$(TOP) INPUT_DB=$(TOP)/11_final.odb SETTINGS=flow/settings.tcl \
+	  flow/run_stage.sh biggar_cbt check_routed scripts/check_routed.tcl)
+
+signoff: $(STEPS)/check_routed_biggar_cbt.status
+	@mkdir -p $(STEPS)
+	@for step in $(SIGNOFF_STEPS); do \
+	  printf '%-28s %s\n' $$step "$$(cat $(STEPS)/$$step.status 2>/dev/null || echo 'FAIL, not run')"; \
+	done | tee $(STEPS)/summary
+	@grep -hs '^SIGNOFF' $(STEPS)/signoff_cbt_slice.log $(STEPS)/signoff_biggar_cbt.log || true
+	@grep -hs '^SLVT' $(SLICE)/logs/check_routed.log $(TOP)/logs/check_routed.log || true
+	@if grep -q FAIL $(STEPS)/summary; then \
+	  echo "make signoff: failed steps, logs in $(STEPS)" >&2; exit 1; \
+	fi
+
+.PHONY: signoff
+
+# ============================================================================
 # Pictures and checks
 # ============================================================================
 $(SLICE)/cbt_slice_placed.png: $(SLICE)/6_place.odb flow/image.tcl flow/image.py
