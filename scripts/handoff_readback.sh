@@ -71,8 +71,8 @@ fi
 # ============================================================================
 # Sessions
 # ============================================================================
-# Kit libraries of one corner in OpenSTA. Their own warnings are read before
-# the marker line, so that only the hand-off views are judged.
+# Kit libraries of one corner. Their own warnings come before the marker
+# line, so that only the hand-off views are judged.
 cat > "$work/kit.tcl" <<'EOF'
 source $::env(PROJECT)/flow/settings.tcl
 proc read_kit {role} {
@@ -109,7 +109,7 @@ proc check {condition message} {
 EOF
 
 # session NAME TOOL SCRIPT: the tool must exit 0, print no warning or error
-# after the marker line and report no READBACK FAIL
+# after the marker line, report no READBACK FAIL and reach its last line
 session() {
   local name=$1 tool=$2 script=$3
   local log=$work/$name.log
@@ -128,6 +128,8 @@ session() {
     result "FAIL $name: the session ended before the views, see $log"
   elif [ -n "$problems" ]; then
     result "FAIL $name: $(echo "$problems" | head -n 3 | tr '\n' ' ')"
+  elif ! grep -q '^READBACK done' "$log"; then
+    result "FAIL $name: the session stopped before its checks ended, see $log"
   else
     result "PASS $name: $(grep -h '^READBACK done' "$log" | sed 's/^READBACK done //' | head -n 1)"
   fi
