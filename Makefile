@@ -73,10 +73,10 @@ define route_stages
 $(eval $(call stage,$(1),$(2),7_cts,flow/cts.tcl,$(1)/6_place.odb,$(3),flow/clock_balance.tcl flow/clock_top.tcl flow/slice_views.tcl))
 $(eval $(call stage,$(1),$(2),8_global_route,flow/global_route.tcl,$(1)/7_cts.odb,$(3),flow/port_clock.tcl))
 $(eval $(call stage,$(1),$(2),9_detail_route,flow/detail_route.tcl,$(1)/8_global_route.odb,$(3)))
-# The ECO stage is built only on request: its route has not yet ended clean
-# (runs top-eco-1 to top-eco-4), so the fill reads the detailed route
+# The ECO stage fails on any route violation or open net, so a level whose
+# ECO route is not clean stops here and has no fill
 $(eval $(call stage,$(1),$(2),9_eco,flow/eco.tcl,$(1)/9_detail_route.odb,$(3),flow/port_clock.tcl))
-$(eval $(call stage,$(1),$(2),10_fill,flow/fill.tcl,$(1)/9_detail_route.odb,$(3)))
+$(eval $(call stage,$(1),$(2),10_fill,flow/fill.tcl,$(1)/9_eco.odb,$(3)))
 $(eval $(call stage,$(1),$(2),11_final,flow/final.tcl,$(1)/10_fill.odb,$(3),flow/stream.py $(4)))
 $(1)/11_final.def $(1)/11_final.v $(1)/11_final.gds: $(1)/11_final.odb ;
 $(eval $(call parasitics,$(1),$(2),$(3),slow,WC))
@@ -191,29 +191,138 @@ top-views: $(TOP_VIEW_FILES)
 # ============================================================================
 # Hand-off and sign-off files
 # ============================================================================
+# handoff_sdc LEVEL_DIR LEVEL SDC MODE
+# The tool writes each mode's constraints from the final database, with the
+# budgets' reference registers resolved, because the project's SDC needs
+# SIGNOFF_MODE and the sign-off command's own helper
+define handoff_sdc
+$(1)/handoff_$(4).sdc: $(1)/11_final.odb $(3) scripts/handoff_sdc.tcl
+	LEVEL=$(2) BUILD_DIR=$(1) INPUT_DB=$(1)/11_final.odb SIGNOFF_MODE=$(4) SDC_FILE=$$@ \
+	  flow/run_stage.sh $(2) handoff_sdc_$(4) scripts/handoff_sdc.tcl
+endef
+
 # handoff LEVEL_DIR LEVEL VIEWS_DIR SDC
 define handoff
-$(HANDOFF)/$(2): $(1)/11_final.gds $(1)/11_final.v $(3)/$(2).lef $(4) \
-    $(foreach role,slow typical fast,$(1)/11_final_$(role).spef $(3)/$(2)_$(role).lib)
+$(eval $(call handoff_sdc,$(1),$(2),$(4),func))
+$(eval $(call handoff_sdc,$(1),$(2),$(4),shift))
+$(HANDOFF)/$(2): $(1)/11_final.odb $(1)/11_final.gds $(1)/11_final.v $(3)/$(2).lef \
+    $(foreach role,slow typical fast,$(1)/11_final_$(role).spef $(3)/$(2)_$(role).lib) \
+    $(1)/handoff_func.sdc $(1)/handoff_shift.sdc
 	rm -rf $$@
 	mkdir -p $$@
+	cp $(1)/11_final.odb $$@/$(2).odb
 	cp $(1)/11_final.gds $$@/$(2).gds
 	cp $(1)/11_final.v $$@/$(2).v
 	cp $(3)/$(2).lef $$@/$(2).lef
-	cp $(4) $$@/$(2).sdc
 	for role in slow typical fast; do \
 	  cp $(1)/11_final_$$$$role.spef $$@/$(2)_$$$$role.spef; \
 	  cp $(3)/$(2)_$$$$role.lib $$@/$(2)_$$$$role.lib; \
+	done
+	for mode in func shift; do \
+	  cp $(1)/handoff_$$$$mode.sdc $$@/$(2)_$$$$mode.sdc; \
 	done
 endef
 $(eval $(call handoff,$(SLICE),cbt_slice,$(SLICE_VIEWS),$(SLICE_SDC)))
 $(eval $(call handoff,$(TOP),biggar_cbt,$(TOP_VIEWS),$(TOP_SDC)))
 
+# Every view is read back once in a fresh tool session
 handoff: $(HANDOFF)/cbt_slice $(HANDOFF)/biggar_cbt
+	scripts/handoff_readback.sh --work $(BUILD)/handoff_readback $(HANDOFF)
+
+handoff-readback:
+	scripts/handoff_readback.sh --work $(BUILD)/handoff_readback $(HANDOFF)
+
+.PHONY: handoff-readback
 
 # Every file that the [files] and [[macro]] tables of signoff/*.toml name
 signoff-files: $(SLICE)/1_synth.odb $(SLICE)/11_final.odb $(SLICE)/11_final.gds $(SLICE_VIEW_FILES) \
                $(TOP)/1_synth.odb $(TOP)/11_final.odb $(TOP)/11_final.gds
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Both levels are built, the sign-off command runs whole on the slice and
+# then on the top, and the project's own checks follow. Each step writes
+# PASS or FAIL to its status file and never stops the steps after it. Only
+# SIGNOFF PASS counts, since an OPEN verdict also exits 0.
+STEPS         := $(BUILD)/signoff_steps
+SIGNOFF_BUILD := signoff-files slice-final top-final
+SIGNOFF_STEPS := signoff_cbt_slice signoff_biggar_cbt flat_timing \
+                 scan_flush_cbt_slice scan_flush_biggar_cbt reset_x ack_latency_gate \
+                 check_floorplan_cbt_slice check_floorplan_biggar_cbt \
+                 check_routed_cbt_slice check_routed_biggar_cbt
+
+# The configurations name build/ of the project, so BUILD must be that
+# folder or a link to it
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(or $(realpath $(BUILD)),$(abspath $(BUILD))),$(or $(realpath $(PROJECT)/build),$(PROJECT)/build))
+$(error make signoff: BUILD must be $(PROJECT)/build or the folder it links to)
+endif
+endif
+
+step_run = mkdir -p $(@D); if ( $(1) ) > $(@:.status=.log) 2>&1; then echo PASS > $@; else echo FAIL > $@; fi
+verdict_passed = grep -m 1 '"verdict"' $(BUILD)/signoff/$(1)/report.json | grep -q '"PASS"'
+
+# Each step follows the one before it
+$(STEPS)/signoff_cbt_slice.status: $(SIGNOFF_BUILD) FORCE
+	$(call step_run,signoff run signoff/cbt_slice.toml -j $(THREADS) && $(call verdict_passed,cbt_slice))
+
+$(STEPS)/signoff_biggar_cbt.status: $(STEPS)/signoff_cbt_slice.status
+	$(call step_run,signoff run signoff/biggar_cbt.toml -j $(THREADS) && $(call verdict_passed,biggar_cbt))
+
+$(STEPS)/flat_timing.status: $(STEPS)/signoff_biggar_cbt.status
+	$(call step_run,scripts/flat_timing.sh $(FLAT_ARGS) --out $(BUILD)/flat_timing)
+
+# Scan flush of each routed netlist, the top's with the slice's traced chains
+$(STEPS)/scan_flush_cbt_slice.status: $(STEPS)/flat_timing.status
+	$(call step_run,LEVEL=cbt_slice BUILD_DIR=$(FLUSH) INPUT_DB=$(SLICE)/11_final.odb \
+	  NETLIST=$(FLUSH)/cbt_slice_scan.v SIGNOFF_MODE=shift \
+	  flow/run_stage.sh cbt_slice scan_netlist_cbt_slice flow/scan_netlist.tcl && \
+	  scripts/scan_flush.sh --work $(FLUSH)/cbt_slice $(FLUSH)/cbt_slice_scan.v)
+
+$(STEPS)/scan_flush_biggar_cbt.status: $(STEPS)/scan_flush_cbt_slice.status
+	$(call step_run,LEVEL=biggar_cbt BUILD_DIR=$(FLUSH) INPUT_DB=$(TOP)/11_final.odb \
+	  NETLIST=$(FLUSH)/biggar_cbt_scan.v SIGNOFF_MODE=shift \
+	  flow/run_stage.sh biggar_cbt scan_netlist_biggar_cbt flow/scan_netlist.tcl && \
+	  scripts/scan_flush.sh --block-models --work $(FLUSH)/biggar_cbt $(FLUSH)/biggar_cbt_scan.v \
+	    $(FLUSH)/cbt_slice_scan.v)
+
+$(STEPS)/reset_x.status: $(STEPS)/scan_flush_biggar_cbt.status
+	$(call step_run,scripts/reset_x.sh --work $(CHECKS)/reset_x)
+
+$(STEPS)/ack_latency_gate.status: $(STEPS)/reset_x.status
+	$(call step_run,scripts/ack_latency_gate.sh --top $(TOP)/11_final.v --slice $(SLICE)/11_final.v \
+	  --threads $(THREADS) --work $(BUILD)/ack_latency)
+
+$(STEPS)/check_floorplan_cbt_slice.status: $(STEPS)/ack_latency_gate.status
+	$(call step_run,LEVEL=cbt_slice BUILD_DIR=$(SLICE) INPUT_DB=$(SLICE)/6_place.odb SETTINGS=flow/settings.tcl \
+	  flow/run_stage.sh cbt_slice check_floorplan scripts/check_floorplan.tcl)
+
+$(STEPS)/check_floorplan_biggar_cbt.status: $(STEPS)/check_floorplan_cbt_slice.status
+	$(call step_run,LEVEL=biggar_cbt BUILD_DIR=$(TOP) INPUT_DB=$(TOP)/6_place.odb SETTINGS=flow/settings.tcl \
+	  flow/run_stage.sh biggar_cbt check_floorplan scripts/check_floorplan.tcl)
+
+# The routed check also holds the SLVT share
+$(STEPS)/check_routed_cbt_slice.status: $(STEPS)/check_floorplan_biggar_cbt.status
+	$(call step_run,LEVEL=cbt_slice BUILD_DIR=$(SLICE) INPUT_DB=$(SLICE)/11_final.odb SETTINGS=flow/settings.tcl \
+	  flow/run_stage.sh cbt_slice check_routed scripts/check_routed.tcl)
+
+$(STEPS)/check_routed_biggar_cbt.status: $(STEPS)/check_routed_cbt_slice.status
+	$(call step_run,LEVEL=biggar_cbt BUILD_DIR=$(TOP) INPUT_DB=$(TOP)/11_final.odb SETTINGS=flow/settings.tcl \
+	  flow/run_stage.sh biggar_cbt check_routed scripts/check_routed.tcl)
+
+signoff: $(STEPS)/check_routed_biggar_cbt.status
+	@mkdir -p $(STEPS)
+	@for step in $(SIGNOFF_STEPS); do \
+	  printf '%-28s %s\n' $$step "$$(cat $(STEPS)/$$step.status 2>/dev/null || echo 'FAIL, not run')"; \
+	done | tee $(STEPS)/summary
+	@grep -hs '^SIGNOFF' $(STEPS)/signoff_cbt_slice.log $(STEPS)/signoff_biggar_cbt.log || true
+	@grep -hs '^SLVT' $(SLICE)/logs/check_routed.log $(TOP)/logs/check_routed.log || true
+	@if grep -q FAIL $(STEPS)/summary; then \
+	  echo "make signoff: failed steps, logs in $(STEPS)" >&2; exit 1; \
+	fi
+
+.PHONY: signoff
 
 # ============================================================================
 # Pictures and checks

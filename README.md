@@ -148,10 +148,12 @@ Other targets:
 |---|---|
 | `make slice-place` | slice through detailed placement (`build/cbt_slice/6_place.odb`) |
 | `make slice-cts slice-global-route slice-route slice-final` | slice clock tree, routes, fill, final database, GDS, netlist and SPEF per corner |
-| `make slice-eco top-eco` | repair on the routed database's extracted parasitics, on request (not yet routing clean) |
+| `make slice-eco top-eco` | repair on the routed database's extracted parasitics and reroute, ahead of the fill; fails on any route violation or open net |
 | `make views` | slice abstract and timing views from the final slice, one corner a session |
 | `make top-final` | top through the same stages on the slice's views |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in one folder |
+| `make handoff` | database, GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode of each level in `build/handoff/LEVEL`, each read back once in a fresh tool |
+| `make handoff-readback` | the read-back alone, on an existing `HANDOFF` folder |
+| `make signoff` | both levels to GDS, `signoff run` whole on the slice and then the top, then flat timing, scan flush of both levels, the four-state reset, the gate-level acknowledge latency and the floorplan and routed checks; fails unless both verdicts are SIGNOFF PASS and every check passes (results in `build/signoff_steps`) |
 | `make images` | placed pictures of both levels |
 | `make check-flow check-floorplan` | flow and floorplan checks of both placed levels |
 | `make check-reset-x scan-flush flat-timing gate-bench ack-latency-gate check-routed` | the project's own checks; `gate-bench` runs every bench run on the routed netlists |
