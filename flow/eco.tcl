@@ -122,7 +122,7 @@ if {!$reroute_all} {
 
 # Port register clock, ahead of the repairs that read its arrival. The
 # port delays keep their reference register, the one nearest the mean.
-if {$eco_port_clock} {
+if {[dict get $eco_port_clock $level]} {
   source $::env(PROJECT)/flow/port_clock.tcl
   align_port_clocks clk [get_property [get_clocks clk] period]
   step_done port_clock

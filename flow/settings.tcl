@@ -227,8 +227,11 @@ set eco_reroute {cbt_slice changed biggar_cbt all}
 # to a leaf net whose driver is within port_clock_reach um and which has
 # taken fewer than port_clock_moves such registers, which bounds the slew
 # that the moves add. Ports without a budget of the specification are
-# skipped.
-set eco_port_clock    1
+# skipped. The step is set by level. At the slice the split clock gates
+# keep the port registers within 16.6 ps of their mean after the tree
+# (slice-cts-15), and on the routed slice of run slice-drt-4 the step had
+# not finished its second round after 2.7 hours.
+set eco_port_clock    {cbt_slice 0 biggar_cbt 1}
 set port_clock_share  0.05
 set port_clock_target 0.75
 set port_clock_pad    BUFx4_ASAP7_75t_L
