@@ -68,8 +68,8 @@
       "+test=stall +seed=5",
       "+test=rate +seed=6",
       "+test=granule +seed=7",
-      "+test=reset_clk +seed=8",
-      "+test=reset_apb +seed=9",
+      "+test=reset_clk +seed=8 +min_reset +verilator+rand+reset+2",
+      "+test=reset_apb +seed=9 +min_reset +verilator+rand+reset+2",
       "+test=random +seed=10",
       "+test=random +seed=11",
       "+test=random +seed=12"

@@ -131,6 +131,8 @@ package cbt_bench_pkg;
     real        apb_rst_rise = -1.0e9;
     bit         apb_settle_pending = 1'b0;
     real        apb_settle_at = 0.0;
+    longint     last_accept_cycle = -1;
+    bit         start_high = 1'b0;
 
     // Drains started by the bench
     bit         level_reads = 1'b1;
@@ -456,6 +458,7 @@ package cbt_bench_pkg;
       // Command port transfer at the next edge
       if (vif.cmd_valid && vif.cmd_ready) begin
         model.on_accept(vif.cmd_data, cycle + 1, edge_time + period, hold_rated);
+        last_accept_cycle = cycle + 1;
         if (hold_session >= 0) q_est[hold_session] += 1.0;
         cmd_hold = 1'b0;
         accepted++;
@@ -2678,25 +2681,11 @@ package cbt_bench_pkg;
       rd(ra(1, O_NSID), data);
       after_clk_reset("long rst_n", 8'b0001_0010);
 
-      // Sweep of the assertion point across one GEN write
+      // First command, accesses during the reset, every cycle of a GEN write
+      first_command_after_rst("first command after rst_n");
+      clk_reset_errors("access during rst_n");
+      rst_handshake_sweep("rst_n across a GEN write");
       step = 9.4 + 0.05 * (seed % 7);
-      for (int k = 0; k < 10; k++) begin
-        random_state(60);
-        value = model.ss[2].gen + 8'd1;
-        fork
-          set_gen(2, value, err);
-          begin
-            wait (vif.psel && vif.pwrite && vif.paddr == ra(2, O_GEN));
-            #(step * k);
-            pulse_rst(4.0 * period + 0.5 * (k % 3));
-          end
-        join
-        cycles(20);
-        rd(ra(2, O_GEN), data);
-        expect_true(data[7:0] == (err ? value - 8'd1 : value),
-                    $sformatf("sweep %0d: GEN write %s PSLVERR left GEN at %0d (Interface 4.3)", k, err ? "with" : "without", data[7:0]));
-        if (k % 5 == 4) after_clk_reset($sformatf("sweep %0d", k), 8'b0000_0100);
-      end
 
       // Sweep across a DRAIN write
       stop_traffic();
@@ -2768,6 +2757,7 @@ package cbt_bench_pkg;
     task test_reset_apb();
       bit err;
       bit [31:0] data;
+      bit [31:0] old_nsid[8];
       drain_rec r;
       real step;
       watchdog_cycles = 20000;
@@ -2782,6 +2772,7 @@ package cbt_bench_pkg;
       drain_busy[0] = 1'b1;
       drain_start(0, model.ss[0].gen, r, err);
       cycles(100);
+      foreach (old_nsid[s]) old_nsid[s] = model.ss[s].nsid;
       fork
         pulse_presetn(20.0 + 0.01);
         begin
@@ -2791,6 +2782,16 @@ package cbt_bench_pkg;
           rd(ra(0, O_NSID), data);
           expect_true(data == 32'h0000_ABCD, "NSID write in the first pclk cycle after presetn was lost (Interface 8.2)");
         end
+        begin
+          int low;
+          low = 0;
+          @(negedge vif.presetn);
+          repeat (60) begin
+            @(posedge vif.clk);
+            if (!vif.cmd_ready) low++;
+          end
+          expect_true(low == 0, $sformatf("cmd_ready low in %0d of 60 cycles from presetn alone (Interface 3.2, 8.1)", low));
+        end
       join
       cycles(100);
       ready_mode = 0;
@@ -2798,33 +2799,19 @@ package cbt_bench_pkg;
       drain_busy[0] = 1'b0;
       expect_true(r.ended, "drain in progress at presetn did not end with its end marker (Interface 6.6, 8.1)");
       stop_traffic();
+      check_all_disabled("presetn at minimum length", old_nsid);
       wr(ra(0, O_NSID), 32'h0);
       model.set_nsid(0, 32'h0);
       check_setup_reset("presetn at minimum length", 8'b1000_0001);
       reenable_and_check("after presetn", 8'b0000_0011);
 
-      // Sweep of the presetn assertion point across one GEN write
+      // Every pclk cycle of a GEN write
+      presetn_handshake_sweep("presetn across a GEN write");
+      setup_sessions(8'b0000_1100, 8'd2, 32'h0000_7000);
       step = 17.3 + 0.07 * (seed % 5);
-      for (int k = 0; k < 5; k++) begin
-        random_state(60);
-        fork
-          begin
-            bit e;
-            set_gen(3, model.ss[3].gen + 8'd1, e);
-          end
-          begin
-            wait (vif.psel && vif.pwrite && vif.paddr == ra(3, O_GEN));
-            #(step * k);
-            pulse_presetn(20.0 + 3.0 * (k % 3));
-          end
-        join
-        stop_traffic();
-        check_setup_reset($sformatf("presetn sweep %0d", k), 8'b0000_1000);
-        setup_sessions(8'd1 << (k % 8), 8'(k), 32'(k << 12));
-      end
 
-      // Both resets together, either ending first
-      for (int k = 0; k < 4; k++) begin
+      // Both resets together, one longer, either ending first
+      for (int k = 0; k < 2; k++) begin
         random_state(150);
         fork
           begin
@@ -2848,11 +2835,360 @@ package cbt_bench_pkg;
           expect_true(data[23:0] == 24'd32, $sformatf("both resets %0d: STAT of session %0d reads %08h (Interface 8.1)", k, s, data));
 
         end
-        if (k == 3) reenable_and_check("after both resets", 8'b0100_0010);
+        if (k == 1) reenable_and_check("after both resets", 8'b0100_0010);
         else setup_sessions(8'd1 << (2 * k + 1), 8'(k + 1), 32'(k << 8));
       end
+
+      // Both at their minimum length
+      both_min_resets(1'b1, "both resets at minimum length, rst_n last");
+      both_min_resets(1'b0, "both resets at minimum length, presetn last");
       stop_traffic();
       drain_groups(8'hFF, 8'd0, 1'b0);
+    endtask
+
+    // ========================================================================
+    // Directed reset cases, R5
+    // ========================================================================
+
+    // Both resets at their minimum length after a start from the state that
+    // the simulator gives. rst_n is asserted inside presetn and ends first
+    // or last.
+    task power_on_min(bit apb_last);
+      cycles(10);
+      fork
+        begin
+          vif.presetn = 1'b0;
+          #(20.01);
+          vif.presetn = 1'b1;
+        end
+        begin
+          #(apb_last ? 3.1 : 16.9);
+          vif.rst_n = 1'b0;
+          #(4.0 * period + 0.01);
+          vif.rst_n = 1'b1;
+        end
+      join
+    endtask
+
+    // No APB access may complete at a pclk edge after one at which presetn
+    // was low, because the slave was in reset at that edge (Interface 8.1)
+    task watch_apb_reset();
+      bit low_before;
+      low_before = 1'b0;
+      forever begin
+        @(negedge vif.pclk);
+        #4.5;
+        if (checking && low_before && vif.pready)
+          expect_true(1'b0, "pready high at the pclk edge after one with presetn low (Interface 8.1)");
+        low_before = !vif.presetn;
+      end
+    endtask
+
+    task wait_clk_up();
+      while (!vif.rst_n || !vif.cmd_ready) @(posedge vif.clk);
+      cycles(2);
+    endtask
+
+    // Read retried where it meets the end of a clk domain reset
+    task read_after_reset(input bit [11:0] addr, output bit [31:0] data);
+      bit err;
+      for (int k = 0; k < 4; k++) begin
+        apb_read_raw(addr, data, err);
+        if (!err) return;
+      end
+      expect_true(1'b0, $sformatf("read of %03h ended with PSLVERR four times after the reset (Interface 4.3)", addr));
+    endtask
+
+    // Each session's old namespace ID on the command port
+    task send_old_ids(bit [31:0] old_nsid[8]);
+      for (int s = 0; s < 8; s++) push_raw(make_cmd(old_nsid[s], 64'h40 * s, 16'd7), -1);
+      wait_direct();
+    endtask
+
+    // A matched write waits on the port through rst_n at its minimum length.
+    // It must be taken at the first edge with cmd_ready high, at most five
+    // edges after rst_n rises, and be acknowledged DIRTY under the mark that
+    // the reset raised. Every enabled session then holds the mark at its own
+    // generation in an empty slice, and a disabled one holds no mark.
+    task first_command_after_rst(string where);
+      localparam int SESSION = 6;
+      int        dirty_before;
+      longint    taken_before;
+      int        waited;
+      bit [31:0] data;
+      stop_traffic();
+      ready_mode = 0;
+      dirty_before = model.ss[SESSION].dirty;
+      taken_before = accepted;
+      fork
+        pulse_rst(4.0 * period + 0.01);
+        begin
+          @(negedge vif.rst_n);
+          while (vif.cmd_ready) @(posedge vif.clk);
+          push_write(SESSION, 64'h2_0000, 64'h2_0003);
+        end
+      join
+
+      // Acceptance and acknowledge
+      waited = 0;
+      while (accepted == taken_before && waited < 12) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      expect_true(accepted > taken_before && last_accept_cycle <= rst_rise_cycle + 5,
+                  $sformatf("%s: the write held through rst_n was not taken within 5 edges of the rise of rst_n (Interface 8.2)", where));
+      waited = 0;
+      while (model.ss[SESSION].dirty == dirty_before && waited < 12) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      expect_true(model.ss[SESSION].dirty == dirty_before + 1,
+                  $sformatf("%s: the write held through rst_n was not acknowledged DIRTY within 11 edges (Interface 5.2, 8.1)", where));
+
+      // Slices after the reset
+      for (int s = 0; s < 8; s++) begin
+        rd(ra(s, O_STAT), data);
+        if (model.ss[s].enable)
+          expect_true(data[16] && data[31:24] == model.ss[s].gen && data[11:0] == 12'd32,
+                      $sformatf("%s: STAT of enabled session %0d reads %08h, expected the mark at generation %0d, level 0 and 32 free leaves (Interface 6.4, 8.1)",
+                                where, s, data, model.ss[s].gen));
+        else
+          expect_true(data[23:0] == 24'd32,
+                      $sformatf("%s: STAT of disabled session %0d reads %08h, expected no mark, level 0 and 32 free leaves (Interface 8.1)", where, s, data));
+      end
+    endtask
+
+    // Every clk domain register of one session is written during a long
+    // rst_n. Each write must end with PSLVERR and leave no trace, while ID
+    // and STATUS answer without it.
+    task clk_reset_errors(string where);
+      localparam int SESSION = 5;
+      bit        err;
+      bit [31:0] data;
+      bit [31:0] nsid;
+      bit [7:0]  gen;
+      bit        lba4k;
+      stop_traffic();
+      nsid = model.ss[SESSION].nsid;
+      gen = model.ss[SESSION].gen;
+      lba4k = model.ss[SESSION].lba4k;
+      fork
+        pulse_rst(560.0);
+        begin
+          @(negedge vif.rst_n);
+          cycles(8);
+          reg_write(ra(SESSION, O_CTRL), {30'd0, !lba4k, 1'b0}, err);
+          reg_write(ra(SESSION, O_NSID), ~nsid, err);
+          reg_write(ra(SESSION, O_GEN), {24'd0, gen + 8'd9}, err);
+          reg_write(ra(SESSION, O_DRAIN), {24'd0, gen}, err);
+          reg_write(ra(SESSION, O_UPDATES), 32'd0, err);
+          reg_read(A_ID, data, err);
+          reg_read(A_STATUS, data, err);
+          expect_true(err || !data[0] || vif.rst_n,
+                      $sformatf("%s: STATUS bit 0 reads 1 while the clk domain is in reset (Interface 4.2)", where));
+          expect_true(!vif.rst_n, $sformatf("%s: the accesses outlasted rst_n", where));
+        end
+      join
+
+      // No write took effect
+      wait_clk_up();
+      read_after_reset(ra(SESSION, O_CTRL), data);
+      expect_true(data[0] && data[1] == lba4k && data[8],
+                  $sformatf("%s: CTRL of session %0d reads %08h after a write that ended with PSLVERR (Interface 4.3)", where, SESSION, data));
+      read_after_reset(ra(SESSION, O_NSID), data);
+      expect_true(data == nsid,
+                  $sformatf("%s: NSID of session %0d reads %08h, %08h before a write that ended with PSLVERR (Interface 4.3)", where, SESSION, data, nsid));
+      read_after_reset(ra(SESSION, O_GEN), data);
+      expect_true(data[7:0] == gen,
+                  $sformatf("%s: GEN of session %0d reads %0d, %0d before a write that ended with PSLVERR (Interface 4.3)", where, SESSION, data[7:0], gen));
+      read_after_reset(ra(SESSION, O_DRAIN), data);
+      expect_true(data[8:0] == 9'd0,
+                  $sformatf("%s: DRAIN of session %0d reads %03h after a write that ended with PSLVERR (Interface 4.3)", where, SESSION, data[8:0]));
+    endtask
+
+    // rst_n at its minimum length, asserted at a series of offsets into a GEN
+    // write. The clk half holds the request only in the last two pclk cycles
+    // before pready, so the offsets step by one clk cycle from 18 cycles
+    // before pready to three after, and by one pclk cycle over the rest of the
+    // write, where the reset ends before the request reaches clk or comes
+    // after the write has been performed. The write must either end with
+    // PSLVERR and leave GEN as it was, or end without it and have taken
+    // effect.
+    task rst_handshake_sweep(string where);
+      localparam int SESSION = 2;
+      localparam int DENSE_FROM = 18;
+      localparam int DENSE_TO = -3;
+      real       first;
+      real       length;
+      int        ready_at;
+      int        offsets[$];
+      int        refused;
+      bit        err;
+      bit [7:0]  old_gen;
+      bit [7:0]  value;
+      bit [31:0] data;
+      stop_traffic();
+
+      // Undisturbed write, setup phase to pready
+      fork
+        bump_gen(SESSION);
+        begin
+          wait (vif.psel);
+          first = $realtime;
+          wait (vif.pready);
+          length = $realtime - first;
+        end
+      join
+      ready_at = int'($floor(length / period));
+      for (int k = 0; k < ready_at - DENSE_FROM; k += 9) offsets.push_back(k);
+      for (int k = ready_at - DENSE_FROM; k <= ready_at - DENSE_TO; k++) offsets.push_back(k);
+      for (int k = ready_at - DENSE_TO + 9; k <= ready_at + 10; k += 9) offsets.push_back(k);
+      watchdog_cycles += 150 * offsets.size();
+
+      refused = 0;
+      foreach (offsets[i]) begin
+        old_gen = model.ss[SESSION].gen;
+        value = old_gen + 8'd1;
+        fork
+          set_gen(SESSION, value, err);
+          begin
+            wait (vif.psel);
+            #((offsets[i] + 0.37) * period);
+            vif.rst_n = 1'b0;
+            #(4.0 * period + 0.01);
+            vif.rst_n = 1'b1;
+          end
+        join
+        wait_clk_up();
+        read_after_reset(ra(SESSION, O_GEN), data);
+        expect_true(data[7:0] == (err ? old_gen : value),
+                    $sformatf("%s: rst_n %0d clk cycles into the write: GEN write %s PSLVERR left GEN at %0d, %0d before (Interface 4.3)",
+                              where, offsets[i], err ? "with" : "without", data[7:0], old_gen));
+        if (err) refused++;
+        if (verbose) $display("%s: offset %0d %s", where, offsets[i], err ? "PSLVERR" : "taken");
+      end
+      $display("%s: %0d offsets over %0.1f ns, %0d writes ended with PSLVERR", where, offsets.size(), length, refused);
+      expect_true(refused > 0 && refused < offsets.size(),
+                  $sformatf("%s: %0d of %0d writes ended with PSLVERR, so the sweep missed the handshake", where, refused, offsets.size()));
+    endtask
+
+    // presetn at its minimum length, asserted in each pclk cycle of a GEN
+    // write and later in the clk cycle each time. Both halves of the bridge
+    // must be idle again, so that an NSID write in the first pclk cycle after
+    // the reset lands, and GEN must read its reset value.
+    task presetn_handshake_sweep(string where);
+      localparam int SESSION = 3;
+      real       first;
+      real       length;
+      int        steps;
+      bit        err;
+      bit        landed;
+      bit [31:0] value;
+      bit [31:0] data;
+      stop_traffic();
+      fork
+        bump_gen(SESSION);
+        begin
+          wait (vif.psel);
+          first = $realtime;
+          wait (vif.pready);
+          length = $realtime - first + 10.0;
+        end
+      join
+      steps = int'($ceil(length / 10.0));
+
+      for (int k = 0; k <= steps; k++) begin
+        int s;
+        s = k % 8;
+        value = 32'h0005_0000 + 32'(k);
+        landed = 1'b0;
+        fork
+          begin
+            bit e;
+            set_gen(SESSION, model.ss[SESSION].gen + 8'd1, e);
+          end
+          begin
+            wait (vif.psel);
+            #(10.0 * k + 0.29 * period * (k % 4));
+            vif.presetn = 1'b0;
+            #(20.01);
+            vif.presetn = 1'b1;
+            reg_write(ra(s, O_NSID), value, err);
+            landed = !err;
+          end
+        join
+        expect_true(landed, $sformatf("%s: presetn %0d pclk cycles into a GEN write: the next NSID write ended with PSLVERR (Interface 8.2)", where, k));
+        if (landed) model.set_nsid(s, value);
+        rd(ra(s, O_NSID), data);
+        expect_true(data == value,
+                    $sformatf("%s: presetn %0d pclk cycles into a GEN write: NSID of session %0d reads %08h after writing %08h in the first pclk cycle (Interface 8.2)",
+                              where, k, s, data, value));
+        rd(ra(SESSION, O_GEN), data);
+        expect_true(data == 0,
+                    $sformatf("%s: presetn %0d pclk cycles into a GEN write: GEN of session %0d reads %0d, reset value 0 (Interface 8.1)", where, k, SESSION, data));
+      end
+      $display("%s: %0d offsets over %0.1f ns", where, steps + 1, length);
+    endtask
+
+    // After presetn alone, every session is disabled in the register view and
+    // at the command port, where the namespace IDs held before the reset
+    // match nothing
+    task check_all_disabled(string where, bit [31:0] old_nsid[8]);
+      bit [31:0] data;
+      send_old_ids(old_nsid);
+      for (int s = 0; s < 8; s++) begin
+        rd(ra(s, O_CTRL), data);
+        expect_true(data[9:0] == 0,
+                    $sformatf("%s: CTRL of session %0d reads %08h, expected enable, lba_4k, active and clearing clear (Interface 6.6, 8.1)", where, s, data));
+      end
+      rd(A_STATUS, data);
+      expect_true(data[0] && data[15:8] == 0,
+                  $sformatf("%s: STATUS reads %08h, expected the clk domain up and no drain active (Interface 4.2, 8.1)", where, data));
+    endtask
+
+    // presetn and rst_n together, each at its minimum length, with rst_n
+    // ending first or last, from traffic. An NSID write starts in the first
+    // pclk cycle after presetn. Every session must then be disabled, at the
+    // command port and, with rst_n last, in CTRL, with an empty slice and no
+    // mark.
+    task both_min_resets(bit rst_last, string where);
+      localparam int SESSION = 4;
+      bit        err;
+      bit [31:0] data;
+      bit [31:0] old_nsid[8];
+      random_state(150);
+      foreach (old_nsid[s]) old_nsid[s] = model.ss[s].nsid;
+      fork
+        begin
+          vif.presetn = 1'b0;
+          #(20.01);
+          vif.presetn = 1'b1;
+          reg_write(ra(SESSION, O_NSID), 32'h0006_0004, err);
+          if (!err) model.set_nsid(SESSION, 32'h0006_0004);
+        end
+        begin
+          #(rst_last ? 16.5 : 2.5);
+          vif.rst_n = 1'b0;
+          #(4.0 * period + 0.01);
+          vif.rst_n = 1'b1;
+        end
+      join
+      stop_traffic();
+      ready_mode = 0;
+      send_old_ids(old_nsid);
+      for (int s = 0; s < 8; s++) begin
+        if (rst_last) begin
+          rd(ra(s, O_CTRL), data);
+          expect_true(data[9:0] == 0, $sformatf("%s: CTRL of session %0d reads %08h, expected 0 in bits 9:0 (Interface 8.1)", where, s, data));
+        end
+        rd(ra(s, O_STAT), data);
+        expect_true(data[23:0] == 24'd32,
+                    $sformatf("%s: STAT of session %0d reads %08h, expected no mark, level 0 and 32 free leaves (Interface 8.1)", where, s, data));
+      end
+      rd(ra(SESSION, O_NSID), data);
+      expect_true(data == (err ? 32'd0 : 32'h0006_0004),
+                  $sformatf("%s: NSID of session %0d reads %08h after a write %s PSLVERR in the first pclk cycle (Interface 4.3, 8.2)",
+                            where, SESSION, data, err ? "with" : "without"));
     endtask
 
     // ========================================================================
@@ -2993,8 +3329,14 @@ package cbt_bench_pkg;
       offset = 0.31 + (seed * 2.713) - 9.0 * $floor((seed * 2.713) / 9.0);
       if (offset - period * $floor(offset / period) < 0.1) offset += 0.37;
       pclk_offset = offset;
-      rst_fall.push_back(0.0);
-      rst_rise.push_back(1.0e30);
+      start_high = $test$plusargs("min_reset");
+      if (start_high) begin
+        vif.rst_n = 1'b1;
+        vif.presetn = 1'b1;
+      end else begin
+        rst_fall.push_back(0.0);
+        rst_rise.push_back(1.0e30);
+      end
 
       fork
         run_clk();
@@ -3003,13 +3345,19 @@ package cbt_bench_pkg;
         watchdog();
         watch_rst();
         watch_presetn();
+        watch_apb_reset();
       join_none
 
-      // Both resets from time zero
-      #(100.0 + 0.137 * (seed % 13));
-      vif.rst_n = 1'b1;
-      #(23.0);
-      vif.presetn = 1'b1;
+      // Both resets from time zero, or at their minimum length after a
+      // start from the state that the simulator gives
+      if (start_high) begin
+        power_on_min(test_name == "reset_apb");
+      end else begin
+        #(100.0 + 0.137 * (seed % 13));
+        vif.rst_n = 1'b1;
+        #(23.0);
+        vif.presetn = 1'b1;
+      end
       cycles(20);
       checking = 1'b1;
       $display("test %s seed %0d: clk %0.4f ns, pclk phase %0.3f ns", test_name, seed, period, pclk_offset);
