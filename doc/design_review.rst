@@ -20,9 +20,9 @@ runs are named by their plusargs (``test=NAME``).
 
 The findings of the first review of the plan are listed in the next table.
 
-==== ======== ================================================= ================================================ ==========================
+==== ======== ================================================= ================================================ ===================================
 No.  Severity Failing case                                      Fix                                              Covered by
-==== ======== ================================================= ================================================ ==========================
+==== ======== ================================================= ================================================ ===================================
 R1   high     Overflow in generation G, bump to G+1, G+1        The mark stores the newest generation that it    ``test=drain``
               writes dropped under the mark, drain to G clears  absorbed, and a drain up to T clears it only if
               the mark and loses them                           that generation is at or below T
@@ -30,10 +30,12 @@ R2   high     A drain held a leaf while streaming, so a long    The drain reads 
               report stall overflowed the queue                 cycles of one window and streams from a buffer
 R3   high     A granule doubling stopped updates for over 126   The new granule applies at once and the merge    ``test=granule``
               cycles and overflowed the queue                   reworks each leaf when it rewrites it
-R4   high     A write acknowledged but still queued was missed  The drain request enters the queue as a marker  ``test=drain``
+R4   high     A write acknowledged but still queued was missed  The drain request enters the queue as a marker   ``test=drain``
               by a drain that walked its leaf first             and the walk position is a start key
-R5   high     ``rst_n`` alone lost the ``clk`` copy of the      ``presetn`` resets the setup in both domains,    ``test=reset_clk``,
-              session setup; ``presetn`` alone left it          ``rst_n`` keeps it and raises the mark           ``test=reset_apb``
+R5   high     ``rst_n`` alone lost the ``clk`` copy of the      ``presetn`` resets the setup in both domains,    ``test=reset_clk`` for ``rst_n``,
+              session setup; ``presetn`` alone left it          ``rst_n`` keeps it and raises the mark           ``test=reset_apb`` for ``presetn``,
+                                                                                                                 both runs for both resets together
+                                                                                                                 (section 2)
 R6   low      Two sessions in one beat could not share one      Per-lane session and end flags in ``rpt_tuser``  ``test=drain``
               ``rpt_tlast``
 R7   medium   A split with the new extent in the lower half     A row-swap bit keeps the unchanged row in place, ``test=rate``
@@ -42,7 +44,7 @@ R8   low      The hub was too narrow for the keep-out and the   Hub width at lea
               east edge had no room for tie cells               an east margin for tie cells
 R9   low      A top share of 2% of static IR drop was missed    3% shared as 2.5% top and 0.5% slice, with       ``signoff`` ir, each level
               with point sources                                pad-sized sources
-==== ======== ================================================= ================================================ ==========================
+==== ======== ================================================= ================================================ ===================================
 
 1.2 Second review
 -----------------
@@ -50,14 +52,14 @@ R9   low      A top share of 2% of static IR drop was missed    3% shared as 2.5
 A second review of the plan raised the cases in the next table. Each was settled
 in the specification before the RTL was written.
 
-==== ======== ================================================= ================================================ ==========================
+==== ======== ================================================= ================================================ ===================================
 No.  Severity Failing case                                      Fix                                              Covered by
-==== ======== ================================================= ================================================ ==========================
+==== ======== ================================================= ================================================ ===================================
 S1   high     An engine that copied a leaf across windows could No engine holds a leaf across a window. The      ``test=granule``
               write it back over an update merged in between    merge does all reworking, and the drain reads
                                                                 and writes a row in two adjacent cycles
-S2   high     Old extents outlived a ``presetn`` reset or a     Disabling a session, by register or reset,       ``test=drain``,
-              disable, and hid new writes of a lower generation clears its slice, and a new enable waits for     ``test=reset_apb``
+S2   high     Old extents outlived a ``presetn`` reset or a     Disabling a session, by register or reset,       ``test=drain`` for a disable,
+              disable, and hid new writes of a lower generation clears its slice, and a new enable waits for     ``test=reset_apb`` for ``presetn``
                                                                 the clearing to finish
 S3   high     The drain or the granule engine waited for ever   The merge drains or reworks the leaf that it     ``test=stall``,
               on a leaf that updates kept busy                  holds, and an update that lacks a free leaf      ``test=granule``
@@ -68,4 +70,89 @@ S5   high     The directory was unordered, so one compare could The directory is
               not select the leaf in one cycle                  each leaf's physical number
 S6   medium   The drain sent four extents per six cycles under  The drain moves a whole row of 16 extents in     ``test=rate``
               sustained updates                                 each pair of free cycles
-==== ======== ================================================= ================================================ ==========================
+==== ======== ================================================= ================================================ ===================================
+
+2. Reset Tests
+==============
+
+2.1 Requirements and runs
+-------------------------
+
+The reset behaviour of the Biggar-CBT Interface, section 8, is tested in the
+two reset runs. Both start from random register values, apply both resets at
+their minimum length, and then run the cases below. Each reset is driven
+asynchronously, and its minimum length is the low time at the pin, 4 ``clk``
+cycles for ``rst_n`` and 2 ``pclk`` cycles for ``presetn``. Each requirement
+and the run that covers it are listed in the next table.
+
+==== ============================== ================== ==================================================================
+No.  Requirement                    Run                Case and check
+==== ============================== ================== ==================================================================
+T1   ``rst_n`` alone in mid-traffic ``test=reset_clk`` ``rst_n`` for 4 cycles during traffic on every session.
+                                                       ``cmd_ready``, ``ack_valid`` and ``rpt_tvalid`` stay low from the
+                                                       fourth edge after the fall to the edge after the rise, no command
+                                                       taken before the reset is acknowledged, and sessions 0, 1 and 7
+                                                       read the mark and send the whole-namespace extent first. A 300 ns
+                                                       ``rst_n`` in traffic and four across ``DRAIN`` writes follow.
+T2   ``presetn`` alone in           ``test=reset_apb`` ``presetn`` for 20 ns during traffic, with a drain held by a
+     mid-traffic                                       stalled report port. The drain ends with its end marker,
+                                                       ``cmd_ready`` stays high for 60 cycles, every session reads 0 in
+                                                       ``CTRL`` bits 9:0, and the namespace IDs held before the reset
+                                                       match nothing. Sessions 0 and 1 then report only writes made after
+                                                       it.
+T3   Command in the first cycle     ``test=reset_clk`` A matched write held on the port through ``rst_n`` at its minimum
+     after ``rst_n``                                   length is taken within 5 edges of the rise and acknowledged
+                                                       ``DIRTY``. Every enabled session then reads the mark at its
+                                                       generation, level 0 and 32 free leaves.
+T4   APB access in the first cycle  ``test=reset_clk`` A ``GEN`` write starts in the first ``pclk`` cycle after the rise
+     after ``rst_n``                                   of ``rst_n`` in T1. It either ends with PSLVERR and leaves ``GEN``
+                                                       unchanged, or takes effect.
+T5   APB access in the first cycle  ``test=reset_apb`` An ``NSID`` write in the first ``pclk`` cycle after the rise
+     after ``presetn``                                 lands, in T2 and after each ``presetn`` of T11.
+T6   Commands after ``presetn``     ``test=reset_apb`` The traffic's commands are taken through ``presetn`` and after it
+                                                       and are acknowledged as the model expects. Writes to the namespace
+                                                       IDs of the disabled sessions are acknowledged ``UNTRACKED``.
+T7   ``rst_n`` alone at its minimum ``test=reset_clk`` 4 ``clk`` cycles and 10 ps, asserted at a random point of the
+     length                                            cycle in T1 and T3, and in every ``rst_n`` of T11.
+T8   ``presetn`` alone at its       ``test=reset_apb`` 20.01 ns in T2 and in every ``presetn`` of T11.
+     minimum length
+T9   Both at their minimum length   both               At power-on, 10 cycles after the random start of T10, with
+     together                                          ``rst_n`` asserted while ``presetn`` is low, ending last in
+                                                       ``test=reset_clk`` and first in ``test=reset_apb``. Twice more
+                                                       from traffic in ``test=reset_apb``, once in each order. Every
+                                                       session then matches no command and reads ``STAT`` with no mark,
+                                                       level 0 and 32 free leaves, and with ``rst_n`` last 0 in ``CTRL``
+                                                       bits 9:0. An ``NSID`` write in the first ``pclk`` cycle after
+                                                       ``presetn`` agrees with its PSLVERR. Two cases with one reset
+                                                       longer than its minimum, asserted into a ``GEN`` write, check the
+                                                       setup of one session and ``STAT`` of another.
+T10  From a random start            both               ``+verilator+rand+reset+2`` gives every register of the design a
+                                                       random value at time zero, and both resets stay high until the
+                                                       power-on resets of T9. Each run then passes in full.
+T11  In each cycle of a ``pclk`` to both               ``rst_n`` at its minimum length asserted into a ``GEN`` write, in
+     ``clk`` transfer                                  every ``clk`` cycle from 18 before ``pready`` to 3 after, where
+                                                       the ``clk`` half holds the request, and once in each ``pclk``
+                                                       cycle before that (27 offsets in ``test=reset_clk``). Each write
+                                                       ends with PSLVERR and leaves ``GEN`` unchanged, or ends without it
+                                                       and takes effect, and both outcomes must occur. ``presetn`` at its
+                                                       minimum length asserted in each ``pclk`` cycle of a ``GEN`` write
+                                                       (8 offsets in ``test=reset_apb``), after which ``GEN`` reads 0.
+T12  Access to a ``clk`` domain     ``test=reset_clk`` Writes of ``CTRL``, ``NSID``, ``GEN``, ``DRAIN`` and ``UPDATES``
+     register during ``rst_n``                         during a 560 ns ``rst_n`` end with PSLVERR and none takes effect.
+                                                       ``ID`` and ``STATUS`` answer without PSLVERR, and ``STATUS`` bit 0
+                                                       reads 0.
+T13  No port takes a transfer while every run          A run fails on ``cmd_ready``, ``ack_valid`` or ``rpt_tvalid`` high
+     the logic behind it is in                         in the reset window of T1, and on ``pready`` high at a ``pclk``
+     reset                                             edge after one at which ``presetn`` was low.
+==== ============================== ================== ==================================================================
+
+The ``rst_n`` sweep of T11 steps by one ``clk`` cycle only where the ``clk``
+half of the bridge holds the request, and by one ``pclk`` cycle elsewhere,
+because a step in every ``clk`` cycle of the 60 ns write would add about 6,500
+cycles to the run. The
+``presetn`` sweep steps by one ``pclk`` cycle and moves the ``clk`` phase by
+0.29 cycle each time, so it does not reach every ``clk`` cycle either.
+
+The four-state simulation of ``make check-reset-x`` applies both resets from
+unknown values, then each alone, at their minimum length without traffic. It
+requires every control output of the top and of the slices to be known.
