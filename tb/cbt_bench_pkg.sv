@@ -2682,9 +2682,9 @@ package cbt_bench_pkg;
       after_clk_reset("long rst_n", 8'b0001_0010);
 
       // First command, accesses during the reset, every cycle of a GEN write
-      first_command_after_rst("first command after rst_n");
+      first_command_after_reset("first command after rst_n");
       clk_reset_errors("access during rst_n");
-      rst_handshake_sweep("rst_n across a GEN write");
+      clk_reset_sweep("rst_n across a GEN write");
       step = 9.4 + 0.05 * (seed % 7);
 
       // Sweep across a DRAIN write
@@ -2806,7 +2806,7 @@ package cbt_bench_pkg;
       reenable_and_check("after presetn", 8'b0000_0011);
 
       // Every pclk cycle of a GEN write
-      presetn_handshake_sweep("presetn across a GEN write");
+      apb_reset_sweep("presetn across a GEN write");
       setup_sessions(8'b0000_1100, 8'd2, 32'h0000_7000);
       step = 17.3 + 0.07 * (seed % 5);
 
@@ -2840,8 +2840,8 @@ package cbt_bench_pkg;
       end
 
       // Both at their minimum length
-      both_min_resets(1'b1, "both resets at minimum length, rst_n last");
-      both_min_resets(1'b0, "both resets at minimum length, presetn last");
+      both_resets_at_minimum(1'b1, "both resets at minimum length, rst_n last");
+      both_resets_at_minimum(1'b0, "both resets at minimum length, presetn last");
       stop_traffic();
       drain_groups(8'hFF, 8'd0, 1'b0);
     endtask
@@ -2851,9 +2851,10 @@ package cbt_bench_pkg;
     // ========================================================================
 
     // Both resets at their minimum length after a start from the state that
-    // the simulator gives. rst_n is asserted inside presetn and ends first
-    // or last.
-    task power_on_min(bit apb_last);
+    // the simulator gives. rst_n is asserted while presetn is low and ends
+    // first or last. Checking starts as rst_n rises, so that a register
+    // without reset that still holds its start value shows at the ports.
+    task power_on_minimum(bit apb_last);
       cycles(10);
       fork
         begin
@@ -2866,6 +2867,7 @@ package cbt_bench_pkg;
           vif.rst_n = 1'b0;
           #(4.0 * period + 0.01);
           vif.rst_n = 1'b1;
+          checking = 1'b1;
         end
       join
     endtask
@@ -2900,7 +2902,7 @@ package cbt_bench_pkg;
     endtask
 
     // Each session's old namespace ID on the command port
-    task send_old_ids(bit [31:0] old_nsid[8]);
+    task send_old_nsids(bit [31:0] old_nsid[8]);
       for (int s = 0; s < 8; s++) push_raw(make_cmd(old_nsid[s], 64'h40 * s, 16'd7), -1);
       wait_direct();
     endtask
@@ -2910,7 +2912,7 @@ package cbt_bench_pkg;
     // edges after rst_n rises, and be acknowledged DIRTY under the mark that
     // the reset raised. Every enabled session then holds the mark at its own
     // generation in an empty slice, and a disabled one holds no mark.
-    task first_command_after_rst(string where);
+    task first_command_after_reset(string where);
       localparam int SESSION = 6;
       int        dirty_before;
       longint    taken_before;
@@ -3014,7 +3016,7 @@ package cbt_bench_pkg;
     // after the write has been performed. The write must either end with
     // PSLVERR and leave GEN as it was, or end without it and have taken
     // effect.
-    task rst_handshake_sweep(string where);
+    task clk_reset_sweep(string where);
       localparam int SESSION = 2;
       localparam int DENSE_FROM = 18;
       localparam int DENSE_TO = -3;
@@ -3076,7 +3078,7 @@ package cbt_bench_pkg;
     // write and later in the clk cycle each time. Both halves of the bridge
     // must be idle again, so that an NSID write in the first pclk cycle after
     // the reset lands, and GEN must read its reset value.
-    task presetn_handshake_sweep(string where);
+    task apb_reset_sweep(string where);
       localparam int SESSION = 3;
       real       first;
       real       length;
@@ -3092,10 +3094,10 @@ package cbt_bench_pkg;
           wait (vif.psel);
           first = $realtime;
           wait (vif.pready);
-          length = $realtime - first + 10.0;
+          length = $realtime - first;
         end
       join
-      steps = int'($ceil(length / 10.0));
+      steps = int'($ceil(length / 10.0)) + 1;
 
       for (int k = 0; k <= steps; k++) begin
         int s;
@@ -3135,7 +3137,7 @@ package cbt_bench_pkg;
     // match nothing
     task check_all_disabled(string where, bit [31:0] old_nsid[8]);
       bit [31:0] data;
-      send_old_ids(old_nsid);
+      send_old_nsids(old_nsid);
       for (int s = 0; s < 8; s++) begin
         rd(ra(s, O_CTRL), data);
         expect_true(data[9:0] == 0,
@@ -3151,7 +3153,7 @@ package cbt_bench_pkg;
     // pclk cycle after presetn. Every session must then be disabled, at the
     // command port and, with rst_n last, in CTRL, with an empty slice and no
     // mark.
-    task both_min_resets(bit rst_last, string where);
+    task both_resets_at_minimum(bit rst_last, string where);
       localparam int SESSION = 4;
       bit        err;
       bit [31:0] data;
@@ -3175,7 +3177,7 @@ package cbt_bench_pkg;
       join
       stop_traffic();
       ready_mode = 0;
-      send_old_ids(old_nsid);
+      send_old_nsids(old_nsid);
       for (int s = 0; s < 8; s++) begin
         if (rst_last) begin
           rd(ra(s, O_CTRL), data);
@@ -3351,7 +3353,7 @@ package cbt_bench_pkg;
       // Both resets from time zero, or at their minimum length after a
       // start from the state that the simulator gives
       if (start_high) begin
-        power_on_min(test_name == "reset_apb");
+        power_on_minimum(test_name == "reset_apb");
       end else begin
         #(100.0 + 0.137 * (seed % 13));
         vif.rst_n = 1'b1;
