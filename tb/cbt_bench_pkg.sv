@@ -2996,16 +2996,16 @@ package cbt_bench_pkg;
       wait_clk_up();
       read_after_reset(ra(SESSION, O_CTRL), data);
       expect_true(data[0] && data[1] == lba4k && data[8],
-                  $sformatf("%s: CTRL of session %0d reads %08h after a write that ended with PSLVERR (Interface 4.3)", where, SESSION, data));
+                  $sformatf("%s: CTRL of session %0d reads %08h after a write during rst_n (Interface 4.3)", where, SESSION, data));
       read_after_reset(ra(SESSION, O_NSID), data);
       expect_true(data == nsid,
-                  $sformatf("%s: NSID of session %0d reads %08h, %08h before a write that ended with PSLVERR (Interface 4.3)", where, SESSION, data, nsid));
+                  $sformatf("%s: NSID of session %0d reads %08h, %08h before a write during rst_n (Interface 4.3)", where, SESSION, data, nsid));
       read_after_reset(ra(SESSION, O_GEN), data);
       expect_true(data[7:0] == gen,
-                  $sformatf("%s: GEN of session %0d reads %0d, %0d before a write that ended with PSLVERR (Interface 4.3)", where, SESSION, data[7:0], gen));
+                  $sformatf("%s: GEN of session %0d reads %0d, %0d before a write during rst_n (Interface 4.3)", where, SESSION, data[7:0], gen));
       read_after_reset(ra(SESSION, O_DRAIN), data);
       expect_true(data[8:0] == 9'd0,
-                  $sformatf("%s: DRAIN of session %0d reads %03h after a write that ended with PSLVERR (Interface 4.3)", where, SESSION, data[8:0]));
+                  $sformatf("%s: DRAIN of session %0d reads %03h after a write during rst_n (Interface 4.3)", where, SESSION, data[8:0]));
     endtask
 
     // rst_n at its minimum length, asserted at a series of offsets into a GEN
