@@ -142,6 +142,93 @@ set_io_pin_constraint -pin_names $scan_pins -region [format "bottom:%.3f-%.3f" \
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.192
 
 # ============================================================================
+# Port register copies
+# ============================================================================
+# Synthesis merges equal registers into the copy that the RTL keeps, and
+# cmd_ready came out driven by the reset register of u_slice_6, which then
+# sat between the west edge and the slice. A port register that also drives
+# slice pins gets a copy beside it for those pins, with an inverter where
+# the pin saw an odd number of inversions, so that each can be held by its
+# own pin.
+source $::env(PROJECT)/flow/port_clock.tcl
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Slice pins below a net through buffers and inverters, each with its parity
+proc slice_loads {net} {
+  set loads {}
+  set front [list $net 0]
+  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+    set next {}
+    foreach {net parity} $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          lappend loads $iterm $parity
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          set output [output_iterm $inst]
+          if {$output ne ""} {
+            lappend next [$output getNet] [expr {$parity ^ [string match INV* [$master getName]]}]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $loads
+}
+
+set copies 0
+set copy_inverter [$db findMaster INVx2_ASAP7_75t_R]
+dict for {port registers} [port_registers $port_clock_skip] {
+  if {[[$block findBTerm $port] getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach register $registers {
+    set output [output_iterm $register]
+    set loads [slice_loads [$output getNet]]
+    if {![llength $loads]} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$register getMaster] [$register getName]_slice]
+    foreach pin {D CLK} {
+      [$copy findITerm $pin] connect [[$register findITerm $pin] getNet]
+    }
+    set copy_output [$copy findITerm [[$output getMTerm] getName]]
+    set copy_net [odb::dbNet_create $block [$register getName]_slice_q]
+    $copy_output connect $copy_net
+    set inverted_net ""
+    foreach {iterm parity} $loads {
+      $iterm disconnect
+      if {$parity} {
+        if {$inverted_net eq ""} {
+          set inverter [odb::dbInst_create $block $copy_inverter [$register getName]_slice_inverter]
+          set inverted_net [odb::dbNet_create $block [$register getName]_slice_q_inverted]
+          [$inverter findITerm A] connect $copy_net
+          [$inverter findITerm Y] connect $inverted_net
+        }
+        $iterm connect $inverted_net
+      } else {
+        $iterm connect $copy_net
+      }
+      puts "Port register copy: [$register getName] of $port, copy for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    incr copies
+  }
+}
+puts "Port register copies: $copies"
+
+# ============================================================================
 # Rows and taps
 # ============================================================================
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -10,6 +10,89 @@
 # registers see the clock nearer the mean. Both edits leave the gating of
 # every register as it was.
 
+# Port registers: the flops whose D comes from an input port, or which drive
+# an output port, through buffers and inverters only. Returns a dict of port
+# name to its registers. A port that reaches other logic first has none.
+proc port_registers {skip} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    set skipped [expr {$net eq "NULL" || [$net getSigType] ni {SIGNAL}}]
+    foreach pattern $skip {
+      if {[string match $pattern $name]} {
+        set skipped 1
+      }
+    }
+    if {$skipped} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set registers {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] == $forward} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          if {[$master isSequential]} {
+            if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
+              lappend registers $inst
+            }
+            continue
+          }
+          if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net ne "NULL" && [$other isOutputSignal] == $forward && [$other_net getSigType] eq "SIGNAL"} {
+              lappend next $other_net
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    if {[llength $registers]} {
+      dict set found $name [lsort -unique $registers]
+    }
+  }
+  return $found
+}
+
+# Registers that drive a slice pin through buffers and inverters
+proc pin_registers {pin} {
+  set registers {}
+  set nets [list [$pin getNet]]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          lappend registers $inst
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm A] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
+
 # Clock pins of the registers whose timing starts or ends at a port with a
 # budget, among the given register clock pins. The search runs through
 # combinational cells in the database and stops at registers and macros.
