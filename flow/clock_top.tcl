@@ -461,6 +461,226 @@ dict for {inst entry} $branches {
 }
 puts "Clock branches: $moved moved, $padded padded, $undone put back"
 detailed_placement
+
+# ============================================================================
+# Port register taps
+# ============================================================================
+# Every port register must see the clock within port_clock_share of the
+# period of the mean arrival at the top's registers. The builder hangs them
+# on the far ends of leaves that start in the hub, so the ungated ones are
+# taken off their leaves in groups of at most port_tap_sinks neighbours, each
+# on a tap buffer of its own. A tap is fed from the clock net within
+# port_tap_reach that brings its group nearest to the mean without being
+# late, as measured, and padded up to the mean one stage at a time. The
+# pins of a gated port register stay on its gate's tree.
+source $::env(PROJECT)/flow/port_clock.tcl
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name all_pins mean_times
+set means {}
+dict for {corner time} $mean_times {
+  dict set means $corner [sta::time_sta_ui $time]
+}
+set registers {}
+dict for {pin corners} $all_pins {
+  dict set registers [get_full_name $pin] $pin
+}
+set period [get_property [get_clocks clk] period]
+set port_limit [expr {$port_clock_share * $period}]
+lassign [port_clock_spread clk $registers $means $port_limit] early_most late_most over
+puts [format "Port register taps: before, port registers %+.1f to %+.1f ps from the mean, %d beyond %.1f ps" \
+      $early_most $late_most $over $port_limit]
+
+set tap_items {}
+set gated_count 0
+dict for {pin_name pin} [port_register_clock_pins $port_clock_skip $registers] {
+  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+  if {[clock_net_gated [$iterm getNet]]} {
+    incr gated_count
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  lappend tap_items [list $x $y $pin $iterm]
+}
+
+# Source nets: ungated clock nets of the register tree driven by a buffer,
+# apart from the slice trunk
+set tap_sources {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match clock_trunk* [$net getName]]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [clock_net_gated $net]} {
+    continue
+  }
+  lappend tap_sources $net
+}
+
+puts "Port register taps: [llength $tap_items] ungated port registers, [llength $tap_sources] source nets"
+
+proc tap_offset {pins} {
+  return [group_offset $pins clk $::means]
+}
+
+# Pads only delay, so a late source ranks behind every early one
+proc tap_score {offset} {
+  if {$offset > $::stage_delay / 2.0} {
+    return [expr {1000.0 + $offset}]
+  }
+  return [expr {max(0.0, -$offset - $::stage_delay / 2.0)}]
+}
+
+# Groups of neighbours along the edge, none wider than port_tap_span
+set tap_groups {}
+set group {}
+foreach item [lsort -integer -index 1 [lsort -integer -index 0 $tap_items]] {
+  if {[llength $group]} {
+    lassign [lindex $group 0] first_x first_y
+    set apart [expr {(abs([lindex $item 0] - $first_x) + abs([lindex $item 1] - $first_y)) / double($dbu)}]
+    if {[llength $group] >= $port_tap_sinks || $apart > $port_tap_span} {
+      lappend tap_groups $group
+      set group {}
+    }
+  }
+  lappend group $item
+}
+if {[llength $group]} {
+  lappend tap_groups $group
+}
+
+set taps 0
+set tap_pads 0
+foreach group $tap_groups {
+  set pins [lmap item $group {lindex $item 2}]
+  set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group] * $dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group] * $dbu)}]
+  set offset_before [tap_offset $pins]
+
+  # Tap on the group's first leaf, its pins moved over
+  set first_net [[lindex [lindex $group 0] 3] getNet]
+  set old_nets {}
+  set leaves {}
+  foreach item $group {
+    set leaf [[lindex $item 3] getNet]
+    dict set old_nets [$leaf getName] 1
+    lappend leaves $leaf
+  }
+  set tap [add_clock_buffer port_tap_$taps $x $y $first_net]
+  set tap_net [[$tap findITerm Y] getNet]
+  foreach item $group {
+    set iterm [lindex $item 3]
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  set input [$tap findITerm A]
+
+  # Nearest sources by predicted arrival, then measured
+  set ranked {}
+  foreach net $tap_sources {
+    set driver [net_driver $net]
+    lassign [$driver getLocation] driver_x driver_y
+    set reach [expr {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y)}]
+    if {$reach > $port_tap_reach} {
+      continue
+    }
+    if {[catch {rise_arrival [$driver getName]/Y slow} arrival]} {
+      continue
+    }
+    set predicted [expr {$arrival + 2 * $stage_delay - [dict get $means slow]}]
+    lappend ranked [list [tap_score $predicted] $reach $net]
+  }
+  set best $first_net
+  set best_score 1e9
+  foreach entry [lrange [lsort -real -index 0 [lsort -real -index 1 $ranked]] 0 5] {
+    set net [lindex $entry 2]
+    $input disconnect
+    $input connect $net
+    refresh_clock_nets [concat [dict keys $old_nets] [list [$net getName] [$tap_net getName]]]
+    set score [tap_score [tap_offset $pins]]
+    if {$score < $best_score} {
+      set best $net
+      set best_score $score
+    }
+  }
+  if {![llength $ranked]} {
+    puts "Port register tap $taps: no source within $port_tap_reach um, left on its first leaf"
+  }
+  $input disconnect
+  $input connect $best
+  refresh_clock_nets [concat [dict keys $old_nets] [list [$best getName] [$tap_net getName]]]
+
+  # Pads ahead of the tap. A pad that overshoots further than the offset
+  # it corrects is taken out again.
+  set offset [tap_offset $pins]
+  set pads {}
+  while {$offset < -$stage_delay / 2.0 && [llength $pads] < $pad_limit} {
+    set source [$input getNet]
+    set pad [add_clock_buffer port_tap_pad_${taps}_[llength $pads] $x $y $source]
+    set pad_net [[$pad findITerm Y] getNet]
+    $input disconnect
+    $input connect $pad_net
+    refresh_clock_nets [list [$source getName] [$pad_net getName] [$tap_net getName]]
+    set padded_offset [tap_offset $pins]
+    if {abs($padded_offset) > abs($offset)} {
+      $input disconnect
+      $input connect $source
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      refresh_clock_nets [list [$source getName] [$tap_net getName]]
+      break
+    }
+    lappend pads $pad
+    set offset $padded_offset
+  }
+
+  # A group that the tap leaves no nearer the mean goes back to its leaves
+  if {abs($offset) >= abs($offset_before)} {
+    foreach item $group leaf $leaves {
+      [lindex $item 3] disconnect
+      [lindex $item 3] connect $leaf
+    }
+    foreach cell [concat $pads [list $tap]] {
+      set net [[$cell findITerm Y] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+    }
+    refresh_clock_nets [concat [dict keys $old_nets] [list [$best getName]]]
+    puts [format "Port register tap %d: %d registers at %+.1f ps, %+.1f ps on a tap, put back" $taps \
+          [llength $group] $offset_before $offset]
+    continue
+  }
+  incr tap_pads [llength $pads]
+  puts [format "Port register tap %d: %d registers from %+.1f to %+.1f ps, fed from %s, %d pads" $taps \
+        [llength $group] $offset_before $offset [[net_driver $best] getName] [llength $pads]]
+  incr taps
+}
+
+# Leaf buffers left without loads
+set idle_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [clock_loads $net]]} {
+    continue
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr idle_leaves
+}
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name all_pins mean_times
+set means {}
+dict for {corner time} $mean_times {
+  dict set means $corner [sta::time_sta_ui $time]
+}
+lassign [port_clock_spread clk $registers $means $port_limit] early_most late_most over
+puts [format "Port register taps: %d taps, %d pads, %d gated port registers left, %d idle leaf buffers removed" \
+      $taps $tap_pads $gated_count $idle_leaves]
+puts [format "Port register taps: after, port registers %+.1f to %+.1f ps from the mean, %d beyond %.1f ps" \
+      $early_most $late_most $over $port_limit]
+detailed_placement
 set offset [tune_line]
 foreach corner {slow fast} {
   puts [format "Register tree delay: %d buffers, top's registers %+.1f ps from the slices' at the %s corner" \

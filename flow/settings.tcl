@@ -161,6 +161,12 @@ set sram_clock_lead    150.0
 # slice loses when it is timed flat inside the top
 set hold_margin        15.0
 
+# Port register taps of the top's tree: registers a tap, the widest group in
+# um, and the reach of its source
+set port_tap_sinks     16
+set port_tap_span      20.0
+set port_tap_reach     150.0
+
 # ============================================================================
 # Routing
 # ============================================================================
