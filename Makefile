@@ -36,7 +36,7 @@ SLICE_VIEWS_SOURCE ?= 11_final
 export PROJECT FLOW_HOME THREADS SLICE_VIEWS SLICE_GDS
 export SIGNOFF_MODE := func
 
-STAGE_COMMON := flow/open.tcl flow/settings.tcl flow/run_stage.sh flow/report.tcl
+STAGE_COMMON := flow/open.tcl flow/settings.tcl flow/run_stage.sh flow/report.tcl flow/port_clock.tcl
 SLICE_SDC    := constraints/cbt_slice.sdc
 TOP_SDC      := constraints/biggar_cbt.sdc
 
