@@ -294,7 +294,9 @@ set congestion_file $build_dir/reports/9_eco.congestion.rpt
 set allow_congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)}]
 set congestion_args [expr {$allow_congestion ? "-allow_congestion" : ""}]
 if {$reroute_all} {
-  set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
+  foreach {layers adjustment} [dict get $route_adjustment $level] {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
   global_route -congestion_iterations $route_iterations -congestion_report_file $congestion_file -verbose \
     {*}$congestion_args
 } else {

@@ -7,7 +7,9 @@ set ::flow_corners {WC BC}
 source $::env(PROJECT)/flow/open.tcl
 set max_layer [expr {$level eq "cbt_slice" ? $slice_max_layer : $top_max_layer}]
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
+foreach {layers adjustment} [dict get $route_adjustment $level] {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set congestion_file $build_dir/reports/8_global_route.congestion.rpt
 
 # ============================================================================

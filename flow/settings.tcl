@@ -188,7 +188,12 @@ set port_tap_reach     150.0
 # ============================================================================
 # Routing
 # ============================================================================
-set route_adjustment   0.25
+# Global route capacity taken off each layer, by level and layer range. The
+# slice's overflow stays on M5 under the west SRAM stack's pin corner, where
+# the stack's read data turns south to the row register (71 of 88 overflows
+# in run slice-grt-15), while M5 is 45% used over the slice, so the slice
+# keeps less of M5 and M6 back.
+set route_adjustment   {cbt_slice {M2-M4 0.25 M5-M6 0.15} biggar_cbt {M2-M7 0.25}}
 
 # Port register clock alignment in the global route stage, by level (see the
 # ECO section for its settings). It has not been run at the slice.
