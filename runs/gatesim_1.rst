@@ -104,3 +104,78 @@ Not run: the clock-gate rewrite was not applied to the routed netlists, and
 only three of the twelve runs were repeated with it, from one start state
 each. The own bench runs in two-state Verilator without SDF, so it covers
 neither timing nor unknown values.
+
+5. Top Bench Inputs
+===================
+
+The top's build was repeated from the command's own command lines of run
+signoff-top-7, on copies of its flattened synthesized and final netlists,
+with the RTL and bench of this commit and the same Verilator options. The 46
+clock gates of the top netlist were folded into enables as in section 2, so
+2,482 flops moved onto their ungated clock. The slice RTL holds no clock gate
+of its own, because every gate is inferred in synthesis, and nothing was
+folded in the slices, which this build simulates as RTL. The runs still
+failed, exactly as before the fold.
+
+::
+
+  BENCH FAIL at 918.093 ns: CTRL.merge_width reads 66, not 16 or 32 (Interface 4.2)
+
+The bench's APB log showed that all 56 accesses of the workload run ended
+as local accesses of the APB slave, which return ID (4342_5401h) or STATUS.
+The CTRL read therefore returned ID, whose bits 23:16 are 42h, or 66. Probes
+on the address decode of the folded netlist gave the first wrong signal. The
+address bits reach the netlist, and so do the two gates that are high when
+their address bits are all 0 (``u_control._2487_`` and ``_2491_``). The NAND
+of the two (``_2492_``), which is high for an access outside the local
+block, keeps the value that it had at time zero, when ``paddr`` was 0. The
+next table gives the probe at the pclk edge in the setup phase of the second
+access.
+
+============ ======= ============ ============ ============ ============
+Time (ns)    paddr   ``_2487_``   ``_2491_``   ``_2492_``   Expected
+============ ======= ============ ============ ============ ============
+208.023      108h    0            0            0            1
+============ ======= ============ ============ ============ ============
+
+Under Verilator, netlist logic fed from signals that the bench class writes
+through its virtual interface is therefore not always evaluated again after
+a write. A first probe that read only the address bits and ``_2492_`` gave
+the same result. The RTL bench passes with the same drive, so this is a
+fault of the bench under this simulator, not of the design. The decode is
+combinational, and the top's formal equivalence item passed.
+
+The testbench now copies every input of the top 1 ps after it changes, by a
+process of the testbench module (``cbt_tb_copy``), the clocks included, so
+that all inputs keep their relative timing. The outputs still drive the
+interface directly. The next table gives the results with the four start
+states of the command (all ones and three random seeds), on builds without
+probes.
+
+============================ ============ ============== ===================
+Top netlist (signoff-top-7)  Clock gates  Bench          Runs passed
+============================ ============ ============== ===================
+synthesized                  as built     before the fix 0 of 48 (command)
+final                        as built     before the fix 0 of 48 (command)
+synthesized                  folded       before the fix 0 of 5
+synthesized                  as built     input copies   48 of 48
+synthesized                  folded       input copies   48 of 48
+final                        as built     input copies   48 of 48
+============================ ============ ============== ===================
+
+The five runs in the third row were workload, drain and ack from random
+seed 1 and workload from all ones and from a zero start. In the command's
+own runs of the netlists as built, the first read returned a value set by
+the start state (255 from all ones, the same value in every run of one
+seed). This fits the APB read data register, which sits behind a clock gate
+on pclk, keeping its start state, but it was not probed.
+
+The bench still passes on RTL in the sign-off command. The design and bench
+groups passed for both configurations (16 of 16 bench items at the top, 15
+of 15 at the slice), with an update interval of 6 cycles, a merge width of
+32 and an acknowledge latency of at most 8 cycles.
+
+The top's gate-level failure is thus explained by the bench, and the clock
+gates of the top netlist need no fold. The command's own gatesim check has
+not been run again with the fixed bench, and the runs above used the
+netlists of run signoff-top-7, not those of this commit.
