@@ -155,27 +155,70 @@ probes.
 ============================ ============ ============== ===================
 Top netlist (signoff-top-7)  Clock gates  Bench          Runs passed
 ============================ ============ ============== ===================
-synthesized                  as built     before the fix 0 of 48 (command)
-final                        as built     before the fix 0 of 48 (command)
+synthesized                  as built     of that run    0 of 48 (command)
+final                        as built     of that run    0 of 48 (command)
+synthesized                  as built     before the fix 0 of 3
 synthesized                  folded       before the fix 0 of 5
 synthesized                  as built     input copies   48 of 48
 synthesized                  folded       input copies   48 of 48
 final                        as built     input copies   48 of 48
 ============================ ============ ============== ===================
 
-The five runs in the third row were workload, drain and ack from random
-seed 1 and workload from all ones and from a zero start. In the command's
-own runs of the netlists as built, the first read returned a value set by
-the start state (255 from all ones, the same value in every run of one
-seed). This fits the APB read data register, which sits behind a clock gate
-on pclk, keeping its start state, but it was not probed.
+The command's runs used the bench as it was at the time, and the rows
+marked before the fix used the bench of this commit without the input
+copies. The three runs were workload, drain and ack from random seed 1,
+which failed at the same read of 0 as the command's. The five runs were the
+same three and workload from all ones and from a zero start. In the
+command's own runs of the netlists as built, the first read returned a value
+set by the start state (255 from all ones, the same value in every run of
+one seed). This fits the APB read data register, which sits behind a clock
+gate on pclk, keeping its start state, but it was not probed.
 
 The bench still passes on RTL in the sign-off command. The design and bench
 groups passed for both configurations (16 of 16 bench items at the top, 15
 of 15 at the slice), with an update interval of 6 cycles, a merge width of
-32 and an acknowledge latency of at most 8 cycles.
+32 and an acknowledge latency of at most 8 cycles. The project's gate-level
+bench in its RTL mode also passed all 12 runs with a largest latency of 8
+cycles.
 
 The top's gate-level failure is thus explained by the bench, and the clock
-gates of the top netlist need no fold. The command's own gatesim check has
-not been run again with the fixed bench, and the runs above used the
-netlists of run signoff-top-7, not those of this commit.
+gates of the top netlist need no fold.
+
+6. Slice with the Input Copies
+==============================
+
+The slice's build of run signoff-slice-3 was repeated in the same way, on
+copies of the command's flattened slice netlists with their 103 clock gates
+as built, nothing folded, and with the input copies of section 5. In this
+build the slice netlist sits in the top's RTL, so its clock gates are
+clocked from the bench's clk through the top's ports alone. The next table
+gives the results, again with the command's four start states.
+
+============================= ============== ==================
+Slice netlist                 Bench          Runs passed
+============================= ============== ==================
+synthesized                   of that run    0 of 48 (command)
+final                         of that run    0 of 48 (command)
+synthesized                   before the fix 0 of 3
+synthesized                   input copies   48 of 48
+final                         input copies   20 of 20
+============================= ============== ==================
+
+The final slice netlist runs about five times slower than the synthesized
+one, so it ran the 12 runs from random seed 1 and the first 8 from seed 2
+only. The three runs before the fix (workload, drain and ack from random
+seed 1) failed as the command's did.
+
+::
+
+  BENCH FAIL at 3114.053 ns: session 0: extent [0,0] gen 0 without coarse flag covers units never written (Interface 6.5)
+
+The slice's gated flops pass as the command builds them, so the failures
+of section 1 did not come from the command's model of clock-gated flops, and
+the reading of section 2 does not hold for these runs. The fold of section 2
+moved every gated flop onto the bench's clock, which is likely why it passed
+as well, but no probe was taken inside the slice netlist.
+
+The command's own gatesim check has not been run again with the fixed bench
+at either level. The runs above used the netlists of runs signoff-top-7 and
+signoff-slice-3, not netlists of this commit's RTL.
