@@ -95,23 +95,6 @@ if {$level eq "biggar_cbt"} {
     return $flops
   }
 
-  proc flops_named {patterns} {
-    set flops {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      set name [string map {\\ {}} [$inst getName]]
-      foreach pattern $patterns {
-        if {[string match $pattern $name] && [[$inst getMaster] isSequential]} {
-          lappend flops $inst
-          break
-        }
-      }
-    }
-    if {![llength $flops]} {
-      error "no flops named $patterns"
-    }
-    return $flops
-  }
-
   # ==========================================================================
   # Port registers by their pins
   # ==========================================================================

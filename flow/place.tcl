@@ -83,16 +83,10 @@ if {$level eq "biggar_cbt"} {
     return [lmap inst $insts {get_cells [$inst getName]}]
   }
 
+  # A station that matches nothing reports an empty segment
   proc station {patterns} {
-    set flops {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      set name [string map {\\ {}} [$inst getName]]
-      foreach pattern $patterns {
-        if {[string match $pattern $name] && [[$inst getMaster] isSequential]} {
-          lappend flops $inst
-          break
-        }
-      }
+    if {[catch {flops_named $patterns} flops]} {
+      return {}
     }
     return $flops
   }

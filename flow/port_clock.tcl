@@ -10,6 +10,38 @@
 # registers see the clock nearer the mean. Both edits leave the gating of
 # every register as it was.
 
+# Ports without a signal net, or named in skip
+proc port_skipped {bterm skip} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+    return 1
+  }
+  foreach pattern $skip {
+    if {[string match $pattern [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Flops whose names match any of the patterns
+proc flops_named {patterns} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && [[$inst getMaster] isSequential]} {
+        lappend flops $inst
+        break
+      }
+    }
+  }
+  if {![llength $flops]} {
+    error "no flops named $patterns"
+  }
+  return $flops
+}
+
 # Port registers: the flops whose D comes from an input port, or which drive
 # an output port, through buffers and inverters only. Returns a dict of port
 # name to its registers. A port that reaches other logic first has none.
@@ -19,13 +51,7 @@ proc port_registers {skip} {
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set net [$bterm getNet]
-    set skipped [expr {$net eq "NULL" || [$net getSigType] ni {SIGNAL}}]
-    foreach pattern $skip {
-      if {[string match $pattern $name]} {
-        set skipped 1
-      }
-    }
-    if {$skipped} {
+    if {[port_skipped $bterm $skip]} {
       continue
     }
     set forward [expr {[$bterm getIoType] eq "INPUT"}]
@@ -102,13 +128,7 @@ proc port_register_clock_pins {skip registers} {
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set net [$bterm getNet]
-    set skipped [expr {$net eq "NULL" || [$net getSigType] ni {SIGNAL}}]
-    foreach pattern $skip {
-      if {[string match $pattern $name]} {
-        set skipped 1
-      }
-    }
-    if {$skipped} {
+    if {[port_skipped $bterm $skip]} {
       continue
     }
     set forward [expr {[$bterm getIoType] eq "INPUT"}]
