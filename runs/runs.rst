@@ -170,6 +170,18 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``slice-cts-14``     ``cbt_slice``  clock tree     -0.4     -0.0004  +11.9    not run  not run 43,375 (core)    Runs slice-place-19 to slice-grt-14
 ``slice-grt-14``     ``cbt_slice``  global route   not read not read not read 34       not run 43,375 (core)    Runs slice-place-19 to slice-grt-14
 ``signoff-slice-5``  ``cbt_slice``  sign-off size  n/a      n/a      n/a      n/a      n/a     n/a              none
+``power-ir-1``       ``cbt_slice``  power, IR      n/a      n/a      n/a      n/a      n/a     n/a              Runs power-ir-1 and power-ir-2
+``power-ir-2``       ``biggar_cbt`` power, IR      n/a      n/a      n/a      n/a      n/a     n/a              Runs power-ir-1 and power-ir-2
+``bench-8``          both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Runs slice-synth-14 to slice-grt-16
+``slice-synth-14``   ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,558 (synth)   Runs slice-synth-14 to slice-grt-16
+``slice-place-20``   ``cbt_slice``  detailed place -2.3     -0.010   +14.2    not run  not run 43,375 (core)    Runs slice-synth-14 to slice-grt-16
+``slice-cts-15``     ``cbt_slice``  clock tree     -35.4    -0.039   +14.1    not run  not run 43,375 (core)    Runs slice-synth-14 to slice-grt-16
+``slice-place-21``   ``cbt_slice``  detailed place -3.7     -0.018   +13.8    not run  not run 43,375 (core)    Runs slice-synth-14 to slice-grt-16
+``slice-cts-16``     ``cbt_slice``  clock tree     -5.2     -0.006   +13.6    not run  not run 43,375 (core)    Runs slice-synth-14 to slice-grt-16
+``slice-grt-15``     ``cbt_slice``  global route   not read not read not read 88       not run 43,375 (core)    Runs slice-synth-14 to slice-grt-16
+``slice-grt-16``     ``cbt_slice``  global route   -180.6   -30.9    +14.9    0        not run 43,375 (core)    Runs slice-synth-14 to slice-grt-16
+``top-place-16``     ``biggar_cbt`` detailed place +33.0    0        +8.5     not run  not run 438,981 (core)   Commit 834c66d message
+``top-cts-13``       ``biggar_cbt`` clock tree     +0.8     0        -36.4    not run  not run 438,981 (core)   Commit bc7497d message
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows of routed runs give the flow's timing on the extracted SPEF of each
@@ -181,7 +193,9 @@ command's checks alone (``--only``), which their record names. Row
 ``signoff-top-6`` was ended by the out-of-memory killer. Row ``signoff-slice-5`` ran the size check
 alone on the routed slice of the RTL of commit 740e688, against the new cell
 ceiling of 208,000: it passed with 98,786 cells, and its only failure was the
-pending row that it made obsolete.
+pending row that it made obsolete. Rows ``top-place-16`` and ``top-cts-13``
+are of the top on the slice views of run ``slice-cts-13``, at 3 threads; the
+tree's hold is before the global route stage's hold repair.
 
 Run ``slice-gpl-2`` repeats ``slice-gpl-1`` on the RTL after the merge's
 compare was shortened and empty leaves were removed ahead of rework steps. It
