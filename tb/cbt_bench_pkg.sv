@@ -3216,6 +3216,20 @@ package cbt_bench_pkg;
                   $sformatf("%s: DRAIN of session %0d reads %03h after a write during rst_n (Interface 4.3)", where, SESSION, data[8:0]));
     endtask
 
+    // Undisturbed GEN write, timed from its setup phase to pready
+    task timed_gen_bump(int s, output real length);
+      real first;
+      fork
+        bump_gen(s);
+        begin
+          wait (vif.psel);
+          first = $realtime;
+          wait (vif.pready);
+          length = $realtime - first;
+        end
+      join
+    endtask
+
     // rst_n at its minimum length, asserted at a series of offsets into a GEN
     // write. The clk half holds the request only in the last two pclk cycles
     // before pready, so the offsets step by one clk cycle from 18 cycles
@@ -3228,7 +3242,6 @@ package cbt_bench_pkg;
       localparam int SESSION = 2;
       localparam int DENSE_FROM = 18;
       localparam int DENSE_TO = -3;
-      real       first;
       real       length;
       int        ready_at;
       int        offsets[$];
@@ -3240,15 +3253,7 @@ package cbt_bench_pkg;
       stop_traffic();
 
       // Undisturbed write, setup phase to pready
-      fork
-        bump_gen(SESSION);
-        begin
-          wait (vif.psel);
-          first = $realtime;
-          wait (vif.pready);
-          length = $realtime - first;
-        end
-      join
+      timed_gen_bump(SESSION, length);
       ready_at = int'($floor(length / period));
       for (int k = 0; k < ready_at - DENSE_FROM; k += 9) offsets.push_back(k);
       for (int k = ready_at - DENSE_FROM; k <= ready_at - DENSE_TO; k++) offsets.push_back(k);
@@ -3288,7 +3293,6 @@ package cbt_bench_pkg;
     // the reset lands, and GEN must read its reset value.
     task apb_reset_sweep(string where);
       localparam int SESSION = 3;
-      real       first;
       real       length;
       int        steps;
       bit        err;
@@ -3296,15 +3300,7 @@ package cbt_bench_pkg;
       bit [31:0] value;
       bit [31:0] data;
       stop_traffic();
-      fork
-        bump_gen(SESSION);
-        begin
-          wait (vif.psel);
-          first = $realtime;
-          wait (vif.pready);
-          length = $realtime - first;
-        end
-      join
+      timed_gen_bump(SESSION, length);
       steps = int'($ceil(length / 10.0)) + 1;
 
       for (int k = 0; k <= steps; k++) begin
