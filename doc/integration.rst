@@ -318,8 +318,12 @@ Hold margin         15 ps, beyond the SDC's 8 ps hold uncertainty
 The platform estimates clock wires at 51 ohm/um, while M5, where the trunks
 run, has 19 ohm/um. The tree carries no non-default rules, because on a layout
 with overflow the global router drops them one clock net at a time and starts
-its rounds again without end. The clock gates are sinks of the tree, and each gated
-branch is built below its gate. The tree builder levels the gated branches
+its rounds again without end. After global placement each clock gate with more than 16 registers is
+split into copies, one for each compact cluster of its registers and placed
+at the cluster's centre, and the scan chains are stitched through the
+registers of one gate copy before the next (Biggar-CBT Runs, record Runs
+slice-place-19 to slice-grt-14). The clock gates are sinks of the tree, and
+each gated branch is built below its gate. The tree builder levels the gated branches
 with chains of delay buffers, which come out well above their planned delay.
 After the tree is built, the cell right below each chain is moved up the
 chain to the net that brings the mean latency of its registers nearest to
@@ -328,7 +332,9 @@ removed (Biggar-CBT Runs, record Runs slice-cts-11 to slice-cts-13). The SRAM cl
 the tree is built, because the tree builder would otherwise put them on a
 macro tree of their own with an arrival that nothing controls. Afterwards each
 stack of two SRAMs gets a ``BUFx12f_ASAP7_75t_L`` of its own beside its clock
-pins. The buffer is fed from the branch net of the register tree that brings
+pins, fed through a tap buffer beside the driver of the chosen net and
+repeaters every 80 um, so that the stack's wire does not load the trunk. The
+tap is fed from the branch net of the register tree that brings
 the SRAM clock nearest to 150 ps ahead of the register leaf that serves the
 SRAM's logic, measured at the slow corner with the buffer and its wires in
 place. Each SRAM input needs 50 ps of hold at every corner, and on the leaf
@@ -403,7 +409,9 @@ are still early, up to six. A late port register is moved to the ungated
 leaf net, with its driver within 40 um, that brings it nearest the mean, with
 at most eight moved registers on any net, and it is put back if it does not
 come out better. No register changes its clock gate. The ECO stage runs the
-same step on extracted parasitics. It has not been run at the slice.
+same step on extracted parasitics at the top. At the slice the split clock
+gates keep the port registers within 16.7 ps of their mean after the tree
+(run ``slice-cts-16``), and the step is not run there.
 
 The flow reports the balance in ``reports/7_cts.balance.rpt`` and in
 ``reports/11_final_CORNER.balance.rpt``. For each slice and corner they give
@@ -467,7 +475,7 @@ Target                            Stage                                        R
 ``slice-cts``                     clock tree, repair in both corners           ``7_cts.odb``
 ``slice-global-route``            global route, repair, antennas               ``8_global_route.odb``
 ``slice-route``                   detailed route                               ``9_detail_route.odb``
-``slice-eco``                     repair on extracted parasitics, on request   ``9_eco.odb``
+``slice-eco``                     repair on extracted parasitics, reroute      ``9_eco.odb``
 ``slice-fill``                    filler cells                                 ``10_fill.odb``
 ``slice-final``                   final database, DEF, netlist, GDS, and one   ``11_final.*``,
                                   extraction a corner                          ``11_final_CORNER.spef``
@@ -509,11 +517,12 @@ inside an incremental global route. At the top it takes the wires off every
 signal net instead and routes the top again, globally and in detail, because
 the incremental route there left 314 nets unjoined. It fails when the route
 is left with a violation or an open net. Setup repair is off, because it
-stopped with GRT-0703 on the routed slice. The stage is outside the chain
-that ``make`` builds, and the fill reads ``9_detail_route.odb``, because its
-route has not yet ended clean (runs ``top-eco-1`` to ``top-eco-4``). A fresh
-global route of the routed top overflows on one register-tree repeater net
-that crosses ``u_slice_4`` from the spine to the south edge.
+stopped with GRT-0703 on the routed slice. The stage is part of the chain
+that ``make`` builds, and the fill reads ``9_eco.odb``. Its route has not yet
+ended clean at either level (runs ``top-eco-1`` to ``top-eco-4``): a fresh
+global route of the routed top overflowed on one register-tree repeater net
+that crosses ``u_slice_4`` from the spine to the south edge. The port
+register clock step runs in the ECO stage at the top only.
 
 Every free site is then filled with ``FILLER`` and ``FILLERxp5`` cells of
 each Vt, because a gap takes the implant of its row. No decap cells are added
