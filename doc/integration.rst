@@ -64,9 +64,18 @@ Die, on the grid steps         195.480 x 219.240 um
 Core                           193.320 x 217.080 um
 ============================== =====================
 
-The SRAMs stand in two stacks of two against the north edge of the core. The
+The outline was frozen at RTL freeze at 198.072 x 223.560 um (44,281 um2,
+against the specification's limit of 45,000 um2), the die that the sizing
+above gave on the RTL of run ``slice-synth-11``. Later RTL fills the same die
+at a higher utilization, 54.8% placed on the RTL of run ``slice-synth-14``
+(run ``slice-place-21``).
+
+The SRAMs stand in two stacks of two against the north edge of the core,
+0.096 um apart within a stack, which keeps the upper SRAM's lowest read data
+pin clear of the lower SRAM's M4 obstruction. The
 west stack is MY and the east stack R0, so that the pins of all four face the
-merge logic in the column between them. The logic also fills the band between
+merge logic in the column between them. Each read data pin drives a
+``BUFx4`` held beside it in the pin's row. The logic also fills the band between
 the stacks and the south edge.
 
 The pins are placed by edge. In the R0 slice the south edge faces the spine, and
