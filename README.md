@@ -176,6 +176,7 @@ Other targets:
 | `make top-final` | top through the same stages on the slice's views |
 | `make handoff` | database, GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode of each level in `build/handoff/LEVEL`, each read back once in a fresh tool |
 | `make handoff-readback` | the read-back alone, on an existing `HANDOFF` folder |
+| `make power-ir power-ir-selftest` | power and static IR drop of both final levels on the gate-level workload's activity, and the check failing on a grid without its M8 straps |
 | `make signoff` | both levels to GDS, `signoff run` whole on the slice and then the top, then flat timing, scan flush of both levels, the four-state reset, the gate-level acknowledge latency and the floorplan and routed checks; fails unless both verdicts are SIGNOFF PASS and every check passes (results in `build/signoff_steps`) |
 | `make images` | placed pictures of both levels |
 | `make check-flow check-floorplan` | flow and floorplan checks of both placed levels |
