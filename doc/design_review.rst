@@ -209,6 +209,15 @@ cycles to the run. The
 ``presetn`` sweep steps by one ``pclk`` cycle and moves the ``clk`` phase by
 0.29 cycle each time, so it does not reach every ``clk`` cycle either.
 
+Four faults put into scratch copies of the RTL pass these runs: the ``clk``
+half of the APB bridge reset by ``rst_n`` instead of ``presetn``, which
+returns to idle by itself; the wholly-dirty mark set on every session during
+``rst_n``, whose mark on a disabled session is cleared by itself; the slice's
+control bus register also cleared by ``rst_n``; and a skid buffer's count
+without reset, which the links empty during the reset, so that only the
+``DRAIN`` sweep of ``test=reset_clk`` fails on it. They are not observable at
+the ports in these runs, which was not proved.
+
 The four-state simulation of ``make check-reset-x`` applies both resets from
 unknown values, then each alone, at their minimum length without traffic. It
 requires every control output of the top and of the slices to be known.
