@@ -215,8 +215,8 @@ returns to idle by itself; the wholly-dirty mark set on every session during
 ``rst_n``, whose mark on a disabled session is cleared by itself; the slice's
 control bus register also cleared by ``rst_n``; and a skid buffer's count
 without reset, which the links empty during the reset, so that only the
-``DRAIN`` sweep of ``test=reset_clk`` fails on it. They are not observable at
-the ports in these runs, which was not proved.
+``DRAIN`` sweep of ``test=reset_clk`` fails on it. Whether a port can
+observe the other three was not settled.
 
 The four-state simulation of ``make check-reset-x`` applies both resets from
 unknown values, then each alone, at their minimum length without traffic. It
