@@ -366,16 +366,20 @@ check-floorplan:
 	LEVEL=biggar_cbt BUILD_DIR=$(TOP) INPUT_DB=$(TOP)/6_place.odb SETTINGS=flow/settings.tcl \
 	  flow/run_stage.sh biggar_cbt check_floorplan scripts/check_floorplan.tcl
 
-# The check must reject the tampered settings
+# The check must reject each tampered settings file
+FLOORPLAN_CASES := tests/cases/settings_wide_channel.tcl tests/cases/settings_keepout_on_hub.tcl
+
 check-floorplan-selftest: $(SLICE)/5_global_place.odb
-	@if LEVEL=cbt_slice BUILD_DIR=$(SLICE) INPUT_DB=$(SLICE)/5_global_place.odb \
-	      SETTINGS=tests/cases/settings_wide_channel.tcl \
-	      flow/run_stage.sh cbt_slice check_floorplan_selftest scripts/check_floorplan.tcl; then \
-	  echo "check_floorplan passed a tampered settings file" >&2; exit 1; \
-	else \
-	  grep 'FAIL' $(SLICE)/logs/check_floorplan_selftest.log; \
-	  echo "check_floorplan rejected tests/cases/settings_wide_channel.tcl as expected"; \
-	fi
+	@for case in $(FLOORPLAN_CASES); do \
+	  name=check_floorplan_selftest_$$(basename $$case .tcl); \
+	  if LEVEL=cbt_slice BUILD_DIR=$(SLICE) INPUT_DB=$(SLICE)/5_global_place.odb SETTINGS=$$case \
+	        flow/run_stage.sh cbt_slice $$name scripts/check_floorplan.tcl; then \
+	    echo "check_floorplan passed $$case" >&2; exit 1; \
+	  fi; \
+	  expected=$$(sed -n 's/^# Expected: //p' $$case); \
+	  grep "FAIL $$expected" $(SLICE)/logs/$$name.log; \
+	  echo "check_floorplan rejected $$case as expected"; \
+	done
 
 # The GDS stream must reject a layout whose vias KLayout could not resolve.
 # --lyt-lefs keeps the .lyt's LEF paths, which count from the DEF's folder.

@@ -43,15 +43,16 @@ core was sized without it: repair added 15% of the cell area by placement and
 the growth the placed slice is at 51.7% and the slice after its tree at 55.2%
 (runs ``slice-place-7`` and ``slice-cts-8``). The core has a margin of
 1.08 um on every side. The slice is taller than it is wide by the amount that
-makes the die 2:1 (section 1.3), which the strip widths of the flow settings
-give as follows:
+makes the die 2:1 (section 1.3). The frozen outline below was derived from
+the strip widths of the top's first floorplans (a west strip of 43.2 um and a
+hub of 64.584 um) and a south edge of 4.32 um:
 
     H - W = (strip + 2 channel + hub + east margin - 2 spine - 2 south edge - 2 north edge) / 4 = 24.732 um
 
-The south edge enters this sum at 4.32 um, its first value. The top has since
-widened it to the 8.64 um report channel (section 1.3), and the die height is
-rounded to the y step, so the frozen outline below leaves the top at a ratio
-of 1.975 (run ``top-place-15``). The figures of the netlist of commit 740e688
+The top has since widened its south edge to the 8.64 um report channel and
+its hub to hold the keep-out centred on the die (section 1.3), and the die
+height is rounded to the y step. The frozen slice outline gives the top a
+ratio of 2.011. The figures of the netlist of commit 740e688
 (100,143 cells, run ``slice-synth-5``) are given in the next table.
 
 ============================== =====================
@@ -114,10 +115,10 @@ to east and from south to north.
 ================== ========== =============================================================
 Strip              Width      Contents
 ================== ========== =============================================================
-West strip         43.200 um  port pins and registers, intake, acknowledge unit
+West strip         40.608 um  port pins and registers, intake, acknowledge unit
 Column 0, 1        198.072 um ``u_slice_0``, ``u_slice_1`` (north), ``u_slice_4``, ``u_slice_5``
 Channel            11.880 um  between columns 0 and 1, and between columns 2 and 3
-Hub                64.584 um  broadcast station, drain merge, control, 50 um keep-out
+Hub                84.024 um  broadcast station, drain merge, control, 50 um keep-out
 Column 2, 3        198.072 um ``u_slice_2``, ``u_slice_3`` (north), ``u_slice_6``, ``u_slice_7``
 East margin        10.584 um  tie cells of column 3's feedthrough inputs
 Report channel     8.640 um   report stream from the hub's south end to the west strip
@@ -127,9 +128,19 @@ North row          223.560 um ``u_slice_0`` to ``u_slice_3``, R0 in the west hal
 North edge         5.400 um   rows above the north row
 ================== ========== =============================================================
 
-The die is therefore 934.416 x 473.040 um, a ratio of 1.975, as placed in
-run ``top-place-15``. The hub width holds the 50 um keep-out with 7.292 um on
-each side (section 1.4). The core has a margin of 1.08 um.
+The die is therefore 951.264 x 473.040 um (449,986 um2, a ratio of 2.011),
+inside the frozen outline of at most 450,000 um2. The keep-out is centred on
+the die, so the hub must hold it with its clearance c (the macro halo of
+2 um) on each side and also the difference between the strip and the east
+margin, as the next line gives.
+
+    hub >= 50 + 2 c + (west strip - east margin) = 50 + 4 + 30.024 = 84.024 um
+
+With the die at most 450,000 / 473.04 = 951.294 um wide, and the die
+2 x strip + 870.048 um wide at that hub, the west strip can be at most
+40.623 um. It is 40.608 um, the widest multiple of the 0.432 um macro step
+that fits. The keep-out has 2 um to ``u_slice_1`` and 32.024 um to
+``u_slice_2`` (section 1.4). The core has a margin of 1.08 um.
 
 The channels between columns 0 and 1 and between columns 2 and 3 have no
 rows in their middle, 40 um clear of each end. A cell there reaches the hub
@@ -150,10 +161,10 @@ Edge    Range                          Pins
 ======= ============================== ==================================================
 West    y 43.200 um to the north end   ``cmd_*``, ``ack_*``, ``clk``, ``rst_n``
 West    y 0 to 43.200 um               ``rpt_*``, beside the report port station
-South   x 451.224 to 515.808 um, under ``psel``, ``penable``, ``pwrite``, ``paddr``,
+South   x 448.632 to 532.656 um, under ``psel``, ``penable``, ``pwrite``, ``paddr``,
         the hub                        ``pwdata``, ``prdata``, ``pready``, ``pslverr``,
                                        ``pclk``, ``presetn``, ``scan_in[4]``, ``scan_out[4]``
-South   x 43.200 to 241.272 um, under  ``scan_en``, ``test_mode``, ``scan_in[3:0]``,
+South   x 40.608 to 238.680 um, under  ``scan_en``, ``test_mode``, ``scan_in[3:0]``,
         column 0                       ``scan_out[3:0]``
 ======= ============================== ==================================================
 
@@ -181,8 +192,11 @@ must meet are given in section 2, and the top's port budgets in section 3.
 ------------
 
 The 50 x 50 um keep-out for the chip's process and thermal monitor is centred
-on the north edge inside the hub. On the frozen outline it spans x 458.516 to
-508.516 um and y 423.040 to 473.040 um, as derived from the floorplan script.
+on the die's north edge and lies in the hub, 2 um from ``u_slice_1`` and
+32.024 um from ``u_slice_2``. It spans x 450.632 to 500.632 um and y 423.040
+to 473.040 um, as derived from the floorplan script. The floorplan script
+stops when the keep-out centred on the die does not fit the hub, and the
+floorplan check compares the built keep-out with the middle of the die.
 It carries a hard placement blockage, the rows are cut around it, and it has
 routing obstructions on M1 to M7, so no cell and no signal wire of the top can
 lie in it. The routed checks of runs ``top-drt-8`` and ``top-drt-9`` found no

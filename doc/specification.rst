@@ -424,9 +424,12 @@ The die is a rectangle of about 2:1, long side east-west. The slices stand in
 two rows of four. The channel between the rows is the spine, and every channel
 between slices is 12 um wide. A hub column of the top separates columns 1 and 2.
 The 50 x 50 um keep-out for the chip's process and thermal monitor is centred
-on the north edge inside the hub's north end. A west strip holds the port
-registers, the intake and the acknowledge unit, and an east margin holds the
-tie cells of column 3's unused feedthrough inputs.
+on the die's north edge and lies in the hub's north end. A west strip holds
+the port registers, the intake and the acknowledge unit, and an east margin
+holds the tie cells of column 3's unused feedthrough inputs. The hub is
+therefore at least 50 um plus twice the keep-out's clearance plus the
+difference between the west strip and the east margin wide, so that the
+keep-out centred on the die clears both slices beside the hub.
 
 Slice orientation follows the data flow. The north row is R0 and the south row
 MX, so that the broadcast, status and control pins face the spine. The east half

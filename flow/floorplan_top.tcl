@@ -93,10 +93,14 @@ foreach {west east} {u_slice_0 u_slice_1 u_slice_4 u_slice_5 u_slice_2 u_slice_3
   cut_rows [$west_box xMax] [expr {[$west_box yMin] + $channel_end}] [$east_box xMin] [expr {[$east_box yMax] - $channel_end}]
 }
 
-# The monitor site is centred on the north edge inside the hub. It takes no
-# cells and no wires below M8.
-set keepout_x0 [expr {($hub_x0 + $hub_x1 - $keepout_size) / 2.0}]
+# The monitor site is centred on the die's north edge and must lie in the
+# hub, a macro halo clear of both slices. It takes no cells and no wires
+# below M8.
+set keepout_x0 [expr {($die_width - $keepout_size) / 2.0}]
 set keepout_x1 [expr {$keepout_x0 + $keepout_size}]
+if {$keepout_x0 < $hub_x0 + $macro_halo - 0.0005 || $keepout_x1 > $hub_x1 - $macro_halo + 0.0005} {
+  error [format "keep-out %.3f to %.3f um does not fit the hub %.3f to %.3f um" $keepout_x0 $keepout_x1 $hub_x0 $hub_x1]
+}
 set keepout_y0 [expr {$die_height - $keepout_size}]
 set keepout_y1 $die_height
 create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]

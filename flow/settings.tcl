@@ -50,8 +50,14 @@ set read_buffer_gap     2
 # Top
 set channel_width       11.88
 set spine_width         11.88
-set west_strip_width    43.2
-set hub_width           64.584
+# The keep-out is centred on the die's north edge and lies in the hub with
+# the macro halo as its clearance c. The hub is therefore at least
+# 50 + 2c + (strip - margin) wide, and the die at least 2 x strip + 870.048 um,
+# which the frozen outline (473.04 um high) bounds at 951.294 um. The strip is
+# the widest multiple of the macro step that fits, and the hub an odd multiple
+# of half the step, as the slice width is.
+set west_strip_width    40.608
+set hub_width           84.024
 set east_margin_width   10.584
 set south_edge_width    4.32
 set north_edge_width    5.4

@@ -38,8 +38,11 @@ foreach {name value} [list channel_width $channel_width spine_width $spine_width
     fail "$name is $value um, more than 12 um"
   }
 }
-if {$hub_width < $keepout_size + 2 * $macro_halo} {
-  fail "hub_width $hub_width um cannot hold the $keepout_size um keep-out"
+# A keep-out centred on the die lies in the hub only if the hub also covers
+# the difference between the west strip and the east margin
+set hub_needed [expr {$keepout_size + 2 * $macro_halo + abs($west_strip_width - $east_margin_width)}]
+if {$hub_width < $hub_needed - 0.0005} {
+  fail "hub_width $hub_width um is less than the $hub_needed um that holds the keep-out centred on the die"
 }
 if {$keepout_size != 50.0 || $keepout_layers ne {M1 M2 M3 M4 M5 M6 M7}} {
   fail "keep-out is $keepout_size um on $keepout_layers, not 50 um on M1 to M7"
@@ -172,12 +175,20 @@ if {$level eq "biggar_cbt"} {
     fail [format "die ratio %.3f is not about 2:1" $ratio]
   }
 
-  # Keep-out: centred on the north edge inside the hub, free of cells, and
-  # blocked on every layer from M1 to M7
-  set keep_x0 [expr {($hub_x0 + $hub_x1) / 2 - round($keepout_size * $dbu / 2)}]
+  # Keep-out: centred on the die's north edge, inside the hub a macro halo
+  # clear of both slices, free of cells, and blocked on every layer from M1
+  # to M7
+  set keep_x0 [expr {([$die xMin] + [$die xMax]) / 2 - round($keepout_size * $dbu / 2)}]
   set keep_x1 [expr {$keep_x0 + round($keepout_size * $dbu)}]
   set keep_y1 [$die yMax]
   set keep_y0 [expr {$keep_y1 - round($keepout_size * $dbu)}]
+  puts [format "keep-out %.3f to %.3f um, die middle %.3f um, hub %.3f to %.3f um" \
+        [um $keep_x0] [um $keep_x1] [um [expr {([$die xMin] + [$die xMax]) / 2.0}]] [um $hub_x0] [um $hub_x1]]
+  set halo [expr {round($macro_halo * $dbu)}]
+  if {$keep_x0 < $hub_x0 + $halo || $keep_x1 > $hub_x1 - $halo} {
+    fail [format "the keep-out centred on the die, %.3f to %.3f um, is not a %.1f um halo inside the hub, %.3f to %.3f um" \
+          [um $keep_x0] [um $keep_x1] $macro_halo [um $hub_x0] [um $hub_x1]]
+  }
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box xMin] < $keep_x1 && [$box xMax] > $keep_x0 && [$box yMax] > $keep_y0} {

@@ -3,4 +3,5 @@
 # ----------------------------------------------------------------------------
 
 source $::env(PROJECT)/flow/settings.tcl
+# Expected: channel_width is 16.0 um
 set channel_width 16.0
