@@ -32,6 +32,9 @@ Drain links    67 a slice (data 64, valid, last, ready) drain register, feedthro
                                                         station of columns 1 and 2     columns 0 and 3 through 1 and 2
 Report stream  155 (data 128, keep 16, user 8, last,    hub station, channel station,  hub south end, report
                valid, ready)                            west station (port register)   channel, west strip
+Drain          8 drain starts west, 8 accepted ends     starts: channel register and   hub south end, report
+bookkeeping    east                                     west strip register. Ends:     channel, west strip
+                                                        west strip register
 Resets         2 a slice                                one register pair a slice      spine
 ============== ======================================== ============================== ===============================
 

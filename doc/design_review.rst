@@ -120,8 +120,7 @@ change. The link rate is taken at the report port, because the bench does not
 reach inside the design. With ``rpt_tready`` high and at most two links busy,
 the extents of a stretch in which every row read holds a window's worth must
 reach the port one a cycle, with eight cycles allowed for the hub's buffers.
-The stretch starts after the last ``DRAIN`` write, because the hub takes no
-new beat while a ``DRAIN`` write is performed.
+The stretch starts after the last ``DRAIN`` write.
 
 A feedthrough buffer reset by the setup reset instead of ``rst_n`` passes the
 bench, because the hub's receive buffers are ready throughout the reset and

@@ -160,9 +160,12 @@ South   x 43.200 to 241.272 um, under  ``scan_en``, ``test_mode``, ``scan_in[3:0
 Slices route on M1 to M6 and the top on M1 to M7. Global placement sets each
 port register beside its pin, in the pin's row on the west edge and in its
 column on the south edge. A port register that also drives slice pins is
-copied at the floorplan, and the copy drives the slice pins. On views of the
-slice of commit f19bf8d every port register but one lay within 4.4 um of its
-pin (run ``top-place-16``).
+copied at the floorplan, and the copy drives the slice pins. ``cmd_ready``,
+``ack_valid`` and ``rpt_tvalid`` leave through a gate with the ``rst_n``
+synchronizer's output (Biggar-CBT Specification, section 3), so placement
+finds no port register for them. On views of the slice of commit f19bf8d
+every port register but one lay within 4.4 um of its pin (run
+``top-place-16``).
 
 The report stream runs from the hub station through the channel station to
 the port station along the report channel, so that its 155 signals stay off
@@ -307,7 +310,9 @@ and ``test_mode``
 ``rst_n`` and ``presetn``, with               delay names the launching clock. Removal is no check for an
 ``set_false_path -hold``                      asynchronous assertion. In ``shift`` ``test_mode`` bypasses the
                                               synchronizers and the tester holds both resets released, so the
-                                              ports keep their shift budget and the bound is the shift period
+                                              ports keep their shift budget and the bound is the shift period.
+                                              The bypass also puts ``rst_n`` on the gates of ``cmd_ready``,
+                                              ``ack_valid`` and ``rpt_tvalid``, under the same bound and cut
 ``set_max_delay 1000``                both    ``clk`` and ``pclk`` meet only at two-stage synchronizers and at
 ``-ignore_clock_latency`` from the            data held until a synchronized handshake is seen; one ``clk``
 registers of each clock to the other          period keeps the held data settled before its qualifier. Hold is
@@ -318,6 +323,11 @@ clock, with ``set_false_path -hold``          cut because the clocks have no pha
 
 No clock groups are declared. Input ports are left out of the crossing bounds,
 so that their own budgets stay in force.
+
+In ``func`` the fall of ``cmd_ready``, ``ack_valid`` and ``rpt_tvalid`` with
+``rst_n`` runs through the clear arc of the ``rst_n`` synchronizer, which STA
+does not time. Only their rise, from the synchronizer's second stage, is timed
+as an output path.
 
 The slice's abstract views are written from the same SDC with ``::cbt_views``
 set, which leaves out the driving cell on ``clk``, because the timing model
@@ -819,7 +829,9 @@ or none, so that it maps to a scan flop.
 Port        Synchronizer          Clock    Output
 =========== ===================== ======== ====================================================
 ``rst_n``   ``u_clk_reset_sync``  ``clk``  the top units' reset register and its copy in the hub,
-                                           and through them the ``rst_n`` register of each slice
+                                           and through them the ``rst_n`` register of each slice.
+                                           It also gates ``cmd_ready``, ``ack_valid`` and
+                                           ``rpt_tvalid``
 ``rst_n``   ``u_clk_up_sync``     ``pclk`` ``STATUS`` bit 0, which tells the APB slave that the
                                            ``clk`` domain is in reset
 ``presetn`` ``u_apb_reset_sync``  ``pclk`` the APB slave

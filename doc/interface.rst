@@ -127,8 +127,12 @@ end marker. The transfers of one session appear in the order in which its slice
 sent them, lane 0 before lane 1 within a beat.
 
 ``rpt_tlast`` is set on the beat that carries the end marker of a drain when no
-other drain is active once that beat is accepted. A drain is active from the
-completion of its APB request until its end marker is accepted.
+other drain is active at the edge at which that beat is first presented. A beat
+keeps the ``rpt_tlast`` with which it was presented, and a drain that becomes
+active while the beat waits is ended by a later ``rpt_tlast``. A drain is active
+from the completion of its APB request until its end marker is accepted. A
+drain whose ``DRAIN`` write is still in progress when a beat is presented may
+count as active for that beat.
 
 The extent format on the report port is given in the next table.
 
@@ -150,7 +154,8 @@ unit of the namespace.
 
 The APB3 slave is on ``pclk``. ``paddr[1:0]`` are ignored. Every access takes
 at least two ``pclk`` cycles in the access phase, because registers other than
-``ID`` and ``STATUS`` are in the ``clk`` domain.
+``ID`` and ``STATUS`` are in the ``clk`` domain. No access waits on the report
+port.
 
 =============== ===== ===== ==========================================================
 Port            Dir   Width Description
@@ -410,8 +415,10 @@ two drains of different sessions                 interleaved on the report port,
 merge, and every slice's extents, queue, pipelines, granule, counters and drain.
 It keeps the session setup (``NSID``, ``CTRL``, ``GEN``). Commands accepted but
 not acknowledged before the reset are never acknowledged, and a drain in
-progress ends without an end marker. ``cmd_ready`` and ``rpt_tvalid`` are low
-while the domain is in reset. When the reset ends, every enabled session raises
+progress ends without an end marker. ``cmd_ready``, ``ack_valid`` and
+``rpt_tvalid`` fall when ``rst_n`` falls, without waiting for a ``clk`` edge.
+They are low at every ``clk`` edge at which ``rst_n`` is low, and stay low until
+the domain has left reset. When the reset ends, every enabled session raises
 its wholly-dirty mark at its current generation, because writes may have been
 lost.
 

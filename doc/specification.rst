@@ -76,6 +76,12 @@ the hub, and leave reset on the same edge as the other top units. The
 behaviour of each reset alone and the minimum lengths are given in the
 Biggar-CBT Interface document, section 8.
 
+The registers behind ``cmd_ready``, ``ack_valid`` and ``rpt_tvalid`` take their
+reset from the top units' reset register, so they reset only at the second
+``clk`` edge after ``rst_n`` falls. Each of these ports is gated with the
+output of the ``rst_n`` synchronizer, which falls with ``rst_n``, so that no
+transfer takes place at those two edges.
+
 4. Top-Level Units
 ==================
 
@@ -131,10 +137,14 @@ the head of the queue.
 
 Each link ends in a two-entry receive buffer in the hub. A round-robin arbiter
 takes up to two transfers a cycle from different links, or two consecutive
-transfers of one link, into a two-lane beat. The beat passes one station in the
-hub and one in the west strip, each a two-entry buffer with a registered ready,
-before the report port register. A bit per session records an active drain from
-the ``DRAIN`` write until its end marker is accepted, and gives ``rpt_tlast``.
+transfers of one link, into a two-lane beat. The beat passes a station at the
+hub's south end and one in the report channel, each a two-entry buffer with a
+registered ready, before the report port register in the west strip, which is a
+buffer of the same kind. A bit per session in the hub records an active drain
+from the ``DRAIN`` write until its end marker is accepted, for ``STATUS`` and
+for refusing a second ``DRAIN`` write. A copy of these bits in the west strip
+decides ``rpt_tlast`` at the edge at which a beat becomes the head of the port
+register, and the port register then holds it with the beat.
 
 5. Tracker Slice
 ================

@@ -151,6 +151,7 @@ module biggar_cbt
     .clk              (clk),
     .rst_n            (core_rst_n),
     .cfg_rst_n        (core_cfg_rst_n),
+    .port_rst_n       (clk_reset_n),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
     .cmd_data         (cmd_data),
@@ -204,6 +205,7 @@ module biggar_cbt
   cbt_ack u_ack (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .port_rst_n  (clk_reset_n),
     .alloc_valid (alloc_valid),
     .alloc_miss  (alloc_miss),
     .alloc_tag   (alloc_tag),
@@ -240,22 +242,19 @@ module biggar_cbt
                        fto_data[2],  drn_data[2],  drn_data[1],  fto_data[1]};
 
   logic [SESSIONS-1:0] drain_set;
-  logic                report_hold;
   logic [SESSIONS-1:0] drain_active;
-  logic                tlast_held;
 
   cbt_drain_merge u_drain_merge (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .hub_rst_n    (hub_rst_n),
+    .port_rst_n   (clk_reset_n),
     .link_valid   (link_valid),
     .link_ready   (link_ready),
     .link_last    (link_last),
     .link_data    (link_data),
     .drain_set    (drain_set),
-    .report_hold  (report_hold),
     .drain_active (drain_active),
-    .tlast_held   (tlast_held),
     .rpt_tvalid   (rpt_tvalid),
     .rpt_tready   (rpt_tready),
     .rpt_tdata    (rpt_tdata),
@@ -297,9 +296,7 @@ module biggar_cbt
     .update_nsid    (update_nsid),
     .update_lba_4k  (update_lba_4k),
     .drain_active   (drain_active),
-    .tlast_held     (tlast_held),
     .drain_set      (drain_set),
-    .report_hold    (report_hold),
     .ctl_valid      (ctl_valid),
     .ctl_write      (ctl_write),
     .ctl_addr       (ctl_addr),

@@ -7,6 +7,7 @@ module cbt_ack
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     port_rst_n,
 
   input  logic                     alloc_valid,
   input  logic                     alloc_miss,
@@ -162,13 +163,19 @@ module cbt_ack
   // Port register
   // --------------------------------------------------------------------------
 
+  logic ack_valid_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_valid <= 1'b0;
+      ack_valid_q <= 1'b0;
     end else begin
-      ack_valid <= head_done;
+      ack_valid_q <= head_done;
     end
   end
+
+  // ack_valid_q resets two edges after rst_n falls. Gating it with the
+  // synchronizer output gives no acknowledge at those edges.
+  assign ack_valid = ack_valid_q && port_rst_n;
 
   always_ff @(posedge clk) begin
     if (head_done) begin

@@ -31,9 +31,7 @@ module cbt_control
 
   // Drain bookkeeping
   input  logic [SESSIONS-1:0]       drain_active,
-  input  logic                      tlast_held,
   output logic [SESSIONS-1:0]       drain_set,
-  output logic                      report_hold,
 
   // Slice control bus
   output logic [SESSIONS-1:0]       ctl_valid,
@@ -60,12 +58,10 @@ module cbt_control
   // --------------------------------------------------------------------------
 
   logic [SESSIONS-1:0] drain_q;
-  logic                tlast_q;
 
   always_ff @(posedge clk) begin
     session_active <= st_active;
     drain_q        <= drain_active;
-    tlast_q        <= tlast_held;
   end
 
   // --------------------------------------------------------------------------
@@ -149,13 +145,8 @@ module cbt_control
     .sync_out (request_sync)
   );
 
-  // A drain is active from the completion of its DRAIN write, which the clk
-  // side learns when the request falls. The report port therefore takes no
-  // new beat from the start of the write until the request falls, and the
-  // write takes effect only once the port holds no beat whose rpt_tlast was
-  // set before the drain began.
   assign start  = (state == IDLE) && request_sync;
-  assign finish = (state == WAIT) && (count == 3'(SAMPLE_COUNT)) && !(report_hold && tlast_q);
+  assign finish = (state == WAIT) && (count == 3'(SAMPLE_COUNT));
   assign commit = finish && rst_n && !fault && !refused;
 
   always_ff @(posedge clk) begin
@@ -163,7 +154,6 @@ module cbt_control
       state          <= IDLE;
       acknowledge    <= 1'b0;
       response_error <= 1'b0;
-      report_hold    <= 1'b0;
       fault          <= 1'b0;
       refused        <= 1'b0;
       count          <= '0;
@@ -171,11 +161,10 @@ module cbt_control
       case (state)
         IDLE: begin
           if (start) begin
-            state       <= WAIT;
-            count       <= '0;
-            fault       <= !rst_n;
-            refused     <= drain_refused;
-            report_hold <= drain_write && !drain_refused;
+            state   <= WAIT;
+            count   <= '0;
+            fault   <= !rst_n;
+            refused <= drain_refused;
           end
         end
         WAIT: begin
@@ -184,7 +173,7 @@ module cbt_control
           end
           if (count != 3'(SAMPLE_COUNT)) begin
             count <= count + 3'd1;
-          end else if (finish) begin
+          end else begin
             state          <= DONE;
             acknowledge    <= 1'b1;
             response_error <= !commit;
@@ -194,7 +183,6 @@ module cbt_control
           if (!request_sync) begin
             state       <= IDLE;
             acknowledge <= 1'b0;
-            report_hold <= 1'b0;
           end
         end
       endcase

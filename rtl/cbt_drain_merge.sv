@@ -8,6 +8,7 @@ module cbt_drain_merge
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              hub_rst_n,
+  input  logic                              port_rst_n,
 
   // Drain links, one per session
   input  logic [SESSIONS-1:0]               link_valid,
@@ -17,9 +18,7 @@ module cbt_drain_merge
 
   // Drain bookkeeping
   input  logic [SESSIONS-1:0]               drain_set,
-  input  logic                              report_hold,
   output logic [SESSIONS-1:0]               drain_active,
-  output logic                              tlast_held,
 
   // Report port
   output logic                              rpt_tvalid,
@@ -32,11 +31,8 @@ module cbt_drain_merge
 
   localparam int LINK_W = EXTENT_W + 1;
 
-  // Beat: user 8, keep 2 (one a lane), data 128. The hub station also
-  // carries the sessions whose end marker the beat holds, the port rpt_tlast.
+  // Beat: user 8, keep 2 (one a lane), data 128
   localparam int BEAT_W = 8 + 2 + 2 * EXTENT_W;
-  localparam int HUB_W  = SESSIONS + BEAT_W;
-  localparam int PORT_W = 1 + BEAT_W;
 
   function automatic logic [2:0] session_of(input logic [SESSIONS-1:0] grant);
     logic [2:0] session;
@@ -192,7 +188,6 @@ module cbt_drain_merge
   logic                lane_1_last;
   logic [7:0]          beat_user;
   logic [1:0]          beat_keep;
-  logic [SESSIONS-1:0] beat_ended;
   logic [BEAT_W-1:0]   beat;
 
   always_comb begin
@@ -212,28 +207,26 @@ module cbt_drain_merge
   assign beat_keep  = {(|grant_second) && !lane_1_last, (|grant_first) && !lane_0_last};
   assign beat_user  = {lane_1_last, session_of(grant_second), lane_0_last, session_of(grant_first)};
   assign beat       = {beat_user, beat_keep, lane_1_data, lane_0_data};
-  assign beat_ended = (grant_first | grant_second) & buffer_last;
 
   // --------------------------------------------------------------------------
   // Hub station
   // --------------------------------------------------------------------------
 
-  logic                hub_valid;
-  logic                hub_ready;
-  logic [SESSIONS-1:0] hub_ended;
-  logic [BEAT_W-1:0]   hub_beat;
+  logic              hub_valid;
+  logic              hub_ready;
+  logic [BEAT_W-1:0] hub_beat;
 
   cbt_skid #(
-    .WIDTH (HUB_W)
+    .WIDTH (BEAT_W)
   ) u_hub_station (
     .clk       (clk),
     .rst_n     (hub_rst_n),
     .in_valid  (beat_valid),
     .in_ready  (beat_ready),
-    .in_data   ({beat_ended, beat}),
+    .in_data   (beat),
     .out_valid (hub_valid),
     .out_ready (hub_ready),
-    .out_data  ({hub_ended, hub_beat})
+    .out_data  (hub_beat)
   );
 
   // --------------------------------------------------------------------------
@@ -242,101 +235,150 @@ module cbt_drain_merge
 
   // The stream runs from the hub's south end along the report channel. The
   // channel station halves that distance for the beat and for its ready.
-  // The west strip station is the report port register. Its head register
-  // drives rpt_*, so rpt_tready reaches one register bank only.
-  logic                channel_ready;
-  logic                channel_take;
-  logic                channel_valid;
-  logic                channel_give;
-  logic [PORT_W-1:0]   channel_data;
-  logic                accept;
-  logic                hold_q;
-  logic [SESSIONS-1:0] set_q;
-  logic [SESSIONS-1:0] active_q;
-  logic [SESSIONS-1:0] queued_ended;
-  logic                queued_tlast;
-  logic [SESSIONS-1:0] port_ended;
-  logic                hub_tlast;
-  logic [1:0]          port_keep;
-
-  assign hub_ready    = channel_ready && !hold_q;
-  assign channel_take = hub_valid && hub_ready;
-  assign accept       = rpt_tvalid && rpt_tready;
-  assign port_ended   = ended_of(rpt_tuser);
-
-  // Beats already past the hub station are accepted first, so the drains
-  // they end no longer count
-  assign hub_tlast = (|hub_ended) && ((active_q & ~queued_ended & ~hub_ended) == '0);
+  // The west strip station is the report port register, and rpt_tlast is
+  // registered beside it.
+  logic              channel_valid;
+  logic              channel_give;
+  logic [BEAT_W-1:0] channel_beat;
+  logic              port_valid;
+  logic [1:0]        port_keep;
 
   cbt_skid #(
-    .WIDTH (PORT_W)
+    .WIDTH (BEAT_W)
   ) u_channel_station (
     .clk       (clk),
     .rst_n     (hub_rst_n),
-    .in_valid  (hub_valid && !hold_q),
-    .in_ready  (channel_ready),
-    .in_data   ({hub_tlast, hub_beat}),
+    .in_valid  (hub_valid),
+    .in_ready  (hub_ready),
+    .in_data   (hub_beat),
     .out_valid (channel_valid),
     .out_ready (channel_give),
-    .out_data  (channel_data)
+    .out_data  (channel_beat)
   );
 
   cbt_skid #(
-    .WIDTH  (PORT_W),
-    .FLAG_W (1)
+    .WIDTH (BEAT_W)
   ) u_west_station (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (channel_valid),
     .in_ready  (channel_give),
-    .in_data   (channel_data),
-    .out_valid (rpt_tvalid),
+    .in_data   (channel_beat),
+    .out_valid (port_valid),
     .out_ready (rpt_tready),
-    .out_data  ({rpt_tlast, rpt_tuser, port_keep, rpt_tdata})
+    .out_data  ({rpt_tuser, port_keep, rpt_tdata})
   );
 
-  assign rpt_tkeep = {{8{port_keep[1]}}, {8{port_keep[0]}}};
+  // The port registers reset two edges after rst_n falls. Gating with the
+  // synchronizer output stops a beat from being taken at those edges.
+  assign rpt_tvalid = port_valid && port_rst_n;
+  assign rpt_tkeep  = {{8{port_keep[1]}}, {8{port_keep[0]}}};
 
   // --------------------------------------------------------------------------
   // Drain bookkeeping
   // --------------------------------------------------------------------------
 
   // Acceptances at the port are registered in the west strip before the
-  // bookkeeping in the hub uses them. An accepted end therefore stays in
-  // active_q and queued_ended for one more edge, in both at once, so
-  // hub_tlast is unchanged.
-  logic                accept_tlast_q;
+  // bookkeeping uses them, so that rpt_tready reaches the port registers
+  // and this bank only
+  logic                accept;
+  logic [SESSIONS-1:0] port_ended;
   logic [SESSIONS-1:0] accept_ended_q;
+  logic [SESSIONS-1:0] set_q;
+  logic [SESSIONS-1:0] active_q;
+
+  assign accept     = rpt_tvalid && rpt_tready;
+  assign port_ended = ended_of(rpt_tuser);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accept_tlast_q <= 1'b0;
       accept_ended_q <= '0;
     end else begin
-      accept_tlast_q <= accept && rpt_tlast;
       accept_ended_q <= accept ? port_ended : '0;
     end
   end
 
-  // The two stations past the hub hold at most one beat with rpt_tlast,
-  // since any later beat needs a drain that began after it
   always_ff @(posedge clk) begin
     if (!hub_rst_n) begin
-      set_q        <= '0;
-      hold_q       <= 1'b0;
-      active_q     <= '0;
-      queued_ended <= '0;
-      queued_tlast <= 1'b0;
+      set_q    <= '0;
+      active_q <= '0;
     end else begin
-      set_q        <= drain_set;
-      hold_q       <= report_hold;
-      active_q     <= (active_q & ~accept_ended_q) | set_q;
-      queued_ended <= (queued_ended & ~accept_ended_q) | (channel_take ? hub_ended : '0);
-      queued_tlast <= (queued_tlast && !accept_tlast_q) || (channel_take && hub_tlast);
+      set_q    <= drain_set;
+      active_q <= (active_q & ~accept_ended_q) | set_q;
     end
   end
 
   assign drain_active = active_q;
-  assign tlast_held   = queued_tlast;
+
+  // --------------------------------------------------------------------------
+  // rpt_tlast
+  // --------------------------------------------------------------------------
+
+  // rpt_tlast is decided as a beat becomes the head of the port register,
+  // against the drains active at that edge, and is then held with the beat.
+  // A drain counts from three edges after its DRAIN write commits, long
+  // before its end marker can reach the port. An accepted end stays in
+  // active_west for one more edge, beside its copy in accept_ended_q.
+  logic [SESSIONS-1:0] set_channel_q;
+  logic [SESSIONS-1:0] set_west_q;
+  logic [SESSIONS-1:0] active_west;
+
+  always_ff @(posedge clk) begin
+    if (!hub_rst_n) begin
+      set_channel_q <= '0;
+    end else begin
+      set_channel_q <= drain_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_west_q  <= '0;
+      active_west <= '0;
+    end else begin
+      set_west_q  <= set_channel_q;
+      active_west <= (active_west & ~accept_ended_q) | set_west_q;
+    end
+  end
+
+  // West station occupancy: empty, one beat, or full with a tail beat
+  logic                port_give;
+  logic                port_full;
+  logic [SESSIONS-1:0] channel_ended;
+  logic [SESSIONS-1:0] tail_ended;
+
+  assign port_give     = port_valid && rpt_tready;
+  assign port_full     = !channel_give;
+  assign channel_ended = ended_of(channel_beat[BEAT_W-1 -: 8]);
+
+  always_ff @(posedge clk) begin
+    if (channel_valid && port_valid && !port_full && !port_give) begin
+      tail_ended <= channel_ended;
+    end
+  end
+
+  // Candidates for the next head, each from registers, so that rpt_tready
+  // only selects among them
+  logic [SESSIONS-1:0] active_kept;
+  logic [SESSIONS-1:0] active_left;
+  logic                tail_last;
+  logic                channel_last_after;
+  logic                channel_last_empty;
+
+  assign active_kept        = (active_west & ~accept_ended_q) | set_west_q;
+  assign active_left        = active_kept & ~port_ended;
+  assign tail_last          = (|tail_ended) && !(|(active_left & ~tail_ended));
+  assign channel_last_after = (|channel_ended) && !(|(active_left & ~channel_ended));
+  assign channel_last_empty = (|channel_ended) && !(|(active_kept & ~channel_ended));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rpt_tlast <= 1'b0;
+    end else if (port_give) begin
+      rpt_tlast <= port_full ? tail_last : (channel_valid && channel_last_after);
+    end else if (!port_valid && channel_valid) begin
+      rpt_tlast <= channel_last_empty;
+    end
+  end
 
 endmodule

@@ -8,6 +8,7 @@ module cbt_intake
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      cfg_rst_n,
+  input  logic                      port_rst_n,
 
   input  logic                      cmd_valid,
   output logic                      cmd_ready,
@@ -49,7 +50,7 @@ module cbt_intake
       command_valid_q <= 1'b0;
     end else begin
       ready_q         <= 1'b1;
-      command_valid_q <= cmd_valid && ready_q;
+      command_valid_q <= cmd_valid && cmd_ready;
     end
   end
 
@@ -57,7 +58,9 @@ module cbt_intake
     command_q <= cmd_data;
   end
 
-  assign cmd_ready = ready_q;
+  // ready_q resets two edges after rst_n falls. Gating it with the
+  // synchronizer output keeps the port from taking a command at those edges.
+  assign cmd_ready = ready_q && port_rst_n;
 
   logic [31:0] nsid;
   logic [63:0] slba;
