@@ -35,8 +35,8 @@ module cbt_directory (
   input  logic        take_en,        // mark take_leaf as used (with ins_en)
   input  logic [4:0]  take_leaf,
   // removal (pulse; never in the same cycle as wr_en)
-  input  logic        rm_en,          // delete entry rm_index, free its leaf, entries above shift down; entry 0's fence stays 0;
-  input  logic [4:0]  rm_index,       // when only one entry is valid: set its fill to 0 instead
+  input  logic        rm_en,          // delete the entry of physical leaf rm_leaf, free the leaf, entries above shift down; entry 0's fence stays 0;
+  input  logic [4:0]  rm_leaf,        // held from the cycle before rm_en; no entry holds it: no effect; only one entry is valid: set its fill to 0 instead
   // granule
   input  logic [3:0]  cur_level,
   input  logic [3:0]  cur_level_next,
@@ -169,13 +169,34 @@ module cbt_directory (
   logic [DEPTH-1:0] insert_hit;
   logic [DEPTH-1:0] move_up;
   logic [DEPTH-1:0] move_down;
+  logic [DEPTH-1:0] holds_leaf;
+  logic [4:0]       holds_index;
+  logic [4:0]       rm_index;
+  logic             rm_found;
+
+  // Removal entry
+  // The entry that holds the leaf is found a cycle ahead of the removal, and
+  // the entries do not change between the two cycles. A leaf is held by one
+  // valid entry at most.
+  always_comb begin
+    holds_index = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      holds_leaf[k] = valid[k] && (leaf[k] == rm_leaf);
+      holds_index   = holds_index | ({5{holds_leaf[k]}} & 5'(k));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rm_index <= holds_index;
+    rm_found <= |holds_leaf;
+  end
 
   // The insert is taken from ins_en alone, which never comes without
   // wr_en, so that the late pack enables meet in no gate before their
   // fanout.
   assign insert      = ins_en;
-  assign remove      = rm_en && valid[1];
-  assign remove_only = rm_en && !valid[1];
+  assign remove      = rm_en && rm_found && valid[1];
+  assign remove_only = rm_en && rm_found && !valid[1];
 
   // Entry decode
   // The write index is decoded a cycle ahead, so that the pack cycle carries
@@ -317,8 +338,8 @@ module cbt_directory (
       free_map[take_leaf] <= 1'b0;
       free_count          <= free_count - 6'd1;
     end else if (remove) begin
-      free_map[leaf[rm_index]] <= 1'b1;
-      free_count               <= free_count + 6'd1;
+      free_map[rm_leaf] <= 1'b1;
+      free_count        <= free_count + 6'd1;
     end
   end
 

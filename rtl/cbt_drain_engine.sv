@@ -65,9 +65,10 @@ module cbt_drain_engine
   output logic [REGION_W-1:0]               row_floor,
 
   // Leaf removal
+  input  logic                              take_en,
+  input  logic [4:0]                        take_leaf,
   output logic                              remove_request,
   output logic                              remove_live,
-  output logic [UNIT_W-1:0]                 remove_key,
   output logic [4:0]                        remove_leaf,
   input  logic                              remove_ack,
 
@@ -112,7 +113,6 @@ module cbt_drain_engine
   logic              step_half;
   logic              step_final;
   logic              step_floor;
-  logic [UNIT_W-1:0] step_lo;
   logic [4:0]        step_id;
   logic [15:0]       step_fill;
   logic              row0_survived;
@@ -317,7 +317,6 @@ module cbt_drain_engine
       step_row    <= row_now;
       step_final  <= final_now;
       step_floor  <= !fresh;
-      step_lo     <= found_lo;
       step_id     <= found_leaf;
       row_address <= row_address_next;
       step_half   <= !half_free[0];
@@ -430,59 +429,53 @@ module cbt_drain_engine
   end
 
   // Leaf removal requests
-  // Removals are the lowest-priority op, so a few requests are queued. A
-  // merge into a requested leaf makes its request void, and a request that
-  // finds the queue full is dropped: the empty leaf is then removed by a
-  // later drain.
-  localparam int REMOVALS = 4;
+  // Removals are the lowest-priority op, so every leaf that a walk empties
+  // keeps a flag until it is removed. A merge into the leaf clears its flag.
+  // A walk that steps a leaf in the window of its removal flags it again
+  // while it is free, so taking a free leaf clears its flag as well.
+  logic [LEAVES-1:0] removal_flag;
+  logic [LEAVES-1:0] removal_set;
+  logic [LEAVES-1:0] removal_clear;
+  logic [4:0]        removal_first;
 
-  logic [REMOVALS-1:0]             removal_live;
-  logic [REMOVALS-1:0][UNIT_W-1:0] removal_key;
-  logic [REMOVALS-1:0][4:0]        removal_leaf;
-  logic [1:0]                      removal_head;
-  logic [1:0]                      removal_tail;
-  logic [2:0]                      removal_count;
-  logic                            removal_push;
-
-  assign removal_push   = row_load && step_final && emptied && (removal_count != 3'(REMOVALS));
-  assign remove_request = (removal_count != 3'd0);
-  assign remove_key     = removal_key[removal_head];
-
-  // The head's leaf and live bit are registered for the compare of phase 1.
-  // The list changes only at the end of a window and in phase 1 itself.
-  always_ff @(posedge clk) begin
-    remove_live <= removal_live[removal_head];
-    remove_leaf <= removal_leaf[removal_head];
+  always_comb begin
+    for (int p = 0; p < LEAVES; p++) begin
+      removal_set[p]   = row_load && step_final && emptied && (step_id == 5'(p));
+      removal_clear[p] = (merge_done && op_leaf == 5'(p))
+                      || (take_en && take_leaf == 5'(p))
+                      || (remove_ack && remove_leaf == 5'(p));
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
-      removal_head  <= '0;
-      removal_tail  <= '0;
-      removal_count <= '0;
-      removal_live  <= '0;
+      removal_flag   <= '0;
+      remove_request <= 1'b0;
     end else begin
-      for (int i = 0; i < REMOVALS; i++) begin
-        if (merge_done && removal_leaf[i] == op_leaf) begin
-          removal_live[i] <= 1'b0;
-        end
-      end
-      if (removal_push) begin
-        removal_live[removal_tail] <= 1'b1;
-        removal_tail               <= removal_tail + 2'd1;
-      end
-      if (remove_ack && remove_request) begin
-        removal_head <= removal_head + 2'd1;
-      end
-      removal_count <= removal_count + 3'(removal_push) - 3'(remove_ack && remove_request);
+      removal_flag   <= (removal_flag | removal_set) & ~removal_clear;
+      remove_request <= |removal_flag;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (removal_push) begin
-      removal_key[removal_tail]  <= step_lo;
-      removal_leaf[removal_tail] <= step_id;
+  // Lowest flagged leaf
+  always_comb begin
+    removal_first = '0;
+    for (int p = LEAVES - 1; p >= 0; p--) begin
+      if (removal_flag[p]) begin
+        removal_first = 5'(p);
+      end
     end
+  end
+
+  // The flags change only in the last cycles of a window and in phase 1.
+  // The leaf is taken at the window end, as the op select sees the request,
+  // and its flag is registered again for phase 1, after a merge may have
+  // cleared it.
+  always_ff @(posedge clk) begin
+    if (window_end) begin
+      remove_leaf <= removal_first;
+    end
+    remove_live <= removal_flag[remove_leaf];
   end
 
   // ==========================================================================

@@ -32,11 +32,15 @@ module cbt_granule_ctrl
 
   // The directory flags stale leaves one cycle after a level change, so the
   // low-water doubling waits that cycle to avoid a second step.
-  logic settle;
-  logic low_water;
-  logic grow;
+  logic       settle;
+  logic       low_water;
+  logic       grow;
+  logic [1:0] water;
 
-  assign low_water   = (free_count <= 6'(LOW_WATER)) && !rework_needed && !settle;
+  // A rework frees no leaf, so a low-water doubling needs fewer free leaves
+  // than the last one had, unless the free leaves rose above the low water
+  // in between.
+  assign low_water   = (free_count < 6'(water)) && !rework_needed && !settle;
   assign grow        = (level != 4'(MAX_LEVEL)) && (low_water || no_free_leaf);
   assign level_clear = !grow && tree_empty && !drain_busy && (level != 4'd0);
 
@@ -67,6 +71,15 @@ module cbt_granule_ctrl
     level  <= level_next;
     mask   <= mask_next;
     settle <= settle_next;
+  end
+
+  // Low-water mark
+  always_ff @(posedge clk) begin
+    if (!rst_n || clearing || free_count > 6'(LOW_WATER)) begin
+      water <= 2'(LOW_WATER + 1);
+    end else if (grow) begin
+      water <= free_count[1:0];
+    end
   end
 
   // An empty tree still holds its one leaf, which counts as free

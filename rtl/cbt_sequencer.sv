@@ -44,8 +44,6 @@ module cbt_sequencer
   input  logic [UNIT_W-1:0]             walk_key_next,
   input  logic                          remove_request,
   input  logic                          remove_live,
-  input  logic [UNIT_W-1:0]             remove_key,
-  input  logic [4:0]                    remove_leaf,
   output logic                          remove_ack,
   output logic                          op_merge,
   output logic [4:0]                    op_leaf,
@@ -87,7 +85,6 @@ module cbt_sequencer
   output logic                          take_en,
   output logic [4:0]                    take_leaf,
   output logic                          rm_en,
-  output logic [4:0]                    rm_index,
   input  logic [5:0]                    free_count,
   input  logic [4:0]                    free_leaf,
 
@@ -258,9 +255,10 @@ module cbt_sequencer
   end
 
   // Leaf removal for the drain
+  // The directory finds the entry by its physical leaf, so the op's own
+  // search result is not used.
   assign remove_ack = phase[1] && op_valid && op_kind == KIND_REMOVE;
-  assign rm_en      = remove_ack && remove_live && (found_leaf == remove_leaf) && !clearing;
-  assign rm_index   = found_index;
+  assign rm_en      = remove_ack && remove_live && !clearing;
 
   // ==========================================================================
   // Merge controls
@@ -392,9 +390,7 @@ module cbt_sequencer
         op_start <= rework_key;
         op_last  <= rework_key;
       end else if (take_remove) begin
-        op_kind  <= KIND_REMOVE;
-        op_start <= remove_key;
-        op_last  <= remove_key;
+        op_kind <= KIND_REMOVE;
       end
     end
   end
@@ -417,9 +413,6 @@ module cbt_sequencer
       select_round = 1'b1;
     end else if (take_rework) begin
       select_start = rework_key;
-      select_round = 1'b0;
-    end else if (take_remove) begin
-      select_start = remove_key;
       select_round = 1'b0;
     end else begin
       select_start = op_start;

@@ -107,7 +107,6 @@ module cbt_slice
   logic [UNIT_W-1:0] walk_key_next;
   logic              remove_request;
   logic              remove_live;
-  logic [UNIT_W-1:0] remove_key;
   logic [4:0]        remove_leaf;
   logic              remove_ack;
   logic                 drain_read_next;
@@ -163,7 +162,6 @@ module cbt_slice
   logic              take_en;
   logic [4:0]        take_leaf;
   logic              rm_en;
-  logic [4:0]        rm_index;
   logic              rework_needed;
   logic [UNIT_W-1:0] rework_key;
   logic              tree_empty;
@@ -336,8 +334,6 @@ module cbt_slice
     .walk_key_next   (walk_key_next),
     .remove_request  (remove_request),
     .remove_live     (remove_live),
-    .remove_key      (remove_key),
-    .remove_leaf     (remove_leaf),
     .remove_ack      (remove_ack),
     .op_merge        (op_merge),
     .op_leaf         (op_leaf),
@@ -377,7 +373,6 @@ module cbt_slice
     .take_en         (take_en),
     .take_leaf       (take_leaf),
     .rm_en           (rm_en),
-    .rm_index        (rm_index),
     .free_count      (free_count),
     .free_leaf       (free_leaf),
     .cap0            (cap0),
@@ -448,7 +443,7 @@ module cbt_slice
     .take_en        (take_en),
     .take_leaf      (take_leaf),
     .rm_en          (rm_en),
-    .rm_index       (rm_index),
+    .rm_leaf        (remove_leaf),
     .cur_level      (level),
     .cur_level_next (level_next),
     .level_clear    (level_clear),
@@ -541,9 +536,10 @@ module cbt_slice
     .row_clear        (drain_clear),
     .row_split        (drain_split),
     .row_floor        (drain_floor),
+    .take_en          (take_en),
+    .take_leaf        (take_leaf),
     .remove_request   (remove_request),
     .remove_live      (remove_live),
-    .remove_key       (remove_key),
     .remove_leaf      (remove_leaf),
     .remove_ack       (remove_ack),
     .link_valid       (link_valid),
