@@ -182,7 +182,8 @@ A split inserts an entry and shifts the entries above it up by one. A leaf that
 a drain leaves without extents is removed, the entries above it shift down, and
 its physical leaf returns to the free list, unless it is the only leaf. The
 directory changes only in the pack cycle, or in cycle 1 of a window that carries
-no merge, where a leaf that a drain emptied is removed.
+no merge, where a leaf that a drain emptied is removed. The entry to be removed
+is found by comparing its physical leaf against every entry in cycle 0.
 
 5.3 Update pipeline
 -------------------
@@ -269,13 +270,21 @@ slots.
 
 The granule engine holds the slice's granule level. It doubles the granule when
 the free leaves fall to two or fewer and every leaf has been reworked at the
-current level, and when an update needs a free leaf that is not there. Stored leaves are reworked by the merge: whenever the merge
-rewrites a leaf whose ``level`` is below the current one, it rounds all the
-leaf's extents and coalesces them in the same step. In windows with no update
-and no drain, the engine sends a rework step for the lowest entry whose
-``level`` is below the current one through the update pipeline. No engine ever
-holds a copy of a leaf across a window, so no update can be overwritten by an
-engine's old copy.
+current level, and when an update needs a free leaf that is not there.
+
+A rework frees no leaf, so the low-water doubling is taken once for each fall
+of the free leaves. The engine keeps the number of free leaves at its last
+doubling, and doubles again at low water only when fewer leaves are free. Once
+more than two leaves are free, the next fall to two or fewer doubles the
+granule again. Where the writes coalesce at the new granule, the level
+therefore stays where the first doubling put it.
+
+Stored leaves are reworked by the merge. Whenever the merge rewrites a leaf
+whose ``level`` is below the current one, it rounds all the leaf's extents and
+coalesces them in the same step. In windows with no update and no drain, the
+engine sends a rework step for the lowest entry whose ``level`` is below the
+current one through the update pipeline. No engine ever holds a copy of a leaf
+across a window, so no update can be overwritten by an engine's old copy.
 
 5.6 Drain engine and drain link
 -------------------------------
@@ -312,9 +321,17 @@ the engine asks the sequencer for up to two windows without an update, so that
 the walk cannot starve. It asks only with an empty stream buffer, so a stalled
 report port never stops the updates.
 
-A leaf that a walk finds empty is queued for removal in a four-entry list. An
-entry is dropped when a merge rewrites its leaf, and removals go ahead of the
-granule engine's rework steps.
+A leaf that a walk finds empty is marked for removal by a flag of its physical
+leaf, one flag for each of the 32 leaves, so the mark stays however long updates
+hold off the removals. A merge into the leaf clears its flag. A window that
+carries no update, and that the drain engine has not asked to keep free,
+removes the lowest flagged leaf, and removals go ahead of the granule engine's
+rework steps. The walk never waits for a removal.
+
+A walk that reads a leaf in the window of its removal sees the directory from
+before the removal and may flag the leaf again after it is free. Such a flag is
+cleared when a split takes the leaf, or when its removal finds no entry that
+holds the leaf.
 
 The stream buffer holds 32 extents with a valid mask and sends one a cycle on
 the drain link. The walk reads a row only while the buffer has room for 16
