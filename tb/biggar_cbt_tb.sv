@@ -105,8 +105,27 @@ module biggar_cbt_tb;
     .pslverr    (bus.pslverr)
   );
 
+  // --------------------------------------------------------------------------
+  // Ports in reset
+  // --------------------------------------------------------------------------
+
+  cbt_bench bench;
+  int       edges = 0;
+
+  // A run that starts with rst_n already low gives the reset synchronizers
+  // no falling edge, so they take the reset at a clk edge and the ports are
+  // judged from the fourth edge on. Every later assertion of rst_n acts at
+  // once, and no port may complete a transfer at an edge at which it is low.
+  always @(posedge clk) if (edges < 4) edges <= edges + 1;
+
+  assert property (@(posedge clk) disable iff (edges < 4) !rst_n |-> !bus.cmd_ready && !bus.rpt_tvalid)
+    else begin
+      bench.model.now = $realtime;
+      bench.model.fail($sformatf("cmd_ready %0b and rpt_tvalid %0b at a clk edge with rst_n low (Interface 8.1)",
+                                 $sampled(bus.cmd_ready), $sampled(bus.rpt_tvalid)));
+    end
+
   initial begin
-    cbt_bench bench;
     bench = new(bus);
     bench.run();
   end

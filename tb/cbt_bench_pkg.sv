@@ -24,6 +24,9 @@ package cbt_bench_pkg;
   localparam int        O_BUSY    = 'h1C;
   localparam bit [31:0] ID_VALUE  = 32'h4342_5401;
 
+  // Beats held between the hub and the report port
+  localparam int        STATION_BEATS = 4;
+
   // Roles of planned units
   localparam int        ROLE_OLD  = 0;
   localparam int        ROLE_NEW  = 1;
@@ -118,6 +121,12 @@ package cbt_bench_pkg;
     bit         stall_last = 1'b0;
     real        last_sample = 0.0;
 
+    // Report port beat timing
+    real        offer_time = 0.0;
+    real        fixed_after = -1.0e9;
+    real        empty_edge = -1.0e9;
+    real        taken_edges[$];
+
     // Reset history
     real        rst_fall[$];
     real        rst_rise[$];
@@ -136,6 +145,7 @@ package cbt_bench_pkg;
 
     // Drains started by the bench
     bit         level_reads = 1'b1;
+    real        drain_access_ns = 0.0;
     bit         drain_busy[8];
     int         running = 0;
     drain_rec   group_rec[8];
@@ -473,7 +483,16 @@ package cbt_bench_pkg;
       // Acknowledge loaded at this edge
       if (vif.ack_valid) model.on_ack(vif.ack_tag, vif.ack_status, cycle, edge_time);
 
-      // Report port
+      // Report port. The channel and west strip stations hold four beats
+      // between the hub and the port, and a beat that finds the port empty
+      // entered them at this edge, so its rpt_tlast was fixed no earlier
+      // than the later of these two edges.
+      if (vif.rpt_tvalid && !stalled) begin
+        offer_time = edge_time;
+        fixed_after = empty_edge;
+        if (taken_edges.size() == STATION_BEATS && taken_edges[0] > fixed_after) fixed_after = taken_edges[0];
+      end
+      if (!vif.rpt_tvalid) empty_edge = edge_time;
       if (stalled && !reset_since) begin
         if (!vif.rpt_tvalid) model.fail("rpt_tvalid fell before the beat was accepted (Interface 3.4)");
         else if (vif.rpt_tdata != stall_data || vif.rpt_tkeep != stall_keep || vif.rpt_tuser != stall_user || vif.rpt_tlast != stall_last)
@@ -484,7 +503,11 @@ package cbt_bench_pkg;
       stall_keep = vif.rpt_tkeep;
       stall_user = vif.rpt_tuser;
       stall_last = vif.rpt_tlast;
-      if (vif.rpt_tvalid && vif.rpt_tready) model.on_beat(vif.rpt_tdata, vif.rpt_tkeep, vif.rpt_tuser, vif.rpt_tlast, cycle + 1);
+      if (vif.rpt_tvalid && vif.rpt_tready) begin
+        model.on_beat(vif.rpt_tdata, vif.rpt_tkeep, vif.rpt_tuser, vif.rpt_tlast, cycle + 1, offer_time, fixed_after);
+        taken_edges.push_back(edge_time + period);
+        if (taken_edges.size() > STATION_BEATS) void'(taken_edges.pop_front());
+      end
     endfunction
 
     task cycle_loop();
@@ -925,6 +948,7 @@ package cbt_bench_pkg;
       r = model.drain_prepare(s, limit, level, $realtime);
       apb_access(1'b1, ra(s, O_DRAIN), {24'd0, limit}, rdata, err, aborted, tb, te);
       model.now = $realtime;
+      drain_access_ns = te - tb;
       if (aborted) begin
         if (r != null) r.lenient = 1'b1;
         err = 1'b1;
@@ -1159,8 +1183,8 @@ package cbt_bench_pkg;
               end
             join_none
           end
-          // A DRAIN write does not complete while the port holds a beat with
-          // rpt_tlast, so the hold also ends when a request takes too long.
+          // The hold also ends when a request takes too long, so that one
+          // write held up by the port cannot stall the group.
           while (requested < $countones(mask) && cycle - since < 200) @(posedge vif.clk);
           ready_mode = mode;
           wait fork;
@@ -2282,7 +2306,7 @@ package cbt_bench_pkg;
       drain_rec ra2;
       bit [7:0] g;
       bit err;
-      watchdog_cycles = 33000;
+      watchdog_cycles = 48000;
       setup_all(8'd2);
       read_width();
 
@@ -2435,6 +2459,87 @@ package cbt_bench_pkg;
 
       // Leaves of 16 and 32 extents in both halves of the directory
       fill_orders(8'hFF, "fill orders");
+
+      // Leaves emptied by a drain while updates run in other leaves
+      emptied_leaves(1, "emptied leaves");
+    endtask
+
+    // Ascending single units two apart, sixteen at each generation, leave a
+    // leaf of 16 extents for each generation and 32 extents in the top leaf,
+    // 23 leaves in all. Writes to the top 48 units then rewrite the top two
+    // leaves in every window while a drain up to the twentieth generation
+    // empties the twenty lowest leaves. Every emptied leaf must be removed
+    // and returned to the free list (Specification 5.2), which leaves 29
+    // free once the writes have stopped.
+    task emptied_leaves(int s, string where);
+      localparam int GROUPS  = 24;
+      localparam int ROWS    = 16;
+      localparam int DRAINED = 20;
+      localparam int TOP     = 48;
+      bit [7:0]  first_gen;
+      bit [31:0] stat;
+      int        level;
+      drain_rec  r;
+      bit        err;
+      bit        writing;
+
+      // One generation a group, 4 KiB LBAs
+      model.unsettle(s);
+      cycles(14);
+      setup_session(s, model.ss[s].nsid, 1'b1, model.ss[s].gen, 1'b1);
+      first_gen = model.ss[s].gen + 8'd1;
+      for (int g = 0; g < GROUPS; g++) begin
+        set_gen(s, first_gen + 8'(g), err);
+        for (int k = 0; k < ROWS; k++) begin
+          push_write(s, 2 * longint'(ROWS * g + k), 2 * longint'(ROWS * g + k), 1'b1);
+          wait_direct_queue();
+          cycles(window);
+        end
+      end
+      wait_quiet(500);
+      read_level(s, level, stat);
+      expect_true(level == 0 && stat[5:0] == 6'd9,
+                  $sformatf("%s: session %0d at level %0d with %0d free leaves after %0d ascending units, expected 0 and 9 (Specification 5.4)",
+                            where, s, level, stat[5:0], GROUPS * ROWS));
+      set_gen(s, first_gen + 8'(GROUPS), err);
+
+      // Writes to the top two leaves around a drain of the twenty lowest
+      writing = 1'b1;
+      fork
+        while (writing) begin
+          longint unit;
+          unit = 2 * longint'(ROWS * GROUPS - TOP + $urandom_range(TOP - 1));
+          push_write(s, unit, unit);
+          wait_direct_queue();
+          cycles(window - 1);
+        end
+        begin
+          cycles(200);
+          drain_busy[s] = 1'b1;
+          drain_start(s, first_gen + 8'(DRAINED - 1), r, err);
+          if (r != null && !err) drain_finish(r, 5000);
+          drain_busy[s] = 1'b0;
+          cycles(1000);
+          writing = 1'b0;
+        end
+      join
+      expect_true(r != null && r.ended && r.extents == ROWS * DRAINED,
+                  $sformatf("%s: session %0d sent %0d extents up to generation %0d, expected %0d (Interface 6.5)",
+                            where, s, r == null ? -1 : r.extents, first_gen + 8'(DRAINED - 1), ROWS * DRAINED));
+      model.isolated_check(r, where);
+
+      // Free leaves once the writes have stopped
+      wait_quiet(2000);
+      read_level(s, level, stat);
+      $display("%s: session %0d at level %0d with %0d free leaves after the drain", where, s, level, stat[5:0]);
+      expect_true(stat[5:0] == 6'd29,
+                  $sformatf("%s: session %0d has %0d free leaves once the writes stopped, after a drain emptied %0d of its 23 leaves, expected 29 (Specification 5.2)",
+                            where, s, stat[5:0], DRAINED));
+
+      drain_now(s);
+      expect_true(model.pending_units(s) == 0,
+                  $sformatf("%s: session %0d holds %0d written units after the full drain (Interface 6.5)", where, s, model.pending_units(s)));
+      check_empty_stat(s, where);
     endtask
 
     // ========================================================================
@@ -2445,7 +2550,7 @@ package cbt_bench_pkg;
       drain_rec r;
       bit err;
       int dirty;
-      watchdog_cycles = 16000;
+      watchdog_cycles = 19000;
       setup_all(8'd0);
       read_width();
 
@@ -2502,6 +2607,9 @@ package cbt_bench_pkg;
 
       // Short drains and an empty one held behind a long drain
       held_ends("held ends");
+
+      // DRAIN writes while an end marker with rpt_tlast waits at the port
+      drain_beside_held_end("beside a held end");
     endtask
 
     // With the port held, the beats of session 2 fill the port register and
@@ -2567,6 +2675,112 @@ package cbt_bench_pkg;
         rd(ra(s, O_DRAIN), data);
         expect_true(data[8] == 1'b0, $sformatf("%s: DRAIN bit 8 of session %0d set after its end marker was accepted (Interface 4.2)", where, s));
       end
+    endtask
+
+    // Session 1 drains nothing, so its end marker alone waits at the held
+    // port with rpt_tlast set. Sessions 2 and 0 are then asked to drain. An
+    // undisturbed access takes 2 to 8 pclk cycles through the synchronizers
+    // of both directions, and nothing in a DRAIN write waits on the report
+    // port, so each write must complete within twice the slowest of them.
+    // A write still open at three times that bound releases the port, so
+    // that the reports can be checked all the same.
+    task drain_beside_held_end(string where);
+      localparam int DRAIN_PCLK = 16;
+      localparam int COUNT      = 10;
+      int        order[2];
+      drain_rec  held;
+      drain_rec  r[2];
+      bit        held_err;
+      bit        writing;
+      bit        released;
+      bit [31:0] data;
+      int        waited;
+
+      // Sessions 0 to 2 at generation 1 with 4 KiB LBAs, ten extents in session 2
+      foreach (flow[s]) flow[s].mode = 0;
+      for (int s = 0; s < 3; s++) model.unsettle(s);
+      cycles(14);
+      for (int s = 0; s < 3; s++) setup_session(s, model.ss[s].nsid, 1'b1, 8'd1, 1'b1);
+      for (int k = 0; k < COUNT; k++) paced_write(2, 64'h7_0000 + 4 * longint'(k), 64'h7_0000 + 4 * longint'(k));
+      wait_quiet();
+
+      // End marker of session 1 held at the port
+      ready_mode = 2;
+      for (int s = 0; s < 3; s++) drain_busy[s] = 1'b1;
+      drain_start(1, 8'd1, held, held_err);
+      waited = 0;
+      do begin
+        @(posedge vif.clk);
+        #(period * 0.5);
+        waited++;
+      end while (!(vif.rpt_tvalid && vif.rpt_tuser[3] && vif.rpt_tuser[2:0] == 3'd1) && waited < 100);
+      expect_true(waited < 100 && vif.rpt_tlast,
+                  $sformatf("%s: the end marker of session 1 was not presented with rpt_tlast at the held port (Interface 3.4)", where));
+      cycles(300);
+
+      // Sessions 2 and 0 under the held port
+      order = '{2, 0};
+      released = 1'b0;
+      writing = 1'b1;
+      fork
+        begin
+          for (int i = 0; i < 2; i++) begin
+            bit err;
+            bit held_port;
+            int spent;
+            held_port = !released;
+            drain_start(order[i], 8'd1, r[i], err);
+            spent = int'((drain_access_ns + 1.0) / 10.0) - 1;
+            $display("%s: DRAIN write of session %0d took %0d pclk cycles in its access phase%s", where, order[i], spent,
+                     held_port ? " with the port held" : "");
+            expect_true(!held_port || spent <= DRAIN_PCLK,
+                        $sformatf("%s: DRAIN write of session %0d took %0d pclk cycles in its access phase while an end marker with rpt_tlast waited at the port, limit %0d (Interface 4.3, 7)",
+                                  where, order[i], spent, DRAIN_PCLK));
+            if (err) r[i] = null;
+          end
+          writing = 1'b0;
+        end
+        begin
+          int open;
+          open = 0;
+          while (writing) begin
+            @(posedge vif.pclk);
+            open = (vif.psel && vif.penable) ? open + 1 : 0;
+            if (open > 3 * DRAIN_PCLK && !released) begin
+              released = 1'b1;
+              ready_mode = 0;
+            end
+          end
+        end
+      join
+
+      // All three drains active beside each other
+      if (!released) begin
+        cycles(40);
+        rd(A_STATUS, data);
+        expect_true(data[10:8] == 3'b111,
+                    $sformatf("%s: STATUS reads %08h with the port held, expected the drains of sessions 0, 1 and 2 active (Interface 4.2, 7)",
+                              where, data));
+      end
+
+      // Reports once the port is released
+      ready_mode = 0;
+      if (held != null && !held_err) drain_finish(held, 3000);
+      for (int i = 0; i < 2; i++) if (r[i] != null) drain_finish(r[i], 3000);
+      for (int s = 0; s < 3; s++) drain_busy[s] = 1'b0;
+      expect_true(held != null && held.ended && held.extents == 0,
+                  $sformatf("%s: drain of session 1 sent %0d extents before its end marker, expected none (Interface 6.5)",
+                            where, held == null ? -1 : held.extents));
+      for (int i = 0; i < 2; i++) begin
+        int expected;
+        expected = (order[i] == 2) ? COUNT : 0;
+        expect_true(r[i] != null && r[i].ended && r[i].extents == expected,
+                    $sformatf("%s: drain of session %0d sent %0d extents before its end marker, expected %0d (Interface 6.5, 7)",
+                              where, order[i], r[i] == null ? -1 : r[i].extents, expected));
+        model.isolated_check(r[i], where);
+      end
+      expect_true(model.pending_units(2) == 0,
+                  $sformatf("%s: session 2 holds %0d written units after its drain (Interface 6.5)", where, model.pending_units(2)));
     endtask
 
     // ========================================================================
@@ -2812,7 +3026,7 @@ package cbt_bench_pkg;
       longint updates;
       longint busy;
       int guard;
-      watchdog_cycles = 60000;
+      watchdog_cycles = 72000;
       setup_all(8'd0);
       read_width();
 
@@ -2885,6 +3099,50 @@ package cbt_bench_pkg;
 
       // Rounding cut at a fence after a doubling
       fence_rounding(8'hFF, "fence rounding");
+
+      // One doubling for writes that coalesce at two units
+      single_doubling(0, "single doubling");
+    endtask
+
+    // Single units two apart, written in ascending order, use a leaf for
+    // every 16 until two leaves are free, where the granule doubles. At two
+    // units each later write abuts its neighbour and takes no leaf, so the
+    // free leaves stay at two and the level must stay at 1 through the
+    // writes and the idle time after them (Specification 5.5).
+    task single_doubling(int s, string where);
+      localparam int     COUNT = 560;
+      localparam int     GAP   = 8;
+      localparam longint FIRST = 7000;
+      localparam int     READS = 2;
+      bit [31:0] stat;
+      int        level;
+
+      // One session with 4 KiB LBAs
+      model.unsettle(s);
+      cycles(14);
+      setup_session(s, model.ss[s].nsid, 1'b1, model.ss[s].gen, 1'b1);
+      for (int j = 0; j < COUNT; j++) begin
+        push_write(s, FIRST + 2 * longint'(j), FIRST + 2 * longint'(j), 1'b1);
+        wait_direct_queue();
+        cycles(GAP - 1);
+      end
+      wait_quiet();
+
+      // Level at the end of the writes and through the idle time
+      for (int k = 0; k <= READS; k++) begin
+        if (k > 0) cycles(1000);
+        read_level(s, level, stat);
+        $display("%s: session %0d at level %0d with %0d free leaves, %0d cycles after %0d writes", where, s, level, stat[5:0],
+                 1000 * k, COUNT);
+        expect_true(level == 1 && stat[5:0] == 6'd2,
+                    $sformatf("%s: session %0d at granule level %0d with %0d free leaves %0d cycles after %0d units two apart, expected level 1 with 2 free (Interface 6.2, Specification 5.5)",
+                              where, s, level, stat[5:0], 1000 * k, COUNT));
+      end
+
+      drain_now(s);
+      expect_true(model.pending_units(s) == 0,
+                  $sformatf("%s: session %0d holds %0d written units after the full drain (Interface 6.5)", where, s, model.pending_units(s)));
+      check_empty_stat(s, where);
     endtask
 
     // ========================================================================
@@ -2941,7 +3199,7 @@ package cbt_bench_pkg;
       bit [31:0] data;
       bit [7:0] value;
       real step;
-      watchdog_cycles = 24000;
+      watchdog_cycles = 30000;
       setup_all(8'd3);
       read_width();
 
@@ -3014,8 +3272,64 @@ package cbt_bench_pkg;
         rd(ra(3, O_DRAIN), data);
         after_clk_reset($sformatf("drain sweep %0d", k), 8'b0000_1000);
       end
+
+      // Reset between two edges with both ports busy
+      reset_at_open_ports("rst_n at open ports");
       stop_traffic();
       drain_groups(8'hFF, 8'd0, 1'b0);
+    endtask
+
+    // A command is offered in every cycle and a beat of session 0 waits at
+    // the held report port when rst_n falls between two clk edges, at a
+    // different point of the cycle each round. The assertion in the
+    // testbench top checks both ports at every edge of the reset.
+    task reset_at_open_ports(string where);
+      localparam int ROUNDS = 6;
+      drain_rec r;
+      bit       err;
+      int       waited;
+      int       errors;
+      stop_traffic();
+      foreach (flow[s]) flow[s].mode = 0;
+      errors = model.errors;
+      for (int k = 0; k < ROUNDS; k++) begin
+        // A newer generation, so that the mark of the last reset absorbs none of the writes
+        bump_gen(0);
+        for (int j = 0; j < 8; j++) push_write(0, 64'h9_0000 + 4 * longint'(j), 64'h9_0000 + 4 * longint'(j), 1'b1);
+        wait_quiet();
+
+        // Beat held at the port, commands on every cycle
+        ready_mode = 2;
+        drain_busy[0] = 1'b1;
+        drain_start(0, model.ss[0].gen, r, err);
+        fill_pct = 100;
+        traffic = 1'b1;
+        waited = 0;
+        do begin
+          @(posedge vif.clk);
+          #(period * 0.5);
+          waited++;
+        end while (!vif.rpt_tvalid && waited < 200);
+        expect_true(vif.rpt_tvalid && vif.cmd_ready && vif.cmd_valid,
+                    $sformatf("%s: round %0d found rpt_tvalid %0b, cmd_valid %0b and cmd_ready %0b before the reset, expected all high",
+                              where, k, vif.rpt_tvalid, vif.cmd_valid, vif.cmd_ready));
+
+        // rst_n for four cycles from a point inside the cycle
+        @(posedge vif.clk);
+        #((real'(k) + 0.3) * period / real'(ROUNDS));
+        vif.rst_n = 1'b0;
+        #(4.0 * period + 0.01);
+        vif.rst_n = 1'b1;
+        cycles(30);
+
+        traffic = 1'b0;
+        fill_pct = 0;
+        ready_mode = 0;
+        if (r != null && !err) drain_finish(r, 100);
+        drain_busy[0] = 1'b0;
+        wait_quiet();
+      end
+      $display("%s: %0d failures over %0d resets", where, model.errors - errors, ROUNDS);
     endtask
 
     // Sessions 0, 1 and 3 drain 48 extents each, 0 and 3 through the

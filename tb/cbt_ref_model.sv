@@ -892,7 +892,14 @@ package cbt_ref_model;
       end
     endfunction
 
-    function void on_beat(bit [127:0] data, bit [15:0] keep, bit [7:0] user, bit last, longint cycle);
+    // A beat keeps the rpt_tlast with which it was presented, and a drain
+    // that becomes active while the beat waits is ended by a later rpt_tlast.
+    // The flag may have been fixed before the beat reached the port, though
+    // not before fixed_after, which the bench takes from the stations ahead
+    // of the port. Only drains whose DRAIN write completed by then must clear
+    // it, and only drains requested before the beat was offered may.
+    function void on_beat(bit [127:0] data, bit [15:0] keep, bit [7:0] user, bit last, longint cycle,
+                          real offered, real fixed_after);
       int kind[2];
       int sess[2];
       bit ends[SESSIONS];
@@ -947,13 +954,14 @@ package cbt_ref_model;
       others_possible = 0;
       for (int i = 0; i < SESSIONS; i++) begin
         if (ss[i].drain == null || ends[i]) continue;
-        if (ss[i].drain.confirmed && ss[i].drain.t_end <= now) others_certain = 1;
-        else others_possible = 1;
+        if (ss[i].drain.confirmed && ss[i].drain.t_end <= fixed_after) others_certain = 1;
+        else if (ss[i].drain.t_prepare <= offered) others_possible = 1;
       end
       if (!any_end && last) fail("rpt_tlast on a beat without an end marker (Interface 3.4)");
-      if (any_end && last && others_certain) fail("rpt_tlast set while another drain is active (Interface 3.4)");
+      if (any_end && last && others_certain)
+        fail("rpt_tlast set while another drain was active before the beat was presented (Interface 3.4)");
       if (any_end && !last && !others_certain && !others_possible)
-        fail("rpt_tlast clear on the end marker of the last active drain (Interface 3.4)");
+        fail("rpt_tlast clear on an end marker presented with no other drain active (Interface 3.4)");
     endfunction
 
     // ------------------------------------------------------------------------
