@@ -199,7 +199,9 @@ zero.
 Register     Bits    Reset  Field
 ============ ======= ====== ================================================================
 ``STATUS``   0       0      ``clk`` domain out of reset (synchronized into ``pclk``)
-``STATUS``   15:8    0      drain active, one bit per session
+``STATUS``   15:8    0      drain active, one bit per session. Set when the ``DRAIN`` write
+                            completes, and clear at most 4 ``pclk`` cycles after the end
+                            marker is accepted
 ``CTRL``     0       0      ``enable``: write 1 to enable the session, 0 to disable it
 ``CTRL``     1       0      ``lba_4k``: LBA size is 4096 bytes when set, else 512 bytes
 ``CTRL``     8       0      ``active``: the session matches commands (read only)
@@ -227,7 +229,7 @@ of cycles per update while the queue is not empty.
 
 An access completes with ``pslverr`` set, and has no effect, in these cases:
 
-- any register but ``ID`` and ``STATUS`` when the ``clk`` domain is in reset at
+- any address but ``ID`` and ``STATUS`` when the ``clk`` domain is in reset at
   the moment the bridge would perform the access there. An access that the
   ``clk`` side has already performed completes without error and keeps its
   effect, even if a ``clk`` reset follows before ``pready``;
@@ -315,8 +317,8 @@ slot. The queue never stalls the command port.
 Each session has a wholly-dirty mark with a generation. The mark is raised by a
 write that is dropped (full queue, no free leaf at the largest granule, or
 beyond the tracked space) and by the end of a ``clk`` reset while the session is
-enabled. Raising it sets it and makes its generation the newer of its own and
-the session's current generation.
+enabled. Raising a clear mark gives it the session's current generation.
+Raising a set mark gives it the newer of its own and the current generation.
 
 While the mark is set, a write whose generation is at or below the mark's is
 absorbed by it and acknowledged ``DIRTY``. A write of a newer generation is
@@ -351,7 +353,7 @@ than the whole-namespace extent come in strictly ascending, non-overlapping
 order of start unit.
 
 Each slice sends at most one extent per cycle. The report port carries up to two
-extents per cycle from any slices.
+extents per cycle from two different slices.
 
 6.6 Disabling a session
 -----------------------
@@ -360,9 +362,10 @@ Writing 0 to ``CTRL.enable``, or a ``presetn`` reset, disables the session. The
 session stops matching at once, and its slice clears its directory, queue,
 wholly-dirty mark and granule. A drain in progress ends with its end transfer;
 extents that it has already sent stay valid. ``CTRL.clearing`` is set until the
-clearing has finished. A write of 1 to ``CTRL.enable`` during the clearing is
-kept and takes effect once the clearing has finished, and ``CTRL.active`` then
-rises.
+clearing has finished. The clearing finishes once a drain in progress has ended
+(section 9), so a stalled report port can keep ``CTRL.clearing`` set. A write
+of 1 to ``CTRL.enable`` during the clearing is kept and takes effect once the
+clearing has finished, and ``CTRL.active`` then rises.
 
 7. Requests That Meet
 =====================
@@ -482,6 +485,8 @@ Port            Dir   Width Description
 ``fto_data``    out   64    feedthrough output extent
 =============== ===== ===== ==================================================================
 
+``rst_n`` and ``cfg_rst_n`` are held low for at least 4 edges.
+
 The drain link and the feedthrough each leave the slice from a two-entry
 buffer with a registered ready. The feedthrough buffer runs from ``fti_*`` to
 ``fto_*`` and has no other function. The drain port buffer takes the drain
@@ -527,4 +532,5 @@ edge of the reset until it ends, ``fti_ready`` is high and a transfer taken at
 The slice registers that ``ctl_addr`` selects are ``CTRL`` (0), ``GEN`` (2),
 ``DRAIN`` (3), ``STAT`` (4), ``UPDATES`` (6) and ``BUSY`` (7), with the fields
 of section 4.2 that the slice holds. ``NSID`` and ``CTRL.lba_4k`` are held in
-the top.
+the top. ``ctl_valid`` is high for one edge per access, and accesses are at
+least 4 edges apart.

@@ -130,11 +130,11 @@ the head of the queue.
 ---------------
 
 Each link ends in a two-entry receive buffer in the hub. A round-robin arbiter
-takes up to two transfers a cycle from different links, or two consecutive
-transfers of one link, into a two-lane beat. The beat passes one station in the
-hub and one in the west strip, each a two-entry buffer with a registered ready,
-before the report port register. A bit per session records an active drain from
-the ``DRAIN`` write until its end marker is accepted, and gives ``rpt_tlast``.
+takes up to two transfers a cycle, from two different links, into a two-lane
+beat. The beat passes one station in the hub and one in the west strip, each a
+two-entry buffer with a registered ready, before the report port register. A
+bit per session records an active drain from the ``DRAIN`` write until its end
+marker is accepted, and gives ``rpt_tlast``.
 
 5. Tracker Slice
 ================
