@@ -136,15 +136,15 @@ the head of the queue.
 ---------------
 
 Each link ends in a two-entry receive buffer in the hub. A round-robin arbiter
-takes up to two transfers a cycle from different links, or two consecutive
-transfers of one link, into a two-lane beat. The beat passes a station at the
-hub's south end and one in the report channel, each a two-entry buffer with a
-registered ready, before the report port register in the west strip, which is a
-buffer of the same kind. A bit per session in the hub records an active drain
-from the ``DRAIN`` write until its end marker is accepted, for ``STATUS`` and
-for refusing a second ``DRAIN`` write. A copy of these bits in the west strip
-decides ``rpt_tlast`` at the edge at which a beat becomes the head of the port
-register, and the port register then holds it with the beat.
+takes up to two transfers a cycle, from two different links, into a two-lane
+beat. The beat passes a station at the hub's south end and one in the report
+channel, each a two-entry buffer with a registered ready, before the report
+port register in the west strip, which is a buffer of the same kind. A bit per
+session in the hub records an active drain from the ``DRAIN`` write until its
+end marker is accepted, for ``STATUS`` and for refusing a second ``DRAIN``
+write. A copy of these bits in the west strip decides ``rpt_tlast`` at the
+edge at which a beat becomes the head of the port register, and the port
+register then holds it with the beat.
 
 5. Tracker Slice
 ================
