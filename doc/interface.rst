@@ -401,9 +401,14 @@ two sessions with one namespace ID               the lowest numbered active sess
 ``NSID`` or ``CTRL.lba_4k`` written while         commands matched before the write began use
 enabled                                          the old value, those accepted after it
                                                  completed use the new one. Otherwise either
+``CTRL.enable`` written 1 while disabled and not  commands accepted after the write completed
+clearing                                         match the session, those accepted before it
+                                                 began do not. Otherwise either. A write
+                                                 during a clearing takes effect when the
+                                                 clearing has finished (section 6.6)
 ``DRAIN`` written while that drain is active      ``pslverr``, no effect
-register access while the ``clk`` domain is in   ``pslverr``, no effect (``ID`` and ``STATUS``
-reset                                            excepted)
+access while the ``clk`` domain is in reset      ``pslverr``, no effect (``ID`` and ``STATUS``
+                                                 excepted)
 two drains of different sessions                 interleaved on the report port, each session
                                                  in order with its own end marker
 ================================================ =============================================
