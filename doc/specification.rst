@@ -330,8 +330,9 @@ rework steps. The walk never waits for a removal.
 
 A walk that reads a leaf in the window of its removal sees the directory from
 before the removal and may flag the leaf again after it is free. Such a flag is
-cleared when a split takes the leaf, or when its removal finds no entry that
-holds the leaf.
+cleared when its removal finds no entry that holds the leaf, or earlier, while
+the leaf is the lowest free leaf. A split takes only that leaf, and the
+directory names it at least a cycle before, so no split takes a flagged leaf.
 
 The stream buffer holds 32 extents with a valid mask and sends one a cycle on
 the drain link. The walk reads a row only while the buffer has room for 16

@@ -46,6 +46,7 @@ module cbt_directory (
   output logic        empty,          // registered: one valid entry and its fill is 0
   output logic [5:0]  free_count,     // registered
   output logic [4:0]  free_leaf,      // registered: lowest free physical leaf
+  output logic        free_any,       // registered with free_leaf: a leaf was free
   output logic [5:0]  entries         // number of valid entries
 );
 
@@ -401,10 +402,12 @@ module cbt_directory (
       rework_needed <= 1'b0;
       empty         <= 1'b1;
       free_leaf     <= 5'd1;
+      free_any      <= 1'b1;
     end else begin
       rework_needed <= |stale;
       empty         <= !valid[1] && (fill[0] == 6'd0);
       free_leaf     <= lowest_free;
+      free_any      <= |free_map;
     end
   end
 

@@ -65,8 +65,8 @@ module cbt_drain_engine
   output logic [REGION_W-1:0]               row_floor,
 
   // Leaf removal
-  input  logic                              take_en,
-  input  logic [4:0]                        take_leaf,
+  input  logic [4:0]                        free_leaf,
+  input  logic                              free_any,
   output logic                              remove_request,
   output logic                              remove_live,
   output logic [4:0]                        remove_leaf,
@@ -430,9 +430,13 @@ module cbt_drain_engine
 
   // Leaf removal requests
   // Removals are the lowest-priority op, so every leaf that a walk empties
-  // keeps a flag until it is removed. A merge into the leaf clears its flag.
-  // A walk that steps a leaf in the window of its removal flags it again
-  // while it is free, so taking a free leaf clears its flag as well.
+  // keeps a flag until it is removed. A merge op on the leaf clears the flag
+  // at the window end, where its pack would. A merge into an empty leaf
+  // never waits for a free leaf, so the pack always follows.
+  // A walk that reads a leaf in the window of its removal flags it again
+  // after it is free. The lowest free leaf therefore has its flag cleared,
+  // since the directory names it a cycle before a split can take it.
+  // All terms come from registers, to keep off the late pack enables.
   logic [LEAVES-1:0] removal_flag;
   logic [LEAVES-1:0] removal_set;
   logic [LEAVES-1:0] removal_clear;
@@ -441,8 +445,8 @@ module cbt_drain_engine
   always_comb begin
     for (int p = 0; p < LEAVES; p++) begin
       removal_set[p]   = row_load && step_final && emptied && (step_id == 5'(p));
-      removal_clear[p] = (merge_done && op_leaf == 5'(p))
-                      || (take_en && take_leaf == 5'(p))
+      removal_clear[p] = (window_end && op_merge && op_leaf == 5'(p))
+                      || (free_any && free_leaf == 5'(p))
                       || (remove_ack && remove_leaf == 5'(p));
     end
   end
@@ -467,10 +471,9 @@ module cbt_drain_engine
     end
   end
 
-  // The flags change only in the last cycles of a window and in phase 1.
   // The leaf is taken at the window end, as the op select sees the request,
-  // and its flag is registered again for phase 1, after a merge may have
-  // cleared it.
+  // and its flag is registered again for phase 1, after the merge of the
+  // window end may have cleared it. A removal never takes an unflagged leaf.
   always_ff @(posedge clk) begin
     if (window_end) begin
       remove_leaf <= removal_first;

@@ -167,6 +167,7 @@ module cbt_slice
   logic              tree_empty;
   logic [5:0]        free_count;
   logic [4:0]        free_leaf;
+  logic              free_any;
 
   // Merge
   logic                   cap0;
@@ -452,6 +453,7 @@ module cbt_slice
     .empty          (tree_empty),
     .free_count     (free_count),
     .free_leaf      (free_leaf),
+    .free_any       (free_any),
     .entries        (entries)
   );
 
@@ -536,8 +538,8 @@ module cbt_slice
     .row_clear        (drain_clear),
     .row_split        (drain_split),
     .row_floor        (drain_floor),
-    .take_en          (take_en),
-    .take_leaf        (take_leaf),
+    .free_leaf        (free_leaf),
+    .free_any         (free_any),
     .remove_request   (remove_request),
     .remove_live      (remove_live),
     .remove_leaf      (remove_leaf),
