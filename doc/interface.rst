@@ -216,7 +216,9 @@ Register     Bits    Reset  Field
 ``GEN``      7:0     0      current generation
 ``DRAIN``    7:0     0      write: start a drain up to this generation. read: last tag written
 ``DRAIN``    8       0      drain in progress in the drain engine (read only, section 9)
-``STAT``     5:0     32     free leaves
+``STAT``     5:0     32     free leaves, 32 while the slice holds no extent, once the leaves
+                            that a drain emptied have been removed (one in each window
+                            without an update, Specification section 5.6)
 ``STAT``     11:8    0      granule level ``g``: the granule is ``2**g`` units (0 to 8)
 ``STAT``     16      0      wholly-dirty mark set
 ``STAT``     31:24   0      generation of the wholly-dirty mark
