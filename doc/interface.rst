@@ -299,7 +299,10 @@ the queue.
 -----------
 
 The granule starts at one unit (4 KiB). When the free leaves of a slice fall to
-two or fewer, the granule is doubled, up to 256 units (1 MiB). A new granule
+two or fewer, the granule is doubled, up to 256 units (1 MiB). It is doubled
+again only when the free leaves fall further, or when an update needs a leaf
+that is not there (below), and a fall to two or fewer after more than two
+leaves were free doubles it once more. A new granule
 applies at once to updates merged after it. Stored extents are rounded outward
 to the granule, within their leaf's key range, and coalesced whenever their leaf
 is rewritten. An extent rounded at a granule above one unit, or made from a
