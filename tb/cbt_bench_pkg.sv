@@ -2329,13 +2329,12 @@ package cbt_bench_pkg;
       begin
         int mixed;
         mixed = model.mixed_beats;
-        fork
-          drain(1, model.ss[1].gen, ra1);
-          begin
-            cycles(2);
-            drain(2, model.ss[2].gen, ra2);
-          end
-        join
+
+        // The port is held until both DRAIN writes have completed. With the
+        // port open, drain 1 ends before the first beat of drain 2 arrives.
+        drain_group(8'b0000_0110, 8'd0);
+        ra1 = group_rec[1];
+        ra2 = group_rec[2];
         expect_true(ra1 != null && ra1.extents == 80 && ra2 != null && ra2.extents == 80,
                     "interleaved drains did not report 80 extents each");
         if (ra1 != null && ra2 != null)
