@@ -1183,8 +1183,9 @@ package cbt_bench_pkg;
               end
             join_none
           end
-          // The hold also ends when a request takes too long, so that one
-          // write held up by the port cannot stall the group.
+          // The hold also ends when a request takes too long, so that a
+          // DRAIN write that does not complete fails its own check instead
+          // of stalling the group.
           while (requested < $countones(mask) && cycle - since < 200) @(posedge vif.clk);
           ready_mode = mode;
           wait fork;
