@@ -401,10 +401,10 @@ finished and the enable is set again.
 5.8 Size
 --------
 
-The slice synthesizes to 103,528 cells at ``MERGE_WIDTH`` 32 (run
-``slice-synth-12``), against a planned size of 104,000 cells. The count
-includes 12,272 flip-flops, 105 clock gates and the four SRAM macros, which
-count as one cell each. The standard cells take 12,535 um2 before scan
+The slice synthesizes to 103,183 cells at ``MERGE_WIDTH`` 32 (run
+``slice-synth-15``), against a planned size of 104,000 cells. The count
+includes 12,235 flip-flops, 103 clock gates and the four SRAM macros, which
+count as one cell each. The standard cells take 12,525 um2 before scan
 insertion.
 
 The cells of each unit are given below, from the synthesis statistics of the
@@ -416,14 +416,14 @@ skid buffers.
 ================ ======= ========== =====
 Unit             Cells   Flip-flops Share
 ================ ======= ========== =====
-merge            50,907  3,932      49%
-directory        22,134  2,079      21%
-drain engine     16,607  2,934      16%
-sequencer        8,708   1,610      8%
+merge            50,707  3,932      49%
+directory        21,995  2,086      21%
+drain engine     16,401  2,756      16%
+sequencer        8,598   1,610      8%
 update queue     3,527   1,377      3%
 SRAM macros      4       0          0%
-rest             1,641   340        2%
-total            103,528 12,272     100%
+rest             1,951   474        2%
+total            103,183 12,235     100%
 ================ ======= ========== =====
 
 The slice is four times the first estimate of 26,000 cells. The merge alone is
@@ -438,8 +438,11 @@ of the extents that it sends. The sequencer's row register and the bypass and
 write masks around it span the 1,024 bits of a row, and the update queue holds
 16 entries of 80 bits.
 
-At ``MERGE_WIDTH`` 16 (run ``slice-synth-13``) the slice has 105,516 cells and
-12,274 flip-flops, with 12,735 um2 of standard cells. The merge grows by
+The widths were compared on the RTL before the drain engine's removal flags
+(section 5.6), which leave the merge unchanged. At ``MERGE_WIDTH`` 16 (run
+``slice-synth-13``) the slice had 105,516 cells and 12,274 flip-flops, with
+12,735 um2 of standard cells, against 103,528 cells at 32 (run
+``slice-synth-12``). The merge grows by
 2,042 cells, because its flag unit selects each row from one of the two halves
 of the leaf registers, and the other units change by 53 cells or fewer. The
 width of 16 is therefore both larger and slower, and ``MERGE_WIDTH`` stays at
