@@ -120,11 +120,11 @@ set_output_delay {*}$pclk_outside -min 0 [concat $apb_out $pclk_scan_out]
 # is cut. In shift test_mode bypasses the synchronizers and the tester holds
 # both resets released for the whole shift, so the ports keep their shift
 # budget against their own clock and the same bound and cut apply.
-# The clk synchronizer's output also gates cmd_ready, ack_valid and
-# rpt_tvalid. In func their fall with rst_n runs through the synchronizer's
-# clear arc, which STA does not time, and their rise is timed from its second
-# stage as an output path. In shift the bypass puts rst_n on the gates,
-# under the same bound and cut.
+# cmd_ready, ack_valid and rpt_tvalid are each gated by a clk synchronizer
+# of their own. In func their fall with rst_n runs through that
+# synchronizer's clear arc, which STA does not time, and their rise is timed
+# from its second stage as an output path. In shift the bypass puts rst_n on
+# the gates, under the same bound and cut.
 if {$mode eq "func"} {
   set_input_delay -clock clk  0 [get_ports rst_n]
   set_input_delay -clock pclk 0 [get_ports presetn]

@@ -172,10 +172,11 @@ Slices route on M1 to M6 and the top on M1 to M7. Global placement sets each
 port register beside its pin, in the pin's row on the west edge and in its
 column on the south edge. A port register that also drives slice pins is
 copied at the floorplan, and the copy drives the slice pins. ``cmd_ready``,
-``ack_valid`` and ``rpt_tvalid`` leave through a gate with the ``rst_n``
-synchronizer's output (Biggar-CBT Specification, section 3), so placement
-finds no port register for them. On views of the slice of commit f19bf8d
-every port register but one lay within 4.4 um of its pin (run
+``ack_valid`` and ``rpt_tvalid`` leave through a gate with the output of an
+``rst_n`` synchronizer of their own (Biggar-CBT Specification, section 3), so
+placement finds no port register for them. Their registers and synchronizers
+are not held and are left to timing-driven placement. On views of the slice of
+commit f19bf8d every port register but one lay within 4.4 um of its pin (run
 ``top-place-16``).
 
 The report stream runs from the hub station through the channel station to
@@ -339,9 +340,9 @@ No clock groups are declared. Input ports are left out of the crossing bounds,
 so that their own budgets stay in force.
 
 In ``func`` the fall of ``cmd_ready``, ``ack_valid`` and ``rpt_tvalid`` with
-``rst_n`` runs through the clear arc of the ``rst_n`` synchronizer, which STA
-does not time. Only their rise, from the synchronizer's second stage, is timed
-as an output path.
+``rst_n`` runs through the clear arc of each port's own ``rst_n`` synchronizer,
+which STA does not time. Only their rise, from that synchronizer's second
+stage, is timed as an output path.
 
 The slice's abstract views are written from the same SDC with ``::cbt_views``
 set, which leaves out the driving cell on ``clk``, because the timing model
@@ -834,18 +835,19 @@ registers are then timed, as sign-off times them.
 8. Resets
 =========
 
-Each reset port feeds one two-stage synchronizer (``cbt_reset_sync``) in
-each clock domain, as the next table gives. Only the synchronizer flops have
-an asynchronous reset. Every other flop of both levels has a synchronous reset
-or none, so that it maps to a scan flop.
+Each reset port is released through two-stage synchronizers
+(``cbt_reset_sync``) in both clock domains, as the next table gives. Only the
+synchronizer flops have an asynchronous reset. Every other flop of both levels
+has a synchronous reset or none, so that it maps to a scan flop.
 
 =========== ===================== ======== ====================================================
 Port        Synchronizer          Clock    Output
 =========== ===================== ======== ====================================================
 ``rst_n``   ``u_clk_reset_sync``  ``clk``  the top units' reset register and its copy in the hub,
-                                           and through them the ``rst_n`` register of each slice.
-                                           It also gates ``cmd_ready``, ``ack_valid`` and
-                                           ``rpt_tvalid``
+                                           and through them the ``rst_n`` register of each slice
+``rst_n``   ``u_cmd_reset_sync``  ``clk``  the gate of ``cmd_ready``
+``rst_n``   ``u_ack_reset_sync``  ``clk``  the gate of ``ack_valid``
+``rst_n``   ``u_rpt_reset_sync``  ``clk``  the gate of ``rpt_tvalid``
 ``rst_n``   ``u_clk_up_sync``     ``pclk`` ``STATUS`` bit 0, which tells the APB slave that the
                                            ``clk`` domain is in reset
 ``presetn`` ``u_apb_reset_sync``  ``pclk`` the APB slave

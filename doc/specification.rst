@@ -76,11 +76,15 @@ the hub, and leave reset on the same edge as the other top units. The
 behaviour of each reset alone and the minimum lengths are given in the
 Biggar-CBT Interface document, section 8.
 
-The registers behind ``cmd_ready``, ``ack_valid`` and ``rpt_tvalid`` take their
-reset from the top units' reset register, so they reset only at the second
-``clk`` edge after ``rst_n`` falls. Each of these ports is gated with the
-output of the ``rst_n`` synchronizer, which falls with ``rst_n``, so that no
-transfer takes place at those two edges.
+The registers behind ``cmd_ready``, ``ack_valid`` and ``rpt_tvalid`` take
+their reset from the top units' reset register, so they reset only at the
+second ``clk`` edge after ``rst_n`` falls. Each of these ports is gated with
+the output of an ``rst_n`` synchronizer of its own, which falls with
+``rst_n``, so that no transfer takes place at those two edges. The three are
+copies of the top units' synchronizer, so that each can be placed beside its
+port. A copy may release one edge earlier or later than the synchronizer of
+the top units. This is harmless, because the port register holds 0 until the
+second edge after that synchronizer releases.
 
 4. Top-Level Units
 ==================

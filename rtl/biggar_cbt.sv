@@ -77,6 +77,37 @@ module biggar_cbt
     .sync_rst_n  (clk_up)
   );
 
+  // Port gate synchronizers
+  // Each gated port has a copy of u_clk_reset_sync, so that it can be placed
+  // beside the port. A copy that releases one edge earlier or later than
+  // u_clk_reset_sync is harmless, because the port registers reset from
+  // core_rst_n and hold 0 until the second edge after u_clk_reset_sync
+  // releases.
+  logic cmd_reset_n;
+  logic ack_reset_n;
+  logic rpt_reset_n;
+
+  cbt_reset_sync u_cmd_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (cmd_reset_n)
+  );
+
+  cbt_reset_sync u_ack_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (ack_reset_n)
+  );
+
+  cbt_reset_sync u_rpt_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (rpt_reset_n)
+  );
+
   // Registered reset fan-out to the top units and the slices
   logic core_rst_n;
   logic core_cfg_rst_n;
@@ -151,7 +182,7 @@ module biggar_cbt
     .clk              (clk),
     .rst_n            (core_rst_n),
     .cfg_rst_n        (core_cfg_rst_n),
-    .port_rst_n       (clk_reset_n),
+    .port_rst_n       (cmd_reset_n),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
     .cmd_data         (cmd_data),
@@ -205,7 +236,7 @@ module biggar_cbt
   cbt_ack u_ack (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .port_rst_n  (clk_reset_n),
+    .port_rst_n  (ack_reset_n),
     .alloc_valid (alloc_valid),
     .alloc_miss  (alloc_miss),
     .alloc_tag   (alloc_tag),
@@ -248,7 +279,7 @@ module biggar_cbt
     .clk          (clk),
     .rst_n        (core_rst_n),
     .hub_rst_n    (hub_rst_n),
-    .port_rst_n   (clk_reset_n),
+    .port_rst_n   (rpt_reset_n),
     .link_valid   (link_valid),
     .link_ready   (link_ready),
     .link_last    (link_last),

@@ -9,8 +9,9 @@ module cbt_reset_sync (
   output logic sync_rst_n
 );
 
-  logic stage_1;
-  logic stage_2;
+  // Copies fed from one reset would otherwise be merged in synthesis
+  (* keep *) logic stage_1;
+  (* keep *) logic stage_2;
 
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin

@@ -53,7 +53,9 @@ reason = "drain busy flags, one a session, read by APB as independent status bit
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_clk_reset_sync.stage_1", "u_clk_reset_sync.stage_2", "u_clk_up_sync.stage_1", "u_clk_up_sync.stage_2"]
+to     = ["u_clk_reset_sync.stage_1", "u_clk_reset_sync.stage_2", "u_clk_up_sync.stage_1", "u_clk_up_sync.stage_2",
+          "u_cmd_reset_sync.stage_1", "u_cmd_reset_sync.stage_2", "u_ack_reset_sync.stage_1", "u_ack_reset_sync.stage_2",
+          "u_rpt_reset_sync.stage_1", "u_rpt_reset_sync.stage_2"]
 reason = "clk reset, asserted at once and released through two stages"
 
 [[crossing]]
