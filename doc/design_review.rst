@@ -228,18 +228,18 @@ Four faults were put into scratch copies of the RTL. The register run fails on
 each of them and passes on the RTL of the change. The results are given in the
 next table.
 
-================================================= ===================================================
-Fault                                             Result
-================================================= ===================================================
-``update_session`` held at 0                      ``test=regs`` fails before the new case, at the
-                                                  first commands of session 0
-An ``NSID`` update that takes the table's old     ``test=regs`` fails in the new case. ``test=ack``
-entry                                             and one of the three ``test=random`` runs fail too
-A ``CTRL`` update that keeps the old ``lba_4k``   ``test=regs`` fails before the new case
-An update that the intake drops while it holds a  ``test=regs`` fails in the new case, and the
-command in its match stage                        register run before the case passes on it.
-                                                  ``test=ack`` and one ``test=random`` run fail too
-================================================= ===================================================
+=========================================================================== ==================================================
+Fault                                                                       Result
+=========================================================================== ==================================================
+``update_session`` held at 0                                                ``test=regs`` fails before the new case, at the
+                                                                            first commands of session 0
+An ``NSID`` update that takes the table's old entry                         ``test=regs`` fails in the new case. ``test=ack``
+                                                                            and one of the three ``test=random`` runs fail too
+A ``CTRL`` update that keeps the old ``lba_4k``                             ``test=regs`` fails before the new case
+An update that the intake drops while it holds a command in its match stage ``test=regs`` fails in the new case, and the
+                                                                            register run before the case passes on it.
+                                                                            ``test=ack`` and one ``test=random`` run fail too
+=========================================================================== ==================================================
 
 2. Reset Tests
 ==============

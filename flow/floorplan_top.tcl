@@ -238,5 +238,59 @@ puts "Port register copies: $copies"
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# ============================================================================
+# Port reset synchronizers
+# ============================================================================
+# Each gated handshake port has a reset synchronizer of its own, which is
+# fixed here beside its pin. Its inputs rst_n and test_mode span the die,
+# and global placement set the three synchronizers about 200 um from the
+# ports that they gate (run top-place-21).
+set core      [$block getCoreArea]
+set row_step  [expr {round($row_height * $dbu)}]
+set site_step [expr {round($site_width * $dbu)}]
+
+proc site_free {x y width} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] < $y + $::row_step && [$box yMax] > $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set sync_held 0
+foreach {prefix port} {u_cmd_reset_sync cmd_ready u_ack_reset_sync ack_valid u_rpt_reset_sync rpt_tvalid} {
+  lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
+  set y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_step) * $row_step}]
+  foreach inst [$block getInsts] {
+    if {![string match "${prefix}.stage_*" [$inst getName]]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set x [expr {[$core xMin] + round(6.0 * $dbu / $site_step) * $site_step}]
+    while {![site_free $x $y $width]} {
+      incr x $site_step
+    }
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
+        $inst setOrient [$row getOrient]
+      }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr sync_held
+    incr y $row_step
+  }
+}
+if {$sync_held != 6} {
+  error "port reset synchronizers: $sync_held stages found, not 6"
+}
+puts "Port reset synchronizers: $sync_held stages held beside their pins"
+
 report_design_area
 write_db $build_dir/2_floorplan.odb
