@@ -186,7 +186,10 @@ boxes of 43.2 um height at the south ends of the hub and of the west strip,
 and those of the channel station in the report channel between columns 0 and
 1. The broadcast launch, the session match, the hub's broadcast and status
 stations and the session table are held in boxes of their own at the spine,
-and each slice's reset register pair beside the slice's reset pins.
+and each slice's reset register pair beside the slice's reset pins. The top
+units' reset register and its hub copy for the drain merge are held with the
+hub's status stations, and its report channel copy just east of the channel
+station.
 
 The long buses, their stations and the spine's track budget are given in the
 Biggar-CBT Bus Plan, sections 1 and 2. The slice port budgets that these buses
@@ -843,8 +846,9 @@ has a synchronous reset or none, so that it maps to a scan flop.
 =========== ===================== ======== ====================================================
 Port        Synchronizer          Clock    Output
 =========== ===================== ======== ====================================================
-``rst_n``   ``u_clk_reset_sync``  ``clk``  the top units' reset register and its copy in the hub,
-                                           and through them the ``rst_n`` register of each slice
+``rst_n``   ``u_clk_reset_sync``  ``clk``  the top units' reset register, which loads the
+                                           ``rst_n`` register of each slice, and its two
+                                           copies for the drain merge (hub and report channel)
 ``rst_n``   ``u_cmd_reset_sync``  ``clk``  the gate of ``cmd_ready``
 ``rst_n``   ``u_ack_reset_sync``  ``clk``  the gate of ``ack_valid``
 ``rst_n``   ``u_rpt_reset_sync``  ``clk``  the gate of ``rpt_tvalid``

@@ -70,11 +70,14 @@ The slice therefore receives two registered resets, ``rst_n`` for the tracker
 state and ``cfg_rst_n`` for the session setup. Each slice takes them from a
 register pair of its own, placed beside it and loaded from the top units'
 reset registers, so a slice leaves reset one edge after the top units and no
-reset net crosses the die in one cycle. The drain merge's units in the hub
-take their reset from a copy of the top units' register that is placed in
-the hub, and leave reset on the same edge as the other top units. The
-behaviour of each reset alone and the minimum lengths are given in the
-Biggar-CBT Interface document, section 8.
+reset net crosses the die in one cycle. The drain merge takes its reset from
+two copies of the top units' register. The copy in the hub resets the receive
+buffers and the arbiter. The copy in the report channel resets the hub and
+channel stations of the report stream and the drain bookkeeping beside them.
+Both copies are loaded from the same synchronizer output at the same edge, so
+they leave reset on the same edge as the other top units. The behaviour of
+each reset alone and the minimum lengths are given in the Biggar-CBT Interface
+document, section 8.
 
 The registers behind ``cmd_ready``, ``ack_valid`` and ``rpt_tvalid`` take
 their reset from the top units' reset register, so they reset only at the

@@ -109,22 +109,29 @@ module biggar_cbt
   );
 
   // Registered reset fan-out to the top units and the slices
-  logic core_rst_n;
-  logic core_cfg_rst_n;
+  // core_rst_n is kept as well, because synthesis otherwise merges it into
+  // one of the drain merge copies below, which then drives the whole top.
+  (* keep *) logic core_rst_n;
+  logic            core_cfg_rst_n;
 
   always_ff @(posedge clk) begin
     core_rst_n     <= clk_reset_n;
     core_cfg_rst_n <= cfg_reset_n;
   end
 
-  // Drain merge reset in the hub
-  // A second copy of core_rst_n, kept apart in synthesis, resets the drain
-  // merge's hub half. The west strip copy alone fanned out across the spine
-  // to the hub in one cycle.
+  // Drain merge resets
+  // Two more copies of core_rst_n, kept apart in synthesis, reset the drain
+  // merge. hub_rst_n takes the receive buffers and the arbiter in the hub,
+  // and report_rst_n the hub and channel stations and the drain bookkeeping
+  // along the report channel, because one register could not reach both in
+  // a cycle. The copies load clk_reset_n at the same edge, so every copy
+  // releases at the same edge as core_rst_n.
   (* keep *) logic hub_rst_n;
+  (* keep *) logic report_rst_n;
 
   always_ff @(posedge clk) begin
-    hub_rst_n <= clk_reset_n;
+    hub_rst_n    <= clk_reset_n;
+    report_rst_n <= clk_reset_n;
   end
 
   // One more reset stage for each slice
@@ -279,6 +286,7 @@ module biggar_cbt
     .clk          (clk),
     .rst_n        (core_rst_n),
     .hub_rst_n    (hub_rst_n),
+    .report_rst_n (report_rst_n),
     .port_rst_n   (rpt_reset_n),
     .link_valid   (link_valid),
     .link_ready   (link_ready),

@@ -8,6 +8,7 @@ module cbt_drain_merge
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              hub_rst_n,
+  input  logic                              report_rst_n,
   input  logic                              port_rst_n,
 
   // Drain links, one per session
@@ -220,7 +221,7 @@ module cbt_drain_merge
     .WIDTH (BEAT_W)
   ) u_hub_station (
     .clk       (clk),
-    .rst_n     (hub_rst_n),
+    .rst_n     (report_rst_n),
     .in_valid  (beat_valid),
     .in_ready  (beat_ready),
     .in_data   (beat),
@@ -247,7 +248,7 @@ module cbt_drain_merge
     .WIDTH (BEAT_W)
   ) u_channel_station (
     .clk       (clk),
-    .rst_n     (hub_rst_n),
+    .rst_n     (report_rst_n),
     .in_valid  (hub_valid),
     .in_ready  (hub_ready),
     .in_data   (hub_beat),
@@ -298,8 +299,11 @@ module cbt_drain_merge
     end
   end
 
+  // This bank lies along the report channel, between accept_ended_q and the
+  // channel station, so it resets from report_rst_n. Synthesis merges set_q
+  // with set_channel_q, and the two must keep the same reset.
   always_ff @(posedge clk) begin
-    if (!hub_rst_n) begin
+    if (!report_rst_n) begin
       set_q    <= '0;
       active_q <= '0;
     end else begin
@@ -324,7 +328,7 @@ module cbt_drain_merge
   logic [SESSIONS-1:0] active_west;
 
   always_ff @(posedge clk) begin
-    if (!hub_rst_n) begin
+    if (!report_rst_n) begin
       set_channel_q <= '0;
     end else begin
       set_channel_q <= drain_set;

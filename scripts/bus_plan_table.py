@@ -35,7 +35,7 @@ BUSES = [
      "control bus register and read and active return registers, all in the hub",
      "M2, M4, M6 along the spine", "none"),
     ("reset", "Slice resets", "2 a slice",
-     "core reset pair, one register pair beside each slice, hub copy for the drain merge",
+     "core reset pair, one register pair beside each slice, drain merge copies (hub, report channel)",
      "M2, M4, M6 along the spine", "none"),
     ("scan", "Scan", "4 chains through the slices, chain 4 in the top",
      "slice chains in the order 0, 1, 2, 3, 7, 6, 5, 4",

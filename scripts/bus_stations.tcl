@@ -24,6 +24,7 @@ set top_stations {
   report_west     {u_drain_merge/u_west_station.*}
   core_reset      {core_rst_n* core_cfg_rst_n*}
   hub_reset       {hub_rst_n*}
+  report_reset    {report_rst_n*}
   port            {u_intake.command_q* u_intake.command_valid_q* u_intake.ready_q* u_ack/ack_*
                    u_drain_merge/u_west_station.*}
 }

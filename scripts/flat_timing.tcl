@@ -575,6 +575,10 @@ proc report_bus_segments {segments_file} {
     set from [station top hub_reset]
     list [llength $from] [list -from $from]
   }
+  segment reset "report_reset to its loads" report_reset loads {
+    set from [station top report_reset]
+    list [llength $from] [list -from $from]
+  }
 
   # Scan hops, timed in shift only
   if {$mode eq "shift"} {
