@@ -186,10 +186,11 @@ boxes of 43.2 um height at the south ends of the hub and of the west strip,
 and those of the channel station in the report channel between columns 0 and
 1. The broadcast launch, the session match, the hub's broadcast and status
 stations and the session table are held in boxes of their own at the spine,
-and each slice's reset register pair beside the slice's reset pins. The top
-units' reset register and its hub copy for the drain merge are held with the
-hub's status stations, and its report channel copy just east of the channel
-station.
+and each slice's reset register pair beside the slice's reset pins. The hub
+copy of the top units' reset register for the drain merge is held with the
+hub's status stations. The floorplan fixes the top units' reset register in
+the hub just south of the status stations, the report channel copy just east
+of the channel station, and each port reset synchronizer in its pin's row.
 
 The long buses, their stations and the spine's track budget are given in the
 Biggar-CBT Bus Plan, sections 1 and 2. The slice port budgets that these buses

@@ -292,5 +292,41 @@ if {$sync_held != 6} {
 }
 puts "Port reset synchronizers: $sync_held stages held beside their pins"
 
+# The top units' reset register goes in the hub just south of the status
+# stations, among the slice reset registers that it loads along the spine.
+# The drain merge's report channel copy goes just east of the channel
+# station, between the hub station and the drain bookkeeping.
+set spine_middle [expr {round(([lindex $row_y 0] + [lindex $row_y 1] + $slice_height) / 2.0 * $dbu)}]
+set south_west [[$block findInst u_slice_5] getBBox]
+set reset_sites [list \
+  core_rst_n   [expr {round(($hub_x0 + $hub_x1) / 2.0 * $dbu)}] [expr {$spine_middle - round(13.0 * $dbu)}] \
+  report_rst_n [expr {[$south_west xMin] + round(41.0 * $dbu)}] [$core yMin]]
+foreach {name x y} $reset_sites {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match "${name}*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "reset register $name: [llength $found] flops found, not 1"
+  }
+  set inst [lindex $found 0]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_step) * $site_step}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_step) * $row_step}]
+  while {![site_free $x $y [[$inst getMaster] getWidth]]} {
+    incr x $site_step
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x} {
+      $inst setOrient [$row getOrient]
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts [format "Reset register %s held at %.3f %.3f um" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 report_design_area
 write_db $build_dir/2_floorplan.odb

@@ -182,20 +182,9 @@ if {$level eq "biggar_cbt"} {
   set hub_broadcast [flops_named {u_broadcast.far_* u_broadcast.hub_valid*}]
   set held [concat $held [hold_box $hub_broadcast $hub_x0 [expr {$spine_middle - 12 * $dbu}] \
                                                   $hub_middle [expr {$spine_middle + 12 * $dbu}]]]
-
-  # The top units' reset register and the drain merge's hub copy go with the
-  # hub status stations
-  set hub_status [flops_named {u_ack/near_valid_q* u_ack/near_status_q* u_ack/status_valid_q* u_ack/status_q* core_rst_n* hub_rst_n*}]
+  set hub_status [flops_named {u_ack/near_valid_q* u_ack/near_status_q* u_ack/status_valid_q* u_ack/status_q* hub_rst_n*}]
   set held [concat $held [hold_box $hub_status $hub_middle [expr {$spine_middle - 12 * $dbu}] \
                                                $hub_x1 [expr {$spine_middle + 12 * $dbu}]]]
-
-  # The report stream's reset copy is held in the report channel just east
-  # of the channel station, between the drain bookkeeping to its west and
-  # the hub station
-  set report_reset [flops_named {report_rst_n*}]
-  set report_reset_x0 [expr {[$south_1 xMin] + 41 * $dbu}]
-  set held [concat $held [hold_box $report_reset $report_reset_x0 [$core yMin] \
-                                                 [expr {$report_reset_x0 + 8 * $dbu}] [expr {[$south_0 yMin] - $dbu}]]]
 
   # The session table, whose copy is held in the west strip, stays at the
   # hub beside the control unit's read mux. Drawn west by its copy, it took
@@ -221,8 +210,7 @@ if {$level eq "biggar_cbt"} {
                                              [expr {$pin_x + 6 * $dbu}] [lindex $box 1]]]
   }
   puts "Bus stations: [llength $launch] launch, [llength $match] session match, [llength $accept] acceptance,\
-        [llength $table] session table, [llength $hub_broadcast] hub broadcast, [llength $hub_status] hub status,\
-        [llength $report_reset] report reset flops held"
+        [llength $table] session table, [llength $hub_broadcast] hub broadcast, [llength $hub_status] hub status flops held"
 }
 
 # The pre-placement repair moved the slice's LVT logic to RVT wholesale
