@@ -1,0 +1,139 @@
+======================================================================
+Runs bench-10 to slice-drt-6: Five Repairs and the Centred Keep-Out
+======================================================================
+
+.. ---------------------------------------------------------------------------
+.. relayout_15.rst - five repairs, keep-out on the die's middle, relayout
+.. ---------------------------------------------------------------------------
+
+1. Result
+=========
+
+Five faults were repaired in the RTL and the floorplan, each with a bench or
+floorplan check that fails before the repair and passes after it. The build
+cache was empty at the start, so both levels are laid out again from
+synthesis on the repaired RTL. The slice was placed, built its tree and
+routed globally (runs ``slice-synth-15`` to ``slice-grt-18``) and went on to
+its detailed route (run ``slice-drt-6``). The top was placed on the new
+floorplan in four trials on slice views of an earlier global placement (runs
+``top-place-19`` to ``top-place-22``), which found two timing faults of the
+repaired RTL at the ports and in the drain merge's reset. Neither level has
+an ECO, fill, final database or sign-off run on this RTL.
+
+2. Repairs and Their Checks
+===========================
+
+The faults and their checks are given in the next table. Each check was run
+on the RTL of commit 6a95b2d, where it fails, and on the repaired RTL, where it
+passes (run ``bench-10``, ``signoff run --only design,bench``).
+
+==== ================================= ============================================ =====================================================
+No.  Fault                             Repair                                       Check, and its line on the RTL before the repair
+==== ================================= ============================================ =====================================================
+1    A ``DRAIN`` write waited while    The wait is removed. ``rpt_tlast`` is        ``test=stall``, phase "beside a held end": ``DRAIN
+     the report port held a beat with  decided in the west strip as a beat becomes  write of session 2 took 53 pclk cycles in its access
+     ``rpt_tlast``                     head of the port register, and held with it  phase while an end marker with rpt_tlast waited at
+                                       (Interface section 3.4)                      the port, limit 16``
+2    The granule kept doubling at two  A further low-water doubling needs fewer     ``test=granule``, phase "single doubling": ``session 0
+     free leaves up to 256 units       free leaves than the last one (Specification at granule level 2 with 2 free leaves 0 cycles after
+                                       section 5.5)                                 560 units two apart, expected level 1``
+3    Leaves emptied by a drain beyond  A removal flag for each physical leaf        ``test=drain``, phase "emptied leaves": ``session 1
+     the four-entry removal list were  (Specification section 5.6)                  has 13 free leaves once the writes stopped, after a
+     not returned                                                                   drain emptied 20 of its 23 leaves, expected 29``
+4    ``cmd_ready`` and ``rpt_tvalid``  ``cmd_ready``, ``ack_valid`` and             an assertion in every run: ``cmd_ready 1 and
+     high at the first two edges of a  ``rpt_tvalid`` gated by a reset              rpt_tvalid 1 at a clk edge with rst_n low``
+     reset                             synchronizer of their own                    (``test=reset_clk``, ``test=regs``, ``test=reset_apb``)
+5    Keep-out centred on the hub,      Keep-out at the die's middle, hub widened to the floorplan check on the floorplan of commit
+     16.3 um east of the die's middle  84.024 um, strip narrowed to 40.608 um       6a95b2d: ``the keep-out centred on the die, 442.208
+                                                                                    to 492.208 um, is not a 2.0 um halo inside the hub``
+==== ================================= ============================================ =====================================================
+
+On the RTL before the repair the bench failed 6 of its 12 runs: the four runs
+above and ``test=regs`` and ``test=reset_apb``, which also hit the reset
+assertion. On the repaired RTL all 12 runs pass at the top and at the slice.
+One existing check, R6 of ``test=drain`` (two drains interleaved on the report
+port), no longer made its case, because the two drains no longer overlapped
+once a ``DRAIN`` write stopped holding the hub station. Its stimulus now
+requests both drains while ``rpt_tready`` is held low, so 75 beats carry both
+sessions. A scratch copy of the RTL with the lanes' session fields swapped in
+two-lane beats fails it.
+
+The changes to the report port and the port resets, and to the removals and
+the granule, were reviewed by reviewers who did not write them (Design
+Review, sections 1.5 and 1.6). The floorplan check also rejects the settings
+of the old strip and hub widths (``tests/cases/settings_keepout_on_hub.tcl``,
+``make check-floorplan-selftest``).
+
+3. Floorplan
+============
+
+The die is now 951.264 x 473.040 um (449,986 um2, ratio 2.011), inside the
+frozen 450,000 um2. The keep-out spans x 450.632 to 500.632 um, centred on the
+die's middle at 475.632 um, 2 um from ``u_slice_1`` and 32.024 um from
+``u_slice_2`` (Integration Notes, section 1.3). The floorplan check on the
+placed top of run ``top-place-22`` passes:
+
+::
+
+    keep-out 450.632 to 500.632 um, die middle 475.632 um, hub 448.632 to 532.656 um
+    scan flops 3497, on chains 3497
+    check_floorplan: biggar_cbt passed
+
+On a top floorplan made with the scripts of commit 6a95b2d, the same check
+fails on the keep-out in three ways:
+
+::
+
+    FAIL the keep-out centred on the die, 442.208 to 492.208 um, is not a 2.0 um halo inside the hub, 451.224 to 515.808 um
+    FAIL instance u_slice_1 lies in the keep-out
+    FAIL the keep-out is not blocked on M1
+
+4. Top Placement Trials
+=======================
+
+The top was placed four times on slice views written from a global placement
+of the slice of commit 6a95b2d (4 threads). The views have the pins of the
+repaired slice, whose floorplan and pin placement did not change, but not its
+timing, so these runs judge the top's own paths. The results are given in
+the next table, at the slow corner with placement parasitics.
+
+================= ============================================ ======== ======== ========
+Run               Top                                          WNS (ps) TNS (ps) Hold (ps)
+================= ============================================ ======== ======== ========
+``top-place-19``  RTL of commit 6a95b2d, new floorplan         -47.7    -582.4   +8.5
+``top-place-20``  repaired RTL, one synchronizer for the gates -252.5   -821.0   +8.5
+``top-place-21``  one synchronizer for each gated port         -121.7   -926.4   +8.5
+``top-place-22``  synchronizers and reset registers fixed      -33.4    -35.8    +8.5
+================= ============================================ ======== ======== ========
+
+Run ``top-place-20`` showed that one synchronizer cannot gate all three
+ports. It sat in the hub, and its output reached the west edge through
+600 ps of wire:
+
+::
+
+    u_clk_reset_sync.stage_2 -> rpt_tvalid   -252.5 ps
+    u_clk_reset_sync.stage_2 -> ack_valid    -247.0 ps
+    u_clk_reset_sync.stage_2 -> cmd_ready    -213.7 ps
+
+Each gated port now has a synchronizer of its own. In run ``top-place-21``
+global placement set the three about 200 um from their ports, at x 200 to
+250 um and y 196 to 235 um, pulled by their die-wide ``rst_n`` and
+``test_mode`` nets (``rpt_tvalid`` -121.7 ps). The top floorplan now fixes
+each in its pin's row.
+
+The other worst paths of runs ``top-place-19`` to ``top-place-21`` ran from
+``hub_rst_n`` into the drain merge's receive buffers and arbiter (-49.7 ps).
+Synthesis had merged the top units' reset register ``core_rst_n`` into that
+kept copy, so one flop at the spine drove the top units, the slice reset
+registers, the receive buffers, the hub station at the hub's south end and
+the channel station 250 um to the west. ``core_rst_n`` is now kept too, and a
+third copy, ``report_rst_n``, resets the stations and the drain bookkeeping
+along the report channel. The floorplan fixes ``core_rst_n`` in the hub just
+south of the status stations and ``report_rst_n`` east of the channel
+station. Both copies load from the same synchronizer output at the same edge,
+so the logic behaves as before (bench and four-state reset runs pass).
+
+In run ``top-place-22`` the worst path is the scan output of chain 0 in mode
+``func`` (-33.4 ps), from ``u_slice_4`` through the column channel, which
+earlier tops met after their route. The next is -2.4 ps.
