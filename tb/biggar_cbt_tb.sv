@@ -118,11 +118,12 @@ module biggar_cbt_tb;
   // once, and no port may complete a transfer at an edge at which it is low.
   always @(posedge clk) if (edges < 4) edges <= edges + 1;
 
-  assert property (@(posedge clk) disable iff (edges < 4) !rst_n |-> !bus.cmd_ready && !bus.rpt_tvalid)
+  assert property (@(posedge clk) disable iff (edges < 4)
+                   !rst_n |-> !bus.cmd_ready && !bus.ack_valid && !bus.rpt_tvalid)
     else begin
       bench.model.now = $realtime;
-      bench.model.fail($sformatf("cmd_ready %0b and rpt_tvalid %0b at a clk edge with rst_n low (Interface 8.1)",
-                                 $sampled(bus.cmd_ready), $sampled(bus.rpt_tvalid)));
+      bench.model.fail($sformatf("cmd_ready %0b, ack_valid %0b and rpt_tvalid %0b at a clk edge with rst_n low (Interface 8.1)",
+                                 $sampled(bus.cmd_ready), $sampled(bus.ack_valid), $sampled(bus.rpt_tvalid)));
     end
 
   initial begin

@@ -24,9 +24,6 @@ package cbt_bench_pkg;
   localparam int        O_BUSY    = 'h1C;
   localparam bit [31:0] ID_VALUE  = 32'h4342_5401;
 
-  // Beats held between the hub and the report port
-  localparam int        STATION_BEATS = 4;
-
   // Roles of planned units
   localparam int        ROLE_OLD  = 0;
   localparam int        ROLE_NEW  = 1;
@@ -121,11 +118,16 @@ package cbt_bench_pkg;
     bit         stall_last = 1'b0;
     real        last_sample = 0.0;
 
-    // Report port beat timing
-    real        offer_time = 0.0;
-    real        fixed_after = -1.0e9;
-    real        empty_edge = -1.0e9;
-    real        taken_edges[$];
+    // Report port end flag
+    bit         presenting = 1'b0;
+    bit         drains_known = 1'b0;
+    bit [7:0]   drains_active = '0;
+    bit [7:0]   drains_maybe = '0;
+    real        presented_time = 0.0;
+    bit         tlast_waiting = 1'b0;
+    bit [15:0]  waiting_keep = '0;
+    bit [7:0]   waiting_user = '0;
+    bit         waiting_last = 1'b0;
 
     // Reset history
     real        rst_fall[$];
@@ -468,6 +470,8 @@ package cbt_bench_pkg;
       end
       if (!checking) begin
         stalled = 1'b0;
+        presenting = 1'b0;
+        tlast_waiting = 1'b0;
         return;
       end
 
@@ -483,16 +487,23 @@ package cbt_bench_pkg;
       // Acknowledge loaded at this edge
       if (vif.ack_valid) model.on_ack(vif.ack_tag, vif.ack_status, cycle, edge_time);
 
-      // Report port. The channel and west strip stations hold four beats
-      // between the hub and the port, and a beat that finds the port empty
-      // entered them at this edge, so its rpt_tlast was fixed no earlier
-      // than the later of these two edges.
-      if (vif.rpt_tvalid && !stalled) begin
-        offer_time = edge_time;
-        fixed_after = empty_edge;
-        if (taken_edges.size() == STATION_BEATS && taken_edges[0] > fixed_after) fixed_after = taken_edges[0];
+      // Report port. A beat loaded at the last edge is first presented at
+      // the next one, so its rpt_tlast is judged in the sample after that
+      // edge, against the drains that counted there.
+      if (presenting) begin
+        model.drains_at(edge_time, drains_active, drains_maybe);
+        presented_time = edge_time;
+        presenting = 1'b0;
+        drains_known = 1'b1;
       end
-      if (!vif.rpt_tvalid) empty_edge = edge_time;
+      if (tlast_waiting && drains_known) begin
+        model.check_tlast(waiting_keep, waiting_user, waiting_last, presented_time, drains_active, drains_maybe);
+        tlast_waiting = 1'b0;
+      end
+      if (vif.rpt_tvalid && !stalled) begin
+        presenting = 1'b1;
+        drains_known = 1'b0;
+      end
       if (stalled && !reset_since) begin
         if (!vif.rpt_tvalid) model.fail("rpt_tvalid fell before the beat was accepted (Interface 3.4)");
         else if (vif.rpt_tdata != stall_data || vif.rpt_tkeep != stall_keep || vif.rpt_tuser != stall_user || vif.rpt_tlast != stall_last)
@@ -504,9 +515,15 @@ package cbt_bench_pkg;
       stall_user = vif.rpt_tuser;
       stall_last = vif.rpt_tlast;
       if (vif.rpt_tvalid && vif.rpt_tready) begin
-        model.on_beat(vif.rpt_tdata, vif.rpt_tkeep, vif.rpt_tuser, vif.rpt_tlast, cycle + 1, offer_time, fixed_after);
-        taken_edges.push_back(edge_time + period);
-        if (taken_edges.size() > STATION_BEATS) void'(taken_edges.pop_front());
+        model.on_beat(vif.rpt_tdata, vif.rpt_tkeep, vif.rpt_tuser, vif.rpt_tlast, cycle + 1);
+        waiting_keep = vif.rpt_tkeep;
+        waiting_user = vif.rpt_tuser;
+        waiting_last = vif.rpt_tlast;
+        tlast_waiting = 1'b1;
+        if (drains_known) begin
+          model.check_tlast(waiting_keep, waiting_user, waiting_last, presented_time, drains_active, drains_maybe);
+          tlast_waiting = 1'b0;
+        end
       end
     endfunction
 
@@ -534,6 +551,8 @@ package cbt_bench_pkg;
                               output bit [31:0] rdata, output bit err, output bit aborted,
                               output real t_begin, output real t_end);
       int waits;
+      bit drain_write;
+      drain_write = write && reg_kind(addr) == 3 && {addr[4:2], 2'b00} == 5'(O_DRAIN);
       apb_lock.get();
       rdata = '0;
       err = 1'b0;
@@ -559,6 +578,7 @@ package cbt_bench_pkg;
       vif.paddr = addr;
       vif.pwdata = wdata;
       t_begin = $realtime;
+      if (drain_write) model.drain_write_began(int'(addr[7:5]), t_begin);
       @(posedge vif.pclk);
       #1.0;
 
@@ -589,12 +609,14 @@ package cbt_bench_pkg;
         @(posedge vif.pclk);
         t_end = $realtime;
         apb_last_end = t_end;
+        if (drain_write) model.drain_write_ended(int'(addr[7:5]), err, 1'b0, t_end);
         if (verbose) $display("%0.1f apb %s %03h %08h -> %08h err %0d", $realtime, write ? "wr" : "rd", addr, wdata, rdata, err);
         if (waits == 0)
           model.fail($sformatf("APB access to %03h completed in its first access cycle (Interface 3.5)", addr));
         #1.0;
       end else begin
         t_end = $realtime;
+        if (drain_write) model.drain_write_ended(int'(addr[7:5]), err, 1'b1, t_end);
       end
       vif.psel = 1'b0;
       vif.penable = 1'b0;
@@ -3282,7 +3304,8 @@ package cbt_bench_pkg;
     // A command is offered in every cycle and a beat of session 0 waits at
     // the held report port when rst_n falls between two clk edges, at a
     // different point of the cycle each round. The assertion in the
-    // testbench top checks both ports at every edge of the reset.
+    // testbench top checks cmd_ready, ack_valid and rpt_tvalid at every edge
+    // of the reset.
     task reset_at_open_ports(string where);
       localparam int ROUNDS = 6;
       drain_rec r;

@@ -35,6 +35,13 @@ package cbt_ref_model;
   // Margin for status bits that cross into pclk
   localparam real SYNC_NS = 40.0;
 
+  // State of a drain's DRAIN write
+  localparam int WRITE_WAITING = 0;
+  localparam int WRITE_OPEN    = 1;
+  localparam int WRITE_DONE    = 2;
+  localparam int WRITE_REFUSED = 3;
+  localparam int WRITE_CUT     = 4;
+
   // ==========================================================================
   // Generation order
   // ==========================================================================
@@ -169,6 +176,7 @@ package cbt_ref_model;
     real      t_begin;
     real      t_end;
     bit       confirmed;
+    int       write;
     bit       failed;
     int       wn_expect;
     bit       wn_seen;
@@ -574,6 +582,45 @@ package cbt_ref_model;
       ss[s].drain_tag_known = !(r.aborted || r.reset_hit);
     endfunction
 
+    // DRAIN write of a prepared drain
+    function void drain_write_began(int s, real t);
+      drain_rec r;
+      r = ss[s].drain;
+      if (r == null || r.write != WRITE_WAITING) return;
+      r.write = WRITE_OPEN;
+      r.t_begin = t;
+    endfunction
+
+    function void drain_write_ended(int s, bit err, bit cut, real t);
+      drain_rec r;
+      r = ss[s].drain;
+      if (r == null || r.write != WRITE_OPEN) return;
+      r.write = cut ? WRITE_CUT : err ? WRITE_REFUSED : WRITE_DONE;
+      r.t_end = t;
+    endfunction
+
+    // Drains that count at a clk edge (Interface 3.4). A drain is active from
+    // the completion of its DRAIN write until its end marker is accepted, and
+    // may count while the write is in progress. A write cut short by presetn,
+    // or one that rst_n met, may have started a drain or not.
+    function void drains_at(real edge_time, output bit [SESSIONS-1:0] active, output bit [SESSIONS-1:0] maybe);
+      active = '0;
+      maybe = '0;
+      foreach (ss[i]) begin
+        drain_rec r;
+        r = ss[i].drain;
+        if (r == null || r.aborted || r.write == WRITE_WAITING || r.t_begin > edge_time) continue;
+        case (r.write)
+          WRITE_OPEN, WRITE_CUT: maybe[i] = 1;
+          WRITE_REFUSED: maybe[i] = (r.t_end > edge_time);
+          default: begin
+            if (r.t_end > edge_time || r.reset_hit) maybe[i] = 1;
+            else active[i] = 1;
+          end
+        endcase
+      end
+    endfunction
+
     // Whole-namespace extent
     function void take_whole(drain_rec r, bit [63:0] ext);
       int s;
@@ -892,20 +939,9 @@ package cbt_ref_model;
       end
     endfunction
 
-    // A beat keeps the rpt_tlast with which it was presented, and a drain
-    // that becomes active while the beat waits is ended by a later rpt_tlast.
-    // The flag may have been fixed before the beat reached the port, though
-    // not before fixed_after, which the bench takes from the stations ahead
-    // of the port. Only drains whose DRAIN write completed by then must clear
-    // it, and only drains requested before the beat was offered may.
-    function void on_beat(bit [127:0] data, bit [15:0] keep, bit [7:0] user, bit last, longint cycle,
-                          real offered, real fixed_after);
+    function void on_beat(bit [127:0] data, bit [15:0] keep, bit [7:0] user, bit last, longint cycle);
       int kind[2];
       int sess[2];
-      bit ends[SESSIONS];
-      bit any_end;
-      bit others_certain;
-      bit others_possible;
       beats++;
       take_lane(0, data[63:0], keep[7:0], user[3:0], cycle, kind[0], sess[0]);
       take_lane(1, data[127:64], keep[15:8], user[7:4], cycle, kind[1], sess[1]);
@@ -917,8 +953,6 @@ package cbt_ref_model;
         two_lane_beats++;
         if (sess[0] != sess[1]) mixed_beats++;
       end
-      foreach (ends[i]) ends[i] = 0;
-      any_end = 0;
       for (int l = 0; l < 2; l++) begin
         drain_rec r;
         bit [63:0] ext;
@@ -934,8 +968,6 @@ package cbt_ref_model;
         r.any_seen = 1;
         if (kind[l] == 2) begin
           take_end(r, cycle);
-          ends[sess[l]] = 1;
-          any_end = 1;
         end else if (longint'(ext[35:0]) == START_ALL) begin
           take_whole(r, ext);
         end else begin
@@ -948,20 +980,31 @@ package cbt_ref_model;
         tlast_beats++;
         tlast_cycle = cycle;
       end
+    endfunction
 
-      // rpt_tlast
-      others_certain = 0;
-      others_possible = 0;
-      for (int i = 0; i < SESSIONS; i++) begin
-        if (ss[i].drain == null || ends[i]) continue;
-        if (ss[i].drain.confirmed && ss[i].drain.t_end <= fixed_after) others_certain = 1;
-        else if (ss[i].drain.t_prepare <= offered) others_possible = 1;
+    // rpt_tlast of an accepted beat against the drains that counted at the
+    // edge at which it was first presented. A beat keeps the flag with which
+    // it was presented, so a drain that became active later does not count.
+    function void check_tlast(bit [15:0] keep, bit [7:0] user, bit last, real presented,
+                              bit [SESSIONS-1:0] active, bit [SESSIONS-1:0] maybe);
+      bit [SESSIONS-1:0] ends;
+      ends = '0;
+      if (keep[7:0] == 8'h00 && user[3]) ends[user[2:0]] = 1;
+      if (keep[15:8] == 8'h00 && user[7]) ends[user[6:4]] = 1;
+      active &= ~ends;
+      maybe &= ~ends;
+      if (ends == '0 && last)
+        fail("rpt_tlast on a beat without an end marker (Interface 3.4)");
+      if (ends != '0 && last && active != '0) begin
+        int s;
+        s = 0;
+        while (!active[s]) s++;
+        fail($sformatf("rpt_tlast set on an end marker presented at %0.3f ns while the drain of session %0d was active (Interface 3.4)",
+                       presented, s));
       end
-      if (!any_end && last) fail("rpt_tlast on a beat without an end marker (Interface 3.4)");
-      if (any_end && last && others_certain)
-        fail("rpt_tlast set while another drain was active before the beat was presented (Interface 3.4)");
-      if (any_end && !last && !others_certain && !others_possible)
-        fail("rpt_tlast clear on an end marker presented with no other drain active (Interface 3.4)");
+      if (ends != '0 && !last && active == '0 && maybe == '0)
+        fail($sformatf("rpt_tlast clear on an end marker presented at %0.3f ns with no other drain active (Interface 3.4)",
+                       presented));
     endfunction
 
     // ------------------------------------------------------------------------
