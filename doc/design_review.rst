@@ -265,7 +265,7 @@ rows rest on reading and on the figures of earlier runs.
 ==== ======== ================================================= ================================================ ==========================
 No.  Severity Failing case                                      Fix                                              Covered by
 ==== ======== ================================================= ================================================ ==========================
-T1   none     An end marker held at the port with ``rpt_tlast`` No fault found. A drain committed three or more  ``test=stall``, with two
+P1   none     An end marker held at the port with ``rpt_tlast`` No fault found. A drain committed three or more  ``test=stall``, with two
               while one, two or three other drains commit, from edges before the head edge clears the flag, and  drains requested under a
               six edges before the beat becomes the head of the one committed later leaves it set, on all three  held end marker. A commit
               port register to while it waits, for a beat       loads. A drain whose ``DRAIN`` write has         three edges before the
@@ -274,28 +274,28 @@ T1   none     An end marker held at the port with ``rpt_tlast`` No fault found. 
                                                                 ``pclk`` cycles at least, so it always counts.
                                                                 Each drain that commits while the beat waits is
                                                                 ended by a later ``rpt_tlast``
-T2   none     Two end markers in one beat, with no other drain  No fault found. Both sessions of the beat are    ``test=granule`` (four
+P2   none     Two end markers in one beat, with no other drain  No fault found. Both sessions of the beat are    ``test=granule`` (four
               active and with a third drain active              left out of the test for other drains, and the   such beats),
                                                                 acceptance clears both bits one edge later       ``test=workload``,
                                                                                                                  ``test=random`` with seeds
                                                                                                                  10 and 12
-T3   none     An end marker accepted at the edge at which       No fault found. The acceptance clears only the   None. No bench run accepts
+P3   none     An end marker accepted at the edge at which       No fault found. The acceptance clears only the   None. No bench run accepts
               another ``DRAIN`` write commits, and at each of   bits of its own sessions. The start reaches the  an end marker within three
               the two edges after it                            hub copy two edges and the west strip copy three edges of a commit
                                                                 edges after the commit, and sets the bit of its
                                                                 own session only
-T4   none     A beat loaded into the empty port register at the No fault found. Two edges after the commit the   None at these edges
+P4   none     A beat loaded into the empty port register at the No fault found. Two edges after the commit the   None at these edges
               edge at which a drain start reaches the west      drain does not yet count, and the beat can carry
               strip, two edges after its commit, and one edge   ``rpt_tlast``. Interface section 3.4 allows
               later                                             this, because the ``DRAIN`` write is still in
                                                                 progress. From the third edge the drain counts
-T5   none     The last beat of the only active drain, loaded    No fault found. The flag is set on all three     ``test=drain``,
+P5   none     The last beat of the only active drain, loaded    No fault found. The flag is set on all three     ``test=drain``,
               into the empty register, after a give and from    loads, and both copies clear the drain's bit one ``test=stall``
               the tail                                          edge after the acceptance
-T6   none     A ``DRAIN`` write refused because its drain is    No fault found. The write is refused at its      ``test=regs``
+P6   none     A ``DRAIN`` write refused because its drain is    No fault found. The write is refused at its      ``test=regs``
               active, while that drain's beats wait at a held   start from the hub copy and raises no start. It
               port                                              no longer holds the hub station
-T7   low      ``rst_n`` falling between two edges, at six       None in the RTL, which meets Interface section   ``test=reset_clk`` for
+P7   low      ``rst_n`` falling between two edges, at six       None in the RTL, which meets Interface section   ``test=reset_clk`` for
               points of the cycle, while a beat waits at a held 8.1 in this case. The assertion in the testbench ``cmd_ready`` and
               port and a command is offered, and rising 4       top should check ``ack_valid`` as well           ``rpt_tvalid``. None for
               cycles later. Before the change ``cmd_ready`` was                                                  ``ack_valid``
@@ -307,7 +307,7 @@ T7   low      ``rst_n`` falling between two edges, at six       None in the RTL,
               ``ack_valid`` only from the fourth edge after the
               fall. With the gate of ``ack_valid`` removed in a
               scratch copy both reset runs pass
-T8   low      ``rst_n`` falling shortly before an edge. The     Interface section 8.1 should give the ports low  None. The bench has no
+P8   low      ``rst_n`` falling shortly before an edge. The     Interface section 8.1 should give the ports low  None. The bench has no
               fall reaches the three ports through the          from the first edge at which ``rst_n`` has been  delays, so it cannot show
               synchronizer's clear arc, which OpenSTA does not  low for a stated time, and STA should bound that this
               time (``sta_preset_clear_arcs_enabled`` is 0 by   time from ``rst_n`` through the clear arc to the
@@ -318,14 +318,14 @@ T8   low      ``rst_n`` falling shortly before an edge. The     Interface sectio
               period, is not sure to find ``cmd_ready`` low at
               that edge. Interface section 8.1 gives no such
               margin
-T9   none     ``test_mode`` at 1, with the synchronizer         No fault found. The gates take ``rst_n`` itself, None. No bench run sets
+P9   none     ``test_mode`` at 1, with the synchronizer         No fault found. The gates take ``rst_n`` itself, None. No bench run sets
               bypassed, and ``rst_n`` asserted and released as  and the registers behind them reset at the       ``test_mode``. Both reset
-              in row T7                                         second edge, as in ``func``. The ports rise 2    runs pass with it forced
+              in row P7                                         second edge, as in ``func``. The ports rise 2    runs pass with it forced
                                                                 edges after the release at the earliest. In      to 1
                                                                 ``shift`` the path from ``rst_n`` to the ports
                                                                 has 2000 ps inside the 10000 ps bound, with 4000
                                                                 ps outside at each end
-T10  none     ``rpt_tready`` to ``rpt_tlast`` at 1.0667 ns,     No fault found by reading. ``rpt_tready``        None. No timing run of
+P10  none     ``rpt_tready`` to ``rpt_tlast`` at 1.0667 ns,     No fault found by reading. ``rpt_tready``        None. No timing run of
               with 590 ps outside, which leaves 444.7 ps after  selects among candidates from registers, one mux this RTL
               the 32 ps uncertainty                             ahead of the ``rpt_tlast`` register, as it
                                                                 selects the port register's head. That path
@@ -333,18 +333,18 @@ T10  none     ``rpt_tready`` to ``rpt_tlast`` at 1.0667 ns,     No fault found b
                                                                 the acceptance registers by 32.3 ps in run
                                                                 ``top-grt-20``, so the new endpoint joins a
                                                                 group that already misses
-T11  none     Channel station to ``rpt_tlast``. The candidates  No fault found by reading. The hop had 399.1 ps  None. No timing run of
+P11  none     Channel station to ``rpt_tlast``. The candidates  No fault found by reading. The hop had 399.1 ps  None. No timing run of
               decode the end bits of the channel station's head of setup slack in run ``flat-timing-4``, with    this RTL
               and compare them with the west strip copy, about  only the port register's input mux behind it
               six gate levels on a hop of up to about 240 um
-T12  none     Synchronizer output to ``cmd_ready``,             No fault found by reading. The rise is timed     None. No layout run of
+P12  none     Synchronizer output to ``cmd_ready``,             No fault found by reading. The rise is timed     None. No layout run of
               ``ack_valid`` and ``rpt_tvalid``, with 604.7,     from the synchronizer's second stage, although   this RTL
               554.7 and 444.7 ps inside the period. Placement   the other input of each gate stays low for two
               finds no port register for these ports any more,  more edges, so a miss there would be false.
               because the gate is not a buffer                  Placement holds neither the synchronizer nor the
                                                                 registers behind the gates beside a pin, so
                                                                 where they land decides the slack
-T13  low      The bench's check of ``rpt_tlast``. The model     The model should judge the flag against the      None. The harness fails
+P13  low      The bench's check of ``rpt_tlast``. The model     The model should judge the flag against the      None. The harness fails
               lets the flag be fixed as early as the later of   drains at the edge at which the beat is offered, the scratch copy in three
               the last edge with the port empty and the         which the bench records. The RTL meets that rule of its four runs
               acceptance of the fourth beat ahead. A scratch    in the harness
@@ -376,7 +376,7 @@ commit edge of another drain and 224,649 times one to three edges after it,
 and ``rst_n`` was asserted 14,408 times, 11,089 of them with ``test_mode``
 set. The harness found no fault in the RTL. A further run that let ``rst_n``
 fall at the time of an edge left ``rpt_tvalid`` high at that edge in each of
-its 6 such resets, which is row T8 seen without delays. The checker of the
+its 6 such resets, which is row P8 seen without delays. The checker of the
 harness fails on each of four faults put into scratch copies of the drain
 merge: the accepted head's sessions kept in the test for other drains, the
 registered acceptances left out of it, a tail beat's flag fixed as it enters
@@ -397,6 +397,19 @@ The accepted head's sessions left in the test     ``test=workload``, ``test=gran
                                                   ``test=random`` with seeds 10 and 12 fail
 A tail beat's flag fixed as it enters the tail    all twelve runs pass
 ================================================= ===================================================
+
+After this review the bench's reset assertion checks ``ack_valid`` as well
+(P7), and the model judges ``rpt_tlast`` against the drains at the edge at
+which the beat is first presented, with the tolerance of Interface section
+3.4 for a ``DRAIN`` write still in progress (P13). With that bench the first
+scratch fault fails ``test=reset_clk`` and ``test=reset_apb`` at an edge with
+``rst_n`` low, and the last fails ``test=reset_clk`` (``rpt_tlast set on an end
+marker presented ... while the drain of session 6 was active``), which is the
+only run that sets up its case. Each gated port has since got a reset
+synchronizer of its own, and the top's reset registers were split (Biggar-CBT
+Specification, section 3). This review did not read those changes. Row P8
+stays open: the ports' fall with ``rst_n`` is not timed, and the Interface
+gives no time by which ``rst_n`` must fall ahead of an edge.
 
 2. Reset Tests
 ==============
