@@ -241,6 +241,151 @@ command in its match stage                        register run before the case p
                                                   ``test=ack`` and one ``test=random`` run fail too
 ================================================= ===================================================
 
+1.6 Leaf removal flags and granule doubling
+-------------------------------------------
+
+The drain engine's four-entry removal list, which dropped a request when it was
+full, is replaced by a removal flag for each of the 32 physical leaves. The
+directory now finds the entry to remove by comparing the flagged physical leaf
+against every entry. A removal still runs only in a window without an update,
+and the walk never waits for it. The granule engine's low-water doubling is now
+taken once for each fall of the free leaves. It doubles again at low water only
+when fewer leaves are free than at its last doubling, or when more than two
+leaves have been free in between. The doubling for an update that finds no free
+leaf is unchanged. The change was read against the Biggar-CBT Specification
+(sections 5.2 to 5.6) and the Biggar-CBT Interface (sections 4.2, 6.2, 6.6 and
+7), and each case in the next table was worked through the RTL before and after
+the change cycle by cycle. Both RTLs were then simulated at the slice level on
+the same stimulus, in directed sequences of these cases and in 28 random
+sequences of writes, drains, port stalls and clearings. Times in the table are
+those of the directed sequences.
+
+==== ======== ================================================= ================================================ ==========================
+No.  Severity Failing case                                      Fix                                              Covered by
+==== ======== ================================================= ================================================ ==========================
+L1   none     A walk empties a leaf in window W, and the update No fault found. The flag is set at the end of W, ``test=drain``,
+              of window W+1 merges into it                      and the walk never steps the leaf that its own   ``test=stall``
+                                                                window merges. The merge of W+1 clears the flag
+                                                                at its window end and places its extent. Where
+                                                                the leaf's empty slots need rounding, the merge
+                                                                only compacts it, and the retry that places the
+                                                                extent goes ahead of every removal
+L2   none     A freed leaf is flagged again by a walk (L3), and No fault found. A split takes only the lowest    Not in a bench run. No
+              a split needs a free leaf before the removal of   free leaf, which the directory registers from    bench run flags a freed
+              that flag runs                                    the free map a cycle ahead. The flag of that     leaf
+                                                                leaf is cleared in every cycle from the second
+                                                                cycle after the leaf is freed, and a set in the
+                                                                same cycle loses. No split took a flagged leaf
+                                                                in any simulation. Up to 4 such flags were
+                                                                raised in a directed sequence of L3, each
+                                                                cleared as the lowest free leaf or by a removal
+                                                                that found no entry
+L3   none     A removal in cycle 1 of a window whose walk step  No fault found. The walk's search in cycle 1     ``test=rate`` (three such
+              reads the same leaf, for leaves of one row and of sees the directory from before the removal, so   windows, none with a
+              two rows, in entry 0 and above it                 the walk steps the freed leaf, writes its empty  second flag)
+                                                                row back in cycle 5 and may flag it again. That
+                                                                flag is cleared as in L2. No op writes the leaf
+                                                                in the same window, because the window carries
+                                                                no update. After a removal of entry 0 the walk
+                                                                finds the entry that moved down and restarts
+                                                                there at row 0
+L4   high     The walk steps row 0 of a leaf of two rows in the Not fixed in this change. The walk resumes at    None. No bench run takes a
+              window of its removal, and the split of the next  row 1 whenever the entry at its position holds   freed leaf while the walk
+              window takes the freed leaf. Leaf 1 (fill 24,     the same physical leaf and no merge has          waits between two rows
+              emptied by a drain up to generation 19) is        rewritten that leaf, so a leaf that is removed
+              removed at 2,043 ns, where the walk of a drain up and taken again passes as unchanged. The walk
+              to generation 20 steps its row 0. Leaf 0 now      must restart at row 0 when the entry's fence
+              covers the range and holds 32 extents, units 0 to differs from the fence of its row 0 step, or
+              62 two apart, written at generation 20 and        when that step fell in the window of the leaf's
+              acknowledged ``TRACKED`` while the port was held. removal. Specification section 5.6 shows that no
+              A write of unit 100 splits it at 2,053 ns, and    split takes a flagged leaf, but not that the
+              leaf 1 takes the upper half with fence 32. At     walk never flags a leaf after a split has taken
+              2,056 ns the walk finds leaf 1 at its position 64 it
+              with no merge since its row 0 step, so it steps
+              row 1, sends unit 100 and flags leaf 1 as empty
+              from the old row 0. Leaf 1 is removed at 2,067 ns
+              with 16 extents (units 32 to 62), and a drain up
+              to generation 20 after the writes reports units 0
+              to 30 only. The RTL before the change loses the
+              same 16 extents at 2,073 ns
+L5   none     The only leaf emptied by a drain (fill 20), and   No fault found. The removal finds the leaf in    Every run. ``test=drain``
+              walked again at once by a second drain            entry 0 with no entry above it, so it sets the   and ``test=granule`` check
+                                                                fill to 0 and leaves the free map. STAT then     STAT after it
+                                                                reads 32 free leaves and the level returns to 0.
+                                                                The second flag of the leaf is removed in the
+                                                                same way
+L6   none     A drain up to generation 20 empties 20 of 23      No fault found. The 20 flags are held through    ``test=drain`` (20 flags
+              leaves while one update a window rewrites the top the updates, with STAT at 9 free leaves, and the at once), ``test=granule``
+              leaves, and the updates then stop                 20 removals run one a window once the updates    (31 flags at once)
+                                                                stop, which leaves 29. Before the change 16 of
+                                                                the 20 requests were dropped, and STAT read 13
+                                                                with 16 empty leaves left
+L7   none     ``CTRL.enable`` written 0 while 21 flags are set  No fault found. Clearing resets the flags and    Not in a bench run.
+              and updates run                                   the request in its first cycle and masks         ``test=drain`` disables a
+                                                                ``rm_en``. After the re-enable STAT reads 32     session during a drain,
+                                                                free leaves at level 0, and the next writes and  with no flag set
+                                                                their drain pass
+L8   none     ``rst_n`` for 4 cycles while 21 flags are set     No fault found. The flags are reset with the     ``test=reset_clk`` (one
+                                                                drain engine. The removal leaf and the           reset with a flag set)
+                                                                directory's removal index have no reset, but no
+                                                                removal is selected before a flag is set again,
+                                                                and ``remove_live`` follows the flags a cycle
+                                                                later. STAT reads 32 free leaves, level 0 and
+                                                                the mark set. ``make check-reset-x`` passes
+L9   none     A whole-leaf drain by the merge (Specification    No fault found. The merge drains only stored     ``test=drain``,
+              section 5.6) that leaves its leaf without extents extents and places the op's own extent in the    ``test=stall``,
+                                                                result. A pass that only compacts places none,   ``test=rate``,
+                                                                and its retry into the same leaf follows in the  ``test=granule`` (1 to 6
+                                                                next window. No simulated whole-leaf drain left  whole-leaf drains each)
+                                                                an empty leaf
+L10  none     Units 16 apart, one every 40 cycles, take leaves  No fault found. The granule doubles at 2, 1 and  ``test=granule`` (4 to 6
+              at levels 0 to 3, and every leaf is reworked      0 free leaves and once more for a missing leaf,  low-water doublings in
+              before the free leaves fall again                 to level 4, where the writes coalesce. Before    each slice)
+                                                                the change it doubled eight times while 2 or 1
+                                                                leaves were free, to level 8
+L11  none     Units 4 or 8 apart, one every 6 or 8 cycles, so   No fault found. No doubling is taken at 1 free   ``test=granule`` (slices 0
+              that the free leaves fall from 2 to 0 while the   leaf while a leaf is still stale (Specification  and 1)
+              rework of the first doubling runs                 section 5.5). At 0 the update that finds no leaf
+                                                                doubles the granule once a window until it fits,
+                                                                to level 2 or 3. The low-water mark then holds
+                                                                0, so the end of the rework brings no further
+                                                                doubling. Before the change the granule went on
+                                                                to level 8
+L12  none     A drain returns 4 leaves after the first          No fault found. The low-water mark returns to 3  ``test=granule`` (3 to 5
+              doubling, from 2 free leaves to 6, and the writes above 2 free leaves, so the next fall to 2       such doublings in each
+              then take them again                              doubles once more and the falls to 1 and 0       slice)
+                                                                follow, to level 4. A return from 1 to 2 free
+                                                                leaves keeps the mark at 1, so the next fall to
+                                                                1 does not double and a fall to 0 does. That
+                                                                return was read, not simulated
+L13  none     Units 512 apart, which never coalesce, up to      No fault found. Missing leaves double the        Not in a bench run.
+              level 8                                           granule in 7 consecutive windows, to level 8,    ``test=granule`` reaches
+                                                                where the updates are dropped and raise the      level 4
+                                                                wholly-dirty mark. No doubling is taken at level
+                                                                8, and the level returns to 0 once a drain has
+                                                                emptied the slice
+==== ======== ================================================= ================================================ ==========================
+
+Every edge of the slice simulations was checked for a free map that agrees with
+the free count, for a physical leaf held by more than one entry or both held and
+free, for a removal of an entry that holds an extent, and for a split that takes
+a flagged leaf. At each quiet point the slice had to hold no empty leaf, and
+STAT had to give 32 free leaves less those holding extents. A final drain up to
+the current generation had to report every unit written before it. On the RTL after
+the change every sequence passed except that of L4. On the RTL before the change
+L4 failed in the same way, and the leaves left empty by dropped requests failed
+L6, a sequence of drains between doublings and 5 of the 28 random sequences.
+The unit check does not count a write that follows a drain request and lies
+under an extent that the drain read before the write, so the loss of L4 was
+found by the removal check and confirmed from the report of the last drain.
+
+The twelve bench runs pass on the RTL after the change, and the four-state
+reset check (``make check-reset-x``) passes. The bench was not run on the RTL
+before the change. The bench runs named in the table were found by counting
+each case in a scratch copy of the slice during the twelve runs. That copy is
+not part of the design, and the bench itself checks none of these cases inside
+the slice.
+
 2. Reset Tests
 ==============
 
