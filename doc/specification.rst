@@ -331,12 +331,16 @@ Where the operation of the window holds the leaf that the drain needs, and the
 stream buffer is empty and the leaf lies wholly above the floor, the merge
 drains the whole leaf in the same step instead: it removes the drainable
 extents from its result, hands them to the stream buffer, and the engine moves
-to the next entry. Where a merge rewrites the drain's leaf between its row 0 and
-row 1 steps, the engine repeats the leaf from row 0, since a merge may move
-extents between rows. Where updates rewrite a partly read leaf in every window,
-the engine asks the sequencer for up to two windows without an update, so that
-the walk cannot starve. It asks only with an empty stream buffer, so a stalled
-report port never stops the updates.
+to the next entry. The engine steps row 1 only where every search since its
+row 0 step has found the same physical leaf at ``P`` and no merge has rewritten
+that leaf. Otherwise it repeats the leaf from row 0, because a merge may move
+extents between rows, and a removed leaf that a split takes again holds other
+extents under the same number. A split can take a removed leaf no earlier than
+the window after the removal, whose search already finds another leaf at ``P``.
+Where updates rewrite a partly read leaf in every window, the engine asks the
+sequencer for up to two windows without an update, so that the walk cannot
+starve. It asks only with an empty stream buffer, so a stalled report port
+never stops the updates.
 
 A leaf that a walk finds empty is marked for removal by a flag of its physical
 leaf, one flag for each of the 32 leaves, so the mark stays however long updates

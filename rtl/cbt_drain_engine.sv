@@ -279,6 +279,12 @@ module cbt_drain_engine
       if (decide) begin
         piggyback <= piggyback_now;
         row_step  <= step_now;
+        // A restart is kept until the next row 0 step. A leaf that is removed
+        // and then taken by a split can hold the position again with no merge
+        // recorded, and its old row 0 step no longer stands.
+        if (restart) begin
+          second_row <= 1'b0;
+        end
         // Two empty windows let a leaf that updates keep busy be stepped
         if (same_leaf && buffer_empty && !fresh) begin
           hold <= 1'b1;
