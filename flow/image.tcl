@@ -14,5 +14,6 @@ foreach tag $vt_tags {
 if {$::env(LEVEL) eq "biggar_cbt"} {
   lappend lef_files $::env(SLICE_VIEWS)/cbt_slice.lef
 }
-exec $::env(PYTHON_EXE) $::env(PROJECT)/flow/image.py $def_file $::env(IMAGE) {*}$lef_files
+# KLayout's Qt may warn on its standard error, so only the exit code fails
+exec -ignorestderr $::env(PYTHON_EXE) $::env(PROJECT)/flow/image.py $def_file $::env(IMAGE) {*}$lef_files
 file delete $def_file

@@ -202,8 +202,20 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``flat-timing-9``    both           flat timing    not read not read not read n/a      n/a     n/a              Runs slice-grt-17 to top-drt-10
 ``flat-timing-10``   both           flat timing    not read not read not read n/a      n/a     n/a              Runs slice-grt-17 to top-drt-10
 ``flat-timing-11``   both           flat timing    not read not read not read n/a      n/a     n/a              Runs slice-grt-17 to top-drt-10
-==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
+``bench-10``         both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Runs bench-10 to slice-drt-6
+``slice-synth-15``   ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,595 (synth)   Runs bench-10 to slice-drt-6
+``slice-place-22``   ``cbt_slice``  detailed place -3.6     -0.027   +14.2    not run  not run 43,375 (core)    Runs bench-10 to slice-drt-6
+``slice-cts-17``     ``cbt_slice``  clock tree     -0.5     -0.001   +9.9     not run  not run 43,375 (core)    Runs bench-10 to slice-drt-6
+SLICE_ROUTE_ROWS``top-place-19``     ``biggar_cbt`` detailed place -47.7    -0.582   +8.5     not run  not run 446,914 (core)   Runs bench-10 to slice-drt-6
+``top-place-20``     ``biggar_cbt`` detailed place -252.5   -0.821   +8.5     not run  not run 446,914 (core)   Runs bench-10 to slice-drt-6
+``top-place-21``     ``biggar_cbt`` detailed place -121.7   -0.926   +8.5     not run  not run 446,914 (core)   Runs bench-10 to slice-drt-6
+``top-place-22``     ``biggar_cbt`` detailed place -33.4    -0.036   +8.5     not run  not run 446,914 (core)   Runs bench-10 to slice-drt-6
+``top-place-23``     ``biggar_cbt`` detailed place -3.2     -0.003   +8.5     not run  not run 446,914 (core)   Runs bench-10 to slice-drt-6
+TOP_ROUTE_ROWS==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
+Rows ``top-place-19`` to ``top-place-22`` are of the top on slice views
+written from a global placement of the slice of commit 6a95b2d, and the later
+top rows on views of run ``slice-cts-17``, all at 4 threads.
 Rows of routed runs give the flow's timing on the extracted SPEF of each
 corner, and the top's row ``top-drt-6`` that of its final stage on the slice
 of run ``slice-drt-3``. Runs marked ``stopped`` were ended by hand, and their

@@ -9,145 +9,84 @@ slice drains its extents, and the top merges the eight drain links onto a
 tracker slices (`cbt_slice`, four `fakeram7_64x256` each) under the top
 (`biggar_cbt`).
 
-![Biggar-CBT top, routed](runs/biggar_cbt_eco_5.png)
+![Biggar-CBT top, placed](runs/biggar_cbt_place_23.png)
 
-The picture shows the routed top of this RTL after its ECO (run
-`top-eco-5`), with the eight slices in two rows, the hub and the keep-out at
-the north edge, the top's cells in the west strip, the spine and the hub,
-and the column channels with no rows in their middle. The slice of this RTL
-after its global route (run `slice-grt-17`) is in
-`runs/cbt_slice_grt_17.png`, with its SRAM stacks at the north corners. The
-pictures are written by `flow/image.tcl`.
+The picture shows the placed top of this RTL (run `top-place-23`), with the
+eight slices in two rows, the hub between columns 1 and 2 and the keep-out
+centred on the north edge at the hub's west side, the top's cells in the
+west strip, the spine and the hub, and the column channels with no rows in
+their middle. It is written by `flow/image.tcl`.
 
 ## Status
 
-The design is **not signed off**. The bench has 99.7% line and 99.4% branch
-coverage on the RTL of this commit (run `bench-6`, coverage in CI). The die
-outline follows from the slice's area at 53% utilization and is derived in
-the Biggar-CBT Integration Notes, section 1.
+The design is **not signed off**. Neither level of this RTL has been routed
+to a final database, and the sign-off command has not run on this RTL beyond
+its function checks.
 
-This RTL registers the drain link ready at every slice boundary, in a drain
-port station whose registers alone take `drn_ready` (Biggar-CBT Design
-Review, section 1.3). The slice's clock gates are split after global
-placement into copies of at most 16 nearby registers, each SRAM read data pin
-drives a buffer held beside it, and the stacked SRAMs stand 0.096 um apart
-(record "Runs slice-synth-14 to slice-grt-16").
+This RTL repairs five faults of the previous one, each with a bench or
+floorplan check that fails before the repair (record "Runs bench-10 to
+slice-drt-6" in Biggar-CBT Runs). A `DRAIN` write completes whatever the
+report port does, and `rpt_tlast` is decided as a beat is presented. The
+granule doubles once for each fall of the free leaves to two or fewer. Every
+leaf that a drain empties is removed, by a flag for each physical leaf.
+`cmd_ready`, `ack_valid` and `rpt_tvalid` are low at every edge at which
+`rst_n` is low, each gated by a reset synchronizer of its own. The keep-out
+is centred on the die's north edge, with the hub widened to 84.024 um and
+the west strip narrowed to 40.608 um inside the frozen outline. The bench
+passes all 12 runs at both levels, with 100% line and 99.8% branch coverage
+and 27 of 30 mutants caught (17 of 20 in control), and continuous
+integration's flow and early checks pass (run `bench-10`).
 
-The slice of this RTL is routed. Its global route stage now repairs setup
-on the route estimate, which took it from -180.6 ps to -12.7 ps with no
-overflow (run `slice-grt-17`), and its detailed route ended with no
-violation, which also shows the SRAM gap clearing the M4 spacing at the read
-data pins on the whole slice (run `slice-drt-5`). On its own extraction that
-route misses setup by 137.2 ps and hold at the slow corner by 62.6 ps on the
-SRAM read paths (run `slice-eco-2`), because the registers' clock arrives
-about 60 ps later than on the estimate while the SRAMs' clock does not move.
-The ECO stage now repairs that hold behind the SRAM read buffers and moves
-the cells of the remaining setup paths to SLVT after its route (record
-"Runs slice-grt-17 to top-drt-10" in Biggar-CBT Runs).
-On the database of run `slice-drt-5` that hold repair met hold at both
-corners with 1,793 new cells, and the incremental global route of the
-changed nets took 35 minutes (run `slice-eco-4`). Its detailed route was
-stopped in its first iteration, because it could not end within the session,
-so the routed slice of this RTL still misses setup by 137.2 ps and has no
-final database, views or GDS. These extracted figures time the split clock
-gates' nets and the SRAM clock chain without their wires, because those nets
-had the names of their drivers, which a SPEF reader takes for instance pins;
-the flow now names them apart, from global placement on.
+A design review of the removal flags found a fault that this RTL still has
+and the previous one had too (Biggar-CBT Design Review, section 1.6, row
+E4): a drain walk that steps a leaf in the window of its removal can, when a
+split takes the freed leaf in the next window, flag the new leaf empty from
+its old row 0, and 16 acknowledged extents are then lost. No bench run
+reaches the case, and it is not repaired here. Row P8 of section 1.5 is open
+too: the ports' fall with `rst_n` runs through the synchronizers' clear arcs,
+which static timing does not time, and the Interface gives no time by which
+`rst_n` must fall ahead of an edge.
 
-The top's session table copy is now written over a 38-wire update bus
-instead of loading the whole table over 264 wires, and the slices' unused
-write data bits are tied beside each slice (Design Review, section 1.4).
-With that and 0.15 of M6 and M7 kept back, the top placed on views of the
-slice's global route routes globally without overflow (run `top-grt-20`)
-and in detail without violation (run `top-drt-10`). After its ECO it misses
-setup by 59.4 ps, on the drain merge's grant logic behind the feedthrough
-output of `u_slice_1`, and meets hold (run `top-eco-5`).
-The top's final database waits for the slice's GDS.
-The flat timing runs on this pair failed on the missing clock net
-parasitics and were ended for memory before they reported slack (runs
-`flat-timing-8` to `flat-timing-11`), and the sign-off command has not run
-on it.
+The slice of this RTL is placed at -3.6 ps (run `slice-place-22`) and its
+tree ends at -0.5 ps setup and +9.9 ps hold at FF on placement parasitics
+(run `slice-cts-17`). SLICE_GRT_SENTENCE The top of this RTL, on slice views
+written from that tree database, is placed at -3.2 ps (run `top-place-23`).
+TOP_ROUTE_SENTENCE
 
-The routed and signed-off results below are of the RTL of commit 740e688 and
-the flow before the Vt change. Both levels are routed and streamed on that
-RTL, the slice in run `slice-drt-4` and the top in run `top-drt-8`. The sign-off command ran whole
-on both (record "Runs signoff-slice-3 to top-drt-9" in Biggar-CBT Runs).
-The slice's run ends
-SIGNOFF OPEN with 19 checks passed, among them the bench, coverage, mutants,
-equivalence, crossings, grid, placement, DRC and LVS (run
-`signoff-slice-3`). The top's run passes 20 checks, among them its DRC for
-the first time (875 windows drawn), LVS, routing and the goals, and is open
-on its timing, clock spread, slew, the gate-level runs and the slice's open
-run (run `signoff-top-7`). Its verdict was FAIL only on three pending rows
-under which nothing failed any more, and those rows are now removed.
-
-The routed slice misses setup by 841.0 ps at the slow corner. Its worst path
-starts at an SRAM's read data, whose wire to the first gate takes 839 ps, and
-the merge, directory and drain logic behind the SRAMs miss on 4,535 of 24,203
-endpoints. It also misses the slew limit and the port-register clock spread.
-Its size passes the corrected ceiling of 208,000 cells (run
-`signoff-slice-5`). The command's RTL comparison fails on that routed
-netlist only: it proves the synthesized netlists of that RTL and of this one
-equal to their RTL (runs `rtl-compare-2` and `rtl-compare-3`), and its own
-equivalence check proves the routed netlist equal to the synthesized one, so
-the row stands as a 'tool:' row.
-
-The slice's port budgets were set again from flat timing of both routed
-levels (run `flat-timing-7`, Integration Notes section 2). The first
-estimate gave a slice-to-slice drain link the whole period between its two
-ends. The new budgets leave 5% for the channel, and show where each side
-must shorten its path: the slice's drain ready path (82.6% of the period
-inside, 65% given), its drain port registers and its reset fan-out, and the
-top's status return from column 3 (79.1% outside, 72% given).
-
-The top misses setup by 134.1 ps at the slow corner, on the feedthrough
-ready from one slice into the next slice's drain ready, and hold by 22.4 ps
-at the fast corner (run `signoff-top-7`). A new tree and route on the slice
-views of run `slice-drt-4` (runs `top-cts-12` to `top-drt-9`) met that hold
-and the scan output budget but spread 91 of 299 port registers beyond the
-clock bar, against 1, so the top keeps the route of run `top-drt-8`.
-
-The ECO stage (`make slice-eco`, `make top-eco`) repairs slew and hold on
-the extracted parasitics, and at the top reroutes every signal net. It is
-now part of the chain that `make` builds, ahead of the fill, and fails on
-any route violation or open net. On the last routed top its fresh global
-route overflowed on one register-tree repeater net that crosses `u_slice_4`
-(runs `top-eco-2` to `top-eco-4`), and it has not yet routed clean at either
-level, so `make` stops there until it does. The gate-level failures of the
-sign-off command (`gatesim`, and with it `power` and `ir`) came from the
-bench, not from the command: under Verilator the netlist's logic behind
-inputs that the bench wrote through its virtual interface kept its value of
-time zero. The bench now drives the design from copies of its inputs, and a
-repeat of the command's own builds passes every run on the netlists of runs
-`signoff-slice-3` and `signoff-top-7` (record "Run gatesim-1", sections 5
-and 6). The command's check itself has not been run again. The project's
-own gate-level bench (`make gate-bench`) passed all 12 bench runs on the
-routed netlists of runs `top-drt-8` and `slice-drt-4`, with 8 cycles of
-acknowledge latency on every slice (run `gatesim-3`).
+The last routed pair is of the RTL before these repairs (commit 6a95b2d):
+the slice routed with no violation and missed setup by 137.2 ps on its
+extraction, and the top routed on views of the slice's global route and met
+hold with -59.4 ps setup after its ECO (record "Runs slice-grt-17 to
+top-drt-10"). The last whole sign-off runs are of the RTL of commit 740e688
+(slice SIGNOFF OPEN, run `signoff-slice-3`; top open on timing, clocks, slew
+and the gate-level runs, run `signoff-top-7`). Those figures are kept in the
+table below where no run of this RTL has replaced them, each with its RTL.
 
 The targets and the measured results are given in the next table. Each figure
 names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed timing | within about 5% of the period (-53 ps) at SS | slice -3.7 ps, RTL of this commit; top +0.9 ps on views of the slice of commit f19bf8d | `slice-place-21`, `top-place-15` |
-| Slice clock tree | port registers within 53.3 ps of their mean; hold at FF | port registers within 16.7 ps, registers spread 78.8 ps, setup -5.2 ps and hold +13.6 ps at FF with 547 hold buffers, placement parasitics, RTL of this commit | `slice-cts-16` |
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | RTL of this commit: slice -137.2 ps setup and -62.6 ps hold at SS on its extraction before the ECO; top -59.4 ps setup, hold met, after its ECO on views of the slice's global route. RTL of commit 740e688: slice -841.0 ps setup at SS, -591.5 ps at TT, -454.0 ps at FF, -13.7 ps hold at FF; top on these slice views -134.1 ps setup at SS (met at TT and FF), hold met at SS and TT, -22.4 ps at FF; all routed, RTL of commit 740e688 | `slice-eco-2`, `top-eco-5`, `signoff-slice-3`, `signoff-top-7` |
-| Update interval | one update per 6 cycles at merge width 32 | 6 cycles, RTL bench of this commit | `bench-8` |
-| Merge compare width | 16 to 32 | 32, the merge step's width as `CTRL.merge_width` reads it; the flag unit compares 16 extents a cycle (Specification, section 5.3) | `bench-8` |
-| Acknowledge latency | at most 11 cycles, every slice | 8 cycles on every slice, gate level, routed netlists | `gatesim-3` |
-| Slice size | about 104,000 cells (ceiling 208,000) | 102,694 cells after synthesis on this commit (103,528 at commit f19bf8d, 105,516 with `MERGE_WIDTH` 16); 98,786 routed, buffers and ties aside, RTL of commit 740e688 | `slice-synth-14`, `slice-synth-13`, `signoff-slice-5` |
-| Slice utilization | 53% at RTL freeze | 54.8% placed, 56.6% after the tree, RTL of this commit | `slice-place-21`, `slice-cts-16` |
-| Top size | about 15,000 own cells | 19,950 cells routed, taps aside | `top-drt-8` |
-| Die outline | about 2:1, long side east-west; slice at most 45,000 um2, top at most 450,000 um2 | slice 198.072 x 223.560 um (44,281 um2), top 934.416 x 473.040 um (442,016 um2, 1.975), placed | `slice-place-21`, `top-place-15` |
-| SLVT share | at most 25% of cells | slice 4.1%, top 1.8%, routed | `slice-drt-4`, `top-drt-8` |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20, slice 28 of 30 and 19 of 20, RTL and bench of this commit before the input copies | `bench-8` |
-| Scan flush | every chain | slice 4 chains on its new route; top 5 chains with the slices' traced chains, routed netlists | `slice-drt-4`, `top-drt-8` |
-| Four-state reset | no control output unknown | passes (62 control outputs) | commit bfc3dea |
-| Global route | no overflow | slice 0 on this commit, setup -12.7 ps on the routed estimate after its repair (-180.6 ps without it); top 0 on this commit with M6 and M7 adjusted by 0.15 (35,840 before the session table update bus, 367 after it) | `slice-grt-17`, `slice-grt-16`, `top-grt-20`, `top-grt-18`, `top-grt-19` |
-| DRC, LVS, antennas | clean | RTL of this commit: slice and top detailed routes with no violation and no antenna violation, the command's checks not run; RTL of commit 740e688: slice DRC and LVS pass, 2 route violations; top DRC, LVS and routing pass | `slice-drt-5`, `top-eco-5`, `signoff-slice-3`, `signoff-top-7` |
-| IR drop | 3% per rail (2.5% top, 0.5% slice) | own stand-in: slice 0.630% VDD and 0.587% VSS (misses 0.5%), top 2.086% and 2.329%; 41.9 mW a slice and 340.7 mW in all at TT; routed, RTL of commit 740e688, top fed from an earlier list of 200 bumps (210 for the frozen outline now) | `power-ir-1`, `power-ir-2` |
-| Flat timing, both modes and corners | closed | on the routes of runs `top-drt-8` and `slice-drt-4`: func setup -840.9 ps at SS and -454.0 ps at FF inside the slices, hold +14.9 ps at SS and -39.1 ps at FF, slice-boundary segments down to -193.9 ps setup (drain links, SS) and -33.6 ps hold (broadcast, FF); shift passes at SS (+21.2 ps setup, +0.2 ps hold), hold -50.4 ps at FF | `flat-timing-4`, `flat-timing-5`, `flat-timing-6` |
+| Placed timing | within about 5% of the period (-53 ps) at SS | slice -3.6 ps; top -3.2 ps on slice views of its tree database; RTL of this commit | `slice-place-22`, `top-place-23` |
+| Slice clock tree | port registers within 53.3 ps of their mean; hold at FF | setup -0.5 ps and hold +9.9 ps at FF, placement parasitics, RTL of this commit | `slice-cts-17` |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | not routed on this RTL. RTL of commit 6a95b2d: slice -137.2 ps setup and -62.6 ps hold at SS on its extraction before the ECO; top -59.4 ps setup, hold met, after its ECO on views of the slice's global route. RTL of commit 740e688: slice -841.0 ps setup at SS, -13.7 ps hold at FF; top -134.1 ps setup at SS, -22.4 ps hold at FF; routed | `slice-eco-2`, `top-eco-5`, `signoff-slice-3`, `signoff-top-7` |
+| Update interval | one update per 6 cycles at merge width 32 | 6 cycles, RTL bench of this commit | `bench-10` |
+| Merge compare width | 16 to 32 | 32, the merge step's width as `CTRL.merge_width` reads it; the flag unit compares 16 extents a cycle (Specification, section 5.3) | `bench-10` |
+| Acknowledge latency | at most 11 cycles, every slice | 8 cycles, RTL bench of this commit; 8 cycles on every slice at gate level on the routed netlists of commit 740e688 | `bench-10`, `gatesim-3` |
+| Slice size | about 104,000 cells (ceiling 208,000) | 103,183 cells after synthesis, RTL of this commit (105,516 with `MERGE_WIDTH` 16 on an earlier RTL) | `slice-synth-15`, `slice-synth-13` |
+| Slice utilization | 53% at RTL freeze | 54.9% placed, 56.7% after the tree, RTL of this commit | `slice-place-22`, `slice-cts-17` |
+| Top size | about 15,000 own cells | 16,967 cells placed, taps aside, RTL of this commit | `top-place-23` |
+| Die outline | about 2:1, long side east-west; slice at most 45,000 um2, top at most 450,000 um2 | slice 198.072 x 223.560 um (44,281 um2), top 951.264 x 473.040 um (449,986 um2, 2.011), placed | `slice-place-22`, `top-place-23` |
+| Keep-out | 50 x 50 um centred on the north edge, no cells or signal wires on M1 to M7 | x 450.632 to 500.632 um about the die's middle at 475.632 um, blocked on M1 to M7, no cell in it; floorplan check passes | `top-place-22` |
+| SLVT share | at most 25% of cells | slice 1.3% after the tree, top 0.3% placed, RTL of this commit | `slice-cts-17`, `top-place-23` |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, RTL and bench of this commit | `bench-10` |
+| Coverage | lines and branches at least 90% | 100% lines, 99.8% branches, RTL and bench of this commit | `bench-10` |
+| Scan flush | every chain | not run on this RTL; slice 4 chains and top 5 chains, routed netlists of commit 740e688 | `slice-drt-4`, `top-drt-8` |
+| Four-state reset | no control output unknown | passes (62 control outputs), RTL of this commit | `bench-10` |
+| Global route | no overflow | GRT_ROW | GRT_RUNS |
+| DRC, LVS, antennas | clean | DRT_ROW | DRT_RUNS |
+| IR drop | 3% per rail (2.5% top, 0.5% slice) | not run on this RTL; own stand-in on the routed pair of commit 740e688: slice 0.630% VDD and 0.587% VSS (misses 0.5%), top 2.086% and 2.329%, top fed from an earlier list of 200 bumps (220 for this outline now) | `power-ir-1`, `power-ir-2` |
+| Flat timing, both modes and corners | closed | not run on this RTL; on the routes of runs `top-drt-8` and `slice-drt-4` (commit 740e688): func setup -840.9 ps at SS inside the slices, slice-boundary segments down to -193.9 ps setup (drain links, SS) and -33.6 ps hold (broadcast, FF); shift hold -50.4 ps at FF | `flat-timing-4`, `flat-timing-5`, `flat-timing-6` |
 
 Open items stand in `signoff/pending` with their figures. The project's own
 checks are `make check-reset-x`, `scan-flush`, `flat-timing`, `gate-bench`,
