@@ -2572,7 +2572,7 @@ package cbt_bench_pkg;
       drain_rec r;
       bit err;
       int dirty;
-      watchdog_cycles = 19000;
+      watchdog_cycles = 32000;
       setup_all(8'd0);
       read_width();
 
@@ -2632,6 +2632,9 @@ package cbt_bench_pkg;
 
       // DRAIN writes while an end marker with rpt_tlast waits at the port
       drain_beside_held_end("beside a held end");
+
+      // Leaf freed and split again while the walk waits between its rows
+      freed_leaf_walk(2, "freed leaf walk");
     endtask
 
     // With the port held, the beats of session 2 fill the port register and
@@ -2803,6 +2806,106 @@ package cbt_bench_pkg;
       end
       expect_true(model.pending_units(2) == 0,
                   $sformatf("%s: session 2 holds %0d written units after its drain (Interface 6.5)", where, model.pending_units(2)));
+    endtask
+
+    // A drain up to G empties the middle of three leaves while writes to
+    // the top leaf hold off its removal. A drain up to G+1 then takes the 17
+    // extents of the bottom leaf behind the held port and waits at row 0 of
+    // the middle leaf. Writes at the rated rate fill the bottom leaf to 32
+    // extents, one window without an update removes the middle leaf, and a
+    // write above the old fence splits the bottom leaf into the freed one.
+    // Where the walk steps row 0 in the window of the removal, it must not
+    // take the new leaf for the one it left (Design Review, section 1.6,
+    // row E4). The fill units lie between the extents that the second drain
+    // reports, because the model does not require a write that follows a
+    // drain request under an extent that the drain has reported.
+    task freed_leaf_try(int s, int delay, string where, output int lost);
+      localparam longint FENCE   = 256;
+      localparam longint TOP     = 520;
+      localparam longint SPLIT   = 400;
+      localparam int     WAIT    = 4;
+      localparam int     RELEASE = 236;
+      bit [7:0] g;
+      bit       err;
+      drain_rec first;
+      drain_rec second;
+      drain_rec last;
+      longint   fill[$];
+      longint   start;
+      string    units;
+
+      // Leaves of 16, 24 and 17 extents at G
+      g = model.ss[s].gen + 8'd1;
+      set_gen(s, g, err);
+      for (int k = 0; k < 49; k++) paced_write(s, 16 * longint'(k), 16 * longint'(k));
+      for (int k = 0; k < 8; k++) paced_write(s, FENCE + 16 * longint'(k) + 8, FENCE + 16 * longint'(k) + 8);
+
+      // Bottom leaf rewritten at G+1, one extent in its second row
+      set_gen(s, g + 8'd1, err);
+      for (int k = 0; k < 16; k++) paced_write(s, 16 * longint'(k), 16 * longint'(k));
+      paced_write(s, FENCE - 8, FENCE - 8);
+      wait_quiet();
+      for (int k = 0; k < 16; k++) begin
+        fill.push_back(16 * longint'(k) + 4);
+        fill.push_back(16 * longint'(k) + 10);
+      end
+
+      // Writes in every window up to the gap, around both drains
+      start = -1;
+      fork
+        begin
+          while (start < 0 || cycle < start) paced_write(s, TOP, TOP);
+          foreach (fill[i]) paced_write(s, fill[i], fill[i]);
+          cycles(window);
+          paced_write(s, SPLIT, SPLIT);
+        end
+        begin
+          cycles(3 * window);
+          drain(s, g, first);
+          ready_mode = 2;
+          drain_busy[s] = 1'b1;
+          drain_start(s, g + 8'd1, second, err);
+          start = cycle + WAIT * window + delay;
+          cycles(RELEASE);
+          ready_mode = 0;
+          if (second != null && !err) drain_finish(second, 5000);
+          drain_busy[s] = 1'b0;
+        end
+      join
+
+      // Final drain up to G+1
+      wait_quiet(100);
+      drain(s, g + 8'd1, last);
+      wait_quiet(100);
+      lost = 0;
+      units = "";
+      foreach (fill[i]) begin
+        if (second != null && in_report(second, fill[i])) continue;
+        if (last != null && in_report(last, fill[i])) continue;
+        units = {units, (lost == 0) ? "" : ", ", $sformatf("%0d", fill[i])};
+        lost++;
+      end
+      expect_true(lost == 0,
+                  $sformatf("%s: drains of session %0d up to generation %0d did not report units %s, %0d of the %0d fill writes acknowledged TRACKED (writes %0d cycles late, Interface 6.5)",
+                            where, s, g + 8'd1, units, lost, fill.size(), delay));
+    endtask
+
+    // Write delays over four windows, so that some meet the window of the removal
+    task freed_leaf_walk(int s, string where);
+      int lost;
+      int hits;
+      int tries;
+      drain_now(s);
+      wait_quiet(100);
+      check_empty_stat(s, where);
+      hits = 0;
+      tries = 0;
+      for (int delay = 0; delay < 27; delay += 3) begin
+        freed_leaf_try(s, delay, where, lost);
+        if (lost > 0) hits++;
+        tries++;
+      end
+      $display("%s: session %0d lost units in %0d of %0d alignments", where, s, hits, tries);
     endtask
 
     // ========================================================================
