@@ -459,18 +459,18 @@ E3   none     A removal in cycle 1 of a window whose walk step  No fault found. 
                                                                 no update. After a removal of entry 0 the walk
                                                                 finds the entry that moved down and restarts
                                                                 there at row 0
-E4   high     The walk steps row 0 of a leaf of two rows in the Not fixed in this change. The walk resumes at    None. No bench run takes a
-              window of its removal, and the split of the next  row 1 whenever the entry at its position holds   freed leaf while the walk
-              window takes the freed leaf. Leaf 1 (fill 24,     the same physical leaf and no merge has          waits between two rows
-              emptied by a drain up to generation 19) is        rewritten that leaf, so a leaf that is removed
-              removed at 2,043 ns, where the walk of a drain up and taken again passes as unchanged. The walk
-              to generation 20 steps its row 0. Leaf 0 now      must restart at row 0 when the entry's fence
-              covers the range and holds 32 extents, units 0 to differs from the fence of its row 0 step, or
-              62 two apart, written at generation 20 and        when that step fell in the window of the leaf's
-              acknowledged ``TRACKED`` while the port was held. removal. Specification section 5.6 shows that no
-              A write of unit 100 splits it at 2,053 ns, and    split takes a flagged leaf, but not that the
-              leaf 1 takes the upper half with fence 32. At     walk never flags a leaf after a split has taken
-              2,056 ns the walk finds leaf 1 at its position 64 it
+E4   high     The walk steps row 0 of a leaf of two rows in the Repaired after this review. A walk decision that ``test=stall``, phase
+              window of its removal, and the split of the next  finds a reason to restart (another leaf at the   "freed leaf walk", which
+              window takes the freed leaf. Leaf 1 (fill 24,     position, or a merge into the walk's leaf) now   lost 16 extents in 2 of
+              emptied by a drain up to generation 19) is        clears the row 1 step, so a leaf removed and     its 9 alignments before
+              removed at 2,043 ns, where the walk of a drain up taken again restarts at row 0 (Specification     the repair
+              to generation 20 steps its row 0. Leaf 0 now      section 5.6)
+              covers the range and holds 32 extents, units 0 to
+              62 two apart, written at generation 20 and
+              acknowledged ``TRACKED`` while the port was held.
+              A write of unit 100 splits it at 2,053 ns, and
+              leaf 1 takes the upper half with fence 32. At
+              2,056 ns the walk finds leaf 1 at its position 64
               with no merge since its row 0 step, so it steps
               row 1, sends unit 100 and flags leaf 1 as empty
               from the old row 0. Leaf 1 is removed at 2,067 ns

@@ -412,10 +412,10 @@ finished and the enable is set again.
 5.8 Size
 --------
 
-The slice synthesizes to 103,183 cells at ``MERGE_WIDTH`` 32 (run
-``slice-synth-15``), against a planned size of 104,000 cells. The count
+The slice synthesizes to 102,688 cells at ``MERGE_WIDTH`` 32 (run
+``slice-synth-16``), against a planned size of 104,000 cells. The count
 includes 12,235 flip-flops, 103 clock gates and the four SRAM macros, which
-count as one cell each. The standard cells take 12,525 um2 before scan
+count as one cell each. The standard cells take 12,476 um2 before scan
 insertion.
 
 The cells of each unit are given below, from the synthesis statistics of the
@@ -428,13 +428,13 @@ skid buffers.
 Unit             Cells   Flip-flops Share
 ================ ======= ========== =====
 merge            50,707  3,932      49%
-directory        21,995  2,086      21%
-drain engine     16,401  2,756      16%
-sequencer        8,598   1,610      8%
+directory        21,414  2,086      21%
+drain engine     16,417  2,756      16%
+sequencer        8,623   1,610      8%
 update queue     3,527   1,377      3%
 SRAM macros      4       0          0%
-rest             1,951   474        2%
-total            103,183 12,235     100%
+rest             1,996   474        2%
+total            102,688 12,235     100%
 ================ ======= ========== =====
 
 The slice is four times the first estimate of 26,000 cells. The merge alone is
