@@ -37,21 +37,28 @@ passes all 12 runs at both levels, with 100% line and 99.8% branch coverage
 and 27 of 30 mutants caught (17 of 20 in control), and continuous
 integration's flow and early checks pass (run `bench-10`).
 
-A design review of the removal flags found a fault that this RTL still has
-and the previous one had too (Biggar-CBT Design Review, section 1.6, row
-E4): a drain walk that steps a leaf in the window of its removal can, when a
-split takes the freed leaf in the next window, flag the new leaf empty from
-its old row 0, and 16 acknowledged extents are then lost. No bench run
-reaches the case, and it is not repaired here. Row P8 of section 1.5 is open
-too: the ports' fall with `rst_n` runs through the synchronizers' clear arcs,
-which static timing does not time, and the Interface gives no time by which
-`rst_n` must fall ahead of an edge.
+A design review of the removal flags also found a drain walk race that the
+previous RTL had too (Biggar-CBT Design Review, section 1.6, row E4): a walk
+that stepped a leaf in the window of its removal could, when a split took the
+freed leaf in the next window, flag the new leaf empty from its old row 0,
+and 16 acknowledged extents were then lost. It is repaired, and the bench's
+stall run reproduces the case (16 extents lost in 2 of its 9 alignments before
+the repair). Row P8 of section 1.5 stays open: the ports' fall with `rst_n`
+runs through the synchronizers' clear arcs, which static timing does not
+time, and the Interface gives no time by which `rst_n` must fall ahead of an
+edge.
 
-The slice of this RTL is placed at -3.6 ps (run `slice-place-22`) and its
-tree ends at -0.5 ps setup and +9.9 ps hold at FF on placement parasitics
-(run `slice-cts-17`). SLICE_GRT_SENTENCE The top of this RTL, on slice views
-written from that tree database, is placed at -3.2 ps (run `top-place-23`).
-TOP_ROUTE_SENTENCE
+The slice before the walk repair (commit 6d537af, which differs from this
+RTL by six lines of the drain engine) is placed at -3.6 ps (run
+`slice-place-22`), and its tree ends at -0.5 ps setup and +9.9 ps hold at FF
+on placement parasitics (run `slice-cts-17`). SLICE_GRT_SENTENCE The slice of
+this RTL was started again from synthesis (102,688 cells, run
+`slice-synth-16`) and SLICE_E4_SENTENCE The top of this RTL, on slice views
+written from the tree database of run `slice-cts-17`, is placed at -3.2 ps
+(run `top-place-23`). Its tree leaves -168.8 ps hold at FF, which the global
+route stage repairs, and its global route has no overflow, -24.2 ps setup on
+the drain merge's grant logic behind the feedthrough output of `u_slice_1`
+and +4.0 ps hold (run `top-grt-22`). TOP_DRT_SENTENCE
 
 The last routed pair is of the RTL before these repairs (commit 6a95b2d):
 the slice routed with no violation and missed setup by 137.2 ps on its
@@ -67,18 +74,18 @@ names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed timing | within about 5% of the period (-53 ps) at SS | slice -3.6 ps; top -3.2 ps on slice views of its tree database; RTL of this commit | `slice-place-22`, `top-place-23` |
-| Slice clock tree | port registers within 53.3 ps of their mean; hold at FF | setup -0.5 ps and hold +9.9 ps at FF, placement parasitics, RTL of this commit | `slice-cts-17` |
+| Placed timing | within about 5% of the period (-53 ps) at SS | slice -3.6 ps on the slice RTL of commit 6d537af (before the walk repair); top -3.2 ps, RTL of this commit, on views of that slice's tree database | `slice-place-22`, `top-place-23` |
+| Slice clock tree | port registers within 53.3 ps of their mean; hold at FF | setup -0.5 ps and hold +9.9 ps at FF, placement parasitics, slice RTL of commit 6d537af | `slice-cts-17` |
 | Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | not routed on this RTL. RTL of commit 6a95b2d: slice -137.2 ps setup and -62.6 ps hold at SS on its extraction before the ECO; top -59.4 ps setup, hold met, after its ECO on views of the slice's global route. RTL of commit 740e688: slice -841.0 ps setup at SS, -13.7 ps hold at FF; top -134.1 ps setup at SS, -22.4 ps hold at FF; routed | `slice-eco-2`, `top-eco-5`, `signoff-slice-3`, `signoff-top-7` |
 | Update interval | one update per 6 cycles at merge width 32 | 6 cycles, RTL bench of this commit | `bench-10` |
 | Merge compare width | 16 to 32 | 32, the merge step's width as `CTRL.merge_width` reads it; the flag unit compares 16 extents a cycle (Specification, section 5.3) | `bench-10` |
 | Acknowledge latency | at most 11 cycles, every slice | 8 cycles, RTL bench of this commit; 8 cycles on every slice at gate level on the routed netlists of commit 740e688 | `bench-10`, `gatesim-3` |
-| Slice size | about 104,000 cells (ceiling 208,000) | 103,183 cells after synthesis, RTL of this commit (105,516 with `MERGE_WIDTH` 16 on an earlier RTL) | `slice-synth-15`, `slice-synth-13` |
-| Slice utilization | 53% at RTL freeze | 54.9% placed, 56.7% after the tree, RTL of this commit | `slice-place-22`, `slice-cts-17` |
+| Slice size | about 104,000 cells (ceiling 208,000) | 102,688 cells after synthesis, RTL of this commit (105,516 with `MERGE_WIDTH` 16 on an earlier RTL) | `slice-synth-16`, `slice-synth-13` |
+| Slice utilization | 53% at RTL freeze | 54.9% placed, 56.7% after the tree, slice RTL of commit 6d537af | `slice-place-22`, `slice-cts-17` |
 | Top size | about 15,000 own cells | 16,967 cells placed, taps aside, RTL of this commit | `top-place-23` |
 | Die outline | about 2:1, long side east-west; slice at most 45,000 um2, top at most 450,000 um2 | slice 198.072 x 223.560 um (44,281 um2), top 951.264 x 473.040 um (449,986 um2, 2.011), placed | `slice-place-22`, `top-place-23` |
 | Keep-out | 50 x 50 um centred on the north edge, no cells or signal wires on M1 to M7 | x 450.632 to 500.632 um about the die's middle at 475.632 um, blocked on M1 to M7, no cell in it; floorplan check passes | `top-place-22` |
-| SLVT share | at most 25% of cells | slice 1.3% after the tree, top 0.3% placed, RTL of this commit | `slice-cts-17`, `top-place-23` |
+| SLVT share | at most 25% of cells | slice 1.3% after the tree (slice RTL of commit 6d537af), top 0.3% placed (RTL of this commit) | `slice-cts-17`, `top-place-23` |
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, RTL and bench of this commit | `bench-10` |
 | Coverage | lines and branches at least 90% | 100% lines, 99.8% branches, RTL and bench of this commit | `bench-10` |
 | Scan flush | every chain | not run on this RTL; slice 4 chains and top 5 chains, routed netlists of commit 740e688 | `slice-drt-4`, `top-drt-8` |
