@@ -438,11 +438,11 @@ beside the west SRAM stack. The top counts every slice at the power of
 drop is static, at the workload's mean power. Neither level of the RTL of this
 commit has been measured.
 
-The bump list of the top's sign-off configuration holds 210 bumps, 21
-columns of 10, generated from the grid of the frozen outline. Run
-``power-ir-2`` was fed from an earlier list of 200 bumps, which belonged to a
-die less than 907.2 um wide and had no feed point in the east 84 um of the
-frozen outline, so its top figures are not those of the present list.
+The bump list of the top's sign-off configuration holds 220 bumps,
+generated from the grid of the present outline (951.264 um wide). Run ``power-ir-2`` was fed from an earlier list of 200 bumps, which
+belonged to a die less than 907.2 um wide and had no feed point in the east
+of the present outline, so its top figures are not those of the present
+list.
 
 5. Clock Plan
 =============

@@ -137,3 +137,136 @@ so the logic behaves as before (bench and four-state reset runs pass).
 In run ``top-place-22`` the worst path is the scan output of chain 0 in mode
 ``func`` (-33.4 ps), from ``u_slice_4`` through the column channel, which
 earlier tops met after their route. The next is -2.4 ps.
+
+5. Top Tree and Route
+=====================
+
+The top's tree and route need slice views with the slice's own clock tree,
+because the tree stage balances the top's registers against the insertion
+delay inside the slice. Run ``top-cts-16`` built the tree of run
+``top-place-22`` on the views of a global placement, whose ideal clock gave
+the slice an insertion of 29.5 ps. The stage then delayed the top's own
+registers by a chain of 177 buffers to about 3.4 ns, and read -689.2 ps
+setup into the slice reset pins and -492.4 ps hold. Its global route
+overflowed by 396, almost all on M3 (run ``top-grt-21``). Neither run is of
+use beyond that lesson. The views of the slice's tree database (run
+``slice-cts-17``) were then written, one corner in each session, and the top
+was synthesized and placed on them again.
+
+================= ============================================ ======== ========= ========= ======== ========
+Run               Stage                                        WNS (ps) TNS (ps)  Hold (ps) Overflow Time (s)
+================= ============================================ ======== ========= ========= ======== ========
+``top-place-23``  placement on views of ``slice-cts-17``       -3.2     -3.2      +8.5      n/a      428
+``top-cts-17``    tree                                         -0.4     -0.4      -168.8    n/a      2,025
+``top-grt-22``    global route with setup and hold repair      -24.2    -177.4    +4.0      0        421
+================= ============================================ ======== ========= ========= ======== ========
+
+The widened hub routes without overflow, where the top of the old floorplan
+needed 0.15 of M6 and M7 kept back and still overflowed at the corner of the
+spine and the hub before the session table update bus (record "Runs
+slice-grt-17 to top-drt-10"). The worst paths are again the drain merge's
+grant logic behind the feedthrough output of ``u_slice_1``:
+
+::
+
+    Startpoint: u_slice_1 (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_drain_merge/grant_last[2]$_SDFF_PN0_
+                                    -24.22   slack (VIOLATED)
+
+and the scan output of chain 1 in mode ``func`` from ``u_slice_4``
+(-22.2 ps).
+
+6. Slice
+========
+
+The slice ran through ``make`` from synthesis at 8 threads, on the slice RTL
+of commit 6d537af, before the walk repair of section 7. The next table gives
+its runs. Slack is at the slow corner in mode ``func``, hold at the fast
+corner, on placement parasitics up to the tree.
+
+================== ========================================== ======== ========= ========= ======== ========
+Run                Stage                                      WNS (ps) TNS (ps)  Hold (ps) Overflow Time (s)
+================== ========================================== ======== ========= ========= ======== ========
+``slice-synth-15`` synthesis, 103,183 cells                   n/a      n/a       n/a       n/a      306
+``slice-place-22`` global and detailed placement              -3.6     -27.2     +14.2     n/a      1,128
+``slice-cts-17``   tree                                       -0.5     -0.5      +9.9      n/a      2,528
+``slice-grt-18``   global route, stops on overflow            not read not read  not read  39       1,702
+SLICE_GRT19_ROW================== ========================================== ======== ========= ========= ======== ========
+
+The global route of run ``slice-grt-18`` left 39 overflow in the west SRAM
+stack's pin corner (x 33 to 50 um, y 107 to 130 um), on M2 to M5, among SRAM
+read data, the sequencer's row word and merge nets:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              969640        616118           63.54%             2 /  0 /  2
+    M3             1298046        898675           69.23%             0 /  1 /  5
+    M4             1001024        546342           54.58%             1 /  0 /  9
+    M5             1144608        480487           41.98%             0 /  1 / 23
+    Total          5200468       2813703           54.10%             3 /  2 / 39
+
+The previous RTL's route of the same floorplan had none there (run
+``slice-grt-17``). The stage stops on any overflow, so run ``slice-grt-19``
+repeated it with ``ROUTE_ALLOW_CONGESTION=1``, which goes on to the setup
+repair and leaves the overflow to the detailed route. On the route estimate
+before its repair the slice missed setup by 504.6 ps on 1,323 endpoints, in
+the merge's lane logic (``u_merge/g_lane[1].first_move``), against 180.6 ps
+before the repair of run ``slice-grt-17``. SLICE_GRT19_TEXT
+
+7. Reviews, the Walk Repair and the Mutants
+===========================================
+
+Both changes of architecture were reviewed by reviewers who did not write
+them (Design Review, sections 1.5 and 1.6). The review of the report port
+found no fault in the RTL but two places where the bench was looser than the
+Interface: the reset assertion left out ``ack_valid``, and the model judged
+``rpt_tlast`` against an earliest bound instead of the presentation edge. Both
+checks are now as strict as the Interface, and each fails on a scratch copy of
+the RTL with its fault (rows P7 and P13). Row P8, the ports' fall with
+``rst_n`` through untimed clear arcs, stays open.
+
+The review of the removal flags found a drain walk race that the RTL before
+this work had too (row E4): a walk that stepped row 0 of a leaf in the window
+of its removal resumed at row 1 of the same physical leaf once a split had
+taken it, flagged it empty from the old row 0, and the removal dropped 16
+acknowledged extents. A walk decision that finds a reason to restart now
+clears the row 1 step (six lines of ``cbt_drain_engine.sv``, no flop added).
+The stall run's new phase "freed leaf walk" sweeps its writes over 9
+alignments. Before the repair 2 of them lose 16 extents:
+
+::
+
+    BENCH FAIL at 22471.813 ns: freed leaf walk: drains of session 2 up to generation 13 did not report
+    units 132, 138, 148, 154, 164, 170, 180, 186, 196, 202, 212, 218, 228, 234, 244, 250, 16 of the 32
+    fill writes acknowledged TRACKED (writes 15 cycles late, Interface 6.5)
+
+After it every run passes at both levels. The slice of this RTL was started
+again from synthesis at 8 threads (run ``slice-synth-16``, 102,688 cells)
+SLICE_E4_TEXT
+
+The mutation check of the CI run (``bench-10``) caught 27 of 30 mutants and
+17 of 20 in control. Each of the six survivors was worked through the RTL
+and run in all twelve bench runs beside the unmutated RTL with every output
+compared at every edge. None changed an output: they act only during a reset
+(a grant register's reset value), rewrite the intake's session copy with the
+value it already holds, load remainder registers that are read only when a
+flag set with them is high, hold SRAM read enables on where no read data is
+used, or let one write through in the cycle a clearing begins into a row that
+the cleared directory no longer covers. No test was added for them. That
+comparison started both copies from zero, so the random start of the two
+reset runs was not covered. A scratch test written for the last survivor,
+which disables a session during its own writes and its drain without the
+bench's usual wait, failed on the unmutated RTL as well. Whether the model
+or the RTL is at fault there was not examined.
+
+8. Not Run
+==========
+
+No level of this RTL has an extraction, ECO, fill, final database, GDS or
+views from a routed database. The sign-off command ran only its function
+checks and, in continuous integration, its early checks. Flat timing, the
+scan flush, the gate-level bench, the acknowledge latency gate, the routed
+checks and the power and IR stand-in were not run on this RTL. The power
+grid's supply bumps were generated again for the wider die (220 bumps), and
+no IR analysis has used them.
