@@ -1,6 +1,6 @@
-======================================================================
-Runs bench-10 to slice-drt-6: Five Repairs and the Centred Keep-Out
-======================================================================
+====================================================================
+Runs bench-10 to top-drt-11: Five Repairs and the Centred Keep-Out
+====================================================================
 
 .. ---------------------------------------------------------------------------
 .. relayout_15.rst - five repairs, keep-out on the die's middle, relayout
@@ -10,15 +10,22 @@ Runs bench-10 to slice-drt-6: Five Repairs and the Centred Keep-Out
 =========
 
 Five faults were repaired in the RTL and the floorplan, each with a bench or
-floorplan check that fails before the repair and passes after it. The build
-cache was empty at the start, so both levels are laid out again from
-synthesis on the repaired RTL. The slice was placed, built its tree and
-routed globally (runs ``slice-synth-15`` to ``slice-grt-18``) and went on to
-its detailed route (run ``slice-drt-6``). The top was placed on the new
-floorplan in four trials on slice views of an earlier global placement (runs
-``top-place-19`` to ``top-place-22``), which found two timing faults of the
-repaired RTL at the ports and in the drain merge's reset. Neither level has
-an ECO, fill, final database or sign-off run on this RTL.
+floorplan check that fails before the repair and passes after it, and a
+sixth, a drain walk race that a design review of the repairs found
+(section 7). The build cache was empty at the start, so both levels were laid
+out again from synthesis. The slice of the five repairs was placed, built its
+tree and was routed globally, with 39 overflow and a setup repair that had
+not finished its first iteration after 56 minutes, when it was stopped
+(runs ``slice-synth-15`` to ``slice-grt-19``). The slice with the walk repair
+was then started again from synthesis and placed (runs ``slice-synth-16``
+and ``slice-place-23``), and its tree stage had not finished when this
+record was written. The top was placed on the new floorplan in four trials,
+which found two timing faults of the repaired RTL at the ports and in the
+drain merge's reset, and then placed, built its tree and routed on views of
+the slice's tree database: no overflow, -24.2 ps setup and +4.0 ps hold on
+its global route, and a detailed route with no violation (runs
+``top-place-23`` to ``top-drt-11``). Neither level has an ECO, fill, final
+database or sign-off run on this RTL.
 
 2. Repairs and Their Checks
 ===========================
@@ -47,6 +54,14 @@ No.  Fault                             Repair                                   
      16.3 um east of the die's middle  84.024 um, strip narrowed to 40.608 um       6a95b2d: ``the keep-out centred on the die, 442.208
                                                                                     to 492.208 um, is not a 2.0 um halo inside the hub``
 ==== ================================= ============================================ =====================================================
+
+The whole continuous integration command (``.ci/run`` with an empty home
+folder, 3 threads) passed on the repaired RTL with the walk repair of
+section 7 in 51 minutes on the loaded machine: bench, coverage (100% of lines,
+99.8% of branches), mutants (27 of 30, 17 of 20 in control), the slice's flow
+through global placement with its floorplan and flow checks, the check
+self-tests and the early checks of both levels. The bench's twelve runs took
+44 s of simulation, over the command's 40 s note.
 
 On the RTL before the repair the bench failed 6 of its 12 runs: the four runs
 above and ``test=regs`` and ``test=reset_apb``, which also hit the reset
@@ -159,6 +174,7 @@ Run               Stage                                        WNS (ps) TNS (ps)
 ``top-place-23``  placement on views of ``slice-cts-17``       -3.2     -3.2      +8.5      n/a      428
 ``top-cts-17``    tree                                         -0.4     -0.4      -168.8    n/a      2,025
 ``top-grt-22``    global route with setup and hold repair      -24.2    -177.4    +4.0      0        421
+``top-drt-11``    detailed route                               not read not read  not read  n/a      3,724
 ================= ============================================ ======== ========= ========= ======== ========
 
 The widened hub routes without overflow, where the top of the old floorplan
@@ -176,6 +192,19 @@ grant logic behind the feedthrough output of ``u_slice_1``:
 and the scan output of chain 1 in mode ``func`` from ``u_slice_4``
 (-22.2 ps).
 
+The detailed route ended with no violation and no antenna violation after
+its ninth iteration (run ``top-drt-11``, 4 threads). The project's routed
+check on that database passes, with no signal net in the keep-out:
+
+::
+
+    SLVT 446 of 20925 cells, 2.1% (limit 25%)
+    routed nets 21882, unrouted 0, above M7 0
+    signal nets in the keep-out 0
+    check_routed: biggar_cbt passed
+
+Its timing was not read on an extraction, and it has no ECO.
+
 6. Slice
 ========
 
@@ -191,7 +220,8 @@ Run                Stage                                      WNS (ps) TNS (ps) 
 ``slice-place-22`` global and detailed placement              -3.6     -27.2     +14.2     n/a      1,128
 ``slice-cts-17``   tree                                       -0.5     -0.5      +9.9      n/a      2,528
 ``slice-grt-18``   global route, stops on overflow            not read not read  not read  39       1,702
-SLICE_GRT19_ROW================== ========================================== ======== ========= ========= ======== ========
+``slice-grt-19``   global route, overflow allowed, repair      -504.6   -130,543  not read  39       stopped
+================== ========================================== ======== ========= ========= ======== ========
 
 The global route of run ``slice-grt-18`` left 39 overflow in the west SRAM
 stack's pin corner (x 33 to 50 um, y 107 to 130 um), on M2 to M5, among SRAM
@@ -212,7 +242,20 @@ repeated it with ``ROUTE_ALLOW_CONGESTION=1``, which goes on to the setup
 repair and leaves the overflow to the detailed route. On the route estimate
 before its repair the slice missed setup by 504.6 ps on 1,323 endpoints, in
 the merge's lane logic (``u_merge/g_lane[1].first_move``), against 180.6 ps
-before the repair of run ``slice-grt-17``. SLICE_GRT19_TEXT
+before the repair of run ``slice-grt-17``. Its first repair iteration had
+not ended after 56 minutes:
+
+::
+
+    Iter | ... |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+      0* | ... | -504.635 |   -77153.6 |  -130542.9 |   1323 | u_merge/g_lane\[1\].first_move\[47\]$_DFF_P
+
+The run was stopped there, because its RTL was by then superseded by the
+walk repair and the slice of that RTL was on its way to the same stage. The
+cause of the larger miss on the route estimate was not found. The worst
+paths at the tree, on placement parasitics, met within 0.5 ps, so the route
+estimate adds about 500 ps on the merge's lane logic, which lies between the
+two SRAM stacks.
 
 7. Reviews, the Walk Repair and the Mutants
 ===========================================
@@ -243,7 +286,9 @@ alignments. Before the repair 2 of them lose 16 extents:
 
 After it every run passes at both levels. The slice of this RTL was started
 again from synthesis at 8 threads (run ``slice-synth-16``, 102,688 cells)
-SLICE_E4_TEXT
+and placed at -4.8 ps (run ``slice-place-23``). Its tree stage (run
+``slice-cts-18``) had not finished when this record was written, and the
+session ended before its global route.
 
 The mutation check of the CI run (``bench-10``) caught 27 of 30 mutants and
 17 of 20 in control. Each of the six survivors was worked through the RTL

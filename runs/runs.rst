@@ -202,16 +202,25 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``flat-timing-9``    both           flat timing    not read not read not read n/a      n/a     n/a              Runs slice-grt-17 to top-drt-10
 ``flat-timing-10``   both           flat timing    not read not read not read n/a      n/a     n/a              Runs slice-grt-17 to top-drt-10
 ``flat-timing-11``   both           flat timing    not read not read not read n/a      n/a     n/a              Runs slice-grt-17 to top-drt-10
-``bench-10``         both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Runs bench-10 to slice-drt-6
-``slice-synth-15``   ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,595 (synth)   Runs bench-10 to slice-drt-6
-``slice-place-22``   ``cbt_slice``  detailed place -3.6     -0.027   +14.2    not run  not run 43,375 (core)    Runs bench-10 to slice-drt-6
-``slice-cts-17``     ``cbt_slice``  clock tree     -0.5     -0.001   +9.9     not run  not run 43,375 (core)    Runs bench-10 to slice-drt-6
-SLICE_ROUTE_ROWS``top-place-19``     ``biggar_cbt`` detailed place -47.7    -0.582   +8.5     not run  not run 446,914 (core)   Runs bench-10 to slice-drt-6
-``top-place-20``     ``biggar_cbt`` detailed place -252.5   -0.821   +8.5     not run  not run 446,914 (core)   Runs bench-10 to slice-drt-6
-``top-place-21``     ``biggar_cbt`` detailed place -121.7   -0.926   +8.5     not run  not run 446,914 (core)   Runs bench-10 to slice-drt-6
-``top-place-22``     ``biggar_cbt`` detailed place -33.4    -0.036   +8.5     not run  not run 446,914 (core)   Runs bench-10 to slice-drt-6
-``top-place-23``     ``biggar_cbt`` detailed place -3.2     -0.003   +8.5     not run  not run 446,914 (core)   Runs bench-10 to slice-drt-6
-TOP_ROUTE_ROWS==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
+``bench-10``         both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Runs bench-10 to top-drt-11
+``slice-synth-15``   ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,595 (synth)   Runs bench-10 to top-drt-11
+``slice-place-22``   ``cbt_slice``  detailed place -3.6     -0.027   +14.2    not run  not run 43,375 (core)    Runs bench-10 to top-drt-11
+``slice-cts-17``     ``cbt_slice``  clock tree     -0.5     -0.001   +9.9     not run  not run 43,375 (core)    Runs bench-10 to top-drt-11
+``slice-grt-18``     ``cbt_slice``  global route   not read not read not read 39       not run 43,375 (core)    Runs bench-10 to top-drt-11
+``slice-grt-19``     ``cbt_slice``  global route   -504.6   -130.5   not read 39       not run 43,375 (core)    Runs bench-10 to top-drt-11
+``slice-synth-16``   ``cbt_slice``  synthesis      n/a      n/a      n/a      n/a      n/a     18,545 (synth)   Runs bench-10 to top-drt-11
+``slice-place-23``   ``cbt_slice``  detailed place -4.8     -0.036   +14.2    not run  not run 43,375 (core)    Runs bench-10 to top-drt-11
+``top-place-19``     ``biggar_cbt`` detailed place -47.7    -0.582   +8.5     not run  not run 446,914 (core)   Runs bench-10 to top-drt-11
+``top-place-20``     ``biggar_cbt`` detailed place -252.5   -0.821   +8.5     not run  not run 446,914 (core)   Runs bench-10 to top-drt-11
+``top-place-21``     ``biggar_cbt`` detailed place -121.7   -0.926   +8.5     not run  not run 446,914 (core)   Runs bench-10 to top-drt-11
+``top-place-22``     ``biggar_cbt`` detailed place -33.4    -0.036   +8.5     not run  not run 446,914 (core)   Runs bench-10 to top-drt-11
+``top-place-23``     ``biggar_cbt`` detailed place -3.2     -0.003   +8.5     not run  not run 446,914 (core)   Runs bench-10 to top-drt-11
+``top-cts-16``       ``biggar_cbt`` clock tree     -689.2   -81.3    -492.4   not run  not run 446,914 (core)   Runs bench-10 to top-drt-11
+``top-grt-21``       ``biggar_cbt`` global route   not read not read not read 396      not run 446,914 (core)   Runs bench-10 to top-drt-11
+``top-cts-17``       ``biggar_cbt`` clock tree     -0.4     -0.000   -168.8   not run  not run 446,914 (core)   Runs bench-10 to top-drt-11
+``top-grt-22``       ``biggar_cbt`` global route   -24.2    -0.177   +4.0     0        not run 446,914 (core)   Runs bench-10 to top-drt-11
+``top-drt-11``       ``biggar_cbt`` detailed route not read not read not read n/a      0       446,914 (core)   Runs bench-10 to top-drt-11
+==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows ``top-place-19`` to ``top-place-22`` are of the top on slice views
 written from a global placement of the slice of commit 6a95b2d, and the later

@@ -25,7 +25,7 @@ its function checks.
 
 This RTL repairs five faults of the previous one, each with a bench or
 floorplan check that fails before the repair (record "Runs bench-10 to
-slice-drt-6" in Biggar-CBT Runs). A `DRAIN` write completes whatever the
+top-drt-11" in Biggar-CBT Runs). A `DRAIN` write completes whatever the
 report port does, and `rpt_tlast` is decided as a beat is presented. The
 granule doubles once for each fall of the free leaves to two or fewer. Every
 leaf that a drain empties is removed, by a flag for each physical leaf.
@@ -51,14 +51,14 @@ edge.
 The slice before the walk repair (commit 6d537af, which differs from this
 RTL by six lines of the drain engine) is placed at -3.6 ps (run
 `slice-place-22`), and its tree ends at -0.5 ps setup and +9.9 ps hold at FF
-on placement parasitics (run `slice-cts-17`). SLICE_GRT_SENTENCE The slice of
+on placement parasitics (run `slice-cts-17`). Its global route left 39 overflow in the west SRAM stack's pin corner, and its setup repair on the route estimate, from -504.6 ps, had not finished its first iteration after 56 minutes, when it was stopped (runs `slice-grt-18` and `slice-grt-19`). The slice of
 this RTL was started again from synthesis (102,688 cells, run
-`slice-synth-16`) and SLICE_E4_SENTENCE The top of this RTL, on slice views
+`slice-synth-16`) and placed at -4.8 ps (run `slice-place-23`); its tree stage had not finished when this was written. The top of this RTL, on slice views
 written from the tree database of run `slice-cts-17`, is placed at -3.2 ps
 (run `top-place-23`). Its tree leaves -168.8 ps hold at FF, which the global
 route stage repairs, and its global route has no overflow, -24.2 ps setup on
 the drain merge's grant logic behind the feedthrough output of `u_slice_1`
-and +4.0 ps hold (run `top-grt-22`). TOP_DRT_SENTENCE
+and +4.0 ps hold (run `top-grt-22`). Its detailed route ended with no violation and no antenna violation, and the project's routed check finds no signal net in the keep-out and no wire above M7 (run `top-drt-11`). Its timing has not been read on an extraction.
 
 The last routed pair is of the RTL before these repairs (commit 6a95b2d):
 the slice routed with no violation and missed setup by 137.2 ps on its
@@ -90,8 +90,8 @@ names the run that made it (records in `runs/`).
 | Coverage | lines and branches at least 90% | 100% lines, 99.8% branches, RTL and bench of this commit | `bench-10` |
 | Scan flush | every chain | not run on this RTL; slice 4 chains and top 5 chains, routed netlists of commit 740e688 | `slice-drt-4`, `top-drt-8` |
 | Four-state reset | no control output unknown | passes (62 control outputs), RTL of this commit | `bench-10` |
-| Global route | no overflow | GRT_ROW | GRT_RUNS |
-| DRC, LVS, antennas | clean | DRT_ROW | DRT_RUNS |
+| Global route | no overflow | top 0 with no layer held back beyond the flow's adjustment, RTL of this commit on views of the slice's tree; slice 39 in the west SRAM stack's pin corner, slice RTL of commit 6d537af | `top-grt-22`, `slice-grt-18` |
+| DRC, LVS, antennas | clean | top detailed route with no violation and no antenna violation, no signal net in the keep-out, the command's checks not run; RTL of commit 740e688: slice DRC and LVS pass, 2 route violations; top DRC, LVS and routing pass | `top-drt-11`, `signoff-slice-3`, `signoff-top-7` |
 | IR drop | 3% per rail (2.5% top, 0.5% slice) | not run on this RTL; own stand-in on the routed pair of commit 740e688: slice 0.630% VDD and 0.587% VSS (misses 0.5%), top 2.086% and 2.329%, top fed from an earlier list of 200 bumps (220 for this outline now) | `power-ir-1`, `power-ir-2` |
 | Flat timing, both modes and corners | closed | not run on this RTL; on the routes of runs `top-drt-8` and `slice-drt-4` (commit 740e688): func setup -840.9 ps at SS inside the slices, slice-boundary segments down to -193.9 ps setup (drain links, SS) and -33.6 ps hold (broadcast, FF); shift hold -50.4 ps at FF | `flat-timing-4`, `flat-timing-5`, `flat-timing-6` |
 
@@ -162,7 +162,11 @@ ran from its tree of run `top-cts-11` on the final views of run `slice-drt-3`, w
 in its global route and `DETAIL_ROUTE_ITERATIONS=20`. The slice runs of
 record "Runs slice-grt-17 to top-drt-10" ran stage by stage from the tree
 database of run `slice-cts-16`, and the top's from its synthesis on slice
-views written from the database of run `slice-grt-16`. `make` runs the
+views written from the database of run `slice-grt-16`. The slice runs of
+record "Runs bench-10 to top-drt-11" ran through `make` from synthesis, the
+global route of run `slice-grt-19` with `ROUTE_ALLOW_CONGESTION=1`, and the
+top's ran stage by stage from synthesis on slice views written from the tree
+database of run `slice-cts-17`, one corner in each session. `make` runs the
 same scripts on the final views throughout.
 
 The sign-off command's `--record` wrote `runs/signoff.csv` in runs
