@@ -390,6 +390,9 @@ dict for {stack_x insts} $stacks {
     }
     set lead [expr {$leaf_arrival - $arrival}]
     set error [expr {abs($lead - $sram_clock_lead)}]
+    set driver [clock_driver $net]
+    puts [format "SRAM stack %d: candidate %s from %s, %.1f ps ahead" $stack_index [$net getName] \
+          [expr {$driver eq "" ? "port" : [[$driver getMaster] getName]}] $lead]
     if {$best eq "" || $error < $best_error} {
       set best $net
       set best_error $error
@@ -442,6 +445,23 @@ puts $report [format "%-26s %10.1f" setup_wns_ps [sta::time_sta_ui [sta::worst_s
 puts $report [format "%-26s %10.1f" setup_tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $report [format "%-26s %10d" setup_violating_endpoints [sta::endpoint_violation_count max]]
 close $report
+
+# The wires from the SRAM read data pins to their held buffers are kept, so
+# that hold repair delays the read data behind the buffer. Hold repair
+# stopped on them with RSZ-3009 on the tree of run slice-cts-18, where the
+# west stack led its leaf by 160 ps. The flag stays in the database for the
+# later stages.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
 
 # With CTS_SETUP_REPAIR=0 setup is left as placed and hold alone is
 # repaired, because a setup round on the slice takes most of an hour while
