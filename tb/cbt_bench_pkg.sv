@@ -165,6 +165,7 @@ package cbt_bench_pkg;
     real        probe_time[bit [15:0]];
     bit [127:0] probe_data[bit [15:0]];
     bit [1:0]   probe_status[bit [15:0]];
+    real        probe_ack_time[bit [15:0]];
 
     // ========================================================================
     // Clocks
@@ -552,7 +553,9 @@ package cbt_bench_pkg;
                               output real t_begin, output real t_end);
       int waits;
       bit drain_write;
+      bit disabling;
       drain_write = write && reg_kind(addr) == 3 && {addr[4:2], 2'b00} == 5'(O_DRAIN);
+      disabling = write && reg_kind(addr) == 3 && {addr[4:2], 2'b00} == 5'(O_CTRL) && !wdata[0];
       apb_lock.get();
       rdata = '0;
       err = 1'b0;
@@ -579,6 +582,7 @@ package cbt_bench_pkg;
       vif.pwdata = wdata;
       t_begin = $realtime;
       if (drain_write) model.drain_write_began(int'(addr[7:5]), t_begin);
+      if (disabling) model.disable_began(int'(addr[7:5]));
       @(posedge vif.pclk);
       #1.0;
 
@@ -2195,7 +2199,10 @@ package cbt_bench_pkg;
           probe_time[vif.cmd_data[127:112]] = $realtime;
           probe_data[vif.cmd_data[127:112]] = vif.cmd_data;
         end
-        if (vif.ack_valid) probe_status[vif.ack_tag] = vif.ack_status;
+        if (vif.ack_valid) begin
+          probe_status[vif.ack_tag] = vif.ack_status;
+          probe_ack_time[vif.ack_tag] = $realtime - period;
+        end
       end
     endtask
 
@@ -2329,7 +2336,7 @@ package cbt_bench_pkg;
       drain_rec ra2;
       bit [7:0] g;
       bit err;
-      watchdog_cycles = 48000;
+      watchdog_cycles = 72000;
       setup_all(8'd2);
       read_width();
 
@@ -2484,6 +2491,17 @@ package cbt_bench_pkg;
 
       // Leaves emptied by a drain while updates run in other leaves
       emptied_leaves(1, "emptied leaves");
+
+      // Disables with no wait ahead of them
+      disable_under_writes(2, "disable under writes");
+      disable_in_drain(3, 4, 1, 1'b0, "disable in drain");
+      disable_in_drain(3, 40, 3, 1'b1, "disable in drain");
+      disable_in_drain(3, 100, 1, 1'b0, "disable in drain");
+      disable_after_drain_write(4, 1'b1, 0, "disable after a DRAIN write");
+      disable_after_drain_write(4, 1'b1, 60, "disable after a DRAIN write");
+      for (int gap = 0; gap <= 40; gap += 20) disable_after_drain_write(4, 1'b0, gap, "disable after a DRAIN write");
+      drain_write_after_disable(5, 1'b0, "DRAIN after a disable");
+      drain_write_after_disable(5, 1'b1, "DRAIN after a disable and an enable");
     endtask
 
     // Ascending single units two apart, sixteen at each generation, leave a
@@ -2562,6 +2580,375 @@ package cbt_bench_pkg;
       expect_true(model.pending_units(s) == 0,
                   $sformatf("%s: session %0d holds %0d written units after the full drain (Interface 6.5)", where, s, model.pending_units(s)));
       check_empty_stat(s, where);
+    endtask
+
+    // ========================================================================
+    // Disables with commands and drains in flight
+    // ========================================================================
+
+    // CTRL.enable written 0 with no wait ahead of it. The commands accepted
+    // while the write is open are left out of the model and judged from the
+    // probe afterwards.
+    task disable_write(int s, output real t_begin, output real t_end);
+      bit [31:0] rdata;
+      bit        err;
+      bit        aborted;
+      real       loose_before;
+      loose_before = model.loose_until;
+      model.loose_until = 1.0e30;
+      apb_access(1'b1, ra(s, O_CTRL), {30'd0, model.ss[s].lba4k, 1'b0}, rdata, err, aborted, t_begin, t_end);
+      model.now = $realtime;
+      model.loose_until = (loose_before > $realtime + 2.0 * period) ? loose_before : $realtime + 2.0 * period;
+      expect_true(!err && !aborted, $sformatf("CTRL write of session %0d ended with PSLVERR (Interface 4.3)", s));
+      cleared[s] = 1'b1;
+      model.set_enable(s, 1'b0);
+    endtask
+
+    task probe_start();
+      probe_time.delete();
+      probe_data.delete();
+      probe_status.delete();
+      probe_ack_time.delete();
+      probe_on = 1'b1;
+      fork
+        watch_probe();
+      join_none
+    endtask
+
+    // A command of the session accepted before the write began is matched,
+    // one accepted after it completed is unmatched, and one in between may
+    // be either. A matched command is acknowledged after the fixed latency,
+    // an unmatched one as soon as the older ones have been and at the
+    // earliest three edges after it was accepted (Interface 3.3, 5.2, 6.6).
+    task check_disable_probe(int s, bit [31:0] nsid, real t_begin, real t_end, string where, output int count[3]);
+      bit [15:0] order[$];
+      real       prev_ack;
+      real       first_untracked;
+      real       last_matched;
+      int        shown;
+      count = '{0, 0, 0};
+      first_untracked = 1.0e30;
+      last_matched = -1.0e30;
+      foreach (probe_time[tag]) if (probe_status.exists(tag)) order.push_back(tag);
+      order.sort() with (probe_time[item]);
+      prev_ack = -1.0e9;
+      shown = 0;
+      foreach (order[i]) begin
+        bit [15:0] tag;
+        int        phase;
+        int        latency;
+        real       due;
+        bit        on_time;
+        bit [1:0]  status;
+        tag = order[i];
+        status = probe_status[tag];
+        latency = int'((probe_ack_time[tag] - probe_time[tag]) / period + 0.5);
+        due = probe_time[tag] + 3.0 * period;
+        if (prev_ack + period > due) due = prev_ack + period;
+        on_time = (probe_ack_time[tag] > due - 0.5 * period) && (probe_ack_time[tag] < due + 0.5 * period);
+        prev_ack = probe_ack_time[tag];
+        if (probe_data[tag][31:0] != nsid) continue;
+        phase = (probe_time[tag] + period < t_begin) ? 0 : (probe_time[tag] > t_end) ? 1 : 2;
+        count[phase]++;
+        if (status == UNTRACKED && probe_time[tag] < first_untracked) first_untracked = probe_time[tag];
+        if (status != UNTRACKED && probe_time[tag] > last_matched) last_matched = probe_time[tag];
+        if (shown >= 6) continue;
+        if (phase == 0 && (status == UNTRACKED || latency != model.lat_matched)) begin
+          model.fail($sformatf("%s: tag %04h of session %0d accepted before the CTRL write began: status %0d after %0d edges, expected TRACKED or DIRTY after %0d (Interface 5.2, 6.6)",
+                               where, tag, s, status, latency, model.lat_matched));
+          shown++;
+        end
+        if (phase == 1 && (status != UNTRACKED || !on_time)) begin
+          model.fail($sformatf("%s: tag %04h of session %0d accepted after the CTRL write completed: status %0d after %0d edges, expected UNTRACKED as an unmatched command (Interface 5.2, 6.6)",
+                               where, tag, s, status, latency));
+          shown++;
+        end
+        if (phase == 2 && latency != model.lat_matched && !(status == UNTRACKED && on_time)) begin
+          model.fail($sformatf("%s: tag %04h of session %0d accepted during the CTRL write: status %0d after %0d edges, neither matched nor unmatched timing (Interface 5.2)",
+                               where, tag, s, status, latency));
+          shown++;
+        end
+      end
+      $display("%s: CTRL write of session %0d open %0.1f ns; last TRACKED or DIRTY command accepted %0.1f ns and first UNTRACKED %0.1f ns after it began",
+               where, s, t_end - t_begin, last_matched - t_begin, first_untracked - t_begin);
+    endtask
+
+    // After the clearing the session is disabled with no state left. STAT
+    // reads no mark, level 0 and 32 free leaves, and no drain bit is set.
+    task check_cleared(int s, string where);
+      bit [31:0] data;
+      int        tries;
+      for (tries = 0; tries < 100; tries++) begin
+        rd(ra(s, O_CTRL), data);
+        if (!data[9]) break;
+      end
+      expect_true(data[9] == 1'b0 && data[8] == 1'b0 && data[0] == 1'b0,
+                  $sformatf("%s: CTRL of session %0d reads %08h after the disable, expected enable, active and clearing clear (Interface 6.6)",
+                            where, s, data));
+      rd(ra(s, O_STAT), data);
+      expect_true(data[16] == 1'b0 && data[11:8] == 4'd0 && data[5:0] == 6'd32,
+                  $sformatf("%s: STAT of session %0d reads %08h after the clearing, expected no mark, level 0 and 32 free leaves (Interface 4.2, 6.6)",
+                            where, s, data));
+      rd(ra(s, O_DRAIN), data);
+      expect_true(data[8] == 1'b0, $sformatf("%s: DRAIN bit 8 of session %0d set after the clearing (Interface 4.2, 6.6)", where, s));
+      rd(A_STATUS, data);
+      expect_true(data[8 + s] == 1'b0, $sformatf("%s: STATUS drain bit of session %0d set after the clearing (Interface 4.2)", where, s));
+    endtask
+
+    // Re-enabled, the session reports nothing of its old state
+    task reenable_empty(int s, string where);
+      drain_rec r;
+      set_ctrl(s, 1'b1, model.ss[s].lba4k);
+      drain(s, model.ss[s].gen, r);
+      expect_true(r != null && r.ended && r.extents == 0 && !r.wn_seen,
+                  $sformatf("%s: session %0d re-enabled after its disable sent %0d extents, whole-namespace extent %0d (Interface 6.6)",
+                            where, s, r == null ? -1 : r.extents, r != null && r.wn_seen));
+    endtask
+
+    // A session at granule level 1 takes one command a cycle, so its queue
+    // is full and the overflow raises the wholly-dirty mark, when it is
+    // disabled. The clearing must leave no extent, mark or granule, and the
+    // session must then track new writes from level 0.
+    task disable_under_writes(int s, string where);
+      localparam longint FIRST = 64'h4_0000;
+      localparam int     FILL  = 520;
+      localparam int     FLOOD = 240;
+      localparam int     FRESH = 20;
+      bit [31:0] nsid;
+      bit [31:0] stat;
+      int        level;
+      int        count[3];
+      real       t_begin;
+      real       t_end;
+      drain_rec  r;
+
+      // Ascending units two apart, up to the first doubling
+      drain_now(s);
+      for (int j = 0; j < FILL; j++) paced_write(s, FIRST + 2 * longint'(j), FIRST + 2 * longint'(j));
+      wait_quiet();
+      read_level(s, level, stat);
+      expect_true(level >= 1, $sformatf("%s: session %0d at level %0d with %0d free leaves before the disable, expected a doubling",
+                                        where, s, level, stat[5:0]));
+
+      // One command a cycle, CTRL.enable written 0 part way
+      nsid = model.ss[s].nsid;
+      probe_start();
+      for (int k = 0; k < FLOOD; k++) begin
+        longint unit;
+        unit = FIRST + longint'($urandom_range(2 * FILL));
+        push_write(s, unit, unit);
+      end
+      cycles(80);
+      disable_write(s, t_begin, t_end);
+      wait_direct();
+      cycles(20);
+      probe_on = 1'b0;
+      check_disable_probe(s, nsid, t_begin, t_end, where, count);
+      $display("%s: session %0d, %0d commands before the CTRL write, %0d during it, %0d after it", where, s, count[0], count[2], count[1]);
+      expect_true(count[0] > 16 && count[1] > 0, $sformatf("%s: no command on one side of the CTRL write", where));
+
+      check_cleared(s, where);
+      reenable_empty(s, where);
+
+      // New writes at level 0
+      for (int k = 0; k < FRESH; k++) paced_write(s, FIRST + 8 * longint'(k), FIRST + 8 * longint'(k));
+      wait_quiet();
+      drain(s, model.ss[s].gen, r);
+      expect_true(r != null && r.ended && r.extents == FRESH && !r.wn_seen && !r.coarse_seen,
+                  $sformatf("%s: session %0d sent %0d extents (coarse %0d) for %0d single units written after its re-enable (Interface 6.2, 6.6)",
+                            where, s, r == null ? -1 : r.extents, r != null && r.coarse_seen, FRESH));
+    endtask
+
+    // A drain of 120 extents is under way, with rpt_tready random or in
+    // bursts, when its session is disabled. The drain must end with exactly
+    // one end marker, rpt_tlast on its beat, and its STATUS bit must fall.
+    // With writes set, the session takes a write every other cycle too.
+    task disable_in_drain(int s, int sent, int mode, bit writes, string where);
+      localparam longint FIRST = 64'h5_0000;
+      localparam int     COUNT = 120;
+      bit [31:0] nsid;
+      bit        err;
+      bit        writing;
+      int        guard;
+      int        at_begin;
+      int        at_end;
+      int        count[3];
+      real       t_begin;
+      real       t_end;
+      drain_rec  r;
+
+      drain_now(s);
+      for (int k = 0; k < COUNT; k++) paced_write(s, FIRST + 3 * longint'(k), FIRST + 3 * longint'(k));
+      wait_quiet();
+      nsid = model.ss[s].nsid;
+      if (writes) probe_start();
+
+      // Disable once the drain has sent its share
+      ready_mode = mode;
+      ready_pct = 50;
+      drain_busy[s] = 1'b1;
+      drain_start(s, model.ss[s].gen, r, err);
+      if (r == null || err) begin
+        expect_true(1'b0, $sformatf("%s: DRAIN write of session %0d refused", where, s));
+        drain_busy[s] = 1'b0;
+        ready_mode = 0;
+        return;
+      end
+      writing = writes;
+      fork
+        while (writing) begin
+          longint unit;
+          unit = FIRST + 3 * longint'(COUNT) + longint'($urandom_range(255));
+          push_write(s, unit, unit);
+          wait_direct_queue();
+          cycles(1);
+        end
+        begin
+          guard = 0;
+          while (r.extents < sent && !r.ended && guard < 4000) begin
+            @(posedge vif.clk);
+            guard++;
+          end
+          at_begin = r.extents;
+          disable_write(s, t_begin, t_end);
+          at_end = r.extents;
+          cycles(60);
+          writing = 1'b0;
+        end
+      join
+      drain_finish(r, 5000);
+      drain_busy[s] = 1'b0;
+      ready_mode = 0;
+      expect_true(r.ended, $sformatf("%s: drain of session %0d did not end with its end marker (Interface 6.6)", where, s));
+      expect_true(at_begin >= sent && at_begin < COUNT,
+                  $sformatf("%s: drain of session %0d had sent %0d of %0d extents as the CTRL write began, expected at least %0d and not all",
+                            where, s, at_begin, COUNT, sent));
+      $display("%s: session %0d sent %0d extents before the CTRL write, %0d by its completion, %0d in all", where, s, at_begin, at_end, r.extents);
+      if (writes) begin
+        wait_direct();
+        cycles(20);
+        probe_on = 1'b0;
+        check_disable_probe(s, nsid, t_begin, t_end, where, count);
+      end
+
+      cycles(50);
+      check_cleared(s, where);
+      reenable_empty(s, where);
+    endtask
+
+    // The session's wholly-dirty mark is set and its queue fills just ahead
+    // of a DRAIN write's request, with one command a cycle from then on, and
+    // CTRL.enable is written 0 gap cycles after the DRAIN write. With crossing
+    // set every command crosses 2**19 and takes two update slots, so the
+    // drain waits about 190 cycles for the queue instead of 95. The
+    // clearing meets the drain while it waits for the queue, sends the
+    // whole-namespace extent or walks, and the drain must end with exactly
+    // one end marker.
+    task disable_after_drain_write(int s, bit crossing, int gap, string where);
+      localparam longint FIRST = 64'h6_0000;
+      localparam int     COUNT = 30;
+      localparam int     FLOOD = 200;
+      localparam int     LEAD  = 12;
+      bit [31:0] nsid;
+      bit        err;
+      int        count[3];
+      real       t_begin;
+      real       t_end;
+      real       drain_end;
+      drain_rec  r;
+
+      // Extents and a mark at the old generation
+      drain_now(s);
+      for (int k = 0; k < COUNT; k++) paced_write(s, FIRST + 4 * longint'(k), FIRST + 4 * longint'(k));
+      for (int k = 0; k < 2 * COUNT; k++) push_write(s, FIRST + 64'h1000 + 2 * longint'(k), FIRST + 64'h1000 + 2 * longint'(k));
+      wait_quiet();
+      check_stat(s, 1'b1, model.ss[s].gen, where);
+      bump_gen(s);
+      nsid = model.ss[s].nsid;
+      probe_start();
+
+      // DRAIN, then CTRL, with the queue filled ahead of the request
+      level_reads = 1'b0;
+      drain_busy[s] = 1'b1;
+      fork
+        begin
+          drain_start(s, model.ss[s].gen, r, err);
+          drain_end = $realtime;
+          cycles(gap);
+          disable_write(s, t_begin, t_end);
+        end
+        begin
+          while (model.ss[s].drain == null || model.ss[s].drain.write != WRITE_OPEN) @(posedge vif.clk);
+          cycles(LEAD);
+          for (int k = 0; k < FLOOD; k++) begin
+            longint unit;
+            unit = FIRST + 4 * longint'($urandom_range(COUNT - 1)) + 1;
+            if (crossing) push_write(s, REGION - 1, REGION);
+            else push_write(s, unit, unit);
+          end
+        end
+      join
+      level_reads = 1'b1;
+      wait_direct();
+      cycles(20);
+      probe_on = 1'b0;
+      check_disable_probe(s, nsid, t_begin, t_end, where, count);
+      expect_true(r != null && !err, $sformatf("%s: DRAIN write of active session %0d refused (Interface 4.3)", where, s));
+      if (r != null && !err) drain_finish(r, 5000);
+      drain_busy[s] = 1'b0;
+      if (r != null && !err) begin
+        expect_true(r.ended, $sformatf("%s: drain of session %0d did not end with its end marker (Interface 6.6)", where, s));
+        $display("%s: CTRL write %0.1f ns after the DRAIN write, %0d extents and %0d whole-namespace extents before the end marker",
+                 where, t_begin - drain_end, r.extents, r.wn_seen);
+      end
+
+      cycles(50);
+      check_cleared(s, where);
+      reenable_empty(s, where);
+    endtask
+
+    // CTRL then DRAIN, back to back. A DRAIN write to a disabled session
+    // fails and sends nothing. After a second CTRL write that enables the
+    // session again during its clearing, the DRAIN write may fail or start
+    // a drain that finds nothing.
+    task drain_write_after_disable(int s, bit enable_again, string where);
+      localparam longint FIRST = 64'h7_0000;
+      bit [31:0] rdata;
+      bit [31:0] data;
+      bit        err;
+      bit        aborted;
+      real       t_begin;
+      real       t_end;
+      drain_rec  r;
+
+      drain_now(s);
+      for (int k = 0; k < 10; k++) paced_write(s, FIRST + 4 * longint'(k), FIRST + 4 * longint'(k));
+      wait_quiet();
+      disable_write(s, t_begin, t_end);
+      if (enable_again) begin
+        model.unsettle(s);
+        apb_access(1'b1, ra(s, O_CTRL), {30'd0, model.ss[s].lba4k, 1'b1}, rdata, err, aborted, t_begin, t_end);
+        model.now = $realtime;
+        expect_true(!err && !aborted, $sformatf("%s: CTRL write of session %0d ended with PSLVERR (Interface 4.3)", where, s));
+        model.set_enable(s, 1'b1);
+      end
+      level_reads = 1'b0;
+      drain_busy[s] = 1'b1;
+      drain_start(s, model.ss[s].gen, r, err);
+      level_reads = 1'b1;
+      if (r != null && !err) drain_finish(r, 3000);
+      drain_busy[s] = 1'b0;
+      if (r != null && !err)
+        expect_true(r.ended && r.extents == 0 && !r.wn_seen,
+                    $sformatf("%s: drain of session %0d after its clearing sent %0d extents (Interface 6.6)", where, s, r.extents));
+      if (err) $display("%s: DRAIN write of session %0d refused", where, s);
+      else $display("%s: DRAIN write of session %0d taken", where, s);
+      cycles(50);
+      rd(A_STATUS, data);
+      expect_true(data[8 + s] == 1'b0, $sformatf("%s: STATUS drain bit of session %0d set after its drain (Interface 4.2)", where, s));
+      if (enable_again) settle_session(s);
+      else check_cleared(s, where);
+      reenable_empty(s, where);
     endtask
 
     // ========================================================================

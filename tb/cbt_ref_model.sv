@@ -193,6 +193,8 @@ package cbt_ref_model;
     bit       lenient;
     bit       aborted;
     bit       reset_hit;
+    bit       cut;
+    interval_set written_before;
     bit       ended;
     real      ended_time;
     longint   ended_cycle;
@@ -376,11 +378,25 @@ package cbt_ref_model;
       ss[s].enable = value;
     endfunction
 
+    // A disable takes effect at some point of its CTRL write, so a drain in
+    // progress may be cut from the write's beginning on (Interface 6.6)
+    function void disable_began(int s);
+      if (!ss[s].enable || ss[s].drain == null) return;
+      ss[s].drain.lenient = 1;
+      ss[s].drain.cut = 1;
+    endfunction
+
     function void clear_session(int s);
       ss[s].pend.delete();
-      ss[s].written.clear();
       ss[s].mark = MARK_CLEAR;
-      if (ss[s].drain != null) ss[s].drain.lenient = 1;
+      if (ss[s].drain != null) begin
+        ss[s].drain.lenient = 1;
+        ss[s].drain.cut = 1;
+        ss[s].drain.written_before = ss[s].written;
+        ss[s].written = new();
+      end else begin
+        ss[s].written.clear();
+      end
     endfunction
 
     // Session that takes a namespace ID, -1 for none, -2 when undetermined
@@ -416,7 +432,7 @@ package cbt_ref_model;
       if (o == -2) c.loose = 1;
       if (c.session >= 0) begin
         convert(data, ss[c.session].lba4k, c.first_unit, c.last_unit, c.beyond);
-        if (!c.beyond && !c.loose) ss[c.session].written.add(c.first_unit, c.last_unit);
+        if (!c.beyond) ss[c.session].written.add(c.first_unit, c.last_unit);
       end
       expq.push_back(c);
     endfunction
@@ -706,6 +722,15 @@ package cbt_ref_model;
                        s, a, b, r.prev_end));
       r.have_prev = 1;
       r.prev_end = b;
+
+      // The buffered extents of a drain cut by a disable are still sent
+      if (r.cut && !coarse) begin
+        interval_set earlier;
+        earlier = (r.written_before != null) ? r.written_before : ss[s].written;
+        if (!earlier.covers(a, b))
+          fail($sformatf("session %0d: extent [%0d,%0d] gen %0d of a drain cut by a disable covers units never written (Interface 6.5, 6.6)",
+                         s, a, b, g));
+      end
       if (r.lenient) return;
 
       // Precision
