@@ -377,6 +377,12 @@ clearing has finished. The clearing finishes once a drain in progress has ended
 of 1 to ``CTRL.enable`` during the clearing is kept and takes effect once the
 clearing has finished, and ``CTRL.active`` then rises.
 
+The disable takes effect at one ``clk`` edge while its write is in progress,
+so the end transfer of a drain can be accepted before the write completes. A
+drain that a disable ends sends only the transfers already on their way to the
+report port. Its report therefore need not hold the whole-namespace extent or
+the writes that section 6.5 would otherwise require.
+
 7. Requests That Meet
 =====================
 
@@ -406,6 +412,11 @@ two sessions with one namespace ID               the lowest numbered active sess
 ``NSID`` or ``CTRL.lba_4k`` written while         commands matched before the write began use
 enabled                                          the old value, those accepted after it
                                                  completed use the new one. Otherwise either
+``CTRL.enable`` written 0 while enabled          commands accepted before the write began are
+                                                 matched, those accepted after it completed
+                                                 are acknowledged ``UNTRACKED`` as unmatched.
+                                                 Otherwise either. A drain of the session may
+                                                 end at any point of the write (section 6.6)
 ``CTRL.enable`` written 1 while disabled and not  commands accepted after the write completed
 clearing                                         match the session, those accepted before it
                                                  began do not. Otherwise either. A write
