@@ -343,20 +343,37 @@ if {$level eq "cbt_slice"} {
   }
 } else {
   # Chains 0 to 3 run through the top's clk flops and then the slices, in
-  # the order that the RTL joins them
+  # the order that the RTL joins them, and end on the chain's first flop,
+  # which lies in the south channel a little west of the scan ports (130 um
+  # in run top-place-24). The last slice
+  # drove scan_out itself before, from the spine across the south row, and
+  # missed the functional port budget by 142.5 ps on the route of run
+  # top-drt-11.
   set slice_order {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_7 u_slice_6 u_slice_5 u_slice_4}
   set chains [interleaved_chains [channel_path [dict get $flops clk]] $top_clk_chains]
   set first [$block findInst [lindex $slice_order 0]]
   set last  [$block findInst [lindex $slice_order end]]
   for {set index 0} {$index < $top_clk_chains} {incr index} {
     set chain [lindex $chains $index]
+    set tail  [lindex $chain 0]
+    if {[regexp $::sync_first_stage [$tail getName]]} {
+      error "chain $index would end on the synchronizer stage [$tail getName]"
+    }
+    set chain [lrange $chain 1 end]
     set slice_in [$first findITerm "scan_in\[$index\]"]
     $slice_in disconnect
     set end [stitch $chain [port_net "scan_in\[$index\]"]]
     $slice_in connect $end
-    drive_port "scan_out\[$index\]" [output_net [$last findITerm "scan_out\[$index\]"]]
-    puts $report [format "chain %d  clk   %5d top flops, then %s  last top flop %s" \
-                  $index [llength $chain] [join $slice_order {, }] [[lindex $chain end] getName]]
+    set slice_out [output_net [$last findITerm "scan_out\[$index\]"]]
+    set port_net [port_net "scan_out\[$index\]"]
+    if {$slice_out eq $port_net} {
+      set slice_out [odb::dbNet_create $block "scan_slice_out_$index"]
+      [$last findITerm "scan_out\[$index\]"] disconnect
+      [$last findITerm "scan_out\[$index\]"] connect $slice_out
+    }
+    drive_port "scan_out\[$index\]" [stitch [list $tail] $slice_out]
+    puts $report [format "chain %d  clk   %5d top flops, then %s, then %s" \
+                  $index [llength $chain] [join $slice_order {, }] [$tail getName]]
   }
 
   # Chain 4 holds the pclk flops
