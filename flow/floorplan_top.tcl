@@ -294,12 +294,19 @@ puts "Port reset synchronizers: $sync_held stages held beside their pins"
 
 # The top units' reset register goes in the hub just south of the status
 # stations, among the slice reset registers that it loads along the spine.
-# The drain merge's report channel copy goes just east of the channel
-# station, between the hub station and the drain bookkeeping.
+# The clk reset synchronizer goes just below it. Placed beside rst_n in the
+# west strip, on a port register's late clock leaf, its second stage missed
+# the hub's reset copy by 63.8 ps on the route of run top-drt-11, while rst_n
+# itself only has to assert within its 1 ns bound. The drain merge's report
+# channel copy goes just east of the channel station, between the hub
+# station and the drain bookkeeping.
 set spine_middle [expr {round(([lindex $row_y 0] + [lindex $row_y 1] + $slice_height) / 2.0 * $dbu)}]
+set hub_middle   [expr {round(($hub_x0 + $hub_x1) / 2.0 * $dbu)}]
 set south_west [[$block findInst u_slice_5] getBBox]
 set reset_sites [list \
-  core_rst_n   [expr {round(($hub_x0 + $hub_x1) / 2.0 * $dbu)}] [expr {$spine_middle - round(13.0 * $dbu)}] \
+  core_rst_n                [expr {$hub_middle}] [expr {$spine_middle - round(13.0 * $dbu)}] \
+  u_clk_reset_sync.stage_2  [expr {$hub_middle}] [expr {$spine_middle - round(14.0 * $dbu)}] \
+  u_clk_reset_sync.stage_1  [expr {$hub_middle}] [expr {$spine_middle - round(15.0 * $dbu)}] \
   report_rst_n [expr {[$south_west xMin] + round(41.0 * $dbu)}] [$core yMin]]
 foreach {name x y} $reset_sites {
   set found {}
