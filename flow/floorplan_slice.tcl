@@ -89,6 +89,32 @@ place_macro -macro_name [lindex $srams 2] -location [list $east_x $upper_y] -ori
 place_macro -macro_name [lindex $srams 3] -location [list $east_x $lower_y] -orientation R0
 set sram_bottom $lower_y
 
+# Placement blockage under each stack's inner corner. The read data of the
+# lower SRAM turns south there from a column of pins on consecutive M4
+# tracks, and the global route overflowed in that corner in runs
+# slice-grt-14, slice-grt-15 and slice-grt-18 (x 33 to 50 um, y 107 to
+# 130 um, 39 overflows of run slice-grt-18), with cells packed up to the
+# halo. The blocked box keeps its tracks for those wires.
+lassign $sram_corner_blockage blockage_width blockage_height
+set corner_boxes {}
+foreach name [list [lindex $srams 1] [lindex $srams 3]] {
+  set box [[$block findInst $name] getBBox]
+  set facing_east [expr {[[$block findInst $name] getOrient] eq "MY"}]
+  set edge [expr {$facing_east ? [$box xMax] : [$box xMin]}]
+  set inner [expr {round($blockage_width * $dbu)}]
+  set outer [expr {round($blockage_width * $dbu / 3.0)}]
+  set x0 [expr {$facing_east ? $edge - $outer : $edge - $inner}]
+  set x1 [expr {$facing_east ? $edge + $inner : $edge + $outer}]
+  set row_step [expr {round($row_height * $dbu)}]
+  set core_bottom [expr {round($core_y0 * $dbu)}]
+  set y1 [expr {$core_bottom + ([$box yMin] - $core_bottom) / $row_step * $row_step}]
+  set y0 [expr {$y1 - round($blockage_height * $dbu)}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  lappend corner_boxes [list $x0 $y0 $x1 $y1]
+  puts [format "Placement blockage under %s: x %.3f to %.3f, y %.3f to %.3f um" $name \
+        [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
 # ============================================================================
 # Pins
 # ============================================================================
@@ -139,6 +165,34 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.1
 # ============================================================================
 # Rows and taps
 # ============================================================================
+# Rows are cut at the corner blockages, as at the SRAM halos, so that taps
+# and end caps stay out of them
+foreach box $corner_boxes {
+  lassign $box x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $y0 || [$row_box yMin] >= $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} {
+      continue
+    }
+    set site   [$row getSite]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set step   [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set end_x  [$row_box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $origin_x) / $step}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $step
+    }
+    set right_x [expr {$origin_x + int(ceil(($x1 - $origin_x) / double($step))) * $step}]
+    set right_sites [expr {($end_x - $right_x) / $step}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_x $origin_y $orient HORIZONTAL $right_sites $step
+    }
+  }
+}
+
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 

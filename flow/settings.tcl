@@ -43,6 +43,10 @@ set sram_master         fakeram7_64x256
 # slice-drt-3 and slice-drt-4). Two M4 pitches keep the pins on their tracks.
 set sram_stack_gap      0.096
 
+# Placement blockage under each stack's inner corner: width into the logic
+# (a third as much again under the SRAM) and height, in um
+set sram_corner_blockage {12.0 18.0}
+
 # Buffer of each SRAM read data pin, and the free sites between two of them
 set read_buffer         BUFx4_ASAP7_75t_L
 set read_buffer_gap     2
