@@ -120,7 +120,7 @@ if {$level eq "biggar_cbt"} {
     near_status   [station {u_ack/near_valid_q* u_ack/near_status_q*}] \
     hub_status    [station {u_ack/status_valid_q* u_ack/status_q*}] \
     queue         [station {u_ack/done_q* u_ack/status_entry*}] \
-    reset         [station {hub_rst_n*}]]
+    reset         [station {core_rst_n*}]]
   puts $report [format "%-30s %-14s %-14s %9s %9s %9s" segment from to length_um setup_ps hold_ps]
   foreach {from to} {launch hub_broadcast near_status hub_status hub_status queue} {
     set from_cells [cells_of [dict get $stations $from]]
