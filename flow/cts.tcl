@@ -335,7 +335,7 @@ dict for {stack_x insts} $stacks {
   set box [[lindex $insts 0] getBBox]
   set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -1 : 1}]
   set buffer_x [expr {($side < 0 ? [$box xMin] : [$box xMax]) + $side * 3 * $dbu}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] sram_clock_buffer_$stack_index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$stack_index]
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
   set stack_net [odb::dbNet_create $block sram_clock_$stack_index]
@@ -354,7 +354,7 @@ dict for {stack_x insts} $stacks {
   # run, from the clock port, because a single BUFx12f driving 220 to 260 um
   # took about 130 ps of wire delay and left the east stack 58 ps ahead of
   # its leaf instead of 150 ps (slice-cts-14).
-  set master [[ord::get_db] findMaster $clock_root_buffer]
+  set master [[ord::get_db] findMaster $sram_clock_buffer]
   set tap [odb::dbInst_create $block $master sram_clock_tap_$stack_index]
   $tap setPlacementStatus PLACED
   lassign [net_source [lindex $candidates end]] port_x port_y

@@ -184,6 +184,12 @@ set sram_clock_pin     clk
 set sram_clock_lead    150.0
 set sram_clock_repeat  80.0
 
+# Tap, repeaters and stack buffer of the SRAM clock. With the LVT root
+# buffer the east stack's chain of six stages took about 330 ps and reached
+# only 39.5 ps of its lead, even when tapped at the clock port, while the
+# west stack's chain of four reached 160.3 ps (run slice-cts-19).
+set sram_clock_buffer  BUFx12f_ASAP7_75t_SL
+
 # Hold is repaired with 15 ps beyond the SDC's 8 ps uncertainty, which covers
 # the step from estimated to extracted parasitics and the 4 to 6 ps that a
 # slice loses when it is timed flat inside the top
