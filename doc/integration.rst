@@ -189,8 +189,9 @@ stations and the session table are held in boxes of their own at the spine,
 and each slice's reset register pair beside the slice's reset pins. The hub
 copy of the top units' reset register for the drain merge is held with the
 hub's status stations. The floorplan fixes the top units' reset register in
-the hub just south of the status stations, the report channel copy just east
-of the channel station, and each port reset synchronizer in its pin's row.
+the hub just south of the status stations with the ``rst_n`` synchronizer
+just below it, the report channel copy just east of the channel station, and
+each port reset synchronizer in its pin's row.
 
 The long buses, their stations and the spine's track budget are given in the
 Biggar-CBT Bus Plan, sections 1 and 2. The slice port budgets that these buses
@@ -633,10 +634,10 @@ The chains of each level are given in the next table.
 Level     Chain Clock    Path
 ========= ===== ======== ======================================================================
 Slice     0-3   ``clk``  ``scan_in[i]``, a quarter of the slice's flops, ``scan_out[i]``
-Top       0-3   ``clk``  ``scan_in[i]``, every fourth of the top's ``clk`` flops, then
-                         ``u_slice_0``, ``u_slice_1``, ``u_slice_2``, ``u_slice_3``,
-                         ``u_slice_7``, ``u_slice_6``, ``u_slice_5``, ``u_slice_4``,
-                         ``scan_out[i]``
+Top       0-3   ``clk``  ``scan_in[i]``, every fourth of the top's ``clk`` flops but the
+                         first, then ``u_slice_0``, ``u_slice_1``, ``u_slice_2``,
+                         ``u_slice_3``, ``u_slice_7``, ``u_slice_6``, ``u_slice_5``,
+                         ``u_slice_4``, then that first flop, ``scan_out[i]``
 Top       4     ``pclk`` ``scan_in[4]``, every ``pclk`` flop, ``scan_out[4]``
 ========= ===== ======== ======================================================================
 
@@ -646,8 +647,11 @@ location clusters of 16, in a serpentine of the groups' centres over 10 um
 columns, and cuts that order into four equal runs. The top orders its ``clk``
 flops along one path through its open areas, from the south channel through
 the west strip, the hub and the east half and back along the spine, and
-chain ``i`` takes every fourth flop of that path, so that every chain ends
-near the scan pins of ``u_slice_0``. The ``pclk`` flops of chain 4 follow a
+chain ``i`` takes every fourth flop of that path, so that every chain reaches
+the scan pins of ``u_slice_0`` at the spine. The chain's first flop, in the
+south channel near the scan ports, is moved behind the slices, so that
+``scan_out[i]`` is driven from a top register and not from ``u_slice_4``
+across the south row. The ``pclk`` flops of chain 4 follow a
 plain serpentine. A chain never ends on a synchronizer's first stage.
 ``SDFH`` has only ``QN``, so every chain inverts at each flop. The RTL joins
 the slices' chains along the north row and back along the south row and ties
