@@ -137,22 +137,9 @@ repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin {*}
 step_done design
 print_figures "after design repair" [eco_figures]
 
-# The wires from the SRAM read data pins to their held buffers are kept, so
-# that hold repair delays the read data behind the buffer. On those wires it
-# stopped with RSZ-3009, because the buffer, their only load, is don't-touch
-# (run slice-eco-2).
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isOutputSignal]} {
-      $net setDoNotTouch 1
-    }
-  }
-}
-
+# The wires from the SRAM read data pins to their held buffers come marked
+# don't-touch from the tree stage, so that hold repair delays the read data
+# behind the buffer
 repair_timing -hold -hold_margin $hold_margin
 step_done hold
 print_figures "after hold repair" [eco_figures]
