@@ -367,7 +367,8 @@ check-floorplan:
 	  flow/run_stage.sh biggar_cbt check_floorplan scripts/check_floorplan.tcl
 
 # The check must reject each tampered settings file
-FLOORPLAN_CASES := tests/cases/settings_wide_channel.tcl tests/cases/settings_keepout_on_hub.tcl
+FLOORPLAN_CASES := tests/cases/settings_wide_channel.tcl tests/cases/settings_keepout_on_hub.tcl \
+  tests/cases/settings_sync_chain_end.tcl
 
 check-floorplan-selftest: $(SLICE)/5_global_place.odb
 	@for case in $(FLOORPLAN_CASES); do \

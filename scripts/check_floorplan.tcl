@@ -260,6 +260,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set flops 0
   set last ""
+  set end_kind ""
   set slices {}
   while {1} {
     set steps [chain_steps $net $index]
@@ -278,9 +279,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
       dict set on_chain [$object getName] $index
       incr flops
       set last [$object getName]
+      set end_kind flop
       set net [[$object findITerm QN] getNet]
     } else {
       lappend slices [$object getName]
+      set end_kind slice
       set net [[$object findITerm "scan_out\[$index\]"] getNet]
     }
     if {$net eq "NULL"} {
@@ -294,10 +297,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
       fail "chain $index passes the slices [join $slices {, }], not [join $expected {, }]"
     }
   }
-  if {[regexp $sync_first_stage $last] && ![llength $slices]} {
+  if {$end_kind eq "flop" && [regexp $sync_first_stage $last]} {
     fail "chain $index ends on the synchronizer stage $last"
   }
-  puts "chain $index: $flops flops[expr {[llength $slices] ? ", then [llength $slices] slices" : ""}]"
+  puts "chain $index: $flops flops[expr {[llength $slices] ? " and [llength $slices] slices" : ""}], ends on [expr {$end_kind eq "slice" ? [lindex $slices end] : $last}]"
 }
 # The routed scan_en net reaches the clock gates through the buffer tree
 # that global routing builds
