@@ -220,11 +220,34 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``top-cts-17``       ``biggar_cbt`` clock tree     -0.4     -0.000   -168.8   not run  not run 446,914 (core)   Runs bench-10 to top-drt-11
 ``top-grt-22``       ``biggar_cbt`` global route   -24.2    -0.177   +4.0     0        not run 446,914 (core)   Runs bench-10 to top-drt-11
 ``top-drt-11``       ``biggar_cbt`` detailed route not read not read not read n/a      0       446,914 (core)   Runs bench-10 to top-drt-11
+``bench-11``         both           RTL bench      n/a      n/a      n/a      n/a      n/a     n/a              Runs bench-11 to top-drt-12
+``slice-cts-18``     ``cbt_slice``  clock tree     failed   failed   failed   not run  not run 43,375 (core)    Runs bench-11 to top-drt-12
+``slice-cts-19``     ``cbt_slice``  clock tree     -1.3     -0.002   +9.2     not run  not run 43,375 (core)    Runs bench-11 to top-drt-12
+``slice-grt-20``     ``cbt_slice``  global route   -2,721.7 -955.6   not read 8,926    not run 43,375 (core)    Runs bench-11 to top-drt-12
+``slice-grt-21``     ``cbt_slice``  global route   -1,149.8 -230.6   not read 39       not run 43,375 (core)    Runs bench-11 to top-drt-12
+``slice-grt-22``     ``cbt_slice``  global route   not read not read not read 21       not run 43,375 (core)    Runs bench-11 to top-drt-12
+``slice-grt-23``     ``cbt_slice``  global route   not read not read not read 5        not run 43,375 (core)    Runs bench-11 to top-drt-12
+``slice-place-24``   ``cbt_slice``  detailed place -6.8     -0.049   +13.9    not run  not run 43,375 (core)    Runs bench-11 to top-drt-12
+``slice-grt-24``     ``cbt_slice``  global route   not read not read not read 0        not run 43,375 (core)    Runs bench-11 to top-drt-12
+``slice-place-25``   ``cbt_slice``  detailed place -6.8     -0.049   +13.9    not run  not run 43,375 (core)    Runs bench-11 to top-drt-12
+``slice-cts-20``     ``cbt_slice``  clock tree     -4.7     -0.013   +13.9    not run  not run 43,375 (core)    Runs bench-11 to top-drt-12
+``slice-grt-25``     ``cbt_slice``  global route   -104.6   -37.8    not read 0        not run 43,375 (core)    Runs bench-11 to top-drt-12
+``top-eco-6``        ``biggar_cbt`` ECO            -41.9    -0.346   -1.9     n/a      0       446,914 (core)   Runs bench-11 to top-drt-12
+``top-place-24``     ``biggar_cbt`` detailed place -1.3     -0.002   +8.5     not run  not run 446,914 (core)   Runs bench-11 to top-drt-12
+``top-cts-18``       ``biggar_cbt`` clock tree     -6.3     -0.025   -47.9    not run  not run 446,914 (core)   Runs bench-11 to top-drt-12
+``top-grt-23``       ``biggar_cbt`` global route   -36.1    -0.158   +10.5    0        not run 446,914 (core)   Runs bench-11 to top-drt-12
+``top-drt-12``       ``biggar_cbt`` detailed route not read not read not read n/a      2       446,914 (core)   Runs bench-11 to top-drt-12
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows ``top-place-19`` to ``top-place-22`` are of the top on slice views
 written from a global placement of the slice of commit 6a95b2d, and the later
-top rows on views of run ``slice-cts-17``, all at 4 threads.
+top rows on views of run ``slice-cts-17``, at 4 threads up to ``top-drt-11``
+and at 3 threads from ``top-eco-6`` on. Rows ``slice-grt-20`` to
+``slice-grt-24`` are trial routes outside the stage script, the last two on
+placed databases without a tree. Runs ``slice-grt-25`` and ``top-drt-12`` had
+not ended when their record was written: the first row gives the route
+estimate before the stage's setup repair, the second the violations of the
+router's last finished iteration.
 Rows of routed runs give the flow's timing on the extracted SPEF of each
 corner, and the top's row ``top-drt-6`` that of its final stage on the slice
 of run ``slice-drt-3``. Runs marked ``stopped`` were ended by hand, and their

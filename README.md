@@ -9,9 +9,9 @@ slice drains its extents, and the top merges the eight drain links onto a
 tracker slices (`cbt_slice`, four `fakeram7_64x256` each) under the top
 (`biggar_cbt`).
 
-![Biggar-CBT top, placed](runs/biggar_cbt_place_23.png)
+![Biggar-CBT top, placed](runs/biggar_cbt_place_24.png)
 
-The picture shows the placed top of this RTL (run `top-place-23`), with the
+The picture shows the placed top of this RTL (run `top-place-24`), with the
 eight slices in two rows, the hub between columns 1 and 2 and the keep-out
 centred on the north edge at the hub's west side, the top's cells in the
 west strip, the spine and the hub, and the column channels with no rows in
@@ -30,35 +30,51 @@ report port does, and `rpt_tlast` is decided as a beat is presented. The
 granule doubles once for each fall of the free leaves to two or fewer. Every
 leaf that a drain empties is removed, by a flag for each physical leaf.
 `cmd_ready`, `ack_valid` and `rpt_tvalid` are low at every edge at which
-`rst_n` is low, each gated by a reset synchronizer of its own. The keep-out
+`rst_n` is low, each gated by a reset synchronizer of their own. The keep-out
 is centred on the die's north edge, with the hub widened to 84.024 um and
-the west strip narrowed to 40.608 um inside the frozen outline. The bench
-passes all 12 runs at both levels, with 100% line and 99.8% branch coverage
-and 27 of 30 mutants caught (17 of 20 in control), and continuous
-integration's flow and early checks pass (run `bench-10`).
+the west strip narrowed to 40.608 um inside the frozen outline. A design
+review of the repairs found a drain walk race that lost 16 acknowledged
+extents (Biggar-CBT Design Review, section 1.6, row E4), which is repaired
+with a bench check. Row P8 of section 1.5 stays open: the ports' fall with
+`rst_n` runs through the synchronizers' clear arcs, which static timing does
+not time.
 
-A design review of the removal flags also found a drain walk race that the
-previous RTL had too (Biggar-CBT Design Review, section 1.6, row E4): a walk
-that stepped a leaf in the window of its removal could, when a split took the
-freed leaf in the next window, flag the new leaf empty from its old row 0,
-and 16 acknowledged extents were then lost. It is repaired, and the bench's
-stall run reproduces the case (16 extents lost in 2 of its 9 alignments before
-the repair). Row P8 of section 1.5 stays open: the ports' fall with `rst_n`
-runs through the synchronizers' clear arcs, which static timing does not
-time, and the Interface gives no time by which `rst_n` must fall ahead of an
-edge.
+The bench passes all 12 runs at both levels, with 100% line and 99.8% branch
+coverage and 27 of 30 mutants caught (17 of 20 in control). Its drain run now
+also disables a session during its own writes, its drain and a `DRAIN` write
+with no quiesce; that phase found a fault of the reference model, which took
+a disable to act only when its `CTRL` write completed, and the Interface now
+states that it acts during the write (record "Runs bench-11 to top-drt-12",
+section 6).
 
-The slice before the walk repair (commit 6d537af, which differs from this
-RTL by six lines of the drain engine) is placed at -3.6 ps (run
-`slice-place-22`), and its tree ends at -0.5 ps setup and +9.9 ps hold at FF
-on placement parasitics (run `slice-cts-17`). Its global route left 39 overflow in the west SRAM stack's pin corner, and its setup repair on the route estimate, from -504.6 ps, had not finished its first iteration after 56 minutes, when it was stopped (runs `slice-grt-18` and `slice-grt-19`). The slice of
-this RTL was started again from synthesis (102,688 cells, run
-`slice-synth-16`) and placed at -4.8 ps (run `slice-place-23`); its tree stage had not finished when this was written. The top of this RTL, on slice views
-written from the tree database of run `slice-cts-17`, is placed at -3.2 ps
-(run `top-place-23`). Its tree leaves -168.8 ps hold at FF, which the global
-route stage repairs, and its global route has no overflow, -24.2 ps setup on
-the drain merge's grant logic behind the feedthrough output of `u_slice_1`
-and +4.0 ps hold (run `top-grt-22`). Its detailed route ended with no violation and no antenna violation, and the project's routed check finds no signal net in the keep-out and no wire above M7 (run `top-drt-11`). Its timing has not been read on an extraction.
+The slice of this RTL built its tree at -1.3 ps setup and +9.2 ps hold at FF
+on placement parasitics (run `slice-cts-19`), and its global route then left
+21 overflows at the inner corner of the west SRAM stack, where the earlier
+routes had overflowed too (run `slice-grt-22`). A placement blockage of
+16 x 18 um under each stack's inner corner took the route of the placed
+slice from 5 overflows to none (runs `slice-grt-23` and `slice-grt-24`), and
+the slice was started again from its floorplan with it and with faster SRAM
+clock chains. It is placed at -6.8 ps (run `slice-place-25`), its tree ends
+at -4.7 ps setup and +13.9 ps hold at FF on placement parasitics (run
+`slice-cts-20`), and its global route has no overflow, with -104.6 ps setup
+on the route estimate before the stage's setup repair, which had not ended
+when this was written (run `slice-grt-25`).
+
+The top of this RTL, on slice views written from the tree database of run
+`slice-cts-17` (the slice before the walk repair, whose abstract has the same
+outline and pins), routed with no violation (run `top-drt-11`). Its ECO on
+that route left -41.9 ps setup on `scan_out[0]` in `func`, driven from
+`u_slice_4` across the south row, and -38.8 ps on the drain merge's grant
+logic behind the feedthrough output of `u_slice_1`, with -1.9 ps hold on two
+endpoints (run `top-eco-6`). Each `clk` scan chain of the top now ends on a
+top flop in the south channel, and the `rst_n` synchronizer, which missed the
+hub's reset copy by 63.8 ps from the west strip, is held in the hub. On the
+same views the top is placed at -1.3 ps (run `top-place-24`), and its global
+route has no overflow, -36.1 ps setup from the report channel's reset copy
+into the hub station, -19.5 ps on the grant logic and +10.5 ps hold (run
+`top-grt-23`). Its detailed route had 2 violations left and had not ended
+when this was written (run `top-drt-12`). The grant path is the RTL's look-ahead arbitration on the incoming link
+valid and is not changed yet.
 
 The last routed pair is of the RTL before these repairs (commit 6a95b2d):
 the slice routed with no violation and missed setup by 137.2 ps on its
@@ -74,24 +90,24 @@ names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed timing | within about 5% of the period (-53 ps) at SS | slice -3.6 ps on the slice RTL of commit 6d537af (before the walk repair); top -3.2 ps, RTL of this commit, on views of that slice's tree database | `slice-place-22`, `top-place-23` |
-| Slice clock tree | port registers within 53.3 ps of their mean; hold at FF | setup -0.5 ps and hold +9.9 ps at FF, placement parasitics, slice RTL of commit 6d537af | `slice-cts-17` |
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | not routed on this RTL. RTL of commit 6a95b2d: slice -137.2 ps setup and -62.6 ps hold at SS on its extraction before the ECO; top -59.4 ps setup, hold met, after its ECO on views of the slice's global route. RTL of commit 740e688: slice -841.0 ps setup at SS, -13.7 ps hold at FF; top -134.1 ps setup at SS, -22.4 ps hold at FF; routed | `slice-eco-2`, `top-eco-5`, `signoff-slice-3`, `signoff-top-7` |
+| Placed timing | within about 5% of the period (-53 ps) at SS | slice -6.8 ps; top -1.3 ps on views of the tree database of the slice of commit 6d537af (before the walk repair, same outline and pins) | `slice-place-25`, `top-place-24` |
+| Slice clock tree | port registers within 53.3 ps of their mean; hold at FF | setup -1.3 ps and hold +9.2 ps at FF, placement parasitics, on the placement without the corner blockage | `slice-cts-19` |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice not routed on this RTL; top -41.9 ps setup and -1.9 ps hold at FF after its ECO, on views of the tree of the slice of commit 6d537af. RTL of commit 6a95b2d: slice -137.2 ps setup and -62.6 ps hold at SS on its extraction before the ECO; top -59.4 ps setup, hold met, after its ECO on views of the slice's global route. RTL of commit 740e688: slice -841.0 ps setup at SS, -13.7 ps hold at FF; top -134.1 ps setup at SS, -22.4 ps hold at FF; routed | `top-eco-6`, `slice-eco-2`, `top-eco-5`, `signoff-slice-3`, `signoff-top-7` |
 | Update interval | one update per 6 cycles at merge width 32 | 6 cycles, RTL bench of this commit | `bench-10` |
 | Merge compare width | 16 to 32 | 32, the merge step's width as `CTRL.merge_width` reads it; the flag unit compares 16 extents a cycle (Specification, section 5.3) | `bench-10` |
 | Acknowledge latency | at most 11 cycles, every slice | 8 cycles, RTL bench of this commit; 8 cycles on every slice at gate level on the routed netlists of commit 740e688 | `bench-10`, `gatesim-3` |
 | Slice size | about 104,000 cells (ceiling 208,000) | 102,688 cells after synthesis, RTL of this commit (105,516 with `MERGE_WIDTH` 16 on an earlier RTL) | `slice-synth-16`, `slice-synth-13` |
-| Slice utilization | 53% at RTL freeze | 54.9% placed, 56.7% after the tree, slice RTL of commit 6d537af | `slice-place-22`, `slice-cts-17` |
-| Top size | about 15,000 own cells | 16,967 cells placed, taps aside, RTL of this commit | `top-place-23` |
-| Die outline | about 2:1, long side east-west; slice at most 45,000 um2, top at most 450,000 um2 | slice 198.072 x 223.560 um (44,281 um2), top 951.264 x 473.040 um (449,986 um2, 2.011), placed | `slice-place-22`, `top-place-23` |
+| Slice utilization | 53% at RTL freeze | 54.8% placed with the corner blockage; 56.6% after the tree without it | `slice-place-25`, `slice-cts-19` |
+| Top size | about 15,000 own cells | 16,903 cells placed, taps aside | `top-place-24` |
+| Die outline | about 2:1, long side east-west; slice at most 45,000 um2, top at most 450,000 um2 | slice 198.072 x 223.560 um (44,281 um2), top 951.264 x 473.040 um (449,986 um2, 2.011), placed | `slice-place-25`, `top-place-24` |
 | Keep-out | 50 x 50 um centred on the north edge, no cells or signal wires on M1 to M7 | x 450.632 to 500.632 um about the die's middle at 475.632 um, blocked on M1 to M7, no cell in it; floorplan check passes | `top-place-22` |
-| SLVT share | at most 25% of cells | slice 1.3% after the tree (slice RTL of commit 6d537af), top 0.3% placed (RTL of this commit) | `slice-cts-17`, `top-place-23` |
+| SLVT share | at most 25% of cells | slice 2.4% after the tree; top 1.3% after its ECO | `slice-cts-19`, `top-eco-6` |
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, RTL and bench of this commit | `bench-10` |
 | Coverage | lines and branches at least 90% | 100% lines, 99.8% branches, RTL and bench of this commit | `bench-10` |
 | Scan flush | every chain | not run on this RTL; slice 4 chains and top 5 chains, routed netlists of commit 740e688 | `slice-drt-4`, `top-drt-8` |
 | Four-state reset | no control output unknown | passes (62 control outputs), RTL of this commit | `bench-10` |
-| Global route | no overflow | top 0 with no layer held back beyond the flow's adjustment, RTL of this commit on views of the slice's tree; slice 39 in the west SRAM stack's pin corner, slice RTL of commit 6d537af | `top-grt-22`, `slice-grt-18` |
-| DRC, LVS, antennas | clean | top detailed route with no violation and no antenna violation, no signal net in the keep-out, the command's checks not run; RTL of commit 740e688: slice DRC and LVS pass, 2 route violations; top DRC, LVS and routing pass | `top-drt-11`, `signoff-slice-3`, `signoff-top-7` |
+| Global route | no overflow | top 0 on views of the slice's tree; slice 21 at the west SRAM stack's inner corner on its tree without the corner blockage, and 0 on the placed slice with it | `top-grt-23`, `slice-grt-22`, `slice-grt-24` |
+| DRC, LVS, antennas | clean | top detailed route with no violation and no antenna violation, no signal net in the keep-out, and its ECO's route with no violation, the command's checks not run; RTL of commit 740e688: slice DRC and LVS pass, 2 route violations; top DRC, LVS and routing pass | `top-drt-11`, `top-eco-6`, `signoff-slice-3`, `signoff-top-7` |
 | IR drop | 3% per rail (2.5% top, 0.5% slice) | not run on this RTL; own stand-in on the routed pair of commit 740e688: slice 0.630% VDD and 0.587% VSS (misses 0.5%), top 2.086% and 2.329%, top fed from an earlier list of 200 bumps (220 for this outline now) | `power-ir-1`, `power-ir-2` |
 | Flat timing, both modes and corners | closed | not run on this RTL; on the routes of runs `top-drt-8` and `slice-drt-4` (commit 740e688): func setup -840.9 ps at SS inside the slices, slice-boundary segments down to -193.9 ps setup (drain links, SS) and -33.6 ps hold (broadcast, FF); shift hold -50.4 ps at FF | `flat-timing-4`, `flat-timing-5`, `flat-timing-6` |
 
@@ -166,8 +182,12 @@ views written from the database of run `slice-grt-16`. The slice runs of
 record "Runs bench-10 to top-drt-11" ran through `make` from synthesis, the
 global route of run `slice-grt-19` with `ROUTE_ALLOW_CONGESTION=1`, and the
 top's ran stage by stage from synthesis on slice views written from the tree
-database of run `slice-cts-17`, one corner in each session. `make` runs the
-same scripts on the final views throughout.
+database of run `slice-cts-17`, one corner in each session. In record "Runs
+bench-11 to top-drt-12" the slice's tree and global route stages ran through
+`make`, the trial routes `slice-grt-20` to `slice-grt-24` from scripts
+outside the flow on copies of its databases, and the top's ECO, placement,
+tree and routes stage by stage on the same slice views. `make` runs the same
+scripts on the final views throughout.
 
 The sign-off command's `--record` wrote `runs/signoff.csv` in runs
 `signoff-slice-3` and `signoff-top-7`.
