@@ -176,8 +176,10 @@ scan chain now ends on its own first flop, in the south channel about 130 um
 west of the scan ports, instead of at ``u_slice_4``. The grant path is the
 RTL's look-ahead arbitration on the incoming valid and was not changed. The
 next table gives the top's runs on the same slice views, at 3 threads. The
-detailed route of run ``top-drt-12`` was down to 2 violations when this
-record was written and had not ended.
+detailed route of run ``top-drt-12`` ended with no violation and no antenna
+violation, and the project's routed check found every net routed, none above
+M7, no signal net in the keep-out and 1.8% SLVT cells. Its timing has not
+been read on an extraction.
 
 ===================== ========================================== ========= ========= ========= ======== ========
 Run                   Flow                                       WNS (ps)  TNS (ps)  Hold (ps) Overflow Time (s)
@@ -185,7 +187,7 @@ Run                   Flow                                       WNS (ps)  TNS (
 ``top-place-24``      scan ends and synchronizer in the hub       -1.3      -1.5      +8.5      not run  93
 ``top-cts-18``        as ``top-place-24``                        -6.3      -25.3     -47.9     not run  1,648
 ``top-grt-23``        as ``top-place-24``                        -36.1     -157.7    +10.5     0        497
-``top-drt-12``        as ``top-place-24``                        not read  not read  not read  n/a      unfinished
+``top-drt-12``        as ``top-place-24``                        not read  not read  not read  n/a      5,463
 ===================== ========================================== ========= ========= ========= ======== ========
 
 6. Disable During the Control Write

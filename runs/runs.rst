@@ -236,7 +236,7 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``top-place-24``     ``biggar_cbt`` detailed place -1.3     -0.002   +8.5     not run  not run 446,914 (core)   Runs bench-11 to top-drt-12
 ``top-cts-18``       ``biggar_cbt`` clock tree     -6.3     -0.025   -47.9    not run  not run 446,914 (core)   Runs bench-11 to top-drt-12
 ``top-grt-23``       ``biggar_cbt`` global route   -36.1    -0.158   +10.5    0        not run 446,914 (core)   Runs bench-11 to top-drt-12
-``top-drt-12``       ``biggar_cbt`` detailed route not read not read not read n/a      2       446,914 (core)   Runs bench-11 to top-drt-12
+``top-drt-12``       ``biggar_cbt`` detailed route not read not read not read n/a      0       446,914 (core)   Runs bench-11 to top-drt-12
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows ``top-place-19`` to ``top-place-22`` are of the top on slice views
@@ -244,10 +244,9 @@ written from a global placement of the slice of commit 6a95b2d, and the later
 top rows on views of run ``slice-cts-17``, at 4 threads up to ``top-drt-11``
 and at 3 threads from ``top-eco-6`` on. Rows ``slice-grt-20`` to
 ``slice-grt-24`` are trial routes outside the stage script, the last two on
-placed databases without a tree. Runs ``slice-grt-25`` and ``top-drt-12`` had
-not ended when their record was written: the first row gives the route
-estimate before the stage's setup repair, the second the violations of the
-router's last finished iteration.
+placed databases without a tree. Run ``slice-grt-25`` had
+not ended when its record was written, and its row gives the route estimate
+before the stage's setup repair.
 Rows of routed runs give the flow's timing on the extracted SPEF of each
 corner, and the top's row ``top-drt-6`` that of its final stage on the slice
 of run ``slice-drt-3``. Runs marked ``stopped`` were ended by hand, and their

@@ -72,8 +72,9 @@ hub's reset copy by 63.8 ps from the west strip, is held in the hub. On the
 same views the top is placed at -1.3 ps (run `top-place-24`), and its global
 route has no overflow, -36.1 ps setup from the report channel's reset copy
 into the hub station, -19.5 ps on the grant logic and +10.5 ps hold (run
-`top-grt-23`). Its detailed route had 2 violations left and had not ended
-when this was written (run `top-drt-12`). The grant path is the RTL's look-ahead arbitration on the incoming link
+`top-grt-23`). Its detailed route ended with no violation and no antenna
+violation, and the routed check finds no signal net in the keep-out (run
+`top-drt-12`), not read on an extraction. The grant path is the RTL's look-ahead arbitration on the incoming link
 valid and is not changed yet.
 
 The last routed pair is of the RTL before these repairs (commit 6a95b2d):
@@ -100,14 +101,14 @@ names the run that made it (records in `runs/`).
 | Slice utilization | 53% at RTL freeze | 54.8% placed with the corner blockage; 56.6% after the tree without it | `slice-place-25`, `slice-cts-19` |
 | Top size | about 15,000 own cells | 16,903 cells placed, taps aside | `top-place-24` |
 | Die outline | about 2:1, long side east-west; slice at most 45,000 um2, top at most 450,000 um2 | slice 198.072 x 223.560 um (44,281 um2), top 951.264 x 473.040 um (449,986 um2, 2.011), placed | `slice-place-25`, `top-place-24` |
-| Keep-out | 50 x 50 um centred on the north edge, no cells or signal wires on M1 to M7 | x 450.632 to 500.632 um about the die's middle at 475.632 um, blocked on M1 to M7, no cell in it; floorplan check passes | `top-place-22` |
+| Keep-out | 50 x 50 um centred on the north edge, no cells or signal wires on M1 to M7 | x 450.632 to 500.632 um about the die's middle at 475.632 um, blocked on M1 to M7, no cell in it; floorplan check passes, and the routed check finds no signal net in it | `top-place-24`, `top-drt-12` |
 | SLVT share | at most 25% of cells | slice 2.4% after the tree; top 1.3% after its ECO | `slice-cts-19`, `top-eco-6` |
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, RTL and bench of this commit | `bench-10` |
 | Coverage | lines and branches at least 90% | 100% lines, 99.8% branches, RTL and bench of this commit | `bench-10` |
 | Scan flush | every chain | not run on this RTL; slice 4 chains and top 5 chains, routed netlists of commit 740e688 | `slice-drt-4`, `top-drt-8` |
 | Four-state reset | no control output unknown | passes (62 control outputs), RTL of this commit | `bench-10` |
 | Global route | no overflow | top 0 on views of the slice's tree; slice 21 at the west SRAM stack's inner corner on its tree without the corner blockage, and 0 on the placed slice with it | `top-grt-23`, `slice-grt-22`, `slice-grt-24` |
-| DRC, LVS, antennas | clean | top detailed route with no violation and no antenna violation, no signal net in the keep-out, and its ECO's route with no violation, the command's checks not run; RTL of commit 740e688: slice DRC and LVS pass, 2 route violations; top DRC, LVS and routing pass | `top-drt-11`, `top-eco-6`, `signoff-slice-3`, `signoff-top-7` |
+| DRC, LVS, antennas | clean | top detailed route with no violation and no antenna violation and no signal net in the keep-out (also with the changed scan ends and synchronizer), and its ECO's route with no violation, the command's checks not run; RTL of commit 740e688: slice DRC and LVS pass, 2 route violations; top DRC, LVS and routing pass | `top-drt-11`, `top-drt-12`, `top-eco-6`, `signoff-slice-3`, `signoff-top-7` |
 | IR drop | 3% per rail (2.5% top, 0.5% slice) | not run on this RTL; own stand-in on the routed pair of commit 740e688: slice 0.630% VDD and 0.587% VSS (misses 0.5%), top 2.086% and 2.329%, top fed from an earlier list of 200 bumps (220 for this outline now) | `power-ir-1`, `power-ir-2` |
 | Flat timing, both modes and corners | closed | not run on this RTL; on the routes of runs `top-drt-8` and `slice-drt-4` (commit 740e688): func setup -840.9 ps at SS inside the slices, slice-boundary segments down to -193.9 ps setup (drain links, SS) and -33.6 ps hold (broadcast, FF); shift hold -50.4 ps at FF | `flat-timing-4`, `flat-timing-5`, `flat-timing-6` |
 
