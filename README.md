@@ -57,8 +57,9 @@ the slice was started again from its floorplan with it and with faster SRAM
 clock chains. It is placed at -6.8 ps (run `slice-place-25`), its tree ends
 at -4.7 ps setup and +13.9 ps hold at FF on placement parasitics (run
 `slice-cts-20`), and its global route has no overflow, with -104.6 ps setup
-on the route estimate before the stage's setup repair, which had not ended
-when this was written (run `slice-grt-25`).
+on the route estimate before the stage's setup repair and -28.5 ps after it;
+the stage's hold repair and incremental route had not ended when this was
+written (run `slice-grt-25`).
 
 The top of this RTL, on slice views written from the tree database of run
 `slice-cts-17` (the slice before the walk repair, whose abstract has the same
