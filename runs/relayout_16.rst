@@ -124,7 +124,7 @@ Run                Flow                         WNS (ps)  TNS (ps)  Hold (ps) Ov
 ================== ============================ ========= ========= ========= ======== ========
 ``slice-place-25`` corner blockage              -6.8      -49.3     +13.9     not run  1,430
 ``slice-cts-20``   SLVT SRAM clock chains       -4.7      -13.4     +13.9     not run  5,213
-``slice-grt-25``   as ``slice-cts-20``          -28.5     -82.5     not read  0        unfinished
+``slice-grt-25``   as ``slice-cts-20``          -28.5     -341.2    +11.8     0        2,036
 ================== ============================ ========= ========= ========= ======== ========
 
 The global route of run ``slice-grt-25`` ended with no overflow after nine
@@ -140,9 +140,11 @@ read -104.6 ps on 353 endpoints (worst ``u_merge/pack_merged[7]``), against
 -504.6 ps on 1,323 endpoints over the 39 overflows of run ``slice-grt-19``.
 Its setup repair took the estimate to -28.5 ps on 9 endpoints (worst
 ``u_directory/found_next[23]``) with 913 cells resized, 5 buffers inserted
-and 4 removed. Its hold repair and incremental route had not ended when this
-record was written, and the session's end stops them, so the slice has no
-global route database yet.
+and 4 removed, and its hold repair added 340 buffers. The stage ended in
+2,036 s with no overflow after the incremental route: -28.5 ps setup
+(-341.2 ps TNS), +11.8 ps hold, 133,954 cells, 57.3% utilization and 2.9%
+SLVT. The next worst path runs from ``rst_n`` into the drain engine
+(-17.4 ps).
 
 5. Top
 ======

@@ -231,7 +231,7 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``slice-grt-24``     ``cbt_slice``  global route   not read not read not read 0        not run 43,375 (core)    Runs bench-11 to top-drt-12
 ``slice-place-25``   ``cbt_slice``  detailed place -6.8     -0.049   +13.9    not run  not run 43,375 (core)    Runs bench-11 to top-drt-12
 ``slice-cts-20``     ``cbt_slice``  clock tree     -4.7     -0.013   +13.9    not run  not run 43,375 (core)    Runs bench-11 to top-drt-12
-``slice-grt-25``     ``cbt_slice``  global route   -28.5    -0.083   not read 0        not run 43,375 (core)    Runs bench-11 to top-drt-12
+``slice-grt-25``     ``cbt_slice``  global route   -28.5    -0.341   +11.8    0        not run 43,375 (core)    Runs bench-11 to top-drt-12
 ``top-eco-6``        ``biggar_cbt`` ECO            -41.9    -0.346   -1.9     n/a      0       446,914 (core)   Runs bench-11 to top-drt-12
 ``top-place-24``     ``biggar_cbt`` detailed place -1.3     -0.002   +8.5     not run  not run 446,914 (core)   Runs bench-11 to top-drt-12
 ``top-cts-18``       ``biggar_cbt`` clock tree     -6.3     -0.025   -47.9    not run  not run 446,914 (core)   Runs bench-11 to top-drt-12
@@ -244,9 +244,7 @@ written from a global placement of the slice of commit 6a95b2d, and the later
 top rows on views of run ``slice-cts-17``, at 4 threads up to ``top-drt-11``
 and at 3 threads from ``top-eco-6`` on. Rows ``slice-grt-20`` to
 ``slice-grt-24`` are trial routes outside the stage script, the last two on
-placed databases without a tree. Run ``slice-grt-25`` had
-not ended when its record was written, and its row gives the route estimate
-after the stage's setup repair.
+placed databases without a tree.
 Rows of routed runs give the flow's timing on the extracted SPEF of each
 corner, and the top's row ``top-drt-6`` that of its final stage on the slice
 of run ``slice-drt-3``. Runs marked ``stopped`` were ended by hand, and their

@@ -57,9 +57,9 @@ the slice was started again from its floorplan with it and with faster SRAM
 clock chains. It is placed at -6.8 ps (run `slice-place-25`), its tree ends
 at -4.7 ps setup and +13.9 ps hold at FF on placement parasitics (run
 `slice-cts-20`), and its global route has no overflow, with -104.6 ps setup
-on the route estimate before the stage's setup repair and -28.5 ps after it;
-the stage's hold repair and incremental route had not ended when this was
-written (run `slice-grt-25`).
+on the route estimate before the stage's setup repair and -28.5 ps setup and
++11.8 ps hold at the stage's end (run `slice-grt-25`). It is not routed in
+detail yet.
 
 The top of this RTL, on slice views written from the tree database of run
 `slice-cts-17` (the slice before the walk repair, whose abstract has the same
@@ -108,7 +108,7 @@ names the run that made it (records in `runs/`).
 | Coverage | lines and branches at least 90% | 100% lines, 99.8% branches, RTL and bench of this commit | `bench-10` |
 | Scan flush | every chain | not run on this RTL; slice 4 chains and top 5 chains, routed netlists of commit 740e688 | `slice-drt-4`, `top-drt-8` |
 | Four-state reset | no control output unknown | passes (62 control outputs), RTL of this commit | `bench-10` |
-| Global route | no overflow | top 0 on views of the slice's tree; slice 21 at the west SRAM stack's inner corner on its tree without the corner blockage, and 0 on the placed slice with it | `top-grt-23`, `slice-grt-22`, `slice-grt-24` |
+| Global route | no overflow | top 0 on views of the slice's tree; slice 21 at the west SRAM stack's inner corner on its tree without the corner blockage, and 0 with it, on the placed slice and on its tree | `top-grt-23`, `slice-grt-22`, `slice-grt-24`, `slice-grt-25` |
 | DRC, LVS, antennas | clean | top detailed route with no violation and no antenna violation and no signal net in the keep-out (also with the changed scan ends and synchronizer), and its ECO's route with no violation, the command's checks not run; RTL of commit 740e688: slice DRC and LVS pass, 2 route violations; top DRC, LVS and routing pass | `top-drt-11`, `top-drt-12`, `top-eco-6`, `signoff-slice-3`, `signoff-top-7` |
 | IR drop | 3% per rail (2.5% top, 0.5% slice) | not run on this RTL; own stand-in on the routed pair of commit 740e688: slice 0.630% VDD and 0.587% VSS (misses 0.5%), top 2.086% and 2.329%, top fed from an earlier list of 200 bumps (220 for this outline now) | `power-ir-1`, `power-ir-2` |
 | Flat timing, both modes and corners | closed | not run on this RTL; on the routes of runs `top-drt-8` and `slice-drt-4` (commit 740e688): func setup -840.9 ps at SS inside the slices, slice-boundary segments down to -193.9 ps setup (drain links, SS) and -33.6 ps hold (broadcast, FF); shift hold -50.4 ps at FF | `flat-timing-4`, `flat-timing-5`, `flat-timing-6` |
