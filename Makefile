@@ -163,7 +163,7 @@ $(TOP)/1_synth.odb: $(TOP)/1_synth.digest
 
 $(eval $(call stage,$(TOP),biggar_cbt,2_floorplan,flow/floorplan_top.tcl,$(TOP)/1_synth.odb,$(TOP_SDC)))
 $(eval $(call stage,$(TOP),biggar_cbt,3_scan,flow/scan_insert.tcl,$(TOP)/2_floorplan.odb,$(TOP_SDC)))
-$(eval $(call stage,$(TOP),biggar_cbt,4_pdn,flow/pdn_top.tcl,$(TOP)/3_scan.odb,$(TOP_SDC)))
+$(eval $(call stage,$(TOP),biggar_cbt,4_pdn,flow/pdn_top.tcl,$(TOP)/3_scan.odb,$(TOP_SDC),flow/reset_sites.tcl))
 $(eval $(call stage,$(TOP),biggar_cbt,5_global_place,flow/global_place.tcl,$(TOP)/4_pdn.odb,$(TOP_SDC)))
 $(eval $(call stage,$(TOP),biggar_cbt,6_place,flow/place.tcl,$(TOP)/5_global_place.odb,$(TOP_SDC)))
 

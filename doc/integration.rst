@@ -188,10 +188,11 @@ and those of the channel station in the report channel between columns 0 and
 stations and the session table are held in boxes of their own at the spine,
 and each slice's reset register pair beside the slice's reset pins. The hub
 copy of the top units' reset register for the drain merge is held with the
-hub's status stations. The floorplan fixes the top units' reset register in
-the hub just south of the status stations with the ``rst_n`` synchronizer
-just below it, the report channel copy just east of the channel station, and
-each port reset synchronizer in its pin's row.
+hub's status stations. After the scan swap, which rebuilds every plain flop
+and so loses its place, the power grid stage fixes the top units' reset
+register in the hub just south of the status stations with the ``rst_n``
+synchronizer just below it, the report channel copy just east of the channel
+station, and each port reset synchronizer in its pin's row.
 
 The long buses, their stations and the spine's track budget are given in the
 Biggar-CBT Bus Plan, sections 1 and 2. The slice port budgets that these buses

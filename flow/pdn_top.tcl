@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pdn_top.tcl - top power grid on M7 to M9, joined to the slices on M6
+# pdn_top.tcl - top power grid, slice joins and reset registers
 # ----------------------------------------------------------------------------
 
 source $::env(PROJECT)/flow/open.tcl
@@ -28,5 +28,10 @@ define_pdn_grid -name slice -voltage_domains CORE -macro -cells cbt_slice
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+# ============================================================================
+# Reset registers
+# ============================================================================
+source $::env(PROJECT)/flow/reset_sites.tcl
 
 write_db $build_dir/4_pdn.odb
