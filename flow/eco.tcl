@@ -88,38 +88,16 @@ print_figures before $figures_before
 step_done report
 
 # ============================================================================
-# Netlist and placement before repair
+# Placement before repair
 # ============================================================================
-proc net_signature {net} {
-  set members {}
-  foreach iterm [$net getITerms] {
-    lappend members [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend members [$bterm getName]
-  }
-  return [lsort $members]
-}
-
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set nets_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_signature $net]
-  }
 }
 
 # ============================================================================
 # Repair
 # ============================================================================
-set reroute_all [expr {[dict get $eco_reroute $level] eq "all"}]
-if {!$reroute_all} {
-  global_route -start_incremental
-}
-
 # Port register clock, ahead of the repairs that read its arrival. The
 # port delays keep their reference register, the one nearest the mean.
 if {[dict get $eco_port_clock $level]} {
@@ -182,108 +160,27 @@ print_figures "after repair, changed nets estimated" $figures_repaired
 puts "ECO: [llength $changed_cells] new, resized or moved cells"
 
 # ============================================================================
-# Wires of changed nets
+# Signal wires
 # ============================================================================
-# With a whole reroute every signal wire is taken off and routed again from
-# a new global route. Keeping the wires of unchanged clock nets left the
-# detailed route without guides for them (DRT-0206, run top-eco-4).
-if {$reroute_all} {
-  set destroyed 0
-  set reroute [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    dict set reroute [$net getName] $net
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
+# Every signal wire is taken off and routed again from a new global route.
+# Keeping the wires of unchanged clock nets left the detailed route without
+# guides for them (DRT-0206, run top-eco-4), and keeping those of every
+# unchanged net stopped the slice's route after its first pass at 8.9 million
+# violations with 'checkConnectivity break' (run slice-eco-6).
+set destroyed 0
+set reroute [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  puts "ECO: every signal net rerouted, $destroyed of them had wires"
-  set eco_reroute_neighbours 0
-} else {
-  # A net is rerouted when it is new, when its pins changed, or when one of
-  # its cells was added, resized or moved by legalization
-  set reroute {}
-  foreach inst $changed_cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set reroute [$net getName] $net
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $reroute [$net getName]]} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
-      dict set reroute $name $net
-    }
+  dict set reroute [$net getName] $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-
-# Nets on the cells that abut a changed cell are rerouted as well. An
-# incremental detailed route can stop with DRT-1231 (a pin without access
-# point) on untouched nets, and such a stop costs the whole route.
-if {$eco_reroute_neighbours} {
-  set dbu [$block getDbUnitsPerMicron]
-  set row_step [expr {round($row_height * $dbu)}]
-  set gap [expr {round($site_width * $dbu)}]
-  set rows {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getHeight] > $row_step} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [expr {[$box yMin] / $row_step}] [list [$box xMin] [$box xMax] $inst]
-  }
-  set neighbours {}
-  foreach inst $changed_cells {
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_step}]
-    set left [expr {[$box xMin] - $gap}]
-    set right [expr {[$box xMax] + $gap}]
-    foreach other_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-      if {![dict exists $rows $other_row]} {
-        continue
-      }
-      foreach entry [dict get $rows $other_row] {
-        lassign $entry x_min x_max other
-        if {$x_max >= $left && $x_min <= $right} {
-          dict set neighbours [$other getName] $other
-        }
-      }
-    }
-  }
-  set neighbour_nets 0
-  dict for {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $reroute [$net getName]]} {
-        dict set reroute [$net getName] $net
-        incr neighbour_nets
-      }
-    }
-  }
-  puts "ECO: $neighbour_nets more nets on [dict size $neighbours] cells beside changed cells"
-}
-
-if {!$reroute_all} {
-  set destroyed 0
-  dict for {name net} $reroute {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "ECO: [dict size $reroute] nets to reroute, $destroyed of them had wires"
-}
+puts "ECO: every signal net rerouted, $destroyed of them had wires"
 
 # ECO_ROUTE=0 ends the stage here, for a trial of the repairs alone. The
 # stage then fails, so that make never takes the missing database as built.
@@ -296,15 +193,11 @@ set congestion_file $build_dir/reports/9_eco.congestion.rpt
 # left, as in the global route stage
 set allow_congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)}]
 set congestion_args [expr {$allow_congestion ? "-allow_congestion" : ""}]
-if {$reroute_all} {
-  foreach {layers adjustment} [dict get $route_adjustment $level] {
-    set_global_routing_layer_adjustment $layers $adjustment
-  }
-  global_route -congestion_iterations $route_iterations -congestion_report_file $congestion_file -verbose \
-    {*}$congestion_args
-} else {
-  global_route -end_incremental -congestion_report_file $congestion_file
+foreach {layers adjustment} [dict get $route_adjustment $level] {
+  set_global_routing_layer_adjustment $layers $adjustment
 }
+global_route -congestion_iterations $route_iterations -congestion_report_file $congestion_file -verbose \
+  {*}$congestion_args
 step_done global_route
 
 # ============================================================================
