@@ -237,12 +237,23 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``top-cts-18``       ``biggar_cbt`` clock tree     -6.3     -0.025   -47.9    not run  not run 446,914 (core)   Runs bench-11 to top-drt-12
 ``top-grt-23``       ``biggar_cbt`` global route   -36.1    -0.158   +10.5    0        not run 446,914 (core)   Runs bench-11 to top-drt-12
 ``top-drt-12``       ``biggar_cbt`` detailed route not read not read not read n/a      0       446,914 (core)   Runs bench-11 to top-drt-12
+``slice-drt-6``      ``cbt_slice``  detailed route -114.3   -14.635  +3.8     n/a      0       43,375 (core)    Runs slice-drt-6 to top-eco-8
+``slice-eco-6``      ``cbt_slice``  ECO            -114.3   -14.635  +15.0    n/a      failed  43,375 (core)    Runs slice-drt-6 to top-eco-8
+``top-place-25``     ``biggar_cbt`` detailed place -5.4     -0.008   +8.5     not run  not run 446,914 (core)   Runs slice-drt-6 to top-eco-8
+``top-cts-19``       ``biggar_cbt`` clock tree     -18.0    -0.053   -224.8   not run  not run 446,914 (core)   Runs slice-drt-6 to top-eco-8
+``top-grt-24``       ``biggar_cbt`` global route   not read not read not read 810      not run 446,914 (core)   Runs slice-drt-6 to top-eco-8
+``top-place-26``     ``biggar_cbt`` detailed place -1.8     -0.002   +8.5     not run  not run 446,914 (core)   Runs slice-drt-6 to top-eco-8
+``top-cts-20``       ``biggar_cbt`` clock tree     +0.2     0        -38.2    not run  not run 446,914 (core)   Runs slice-drt-6 to top-eco-8
+``top-grt-25``       ``biggar_cbt`` global route   -12.9    -0.066   +14.1    0        not run 446,914 (core)   Runs slice-drt-6 to top-eco-8
+``top-drt-13``       ``biggar_cbt`` detailed route not read not read not read n/a      0       446,914 (core)   Runs slice-drt-6 to top-eco-8
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows ``top-place-19`` to ``top-place-22`` are of the top on slice views
 written from a global placement of the slice of commit 6a95b2d, and the later
 top rows on views of run ``slice-cts-17``, at 4 threads up to ``top-drt-11``
-and at 3 threads from ``top-eco-6`` on. Rows ``slice-grt-20`` to
+and at 3 threads from ``top-eco-6`` on. Rows ``top-place-25`` to
+``top-drt-13`` are of the top on views of the global route database of run
+``slice-grt-25``, at 5 threads. Rows ``slice-grt-20`` to
 ``slice-grt-24`` are trial routes outside the stage script, the last two on
 placed databases without a tree.
 Rows of routed runs give the flow's timing on the extracted SPEF of each

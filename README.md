@@ -9,13 +9,14 @@ slice drains its extents, and the top merges the eight drain links onto a
 tracker slices (`cbt_slice`, four `fakeram7_64x256` each) under the top
 (`biggar_cbt`).
 
-![Biggar-CBT top, placed](runs/biggar_cbt_place_24.png)
+![Biggar-CBT top, routed](runs/biggar_cbt_drt_13.png)
 
-The picture shows the placed top of this RTL (run `top-place-24`), with the
-eight slices in two rows, the hub between columns 1 and 2 and the keep-out
-centred on the north edge at the hub's west side, the top's cells in the
-west strip, the spine and the hub, and the column channels with no rows in
-their middle. It is written by `flow/image.tcl`.
+The picture shows the routed top of this RTL (run `top-drt-13`, on views of
+the slice's global route), with the eight slices in two rows, the hub between
+columns 1 and 2 with the keep-out centred on the north edge at its north end,
+the top's cells in the west strip, the spine, the hub and the south channel,
+and the column channels with no rows in their middle. It is written by
+`flow/image.tcl`, which shows the cells and the wires on M1 and M2.
 
 ## Status
 
@@ -47,36 +48,36 @@ a disable to act only when its `CTRL` write completed, and the Interface now
 states that it acts during the write (record "Runs bench-11 to top-drt-12",
 section 6).
 
-The slice of this RTL built its tree at -1.3 ps setup and +9.2 ps hold at FF
-on placement parasitics (run `slice-cts-19`), and its global route then left
-21 overflows at the inner corner of the west SRAM stack, where the earlier
-routes had overflowed too (run `slice-grt-22`). A placement blockage of
-16 x 18 um under each stack's inner corner took the route of the placed
-slice from 5 overflows to none (runs `slice-grt-23` and `slice-grt-24`), and
-the slice was started again from its floorplan with it and with faster SRAM
-clock chains. It is placed at -6.8 ps (run `slice-place-25`), its tree ends
+The slice of this RTL, with a placement blockage of 16 x 18 um under each
+SRAM stack's inner corner (its global route had overflowed there, run
+`slice-grt-22`), is placed at -6.8 ps (run `slice-place-25`), its tree ends
 at -4.7 ps setup and +13.9 ps hold at FF on placement parasitics (run
-`slice-cts-20`), and its global route has no overflow, with -104.6 ps setup
-on the route estimate before the stage's setup repair and -28.5 ps setup and
-+11.8 ps hold at the stage's end (run `slice-grt-25`). It is not routed in
-detail yet.
+`slice-cts-20`), and its global route has no overflow and ends at -28.5 ps
+setup and +11.8 ps hold on the route estimate (run `slice-grt-25`). Its
+detailed route ended with no violation and no antenna violation (run
+`slice-drt-6`). On its extraction it misses setup by 114.3 ps at SS on 579
+endpoints, worst from a merge lane register into the sequencer's row
+register, and meets hold at FF by 3.8 ps. The ECO stage's route of the
+changed nets alone stopped with 8.9 million violations (run `slice-eco-6`),
+so the stage now reroutes every signal net, as it already did at the top.
+Run `slice-eco-7` repeats the ECO with it and has not ended yet, so the
+slice has no final database or views of this RTL.
 
-The top of this RTL, on slice views written from the tree database of run
-`slice-cts-17` (the slice before the walk repair, whose abstract has the same
-outline and pins), routed with no violation (run `top-drt-11`). Its ECO on
-that route left -41.9 ps setup on `scan_out[0]` in `func`, driven from
-`u_slice_4` across the south row, and -38.8 ps on the drain merge's grant
-logic behind the feedthrough output of `u_slice_1`, with -1.9 ps hold on two
-endpoints (run `top-eco-6`). Each `clk` scan chain of the top now ends on a
-top flop in the south channel, and the `rst_n` synchronizer, which missed the
-hub's reset copy by 63.8 ps from the west strip, is held in the hub. On the
-same views the top is placed at -1.3 ps (run `top-place-24`), and its global
-route has no overflow, -36.1 ps setup from the report channel's reset copy
-into the hub station, -19.5 ps on the grant logic and +10.5 ps hold (run
-`top-grt-23`). Its detailed route ended with no violation and no antenna
-violation, and the routed check finds no signal net in the keep-out (run
-`top-drt-12`), not read on an extraction. The grant path is the RTL's look-ahead arbitration on the incoming link
-valid and is not changed yet.
+The top of this RTL was placed and routed on slice views written from the
+global route database of run `slice-grt-25`, whose abstract has the routed
+slice's outline and pins. The scan stage rebuilds every plain flop as a
+scan flop, which lost the floorplan's holds of the top reset registers
+`core_rst_n` and `report_rst_n`, so `report_rst_n` came out in the hub and
+its repeaters crossed `u_slice_5` and overflowed the global route (run
+`top-grt-24`). The holds now follow the scan swap. The top is placed at
+-1.8 ps (run `top-place-26`), routed globally with no overflow at -12.9 ps
+setup and +14.1 ps hold (run `top-grt-25`) and in detail with no violation
+and no antenna violation, and the routed check passes with no signal net in
+the keep-out (run `top-drt-13`).
+Its ECO on these views (run `top-eco-8`) has not ended yet. The worst paths are the drain
+merge's grant registers behind the slices' `fto_valid`, which these views,
+on placement parasitics, put about 130 ps later than the slice's own route
+estimate does.
 
 The last routed pair is of the RTL before these repairs (commit 6a95b2d):
 the slice routed with no violation and missed setup by 137.2 ps on its
@@ -92,24 +93,24 @@ names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed timing | within about 5% of the period (-53 ps) at SS | slice -6.8 ps; top -1.3 ps on views of the tree database of the slice of commit 6d537af (before the walk repair, same outline and pins) | `slice-place-25`, `top-place-24` |
-| Slice clock tree | port registers within 53.3 ps of their mean; hold at FF | setup -1.3 ps and hold +9.2 ps at FF, placement parasitics, on the placement without the corner blockage | `slice-cts-19` |
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice not routed on this RTL; top -41.9 ps setup and -1.9 ps hold at FF after its ECO, on views of the tree of the slice of commit 6d537af. RTL of commit 6a95b2d: slice -137.2 ps setup and -62.6 ps hold at SS on its extraction before the ECO; top -59.4 ps setup, hold met, after its ECO on views of the slice's global route. RTL of commit 740e688: slice -841.0 ps setup at SS, -13.7 ps hold at FF; top -134.1 ps setup at SS, -22.4 ps hold at FF; routed | `top-eco-6`, `slice-eco-2`, `top-eco-5`, `signoff-slice-3`, `signoff-top-7` |
+| Placed timing | within about 5% of the period (-53 ps) at SS | slice -6.8 ps; top -1.8 ps on views of the slice's global route | `slice-place-25`, `top-place-26` |
+| Slice clock tree | port registers within 53.3 ps of their mean; hold at FF | setup -4.7 ps and hold +13.9 ps at FF, placement parasitics; port registers not measured on this RTL | `slice-cts-20` |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -114.3 ps setup at SS and +3.8 ps hold at FF on its extraction before the ECO, which has not ended; top not read on an extraction of this RTL's route. RTL of commit 6a95b2d: slice -137.2 ps setup and -62.6 ps hold at SS on its extraction before the ECO; top -59.4 ps setup, hold met, after its ECO on views of the slice's global route. RTL of commit 740e688: slice -841.0 ps setup at SS, -13.7 ps hold at FF; top -134.1 ps setup at SS, -22.4 ps hold at FF; routed | `slice-eco-6`, `slice-eco-2`, `top-eco-5`, `signoff-slice-3`, `signoff-top-7` |
 | Update interval | one update per 6 cycles at merge width 32 | 6 cycles, RTL bench of this commit | `bench-10` |
 | Merge compare width | 16 to 32 | 32, the merge step's width as `CTRL.merge_width` reads it; the flag unit compares 16 extents a cycle (Specification, section 5.3) | `bench-10` |
 | Acknowledge latency | at most 11 cycles, every slice | 8 cycles, RTL bench of this commit; 8 cycles on every slice at gate level on the routed netlists of commit 740e688 | `bench-10`, `gatesim-3` |
 | Slice size | about 104,000 cells (ceiling 208,000) | 102,688 cells after synthesis, RTL of this commit (105,516 with `MERGE_WIDTH` 16 on an earlier RTL) | `slice-synth-16`, `slice-synth-13` |
-| Slice utilization | 53% at RTL freeze | 54.8% placed with the corner blockage; 56.6% after the tree without it | `slice-place-25`, `slice-cts-19` |
-| Top size | about 15,000 own cells | 16,903 cells placed, taps aside | `top-place-24` |
-| Die outline | about 2:1, long side east-west; slice at most 45,000 um2, top at most 450,000 um2 | slice 198.072 x 223.560 um (44,281 um2), top 951.264 x 473.040 um (449,986 um2, 2.011), placed | `slice-place-25`, `top-place-24` |
-| Keep-out | 50 x 50 um centred on the north edge, no cells or signal wires on M1 to M7 | x 450.632 to 500.632 um about the die's middle at 475.632 um, blocked on M1 to M7, no cell in it; floorplan check passes, and the routed check finds no signal net in it | `top-place-24`, `top-drt-12` |
-| SLVT share | at most 25% of cells | slice 2.4% after the tree; top 1.3% after its ECO | `slice-cts-19`, `top-eco-6` |
+| Slice utilization | 53% at RTL freeze | 54.8% placed with the corner blockage; 57.3% after its global route | `slice-place-25`, `slice-grt-25` |
+| Top size | about 15,000 own cells | 16,974 cells placed, taps aside | `top-place-26` |
+| Die outline | about 2:1, long side east-west; slice at most 45,000 um2, top at most 450,000 um2 | slice 198.072 x 223.560 um (44,281 um2), top 951.264 x 473.040 um (449,986 um2, 2.011), placed | `slice-place-25`, `top-place-26` |
+| Keep-out | 50 x 50 um centred on the north edge, no cells or signal wires on M1 to M7 | x 450.632 to 500.632 um about the die's middle at 475.632 um, blocked on M1 to M7, no cell in it; floorplan check passes, and the routed check finds no signal net in it | `top-place-26`, `top-drt-13` |
+| SLVT share | at most 25% of cells | slice 2.9% after its global route; top 1.9% routed | `slice-grt-25`, `top-drt-13` |
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, RTL and bench of this commit | `bench-10` |
 | Coverage | lines and branches at least 90% | 100% lines, 99.8% branches, RTL and bench of this commit | `bench-10` |
 | Scan flush | every chain | not run on this RTL; slice 4 chains and top 5 chains, routed netlists of commit 740e688 | `slice-drt-4`, `top-drt-8` |
 | Four-state reset | no control output unknown | passes (62 control outputs), RTL of this commit | `bench-10` |
-| Global route | no overflow | top 0 on views of the slice's tree; slice 21 at the west SRAM stack's inner corner on its tree without the corner blockage, and 0 with it, on the placed slice and on its tree | `top-grt-23`, `slice-grt-22`, `slice-grt-24`, `slice-grt-25` |
-| DRC, LVS, antennas | clean | top detailed route with no violation and no antenna violation and no signal net in the keep-out (also with the changed scan ends and synchronizer), and its ECO's route with no violation, the command's checks not run; RTL of commit 740e688: slice DRC and LVS pass, 2 route violations; top DRC, LVS and routing pass | `top-drt-11`, `top-drt-12`, `top-eco-6`, `signoff-slice-3`, `signoff-top-7` |
+| Global route | no overflow | slice 0 with the corner blockage (21 without it on its tree); top 0 on views of the slice's global route, 810 there before the reset registers' holds followed the scan swap | `slice-grt-25`, `slice-grt-22`, `top-grt-25`, `top-grt-24` |
+| DRC, LVS, antennas | clean | slice and top detailed routes with no violation and no antenna violation, the top's with no signal net in the keep-out, the command's checks not run; RTL of commit 740e688: slice DRC and LVS pass, 2 route violations; top DRC, LVS and routing pass | `slice-drt-6`, `top-drt-13`, `signoff-slice-3`, `signoff-top-7` |
 | IR drop | 3% per rail (2.5% top, 0.5% slice) | not run on this RTL; own stand-in on the routed pair of commit 740e688: slice 0.630% VDD and 0.587% VSS (misses 0.5%), top 2.086% and 2.329%, top fed from an earlier list of 200 bumps (220 for this outline now) | `power-ir-1`, `power-ir-2` |
 | Flat timing, both modes and corners | closed | not run on this RTL; on the routes of runs `top-drt-8` and `slice-drt-4` (commit 740e688): func setup -840.9 ps at SS inside the slices, slice-boundary segments down to -193.9 ps setup (drain links, SS) and -33.6 ps hold (broadcast, FF); shift hold -50.4 ps at FF | `flat-timing-4`, `flat-timing-5`, `flat-timing-6` |
 
