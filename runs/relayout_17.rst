@@ -136,7 +136,35 @@ global route estimate puts it 362.2 ps after its mean register clock,
 parasitics make the slice's long output wires slower than routed wires, so
 this path is read again on views of the final slice before the RTL is
 changed. The detailed route of run ``top-drt-13`` ended with no violation
-and no antenna violation.
+and no antenna violation, and the project's routed check passed: every net
+routed, none above M7, no signal net in the keep-out, 1.9% SLVT cells.
+
+Run ``top-eco-7``, the ECO on that route, stopped after its detailed route
+with a Tcl error, because its script was edited while it ran (OpenROAD reads
+a script as it goes). Run ``top-eco-8`` repeated it. The next table gives its
+figures, all on extracted parasitics except the column after repair.
+
+======================= ========== ========== ========== ==========
+Figure                  Before     Repaired   Routed     Vt swaps
+======================= ========== ========== ========== ==========
+Setup WNS, SS (ps)      -66.4      -66.4      -63.1      -1,608.1
+Setup TNS, SS (ps)      -849.1     -2,013.0   -1,554.4   -64,214.1
+Hold WNS, FF (ps)       -43.2      +15.0      -11.2      -11.2
+Setup endpoints         23         56         51         11
+Hold endpoints          99         0          22         22
+Pins over slew          12         2          9          9
+======================= ========== ========== ========== ==========
+
+It changed 548 cells and rerouted all 22,480 signal nets with no violation in
+2,875 s. The first round of Vt swaps moved 95 cells to SLVT and took the
+stage's own worst slack from -63.1 ps to -1,789.7 ps, and the later rounds
+stopped at -1,608.1 ps. The same database and SPEF read in a fresh session
+with the slow corner alone give -53.5 ps, on the grant register
+``u_drain_merge/grant_last[1]``, and no path below -100 ps, so the swap
+round's figure rests on the two-corner session after ``swapMaster`` and is
+not yet explained. That session also leaves 239 SPEF entries of the clock
+pad nets unread, whose names hold a ``/``. Hold after the reroute misses by
+11.2 ps on 22 endpoints.
 
 5. Not Run
 ==========

@@ -246,13 +246,15 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``top-cts-20``       ``biggar_cbt`` clock tree     +0.2     0        -38.2    not run  not run 446,914 (core)   Runs slice-drt-6 to top-eco-8
 ``top-grt-25``       ``biggar_cbt`` global route   -12.9    -0.066   +14.1    0        not run 446,914 (core)   Runs slice-drt-6 to top-eco-8
 ``top-drt-13``       ``biggar_cbt`` detailed route not read not read not read n/a      0       446,914 (core)   Runs slice-drt-6 to top-eco-8
+``top-eco-7``        ``biggar_cbt`` ECO            -66.4    -0.849   -43.2    n/a      stopped 446,914 (core)   Runs slice-drt-6 to top-eco-8
+``top-eco-8``        ``biggar_cbt`` ECO            -53.5    not read -11.2    n/a      0       446,914 (core)   Runs slice-drt-6 to top-eco-8
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows ``top-place-19`` to ``top-place-22`` are of the top on slice views
 written from a global placement of the slice of commit 6a95b2d, and the later
 top rows on views of run ``slice-cts-17``, at 4 threads up to ``top-drt-11``
 and at 3 threads from ``top-eco-6`` on. Rows ``top-place-25`` to
-``top-drt-13`` are of the top on views of the global route database of run
+``top-eco-8`` are of the top on views of the global route database of run
 ``slice-grt-25``, at 5 threads. Rows ``slice-grt-20`` to
 ``slice-grt-24`` are trial routes outside the stage script, the last two on
 placed databases without a tree.

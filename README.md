@@ -74,7 +74,9 @@ its repeaters crossed `u_slice_5` and overflowed the global route (run
 setup and +14.1 ps hold (run `top-grt-25`) and in detail with no violation
 and no antenna violation, and the routed check passes with no signal net in
 the keep-out (run `top-drt-13`).
-Its ECO on these views (run `top-eco-8`) has not ended yet. The worst paths are the drain
+Its ECO on these views left -53.5 ps setup on the grant logic, read
+in a fresh session at the slow corner, and -11.2 ps hold at FF on 22
+endpoints (run `top-eco-8`). The worst paths are the drain
 merge's grant registers behind the slices' `fto_valid`, which these views,
 on placement parasitics, put about 130 ps later than the slice's own route
 estimate does.
@@ -95,7 +97,7 @@ names the run that made it (records in `runs/`).
 |---|---|---|---|
 | Placed timing | within about 5% of the period (-53 ps) at SS | slice -6.8 ps; top -1.8 ps on views of the slice's global route | `slice-place-25`, `top-place-26` |
 | Slice clock tree | port registers within 53.3 ps of their mean; hold at FF | setup -4.7 ps and hold +13.9 ps at FF, placement parasitics; port registers not measured on this RTL | `slice-cts-20` |
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -114.3 ps setup at SS and +3.8 ps hold at FF on its extraction before the ECO, which has not ended; top not read on an extraction of this RTL's route. RTL of commit 6a95b2d: slice -137.2 ps setup and -62.6 ps hold at SS on its extraction before the ECO; top -59.4 ps setup, hold met, after its ECO on views of the slice's global route. RTL of commit 740e688: slice -841.0 ps setup at SS, -13.7 ps hold at FF; top -134.1 ps setup at SS, -22.4 ps hold at FF; routed | `slice-eco-6`, `slice-eco-2`, `top-eco-5`, `signoff-slice-3`, `signoff-top-7` |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -114.3 ps setup at SS and +3.8 ps hold at FF on its extraction before the ECO, which has not ended; top -53.5 ps setup and -11.2 ps hold at FF after its ECO, on views of the slice's global route. RTL of commit 6a95b2d: slice -137.2 ps setup and -62.6 ps hold at SS on its extraction before the ECO; top -59.4 ps setup, hold met, after its ECO on views of the slice's global route. RTL of commit 740e688: slice -841.0 ps setup at SS, -13.7 ps hold at FF; top -134.1 ps setup at SS, -22.4 ps hold at FF; routed | `slice-eco-6`, `top-eco-8`, `slice-eco-2`, `top-eco-5`, `signoff-slice-3`, `signoff-top-7` |
 | Update interval | one update per 6 cycles at merge width 32 | 6 cycles, RTL bench of this commit | `bench-10` |
 | Merge compare width | 16 to 32 | 32, the merge step's width as `CTRL.merge_width` reads it; the flag unit compares 16 extents a cycle (Specification, section 5.3) | `bench-10` |
 | Acknowledge latency | at most 11 cycles, every slice | 8 cycles, RTL bench of this commit; 8 cycles on every slice at gate level on the routed netlists of commit 740e688 | `bench-10`, `gatesim-3` |
