@@ -158,11 +158,13 @@ Pins over slew          12         2          9          9
 It changed 548 cells and rerouted all 22,480 signal nets with no violation in
 2,875 s. The first round of Vt swaps moved 95 cells to SLVT and took the
 stage's own worst slack from -63.1 ps to -1,789.7 ps, and the later rounds
-stopped at -1,608.1 ps. The same database and SPEF read in a fresh session
-with the slow corner alone give -53.5 ps, on the grant register
-``u_drain_merge/grant_last[1]``, and no path below -100 ps, so the swap
-round's figure rests on the two-corner session after ``swapMaster`` and is
-not yet explained. That session also leaves 239 SPEF entries of the clock
+stopped at -1,608.1 ps. The same database and SPEF read in a fresh session,
+with the slow corner alone or with both corners as the stage loads them,
+give -53.5 ps, on the grant register ``u_drain_merge/grant_last[1]``, and no
+path below -100 ps. The swap rounds' figures therefore come from the
+session's timing after ``swapMaster``, not from the database, and the cause
+is not yet found. The rounds after the first chose their cells on that
+timing. That session also leaves 239 SPEF entries of the clock
 pad nets unread, whose names hold a ``/``. Hold after the reroute misses by
 11.2 ps on 22 endpoints.
 
