@@ -14,7 +14,8 @@ The slice of the present RTL is routed in detail with no violation (run
 corner, 86 ps more than its global route estimate, and meets hold without
 margin. Its first ECO, which rerouted the changed nets alone, stopped in
 its detailed route, so the ECO stage now reroutes every signal net at both
-levels (section 3). At the top, the scan swap was found to undo the holds of
+levels. The whole reroute ended with no violation, but on its extraction the
+slice misses setup by 295.3 ps and hold by 11.2 ps at FF (section 3). At the top, the scan swap was found to undo the holds of
 the two reset registers that the floorplan places, which had sent
 ``report_rst_n`` into the hub and caused the overflow of a global route on
 new slice views. The holds now follow the swap, and the top routes with no
@@ -81,7 +82,34 @@ route read 8.9 million violations after its first pass and stopped:
 The top's ECO had already taken off every signal wire and routed the whole
 top again, because keeping the unchanged clock wires had left its detailed
 route without guides (run ``top-eco-4``). The stage now does so at both
-levels, and run ``slice-eco-7`` repeats the ECO with it.
+levels, and run ``slice-eco-7`` repeated the ECO with it at 10 threads. Its
+repairs changed the same 458 cells. Its global route took 536 s and its
+detailed route 6,463 s, with these violation counts after each pass:
+
+========== ======= ======= ======= ======= ===== ===== ===== ===== ===== ===== ===== ===== =====
+Pass       0       1       2       3       4     5     6     7     8     9     10    11    12
+========== ======= ======= ======= ======= ===== ===== ===== ===== ===== ===== ===== ===== =====
+Violations 68,878  19,661  17,618  1,355   193   47    38    22    21    21    6     6     0
+========== ======= ======= ======= ======= ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+On the extraction of the new route the slice is far worse than before the
+ECO:
+
+::
+
+    setup_wns_slow_ps    -295.3
+    setup_tns_slow_ps    -31625.3
+    hold_wns_fast_ps     -11.2
+    hold_wns_slow_ps     -67.0
+    setup_endpoints      770
+    slew_pins            505
+
+The repairs met hold with the 15 ps margin on the estimate, and the route
+of run ``slice-drt-6`` had given -114.3 ps and 321 slew pins. A whole
+reroute therefore does not keep the slice's timing. The hold misses at the
+slow corner suggest that the clock nets, which the new global route routes
+afresh, reach the registers with another skew than on the route that the
+tree and the repairs were judged on. This has not been examined.
 
 4. Top Reset Registers
 ======================
@@ -171,7 +199,9 @@ pad nets unread, whose names hold a ``/``. Hold after the reroute misses by
 5. Not Run
 ==========
 
-The slice's fill, final database, extraction and views of this RTL, the top
+The Vt swaps of run ``slice-eco-7`` had not ended when this record was
+written. The slice's fill, final database, extraction and views of this RTL,
+the top
 on views of a routed slice, flat timing, the bus plan tables, the scan flush,
 the gate-level runs and the sign-off command's layout and timing checks at
 either level were not reached.
