@@ -201,7 +201,6 @@ pad nets unread, whose names hold a ``/``. Hold after the reroute misses by
 
 The Vt swaps of run ``slice-eco-7`` had not ended when this record was
 written. The slice's fill, final database, extraction and views of this RTL,
-the top
-on views of a routed slice, flat timing, the bus plan tables, the scan flush,
-the gate-level runs and the sign-off command's layout and timing checks at
-either level were not reached.
+the top on views of a routed slice, flat timing, the bus plan tables, the
+scan flush, the gate-level runs and the sign-off command's layout and timing
+checks at either level were not reached.
