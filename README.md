@@ -194,8 +194,12 @@ database of run `slice-cts-17`, one corner in each session. In record "Runs
 bench-11 to top-drt-12" the slice's tree and global route stages ran through
 `make`, the trial routes `slice-grt-20` to `slice-grt-24` from scripts
 outside the flow on copies of its databases, and the top's ECO, placement,
-tree and routes stage by stage on the same slice views. `make` runs the same
-scripts on the final views throughout.
+tree and routes stage by stage on the same slice views. In record "Runs
+slice-drt-6 to top-eco-8" the slice's detailed route and ECO ran through
+`make`, and the top ran stage by stage from synthesis to its ECO on slice
+views written from the global route database of run `slice-grt-25`, one
+corner in each session. `make` runs the same scripts on the final views
+throughout.
 
 The sign-off command's `--record` wrote `runs/signoff.csv` in runs
 `signoff-slice-3` and `signoff-top-7`.
