@@ -15,7 +15,8 @@ corner, 86 ps more than its global route estimate, and meets hold without
 margin. Its first ECO, which rerouted the changed nets alone, stopped in
 its detailed route, so the ECO stage now reroutes every signal net at both
 levels. The whole reroute ended with no violation, but on its extraction the
-slice misses setup by 295.3 ps and hold by 11.2 ps at FF (section 3). At the top, the scan swap was found to undo the holds of
+slice misses setup by 295.3 ps and hold by 11.2 ps at FF, and by 109.4 ps
+setup after the stage's Vt swaps (section 3). At the top, the scan swap was found to undo the holds of
 the two reset registers that the floorplan places, which had sent
 ``report_rst_n`` into the hub and caused the overflow of a global route on
 new slice views. The holds now follow the swap, and the top routes with no
@@ -111,6 +112,23 @@ slow corner suggest that the clock nets, which the new global route routes
 afresh, reach the registers with another skew than on the route that the
 tree and the repairs were judged on. This has not been examined.
 
+The Vt swaps then moved 3,986 cells to SLVT in ten rounds. As at the top
+(section 4), the stage's own worst slack after the first round read
+-1,291.8 ps. The written database and the route's SPEF, read in a fresh
+session with both corners, give the next figures:
+
+::
+
+    slow setup worst  -109.4
+    slow setup tns    -2526.2
+    fast hold worst   -11.2
+    slow hold worst   -67.0
+    setup endpoints   60
+
+The worst path now runs from a sequencer register through the merge into
+the sequencer's row register. The database went on through fill and the
+final stage.
+
 4. Top Reset Registers
 ======================
 
@@ -199,8 +217,7 @@ pad nets unread, whose names hold a ``/``. Hold after the reroute misses by
 5. Not Run
 ==========
 
-The Vt swaps of run ``slice-eco-7`` had not ended when this record was
-written. The slice's fill, final database, extraction and views of this RTL,
-the top on views of a routed slice, flat timing, the bus plan tables, the
+The slice's final database and views of this RTL were being written when
+this record was written, and were not read. The top on views of a routed slice, flat timing, the bus plan tables, the
 scan flush, the gate-level runs and the sign-off command's layout and timing
 checks at either level were not reached.

@@ -239,7 +239,7 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``top-drt-12``       ``biggar_cbt`` detailed route not read not read not read n/a      0       446,914 (core)   Runs bench-11 to top-drt-12
 ``slice-drt-6``      ``cbt_slice``  detailed route -114.3   -14.635  +3.8     n/a      0       43,375 (core)    Runs slice-drt-6 to top-eco-8
 ``slice-eco-6``      ``cbt_slice``  ECO            -114.3   -14.635  +15.0    n/a      failed  43,375 (core)    Runs slice-drt-6 to top-eco-8
-``slice-eco-7``      ``cbt_slice``  ECO            -295.3   -31.625  -11.2    n/a      0       43,375 (core)    Runs slice-drt-6 to top-eco-8
+``slice-eco-7``      ``cbt_slice``  ECO            -109.4   -2.526   -11.2    n/a      0       43,375 (core)    Runs slice-drt-6 to top-eco-8
 ``top-place-25``     ``biggar_cbt`` detailed place -5.4     -0.008   +8.5     not run  not run 446,914 (core)   Runs slice-drt-6 to top-eco-8
 ``top-cts-19``       ``biggar_cbt`` clock tree     -18.0    -0.053   -224.8   not run  not run 446,914 (core)   Runs slice-drt-6 to top-eco-8
 ``top-grt-24``       ``biggar_cbt`` global route   not read not read not read 810      not run 446,914 (core)   Runs slice-drt-6 to top-eco-8

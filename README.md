@@ -61,10 +61,10 @@ register, and meets hold at FF by 3.8 ps. The ECO stage's route of the
 changed nets alone stopped with 8.9 million violations (run `slice-eco-6`),
 so the stage now reroutes every signal net, as it already did at the top.
 Run `slice-eco-7` repeated the ECO with it. Its route has no violation, but
-on its extraction the slice misses setup by 295.3 ps at SS and hold by
-11.2 ps at FF and 67.0 ps at SS, far worse than before the ECO. Its Vt swaps,
-and the slice's final database and views, had not ended when this was
-written.
+on its extraction the slice misses setup by 295.3 ps at SS, and by 109.4 ps
+on 60 endpoints after its Vt swaps, and hold by 11.2 ps at FF and 67.0 ps at
+SS, worse than before the ECO. The slice's final database and views were
+being written and have not been read.
 
 The top of this RTL was placed and routed on slice views written from the
 global route database of run `slice-grt-25`, whose abstract has the routed
@@ -100,7 +100,7 @@ names the run that made it (records in `runs/`).
 |---|---|---|---|
 | Placed timing | within about 5% of the period (-53 ps) at SS | slice -6.8 ps; top -1.8 ps on views of the slice's global route | `slice-place-25`, `top-place-26` |
 | Slice clock tree | port registers within 53.3 ps of their mean; hold at FF | setup -4.7 ps and hold +13.9 ps at FF, placement parasitics; port registers not measured on this RTL | `slice-cts-20` |
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -114.3 ps setup at SS and +3.8 ps hold at FF on its extraction before the ECO, and -295.3 ps setup and -11.2 ps hold at FF after the ECO's whole reroute, before its Vt swaps; top -53.5 ps setup and -11.2 ps hold at FF after its ECO, on views of the slice's global route. RTL of commit 6a95b2d: slice -137.2 ps setup and -62.6 ps hold at SS on its extraction before the ECO; top -59.4 ps setup, hold met, after its ECO on views of the slice's global route. RTL of commit 740e688: slice -841.0 ps setup at SS, -13.7 ps hold at FF; top -134.1 ps setup at SS, -22.4 ps hold at FF; routed | `slice-eco-6`, `slice-eco-7`, `top-eco-8`, `slice-eco-2`, `top-eco-5`, `signoff-slice-3`, `signoff-top-7` |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -114.3 ps setup at SS and +3.8 ps hold at FF on its extraction before the ECO, and -109.4 ps setup, -11.2 ps hold at FF and -67.0 ps hold at SS after the ECO's whole reroute and Vt swaps; top -53.5 ps setup and -11.2 ps hold at FF after its ECO, on views of the slice's global route. RTL of commit 6a95b2d: slice -137.2 ps setup and -62.6 ps hold at SS on its extraction before the ECO; top -59.4 ps setup, hold met, after its ECO on views of the slice's global route. RTL of commit 740e688: slice -841.0 ps setup at SS, -13.7 ps hold at FF; top -134.1 ps setup at SS, -22.4 ps hold at FF; routed | `slice-eco-6`, `slice-eco-7`, `top-eco-8`, `slice-eco-2`, `top-eco-5`, `signoff-slice-3`, `signoff-top-7` |
 | Update interval | one update per 6 cycles at merge width 32 | 6 cycles, RTL bench of this commit | `bench-10` |
 | Merge compare width | 16 to 32 | 32, the merge step's width as `CTRL.merge_width` reads it; the flag unit compares 16 extents a cycle (Specification, section 5.3) | `bench-10` |
 | Acknowledge latency | at most 11 cycles, every slice | 8 cycles, RTL bench of this commit; 8 cycles on every slice at gate level on the routed netlists of commit 740e688 | `bench-10`, `gatesim-3` |
