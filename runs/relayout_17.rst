@@ -127,7 +127,16 @@ session with both corners, give the next figures:
 
 The worst path now runs from a sequencer register through the merge into
 the sequencer's row register. The database went on through fill and the
-final stage.
+final stage, whose reports, one corner a session on each corner's SPEF, give
+the next table (134,402 cells, 5.8% SLVT).
+
+========= ========= ========= =========
+Corner    WNS (ps)  TNS (ps)  Hold (ps)
+========= ========= ========= =========
+SS        -109.4    -2,533.9  -67.0
+TT        +58.7     0         -19.5
+FF        +109.9    0         -11.2
+========= ========= ========= =========
 
 4. Top Reset Registers
 ======================
@@ -217,7 +226,7 @@ pad nets unread, whose names hold a ``/``. Hold after the reroute misses by
 5. Not Run
 ==========
 
-The slice's final database and views of this RTL were being written when
-this record was written, and were not read. The top on views of a routed slice, flat timing, the bus plan tables, the
+The slice's views of this RTL were being written when this record was
+written, and were not read. The top on views of a routed slice, flat timing, the bus plan tables, the
 scan flush, the gate-level runs and the sign-off command's layout and timing
 checks at either level were not reached.

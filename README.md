@@ -63,8 +63,10 @@ so the stage now reroutes every signal net, as it already did at the top.
 Run `slice-eco-7` repeated the ECO with it. Its route has no violation, but
 on its extraction the slice misses setup by 295.3 ps at SS, and by 109.4 ps
 on 60 endpoints after its Vt swaps, and hold by 11.2 ps at FF and 67.0 ps at
-SS, worse than before the ECO. The slice's final database and views were
-being written and have not been read.
+SS, worse than before the ECO. Its final database, timed one corner a session
+on each corner's SPEF, meets setup at TT (+58.7 ps) and FF (+109.9 ps) and
+misses hold at all three corners (-67.0, -19.5 and -11.2 ps at SS, TT and
+FF). Its views were being written and have not been read.
 
 The top of this RTL was placed and routed on slice views written from the
 global route database of run `slice-grt-25`, whose abstract has the routed
