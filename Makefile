@@ -75,7 +75,7 @@ $(eval $(call stage,$(1),$(2),8_global_route,flow/global_route.tcl,$(1)/7_cts.od
 $(eval $(call stage,$(1),$(2),9_detail_route,flow/detail_route.tcl,$(1)/8_global_route.odb,$(3)))
 # The ECO stage fails on any route violation or open net, so a level whose
 # ECO route is not clean stops here and has no fill
-$(eval $(call stage,$(1),$(2),9_eco,flow/eco.tcl,$(1)/9_detail_route.odb,$(3),flow/port_clock.tcl flow/vt_swap.tcl))
+$(eval $(call stage,$(1),$(2),9_eco,flow/eco.tcl,$(1)/9_detail_route.odb,$(3),flow/eco_repair.tcl flow/port_clock.tcl flow/vt_swap.tcl))
 $(eval $(call stage,$(1),$(2),10_fill,flow/fill.tcl,$(1)/9_eco.odb,$(3)))
 $(eval $(call stage,$(1),$(2),11_final,flow/final.tcl,$(1)/10_fill.odb,$(3),flow/stream.py $(4)))
 $(1)/11_final.def $(1)/11_final.v $(1)/11_final.gds: $(1)/11_final.odb ;
