@@ -31,8 +31,88 @@ if not args.lyt_lefs:
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
+# A wire that ends in a stub shorter than its half width, written as a last
+# point with an extension of 0, is joined by KLayout into one path that ends
+# at the stub, so the segment before it loses the extension that the database
+# gives it (9 M2 slivers of 6 nm on the slice of run slice-eco-8). The stub
+# lies inside that extension, so its point is dropped from a copy of the DEF.
+def half_widths(paths):
+    widths = {}
+    layer = None
+    for path in paths:
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "LAYER":
+                    layer = words[1]
+                elif len(words) >= 2 and words[0] == "WIDTH" and layer and layer not in widths:
+                    widths[layer] = float(words[1]) / 2
+    return widths
+
+
+def drop_stubs(def_file, copy_file, widths, units):
+    token = re.compile(r"\(([^()]*)\)|(;)|(\S+)")
+    dropped = 0
+    with open(def_file) as text:
+        lines = text.read()
+    start = lines.find("\nNETS ")
+    end = lines.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        sys.exit(f"stream.py: no NETS section in {def_file}")
+    keep = []
+    layer = None
+    x = y = None
+    previous = None
+    cut = start
+    matches = list(token.finditer(lines, start, end))
+    for index, match in enumerate(matches):
+        point, semicolon, word = match.groups()
+        if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(matches):
+            layer = matches[index + 1].group(3)
+            previous = None
+            continue
+        if word == "-" or semicolon:
+            previous = None
+            continue
+        if point is None:
+            via = re.match(r"VIA(\d)(\d)", word or "")
+            if via and layer:
+                lower, upper = f"M{via.group(1)}", f"M{via.group(2)}"
+                layer = upper if layer == lower else lower
+            if word and word != "+":
+                previous = None
+            continue
+        values = point.split()
+        if len(values) not in (2, 3) or not re.fullmatch(r"[-\d*]+", values[0]):
+            previous = None
+            continue
+        new_x = x if values[0] == "*" else int(values[0])
+        new_y = y if values[1] == "*" else int(values[1])
+        following = matches[index + 1].groups() if index + 1 < len(matches) else (None, ";", None)
+        ends_wire = following[1] == ";" or following[2] in ("NEW", "+")
+        if (len(values) == 3 and previous is not None and ends_wire and layer in widths
+                and abs(new_x - previous[0]) + abs(new_y - previous[1]) < widths[layer] * units):
+            keep.append(lines[cut:match.start()])
+            cut = match.end()
+            dropped += 1
+            continue
+        x, y = new_x, new_y
+        previous = (x, y)
+    keep.append(lines[cut:])
+    with open(copy_file, "w") as text:
+        text.write(lines[:start] + "".join(keep))
+    return dropped
+
+
+units_match = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", open(args.def_file).read(4096))
+if not units_match:
+    sys.exit(f"stream.py: no UNITS DISTANCE MICRONS in {args.def_file}")
+def_copy = args.gds_file + ".def"
+dropped = drop_stubs(args.def_file, def_copy, half_widths(args.lef), int(units_match.group(1)))
+print(f"stubs: {dropped} wire end stubs shorter than their half width dropped")
+
 layout = db.Layout()
-layout.read(args.def_file, options)
+layout.read(def_copy, options)
 top = layout.cell(args.top)
 if top is None:
     sys.exit(f"stream.py: no cell {args.top} in {args.def_file}")
