@@ -249,6 +249,16 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``top-drt-13``       ``biggar_cbt`` detailed route not read not read not read n/a      0       446,914 (core)   Runs slice-drt-6 to top-eco-8
 ``top-eco-7``        ``biggar_cbt`` ECO            -66.4    -0.849   -43.2    n/a      stopped 446,914 (core)   Runs slice-drt-6 to top-eco-8
 ``top-eco-8``        ``biggar_cbt`` ECO            -53.5    not read -11.2    n/a      0       446,914 (core)   Runs slice-drt-6 to top-eco-8
+``slice-eco-8``      ``cbt_slice``  ECO            -40.3    -0.469   +5.2     n/a      0       43,375 (core)    Runs slice-eco-8 to signoff-top-9
+``top-place-27``     ``biggar_cbt`` detailed place +0.2     0        +8.5     not run  not run 446,914 (core)   Runs slice-eco-8 to signoff-top-9
+``top-cts-21``       ``biggar_cbt`` clock tree     +1.9     0        -233.5   not run  not run 446,914 (core)   Runs slice-eco-8 to signoff-top-9
+``top-grt-26``       ``biggar_cbt`` global route   -20.1    -0.024   +12.6    0        not run 446,914 (core)   Runs slice-eco-8 to signoff-top-9
+``top-drt-14``       ``biggar_cbt`` detailed route not read not read not read n/a      0       446,914 (core)   Runs slice-eco-8 to signoff-top-9
+``top-eco-9``        ``biggar_cbt`` ECO            -11.0    -0.042   -7.2     n/a      0       446,914 (core)   Runs slice-eco-8 to signoff-top-9
+``signoff-slice-6``  ``cbt_slice``  sign-off       -40.3    -0.477   +5.2     n/a      failed  43,375 (core)    Runs slice-eco-8 to signoff-top-9
+``signoff-top-9``    ``biggar_cbt`` sign-off       -29.0    -0.313   -7.2     n/a      not run 446,914 (core)   Runs slice-eco-8 to signoff-top-9
+``flat-timing-12``   both           flat timing    -110.6   -15.221  +5.0     n/a      n/a     n/a              Runs slice-eco-8 to signoff-top-9
+``flat-timing-13``   both           flat timing    killed   killed   killed   n/a      n/a     n/a              Runs slice-eco-8 to signoff-top-9
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows ``top-place-19`` to ``top-place-22`` are of the top on slice views
