@@ -42,6 +42,7 @@ TOP_SDC      := constraints/biggar_cbt.sdc
 
 .PHONY: all place final slice top views top-views handoff signoff-files FORCE
 .PHONY: ci-flow check-flow check-floorplan check-floorplan-selftest check-stream-selftest images clean
+.PHONY: check-spacing check-spacing-selftest
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-global-place slice-place
 .PHONY: slice-cts slice-global-route slice-route slice-eco slice-fill slice-final
 .PHONY: top-synth top-floorplan top-scan top-pdn top-global-place top-place
@@ -75,7 +76,7 @@ $(eval $(call stage,$(1),$(2),8_global_route,flow/global_route.tcl,$(1)/7_cts.od
 $(eval $(call stage,$(1),$(2),9_detail_route,flow/detail_route.tcl,$(1)/8_global_route.odb,$(3)))
 # The ECO stage fails on any route violation or open net, so a level whose
 # ECO route is not clean stops here and has no fill
-$(eval $(call stage,$(1),$(2),9_eco,flow/eco.tcl,$(1)/9_detail_route.odb,$(3),flow/eco_repair.tcl flow/port_clock.tcl flow/vt_swap.tcl))
+$(eval $(call stage,$(1),$(2),9_eco,flow/eco.tcl,$(1)/9_detail_route.odb,$(3),flow/eco_repair.tcl flow/extract.tcl flow/port_clock.tcl flow/vt_swap.tcl))
 $(eval $(call stage,$(1),$(2),10_fill,flow/fill.tcl,$(1)/9_eco.odb,$(3)))
 $(eval $(call stage,$(1),$(2),11_final,flow/final.tcl,$(1)/10_fill.odb,$(3),flow/stream.py $(4)))
 $(1)/11_final.def $(1)/11_final.v $(1)/11_final.gds: $(1)/11_final.odb ;
@@ -250,7 +251,8 @@ SIGNOFF_BUILD := signoff-files slice-final top-final
 SIGNOFF_STEPS := signoff_cbt_slice signoff_biggar_cbt flat_timing \
                  scan_flush_cbt_slice scan_flush_biggar_cbt reset_x ack_latency_gate \
                  check_floorplan_cbt_slice check_floorplan_biggar_cbt \
-                 check_routed_cbt_slice check_routed_biggar_cbt
+                 check_routed_cbt_slice check_routed_biggar_cbt \
+                 check_spacing_cbt_slice check_spacing_biggar_cbt
 
 # The configurations name build/ of the project, so BUILD must be that
 # folder or a link to it
@@ -311,7 +313,16 @@ $(STEPS)/check_routed_biggar_cbt.status: $(STEPS)/check_routed_cbt_slice.status
 	$(call step_run,LEVEL=biggar_cbt BUILD_DIR=$(TOP) INPUT_DB=$(TOP)/11_final.odb SETTINGS=flow/settings.tcl \
 	  flow/run_stage.sh biggar_cbt check_routed scripts/check_routed.tcl)
 
-signoff: $(STEPS)/check_routed_biggar_cbt.status
+# Metal spacing of each whole GDS, at every edge length
+$(STEPS)/check_spacing_cbt_slice.status: $(STEPS)/check_routed_biggar_cbt.status
+	$(call step_run,$(PYTHON_EXE) scripts/check_spacing.py $(SLICE)/11_final.gds --threads $(THREADS) \
+	  --report $(CHECKS)/spacing_cbt_slice.rpt)
+
+$(STEPS)/check_spacing_biggar_cbt.status: $(STEPS)/check_spacing_cbt_slice.status
+	$(call step_run,$(PYTHON_EXE) scripts/check_spacing.py $(TOP)/11_final.gds --threads $(THREADS) \
+	  --report $(CHECKS)/spacing_biggar_cbt.rpt)
+
+signoff: $(STEPS)/check_spacing_biggar_cbt.status
 	@mkdir -p $(STEPS)
 	@for step in $(SIGNOFF_STEPS); do \
 	  printf '%-28s %s\n' $$step "$$(cat $(STEPS)/$$step.status 2>/dev/null || echo 'FAIL, not run')"; \
@@ -400,6 +411,27 @@ check-stream-selftest:
 	  echo "stream.py rejected the GDS that lost its vias, as expected"; \
 	fi
 
+# Metal spacing of each level's GDS. The check must pass the clean case and
+# reject an M3 wire end 12 nm from another wire, which the flow's deck passes.
+SPACING_CASES := $(BUILD)/spacing_cases
+
+check-spacing: $(SLICE)/11_final.gds $(TOP)/11_final.gds
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/check_spacing.py $(SLICE)/11_final.gds --threads $(THREADS) \
+	  --report $(CHECKS)/spacing_cbt_slice.rpt
+	$(PYTHON_EXE) scripts/check_spacing.py $(TOP)/11_final.gds --threads $(THREADS) \
+	  --report $(CHECKS)/spacing_biggar_cbt.rpt
+
+check-spacing-selftest:
+	mkdir -p $(SPACING_CASES)
+	$(PYTHON_EXE) tests/cases/spacing_gaps.py $(SPACING_CASES)
+	$(PYTHON_EXE) scripts/check_spacing.py $(SPACING_CASES)/clean.gds
+	@if $(PYTHON_EXE) scripts/check_spacing.py $(SPACING_CASES)/short_edge_gap.gds; then \
+	  echo "check_spacing.py passed a 12 nm M3 gap" >&2; exit 1; \
+	else \
+	  echo "check_spacing.py rejected the 12 nm M3 gap, as expected"; \
+	fi
+
 clean:
 	rm -rf $(SLICE) $(TOP)
 
@@ -415,7 +447,7 @@ test:
 	  --out $(SIGNOFF_CI)/biggar_cbt_function
 	signoff run signoff/cbt_slice.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(SIGNOFF_CI)/cbt_slice_function
-	$(MAKE) ci-flow check-floorplan-selftest check-stream-selftest check-reset-x-selftest
+	$(MAKE) ci-flow check-floorplan-selftest check-stream-selftest check-spacing-selftest check-reset-x-selftest
 	signoff run signoff/cbt_slice.toml --early $(SLICE)/5_global_place.odb -j $(THREADS) \
 	  --out $(SIGNOFF_CI)/cbt_slice_early
 	$(MAKE) top-ci-synth

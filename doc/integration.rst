@@ -729,7 +729,7 @@ Target                            Stage                                        R
 ``slice-cts``                     clock tree, repair in both corners           ``7_cts.odb``
 ``slice-global-route``            global route, repair, antennas               ``8_global_route.odb``
 ``slice-route``                   detailed route                               ``9_detail_route.odb``
-``slice-eco``                     repair on extracted parasitics, reroute      ``9_eco.odb``
+``slice-eco``                     repair on extracted parasitics               ``9_eco.odb``
 ``slice-fill``                    filler cells                                 ``10_fill.odb``
 ``slice-final``                   final database, DEF, netlist, GDS, and one   ``11_final.*``,
                                   extraction a corner                          ``11_final_CORNER.spef``
@@ -765,20 +765,20 @@ Detailed routing writes its remaining violations to
 ``9_detail_route.summary``.
 
 The ECO stage (``make slice-eco``, ``make top-eco``, ``flow/eco.tcl``)
-extracts the routed database and times both corners on the written SPEF,
-repairs slew and capacitance with a 10% margin and then hold with the flow's
-margin, legalizes only the new and resized cells, takes the wires off the
-changed nets and off the nets of the cells beside them, and routes them again
-inside an incremental global route. At the top it takes the wires off every
-signal net instead and routes the top again, globally and in detail, because
-the incremental route there left 314 nets unjoined. It fails when the route
-is left with a violation or an open net. Setup repair is off, because it
-stopped with GRT-0703 on the routed slice. The stage is part of the chain
-that ``make`` builds, and the fill reads ``9_eco.odb``. Its route has not yet
-ended clean at either level (runs ``top-eco-1`` to ``top-eco-4``): a fresh
-global route of the routed top overflowed on one register-tree repeater net
-that crosses ``u_slice_4`` from the spine to the south edge. The port
-register clock step runs in the ECO stage at the top only.
+extracts the routed database in an OpenROAD session of its own and times
+both corners on the written SPEF. The extraction must not run in the stage's
+own session, because ``extract_parasitics`` drops the router's patches from
+the database in memory, and the stage writes that database. At the slice the
+stage changes no wire, and the last setup, slew and hold misses are taken by
+Vt swaps. At the top it first repairs slew and capacitance with a 10% margin
+and then hold with the flow's margin, legalizes only the new and resized
+cells, takes the wires off every signal net and routes the top again,
+globally and in detail, because the incremental route there left 314 nets
+unjoined. The rerouted database is written and extracted in a session of its
+own before the Vt swaps. The stage fails when the route is left with a
+violation or an open net. Setup repair with new cells is off, because it
+stopped with GRT-0703 on the routed slice. The port register clock step runs
+in the ECO stage at the top only.
 
 Every free site is then filled with ``FILLER`` and ``FILLERxp5`` cells of
 each Vt, because a gap takes the implant of its row. No decap cells are added

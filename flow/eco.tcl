@@ -48,17 +48,22 @@ proc print_figures {title figures} {
   }
 }
 
-# Extraction of the routed wires, timed on the SPEF as written at both
-# corners. Timed on the extraction in the session, the routed slice read
-# 650 ps better at the slow corner than on its SPEF (run slice-drt-2).
-proc extract_and_read {spef_file} {
-  global rc_rules level
-  file delete -force $spef_file
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $spef_file
-  file delete -force $level.totCap
-  if {![file exists $spef_file]} {
-    error "no SPEF written to $spef_file: extraction found no routed wire"
+# Extraction of a routed database in a session of its own, since
+# extract_parasitics drops the router's patches from the database in memory,
+# which this stage writes. Both corners are timed on the one SPEF.
+proc extract_and_read {db_file spef_file} {
+  global build_dir
+  set log $build_dir/logs/[file rootname [file tail $spef_file]].log
+  set status [catch {
+    exec env INPUT_DB=$db_file SPEF_FILE=$spef_file CORNER=WC \
+      openroad -no_init -no_splash -threads $::env(THREADS) -exit $::env(PROJECT)/flow/extract.tcl \
+      > $log 2>@1
+  } message]
+  set file [open $log r]
+  set errors [regexp -all -line {^\[ERROR} [read $file]]
+  close $file
+  if {$status || $errors || ![file exists $spef_file]} {
+    error "extraction of $db_file failed ($message), see $log"
   }
   read_spef -corner slow $spef_file
   read_spef -corner fast $spef_file
@@ -75,9 +80,8 @@ proc extract_and_read {spef_file} {
 # Nets that repair changes lose their SPEF values and are estimated from
 # placement, which is estimated here before the SPEF overrides it on every
 # routed net
-define_process_corner -ext_model_index 0 X
 estimate_parasitics -placement
-extract_and_read $build_dir/9_eco_routed.spef
+extract_and_read $::env(INPUT_DB) $build_dir/9_eco_routed.spef
 step_done extraction
 
 set report_parasitics extracted

@@ -143,7 +143,8 @@ global_connect
 # ============================================================================
 # Figures after the route
 # ============================================================================
-extract_and_read $build_dir/9_eco.spef
+write_db $build_dir/9_eco_rerouted.odb
+extract_and_read $build_dir/9_eco_rerouted.odb $build_dir/9_eco.spef
 set figures_after [eco_figures]
 print_figures after $figures_after
 step_done extraction_after
