@@ -81,8 +81,14 @@ names the run that made it (records in `runs/`).
 
 Open items stand in `signoff/pending` with their figures. The project's own
 checks are `make check-reset-x`, `scan-flush`, `flat-timing`, `gate-bench`,
-`ack-latency-gate` and `check-routed`, each with a `-selftest` target that
-shows it failing on a bad input from `tests/cases/`. `make gate-bench` stands
+`ack-latency-gate`, `check-routed` and `check-spacing`, each with a
+`-selftest` target that shows it failing on a bad input from `tests/cases/`.
+`make check-spacing` stands in for the command's `drc` on metal spacing: the
+flow's deck, which the command runs, drops every M1 to M3 spacing marker that
+touches an edge of 36 nm or less (it passes an M3 wire end 12 nm from another
+wire), and the command reads only a sample of a large die's windows. The
+check measures every gap of each final GDS against the layer's smallest
+spacing, over the whole die. `make gate-bench` stands
 in for the command's `gatesim` until that check runs again on this bench.
 `make power-ir` stands in for the command's `power` and `ir` checks, which
 need its gate-level workload: it takes the activity of the project's own
@@ -110,8 +116,8 @@ The test command, which continuous integration runs, is:
 It runs the function checks of both levels (`lock`, `design`, `bench`,
 `coverage` and `mutants` at the top, `lock`, `design` and `bench` at the slice),
 takes the slice through global placement with the flow and floorplan checks,
-shows once that the floorplan check, the GDS stream step and the four-state
-reset check reject their bad inputs, and runs
+shows once that the floorplan check, the GDS stream step, the metal spacing
+check and the four-state reset check reject their bad inputs, and runs
 `signoff run --early` on the slice's placed database and on the top's
 synthesized netlist.
 
@@ -121,16 +127,16 @@ Other targets:
 |---|---|
 | `make slice-place` | slice through detailed placement (`build/cbt_slice/6_place.odb`) |
 | `make slice-cts slice-global-route slice-route slice-final` | slice clock tree, routes, fill, final database, GDS, netlist and SPEF per corner |
-| `make slice-eco top-eco` | repair on the routed database's extracted parasitics and reroute, ahead of the fill; fails on any route violation or open net |
+| `make slice-eco top-eco` | repair on the routed database's extracted parasitics (Vt swaps at the slice, new cells, a reroute and Vt swaps at the top), ahead of the fill; fails on any route violation or open net |
 | `make views` | slice abstract and timing views from the final slice, one corner a session |
 | `make top-final` | top through the same stages on the slice's views |
 | `make handoff` | database, GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode of each level in `build/handoff/LEVEL`, each read back once in a fresh tool |
 | `make handoff-readback` | the read-back alone, on an existing `HANDOFF` folder |
 | `make power-ir power-ir-selftest` | power and static IR drop of both final levels on the gate-level workload's activity, and the check failing on a grid without its M8 straps |
-| `make signoff` | both levels to GDS, `signoff run` whole on the slice and then the top, then flat timing, scan flush of both levels, the four-state reset, the gate-level acknowledge latency and the floorplan and routed checks; fails unless both verdicts are SIGNOFF PASS and every check passes (results in `build/signoff_steps`) |
+| `make signoff` | both levels to GDS, `signoff run` whole on the slice and then the top, then flat timing, scan flush of both levels, the four-state reset, the gate-level acknowledge latency, the floorplan and routed checks and the metal spacing check; fails unless both verdicts are SIGNOFF PASS and every check passes (results in `build/signoff_steps`) |
 | `make images` | placed pictures of both levels |
 | `make check-flow check-floorplan` | flow and floorplan checks of both placed levels |
-| `make check-reset-x scan-flush flat-timing gate-bench ack-latency-gate check-routed` | the project's own checks; `gate-bench` runs every bench run on the routed netlists |
+| `make check-reset-x scan-flush flat-timing gate-bench ack-latency-gate check-routed check-spacing` | the project's own checks; `gate-bench` runs every bench run on the routed netlists |
 | `make bench-cases` | shows the bench failing on each bad RTL edit in `tests/cases/bench_*.sed` |
 
 `ROUTE_ALLOW_CONGESTION=1` lets the global route stage go on with overflow
