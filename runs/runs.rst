@@ -259,7 +259,35 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``signoff-top-9``    ``biggar_cbt`` sign-off       -29.0    -0.313   -7.2     n/a      not run 446,914 (core)   Runs slice-eco-8 to signoff-top-9
 ``flat-timing-12``   both           flat timing    -110.6   -15.221  +5.0     n/a      n/a     n/a              Runs slice-eco-8 to signoff-top-9
 ``flat-timing-13``   both           flat timing    killed   killed   killed   n/a      n/a     n/a              Runs slice-eco-8 to signoff-top-9
+``slice-drt-7``      ``cbt_slice``  detailed route -114.3   -14.635  +3.8     n/a      0       43,375 (core)    Runs slice-drt-7 to signoff-top-12
+``route-probe-1``    ``cbt_slice``  probe          n/a      n/a      n/a      n/a      15      n/a              Runs slice-drt-7 to signoff-top-12
+``deck-probe-1``     ``cbt_slice``  probe          n/a      n/a      n/a      n/a      0       n/a              Runs slice-drt-7 to signoff-top-12
+``slice-eco-9``      ``cbt_slice``  ECO            -40.3    -0.469   +5.2     n/a      0       43,375 (core)    Runs slice-drt-7 to signoff-top-12
+``spacing-1``        ``cbt_slice``  spacing check  n/a      n/a      n/a      n/a      0       n/a              Runs slice-drt-7 to signoff-top-12
+``signoff-slice-7``  ``cbt_slice``  sign-off       -40.3    -0.477   +5.2     n/a      0       43,375 (core)    Runs slice-drt-7 to signoff-top-12
+``signoff-slice-8``  ``cbt_slice``  sign-off       n/a      n/a      n/a      n/a      0       n/a              Runs slice-drt-7 to signoff-top-12
+``top-place-28``     ``biggar_cbt`` detailed place +0.2     0        +8.5     not run  not run 446,914 (core)   Runs slice-drt-7 to signoff-top-12
+``top-cts-22``       ``biggar_cbt`` clock tree     +1.9     0        -233.5   not run  not run 446,914 (core)   Runs slice-drt-7 to signoff-top-12
+``top-grt-27``       ``biggar_cbt`` global route   -20.1    -0.024   +12.6    0        not run 446,914 (core)   Runs slice-drt-7 to signoff-top-12
+``top-drt-15``       ``biggar_cbt`` detailed route not read not read not read n/a      0       446,914 (core)   Runs slice-drt-7 to signoff-top-12
+``top-eco-10``       ``biggar_cbt`` ECO            -11.0    -0.042   -7.2     n/a      0       446,914 (core)   Runs slice-drt-7 to signoff-top-12
+``spacing-2``        ``biggar_cbt`` spacing check  n/a      n/a      n/a      n/a      0       n/a              Runs slice-drt-7 to signoff-top-12
+``signoff-top-10``   ``biggar_cbt`` sign-off       n/a      n/a      n/a      n/a      not run 446,914 (core)   Runs slice-drt-7 to signoff-top-12
+``signoff-top-11``   ``biggar_cbt`` sign-off       -29.0    -0.313   -7.2     n/a      not run 446,914 (core)   Runs slice-drt-7 to signoff-top-12
+``signoff-top-12``   ``biggar_cbt`` sign-off       n/a      n/a      n/a      n/a      running 446,914 (core)   Runs slice-drt-7 to signoff-top-12
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
+
+Rows ``slice-drt-7`` to ``spacing-2`` rebuilt both levels by make at 8
+threads. Every stage gave the figures of the earlier build of this RTL (runs
+``slice-place-25``, ``slice-cts-20``, ``slice-grt-25``, ``slice-drt-6``,
+``slice-eco-8`` and ``top-place-27`` to ``top-eco-9``), and the slice's stages
+before its detailed route are not listed again. In the rows ``route-probe-1``,
+``spacing-1`` and ``spacing-2`` the DRC column counts metal gaps under the
+layer's minimum over the whole GDS, in row ``deck-probe-1`` the markers of the
+deck's M3 spacing rules at those gaps, and in the sign-off rows the markers
+that the command judged. Row ``signoff-slice-8`` ran the DRC alone with
+``--seed 1``, and rows ``signoff-top-10`` to ``signoff-top-12`` ran parts of
+the command on the top (``--only``), which the record names.
 
 Rows ``top-place-19`` to ``top-place-22`` are of the top on slice views
 written from a global placement of the slice of commit 6a95b2d, and the later

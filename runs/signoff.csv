@@ -17,15 +17,16 @@ biggar_cbt,wire_length_um,478305
 cbt_slice,bench_ack_latency_max_cycles,8
 cbt_slice,bench_merge_width,32
 cbt_slice,bench_update_interval_cycles,6
-cbt_slice,cell_area_um2,17755.9
-cbt_slice,core_area_um2,41965.9
-cbt_slice,die_area_um2,42857
+cbt_slice,cell_area_um2,18486
+cbt_slice,core_area_um2,43374.9
+cbt_slice,die_area_um2,44281
 cbt_slice,excepted_endpoints,0
 cbt_slice,exceptions,1
-cbt_slice,hold_slack_ns,-0.013703
+cbt_slice,hold_slack_ns,0.005222
 cbt_slice,period_ns,1.0667
-cbt_slice,setup_slack_ns,-0.840996
-cbt_slice,synth_cells,100139
-cbt_slice,timed_endpoints,48752
+cbt_slice,power_mw,46.8996
+cbt_slice,setup_slack_ns,-0.04031
+cbt_slice,synth_cells,102684
+cbt_slice,timed_endpoints,52586
 cbt_slice,update_interval_excess_cycles,0
-cbt_slice,wire_length_um,1.50454e+06
+cbt_slice,wire_length_um,1.63524e+06

@@ -22,10 +22,10 @@ M2.
 
 The design is **not signed off**. Both levels of this RTL have a final
 database built by make, and the sign-off command ran whole on the slice
-(run `signoff-slice-6`) and on the top without its DRC (run `signoff-top-9`).
-Both runs end SIGNOFF FAIL, and each open item stands in `signoff/pending`
-with its figure (record "Runs slice-eco-8 to signoff-top-9" in Biggar-CBT
-Runs).
+(run `signoff-slice-7`) and on the top in three parts (runs
+`signoff-top-10` to `signoff-top-12`). Both levels end SIGNOFF FAIL, and
+each open item stands in `signoff/pending` with its figure (record "Runs
+slice-drt-7 to signoff-top-12" in Biggar-CBT Runs).
 
 This RTL repairs five faults of the previous one, each with a bench or
 floorplan check that fails before the repair (record "Runs bench-10 to
@@ -37,21 +37,23 @@ empties is removed, by a flag for each physical leaf. `cmd_ready`,
 The keep-out is centred on the die's north edge. Row P8 of the Design
 Review, section 1.5, stays open.
 
-The slice routed with no violation (run `slice-drt-6`), and its ECO takes
+The slice routed with no violation (run `slice-drt-7`), and its ECO takes
 the setup and slew misses by Vt swaps, which change no wire (run
-`slice-eco-8`). It misses setup by 40.3 ps at SS on 21 endpoints and meets
+`slice-eco-9`). It misses setup by 40.3 ps at SS on 21 endpoints and meets
 hold at every corner. The top, routed on the views of that slice and
-repaired with a whole reroute (run `top-eco-9`), misses setup by 29.0 ps at
+repaired with a whole reroute (run `top-eco-10`), misses setup by 29.0 ps at
 SS from `rpt_tready` and hold by 7.2 ps at FF on one endpoint in the
-command's timing. The command's gate-level runs, power and the top's IR drop
-now pass. Still open at the slice are LVS (9 M2 wire ends that the GDS
-stream lost, since mended in `flow/stream.py` but not yet streamed again),
-DRC, routing rule markers, slew, clock slew, IR drop (0.644% and 0.682%
-against 0.5%) and the RTL comparison ('tool:' row). Still open at the top
-are routing rule markers, port register skew, slew and the DRC, which was
-not run. Flat timing in func at SS reads -110.6 ps at the report port and
--12.1 ps on a drain link (run `flat-timing-12`); the fast corner ran out of
-memory and mode shift was not run.
+command's timing (run `signoff-top-11`). The ECO stage extracts in a session
+of its own, so the final databases keep the patches that the router wrote.
+The slice's DRC, LVS and routing checks pass, as do the top's LVS and
+routing, and neither final GDS has a metal gap under the layer's minimum
+(runs `spacing-1` and `spacing-2`). Still open at the slice are setup, slew,
+clock slew, IR drop (0.644% and 0.682% against 0.5%) and the RTL comparison
+('tool:' row). Still open at the top are setup and hold, port register skew,
+slew and the DRC, whose run had not ended (run `signoff-top-12`). Flat
+timing in func at SS reads -110.6 ps at the report port and -12.1 ps on a
+drain link (run `flat-timing-12`); the fast corner ran out of memory and
+mode shift was not run.
 
 The targets and the measured results are given in the next table. Each figure
 names the run that made it (records in `runs/`).
@@ -60,7 +62,7 @@ names the run that made it (records in `runs/`).
 |---|---|---|---|
 | Placed timing | within about 5% of the period (-53 ps) at SS | slice -6.8 ps; top -1.8 ps on views of the slice's global route | `slice-place-25`, `top-place-26` |
 | Slice clock tree | port registers within 53.3 ps of their mean; hold at FF | setup -4.7 ps and hold +13.9 ps at FF, placement parasitics; port registers not measured on this RTL | `slice-cts-20` |
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -40.3 ps setup at SS, hold met at every corner (+5.2 ps at FF); top -29.0 ps setup at SS, -7.2 ps hold at FF, final databases in the command's timing | `signoff-slice-6`, `signoff-top-9` |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 5% OCV | slice -40.3 ps setup at SS, hold met at every corner (+5.2 ps at FF); top -29.0 ps setup at SS, -7.2 ps hold at FF, final databases in the command's timing | `signoff-slice-7`, `signoff-top-11` |
 | Update interval | one update per 6 cycles at merge width 32 | 6 cycles, RTL bench of this commit | `bench-10` |
 | Merge compare width | 16 to 32 | 32, the merge step's width as `CTRL.merge_width` reads it; the flag unit compares 16 extents a cycle (Specification, section 5.3) | `bench-10` |
 | Acknowledge latency | at most 11 cycles, every slice | 8 cycles, RTL bench of this commit; 8 cycles on every slice at gate level on the routed netlists of commit 740e688 | `bench-10`, `gatesim-3` |
@@ -69,14 +71,14 @@ names the run that made it (records in `runs/`).
 | Top size | about 15,000 own cells | 16,974 cells placed, taps aside | `top-place-26` |
 | Die outline | about 2:1, long side east-west; slice at most 45,000 um2, top at most 450,000 um2 | slice 198.072 x 223.560 um (44,281 um2), top 951.264 x 473.040 um (449,986 um2, 2.011), placed | `slice-place-25`, `top-place-26` |
 | Keep-out | 50 x 50 um centred on the north edge, no cells or signal wires on M1 to M7 | x 450.632 to 500.632 um about the die's middle at 475.632 um, blocked on M1 to M7, no cell in it; floorplan check passes, and the routed check finds no signal net in it | `top-place-26`, `top-drt-13` |
-| SLVT share | at most 25% of cells | slice 5.1%, top 3.3%, final databases | `slice-eco-8`, `top-eco-9` |
+| SLVT share | at most 25% of cells | slice 5.1%, top 3.3%, final databases | `slice-eco-9`, `top-eco-10` |
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, RTL and bench of this commit | `bench-10` |
 | Coverage | lines and branches at least 90% | 100% lines, 99.8% branches, RTL and bench of this commit | `bench-10` |
 | Scan flush | every chain | passes: slice 4 chains and top 5 chains, final netlists of this RTL | `slice-eco-8`, `top-eco-9` |
 | Four-state reset | no control output unknown | passes (62 control outputs), RTL of this commit | `bench-10` |
 | Global route | no overflow | slice 0 with the corner blockage (21 without it on its tree); top 0 on views of the slice's global route, 810 there before the reset registers' holds followed the scan swap | `slice-grt-25`, `slice-grt-22`, `top-grt-25`, `top-grt-24` |
-| DRC, LVS, antennas | clean | both routes 0 violations and 0 antenna in the router; slice: LVS misses 9 M2 wire ends of the GDS, DRC fails six rules, routing check finds corner spacing markers; top: LVS passes, routing check finds corner spacing markers, DRC not run | `slice-drt-6`, `top-drt-14`, `signoff-slice-6`, `signoff-top-9` |
-| IR drop | 3% per rail (2.5% top, 0.5% slice) | slice 0.644% VDD and 0.682% VSS (misses 0.5%) on 46.9 mW; top passes its share | `signoff-slice-6`, `signoff-top-9` |
+| DRC, LVS, antennas | clean | both routes 0 violations and 0 antenna in the router; slice: DRC (also with `--seed 1`), LVS and routing pass; top: LVS and routing pass, DRC run not ended; no metal gap under the minimum in either final GDS | `slice-drt-7`, `top-drt-15`, `signoff-slice-7`, `signoff-slice-8`, `signoff-top-10`, `spacing-1`, `spacing-2` |
+| IR drop | 3% per rail (2.5% top, 0.5% slice) | slice 0.644% VDD and 0.682% VSS (misses 0.5%) on 46.9 mW; top passes its share | `signoff-slice-7`, `signoff-top-11` |
 | Flat timing, both modes and corners | closed | func at SS: setup -110.6 ps at the report port, -12.1 ps on the drain link of `u_slice_1`, hold +5.0 ps; func at FF ended by the out-of-memory killer; shift not run | `flat-timing-12`, `flat-timing-13` |
 
 Open items stand in `signoff/pending` with their figures. The project's own
