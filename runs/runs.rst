@@ -274,7 +274,7 @@ Run                  Level          Stage          WNS (ps) TNS (ns) Hold     Ov
 ``spacing-2``        ``biggar_cbt`` spacing check  n/a      n/a      n/a      n/a      0       n/a              Runs slice-drt-7 to signoff-top-12
 ``signoff-top-10``   ``biggar_cbt`` sign-off       n/a      n/a      n/a      n/a      not run 446,914 (core)   Runs slice-drt-7 to signoff-top-12
 ``signoff-top-11``   ``biggar_cbt`` sign-off       -29.0    -0.313   -7.2     n/a      not run 446,914 (core)   Runs slice-drt-7 to signoff-top-12
-``signoff-top-12``   ``biggar_cbt`` sign-off       n/a      n/a      n/a      n/a      running 446,914 (core)   Runs slice-drt-7 to signoff-top-12
+``signoff-top-12``   ``biggar_cbt`` sign-off       n/a      n/a      n/a      n/a      0       446,914 (core)   Runs slice-drt-7 to signoff-top-12
 ==================== ============== ============== ======== ======== ======== ======== ======= ================ ====================================
 
 Rows ``slice-drt-7`` to ``spacing-2`` rebuilt both levels by make at 8

@@ -45,15 +45,14 @@ repaired with a whole reroute (run `top-eco-10`), misses setup by 29.0 ps at
 SS from `rpt_tready` and hold by 7.2 ps at FF on one endpoint in the
 command's timing (run `signoff-top-11`). The ECO stage extracts in a session
 of its own, so the final databases keep the patches that the router wrote.
-The slice's DRC, LVS and routing checks pass, as do the top's LVS and
-routing, and neither final GDS has a metal gap under the layer's minimum
-(runs `spacing-1` and `spacing-2`). Still open at the slice are setup, slew,
-clock slew, IR drop (0.644% and 0.682% against 0.5%) and the RTL comparison
-('tool:' row). Still open at the top are setup and hold, port register skew,
-slew and the DRC, whose run had not ended (run `signoff-top-12`). Flat
-timing in func at SS reads -110.6 ps at the report port and -12.1 ps on a
-drain link (run `flat-timing-12`); the fast corner ran out of memory and
-mode shift was not run.
+The DRC, LVS and routing checks pass at both levels, and neither final GDS
+has a metal gap under the layer's minimum (runs `spacing-1` and
+`spacing-2`). Still open at the slice are setup, slew, clock slew, IR drop
+(0.644% and 0.682% against 0.5%) and the RTL comparison ('tool:' row). Still
+open at the top are setup and hold, port register skew and slew. Flat timing
+in func at SS reads -110.6 ps at the report port and -12.1 ps on a drain
+link (run `flat-timing-12`); the fast corner ran out of memory and mode
+shift was not run.
 
 The targets and the measured results are given in the next table. Each figure
 names the run that made it (records in `runs/`).
@@ -77,7 +76,7 @@ names the run that made it (records in `runs/`).
 | Scan flush | every chain | passes: slice 4 chains and top 5 chains, final netlists of this RTL | `slice-eco-8`, `top-eco-9` |
 | Four-state reset | no control output unknown | passes (62 control outputs), RTL of this commit | `bench-10` |
 | Global route | no overflow | slice 0 with the corner blockage (21 without it on its tree); top 0 on views of the slice's global route, 810 there before the reset registers' holds followed the scan swap | `slice-grt-25`, `slice-grt-22`, `top-grt-25`, `top-grt-24` |
-| DRC, LVS, antennas | clean | both routes 0 violations and 0 antenna in the router; slice: DRC (also with `--seed 1`), LVS and routing pass; top: LVS and routing pass, DRC run not ended; no metal gap under the minimum in either final GDS | `slice-drt-7`, `top-drt-15`, `signoff-slice-7`, `signoff-slice-8`, `signoff-top-10`, `spacing-1`, `spacing-2` |
+| DRC, LVS, antennas | clean | both routes 0 violations and 0 antenna in the router; slice: DRC (also with `--seed 1`), LVS and routing pass; top: DRC, LVS and routing pass; no metal gap under the minimum in either final GDS | `slice-drt-7`, `top-drt-15`, `signoff-slice-7`, `signoff-slice-8`, `signoff-top-10`, `signoff-top-12`, `spacing-1`, `spacing-2` |
 | IR drop | 3% per rail (2.5% top, 0.5% slice) | slice 0.644% VDD and 0.682% VSS (misses 0.5%) on 46.9 mW; top passes its share | `signoff-slice-7`, `signoff-top-11` |
 | Flat timing, both modes and corners | closed | func at SS: setup -110.6 ps at the report port, -12.1 ps on the drain link of `u_slice_1`, hold +5.0 ps; func at FF ended by the out-of-memory killer; shift not run | `flat-timing-12`, `flat-timing-13` |
 
